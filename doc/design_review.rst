@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, in three
+independent readings: ordinary streaming; limits, errors and mode changes; the budgets. A second reading of the
+plan against the requirements followed (S1 to S5). Every finding below was checked against the plan. The table
+gives the failing case, its severity, the fix, and the run or check that covers it. Bench runs are named by their
+``+test`` argument and listed in the test plan.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The filter took words 0 to 3 from the head buffer in every block after an UPDATE or COPY block. After COPY,
+       an idle gap, a tap load and an immediate COMMIT, the next block filtered bins 0 to 7 with the old taps and
+       the update wrote them back, so the loaded taps were lost. An interrupted UPDATE block left the head buffer
+       holding idle-bank words while the old bank stayed active.
+     - serious
+     - The filter takes a word from the head buffer only when its bank is being written in that cycle, which can
+       only happen right after a swap (plan, Head buffer). After a COMMIT or an interruption it reads the bank.
+     - bench runs ``review`` and ``frames``, bins 0 to 7 against the model
+   * - R2
+     - The head buffer was fixed at four words while the plan left spare latency. One more update stage puts the
+       write of word 255 in the cycle where the next block reads word 4 from the same one-port bank.
+     - serious
+     - ``HEAD_DEPTH`` is derived as write edge minus read edge inside the partition and fixed before hardening.
+       History realignment only after the bank output.
+     - assertion in the partition (no bank sees two accesses in a cycle) on every bench run
+   * - R3
+     - A core reset alone with ``FREEZE`` = 0 made the next block an UPDATE block, adapting from undefined taps
+       with tap access refused and no sign to software.
+     - serious
+     - ``LOADED``, cleared by a core reset and set by COMMIT; UPDATE needs ``LOADED`` = 1. A core reset leaves the
+       core frozen and sets ``CORE_RESET``.
+     - bench run ``resets``: core reset in mid-block while adapting, then status, HOLD, reload and resumed adaptation
+   * - R4
+     - A synchronous reset cannot reach flip-flops behind a closed clock gate, so ``FREEZE``, the steps and the
+       update path's write enable could start random after power-up with the bus idle.
+     - serious
+     - Flip-flops with reset values stay on ungated clocks, and the clock gate is forced on while its domain's
+       reset is asserted; the reset lengths count it.
+     - bench run ``resets`` at the minimum lengths; the four-state reset simulation; gate-level runs from random
+       and all-ones starts in sign-off
+   * - R5
+     - A COMMIT deferred to the next block start and followed by a tap write let the read-modify-write land on the
+       bank that had just become active, against the filter's reads.
+     - serious
+     - Tap access only while ``FROZEN`` with no UPDATE or COPY block in progress; the COMMIT write completes only
+       after the swap.
+     - bench run ``modes``: COMMIT during HOLD blocks, then tap reads and writes at several offsets
+   * - R6
+     - The block boundary was written as one event, although a block's last reads and writes overlap the next
+       block's first words by up to seven cycles.
+     - minor
+     - Mode, bank, step and qualification travel with each word, and each side switches when word 0 reaches it.
+     - bench runs ``workload`` and ``modes`` with back-to-back UPDATE, COPY and HOLD blocks
+   * - R7
+     - ``FREEZE`` set with the stream idle never reached ``FROZEN``, so every tap access failed until traffic
+       resumed.
+     - minor
+     - ``FROZEN`` is set at any edge where ``FREEZE`` is 1 and no block is in progress; the interface document
+       states what the idle banks then hold.
+     - bench run ``modes``: freeze and readback with the stream idle
+   * - R8
+     - Qualifying the history by three complete blocks since reset paired an interrupted block's error with older
+       samples, and used errors made with the taps from before a COMMIT.
+     - minor
+     - A valid flag for each history bank, set by a complete write, cleared by reset, by an interrupted write and
+       by COMMIT.
+     - bench run ``frames``: an interrupted block and the three blocks whose errors pair with it
+   * - R9
+     - A tap of 32760 to 32767 rounds to 2048 and wraps to -2048 in 12 bits.
+     - minor
+     - The filter tap is saturated to +-2047.
+     - bench run ``taps`` with +32767, -32768 and 32760 to 32767
+   * - R10
+     - The step was stated as zero for unqualified words, the gradient used the conjugate of the tap, step 15 moved
+       taps one way, step 14 rounded ties with a bias, and the history half of each sub-filter was not stated.
+     - minor
+     - Zero delta for unqualified words; conj(q_(j-3)); ties away from zero; step 15 stops the update; the routing
+       table of inputs, history halves and errors.
+     - model unit cases at steps 0, 14 and 15 and at ties; bench runs ``taps`` and ``workload`` with distinct taps
+       in all four sub-filters
+   * - R11
+     - One lane cannot carry 256-word blocks with no ready and no gaps.
+     - minor
+     - The plan states that a one-lane build would take 512 cycles a block and is not made.
+     - none needed, ``LANES`` = 2
+   * - R12
+     - M7, the top's only signal layer over the partitions, is vertical, so error pins outside the north channel
+       could not reach their registers, and the spine was sized without the routing past the inner history banks.
+     - minor
+     - Error pins within the north channel's span; the spine height from the first synthesis's pin counts, 50 um
+       at least.
+     - floorplan check in CI; global-route overflow of the top
+   * - R13
+     - Hold at the fast corner into the 12 SRAMs needs about 20 ps of padding on each of their 888 input pins.
+     - minor
+     - Area allowance in the floorplan.
+     - sign-off hold at the fast corner on both levels
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``FROZEN`` already set (a freeze with the stream idle, or a core reset), the next block was a COPY
+       block, which wrote the old active taps over taps that software had just loaded.
+     - serious
+     - A block is a COPY block only while ``FROZEN`` is clear.
+     - bench run ``modes``: freeze while idle, load, restart the stream before COMMIT
+   * - S2
+     - ``FROZEN`` was never set when the stream stopped after a freeze, or after an interrupted COPY block, and a
+       COMMIT waited for a block start that might never come.
+     - serious
+     - ``FROZEN`` whenever ``FREEZE`` is 1 and no block is in progress; every block, HOLD and interrupted ones
+       included, ends 7 edges after its last word; COMMIT swaps at the next block start or when no block is in
+       progress; an interrupted COPY block is followed by COPY again.
+     - bench run ``modes``: freeze during an UPDATE block with the stream stopping after it; COMMIT with the stream
+       stopped; interrupted COPY
+   * - S3
+     - The top's IR-drop analysis gave the four partitions no current, so both levels could pass at 1% each while
+       the real drop was above 2%.
+     - serious
+     - At the top each partition instance draws its own workload power, SRAMs included; sign-off takes a hardened
+       block's power from its own run unless the configuration gives ``macro_mw``.
+     - sign-off ``ir`` at the top (not run yet; the top is placed but not routed)
+   * - S4
+     - A head-valid flag set at a block's last write came after the next block's first reads, and one cleared by
+       an interruption let a later block read a bank with writes still pending.
+     - serious
+     - The port rule of the head buffer, which needs no flag (plan, Head buffer).
+     - partition assertions; bench run ``frames``: UPDATE block, a block interrupted after one word, a new block
+       one cycle later
+   * - S5
+     - A COMMIT swap at a block start cleared the history flags before the previous block's last history write set
+       its own flag, so an error made with the old taps qualified against the new ones.
+     - minor
+     - The flags are set when a block completes at the ingress and cleared by the swap at a later edge; the clear
+       wins if both meet.
+     - bench run ``modes``: COMMIT with blocks back to back and ``FREEZE`` cleared 50 cycles after the swap
+
+The budgets that the first reading recomputed and found to hold: about 200 ps left for the error input's wire to
+its register, about 390 ps for the spectrum input, about 350 ps for the spectrum output, about 640 ps from the SRAM
+read to the tap register after the 240 ps access, five cycles from the error pins to the tap written, a partition
+utilization of 51.5% at 132 x 66 um, partition pins at about 0.23 um pitch and south-edge pins at about 0.11 um
+pitch.

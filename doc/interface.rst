@@ -1,0 +1,427 @@
+Interface
+=========
+
+The slice ``fdeq_slice`` filters a stream of frequency-domain blocks with a 2x2 matrix of complex taps for each of
+its 512 bins and adapts the taps from an error spectrum. This document gives what is seen at the ports and in the
+registers, fully enough to verify the slice from. The partition ``fdeq_subfilter`` is an internal level and its
+ports are given in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0625 GHz (941 ps). Every port except the APB is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin.
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous at the pin.
+
+Each reset passes a two-stage synchronizer in its own clock domain and is then applied synchronously. The resets
+are independent and may be asserted and released in any order.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 4 rising edges of ``clk``, and ``presetn`` for at least 4 rising edges of
+``pclk``. Two edges are taken by the synchronizer. The synchronous reset then lasts at least two edges, and every
+control flip-flop takes its reset value at the first of them, because the clock gates are forced on while their
+domain's reset is asserted. Datapath registers have no reset. The APB-to-core handshake needs no longer reset,
+because each side recovers from a reset of the other (see `Register access`_).
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core reset is asserted, and on the first three rising edges of ``clk`` after ``rst_n`` rises,
+spectrum and error words are ignored. A block may start on the fourth rising edge after ``rst_n`` rises or later.
+``spec_out_valid`` is low while the core is in reset and until the first word accepted after it reaches the output.
+
+A core reset returns every pipeline, counter, bank state and the history ring to their reset state. Afterwards the
+core is frozen (``FROZEN`` = 1) with ``LOADED`` = 0, so every block is a HOLD block whatever ``FREEZE`` holds,
+and the sticky bit ``CORE_RESET`` is set. The tap banks keep their contents, which are undefined to software:
+software loads the idle bank, writes ``COMMIT`` and then clears ``FREEZE``. ``STEP`` returns to its reset value.
+
+Core register accesses (``COMMIT``, ``STATUS``, ``STEP`` and the taps) end with ``apb_pslverr`` while the core is
+in reset, and also while the reset is still seen in the APB domain, which can last up to 4 cycles of ``pclk`` after
+``rst_n`` rises. An access that was in the core when the core reset was asserted ends with ``apb_pslverr``; a tap
+write among them may or may not have been written, which does not matter because ``LOADED`` is cleared.
+``CTRL`` is served normally throughout.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset returns the APB register file to its reset values, so ``FREEZE`` becomes 1 and the core freezes at
+its next block start (a COPY block if it is adapting, see `Bank protocol`_). The core itself, its ``STEP``,
+``STATUS`` and banks are unchanged. While the APB reset is asserted, and for the two cycles of ``pclk`` after
+``presetn`` rises that the synchronizer takes, ``apb_pready`` is low and no transfer is accepted. A core access that
+had already reached the core when ``presetn`` was asserted is completed in the core; one that had not is dropped.
+An access started in the first cycle after the APB reset ends is held with ``apb_pready`` low until the core has
+finished any access from before the reset, and is then served normally.
+
+Spectrum ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``spec_in_valid``
+     - in
+     - 1
+     - Word present on ``spec_in_data``
+   * - ``spec_in_first``
+     - in
+     - 1
+     - First word of a block; read only with ``spec_in_valid``
+   * - ``spec_in_data``
+     - in
+     - 80
+     - Four complex 10-bit samples
+   * - ``spec_out_valid``
+     - out
+     - 1
+     - Word present on ``spec_out_data``
+   * - ``spec_out_first``
+     - out
+     - 1
+     - First word of a block
+   * - ``spec_out_data``
+     - out
+     - 80
+     - Four complex 10-bit samples
+
+A word holds sample s = 0 to 3 at ``data[20s+19:20s]``, with the real part in ``[20s+9:20s]`` and the imaginary
+part in ``[20s+19:20s+10]``, both two's complement. The samples are X bin 2k, X bin 2k+1, Y bin 2k and Y bin 2k+1
+for word k. The output word has the same layout, with the X output polarization in samples 0 and 1 and Y in
+samples 2 and 3.
+
+Framing
+~~~~~~~
+
+A block is 256 words with ``spec_in_valid`` high on consecutive rising edges, the first of them with
+``spec_in_first`` high. Word k carries bins 2k and 2k+1. Blocks may be separated by any number of idle cycles,
+including none. At each edge with ``spec_in_valid`` high:
+
+* ``spec_in_first`` high starts a new block with word 0. A block that had not reached word 255 is interrupted.
+* ``spec_in_first`` low inside a block gives the next word of that block. Word 255 completes the block.
+* ``spec_in_first`` low outside a block (after word 255 or after an interruption) is a stray word. It is dropped
+  and sets ``SPEC_FRAME``.
+
+``spec_in_valid`` low inside a block interrupts it. An interrupted block sets ``SPEC_FRAME``. Its words are
+filtered and sent out as usual, its update writes take place for the words received, but it makes no bank swap,
+and the history ring still advances past it.
+
+Each accepted word leaves on ``spec_out_*`` 9 cycles after it was sampled: the word sampled at edge n is driven
+from edge n+9, so a receiver samples it at edge n+10. ``spec_out_first`` marks word 0 of each block. While
+``spec_out_valid`` is low, ``spec_out_first`` and ``spec_out_data`` are 0. The stream is never stalled, so one
+block every 256 cycles is accepted and delivered.
+
+Filter
+~~~~~~
+
+For each bin b the outputs are
+
+    out_x[b] = h_xx[b] * x[b] + h_xy[b] * y[b]
+
+    out_y[b] = h_yx[b] * x[b] + h_yy[b] * y[b]
+
+using the taps of the active bank of each sub-filter. Each tap part (16 bits, 1.0 = 2^13) is first rounded by 4
+LSBs and saturated to -2047 to +2047 (the filter tap). Each complex product is exact (23-bit parts). The two
+products of an output are added, rounded by 9 LSBs and saturated to -512 to +511. Rounding here and at the history
+means round half up: add half an LSB of the result, then shift right arithmetically.
+
+Error port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``err_in_valid``
+     - in
+     - 1
+     - Error word present
+   * - ``err_in_first``
+     - in
+     - 1
+     - First word of an error block; read only with ``err_in_valid``
+   * - ``err_in_data``
+     - in
+     - 56
+     - Four complex 7-bit error samples at ``data[14s+13:14s]``, real part low: e_x bin 2k, e_x bin 2k+1,
+       e_y bin 2k, e_y bin 2k+1
+
+Error block j-3 belongs to spectrum block j. Its word k must be on the pins exactly two cycles after word k of
+spectrum block j, with ``err_in_first`` on word 0: the error word of spectrum word k is sampled at edge n+2 when
+that spectrum word is sampled at edge n. This edge is the word's error slot.
+
+* At the slot of word 0, ``err_in_valid`` and ``err_in_first`` both high align the error block. ``err_in_valid``
+  high with ``err_in_first`` low there is a misaligned word: it sets ``ERR_FRAME`` and leaves the block unaligned.
+  ``err_in_valid`` low leaves the block unaligned and sets nothing.
+* ``err_in_first`` high with ``err_in_valid`` at any other edge sets ``ERR_FRAME``, and the rest of the current
+  block, if any, is unaligned.
+* Error words in cycles that are not a slot are otherwise ignored.
+
+Error word k is qualified when ``err_in_valid`` is high at its slot, its block is aligned, and the history bank
+that holds spectrum block j-3 is valid (see `History`_). An unqualified word gives a zero delta.
+
+Update
+~~~~~~
+
+In an UPDATE block, each sub-filter pq writes every word of its idle bank with
+
+    h_pq[b] <- h_pq[b] + delta,   delta = round(e_p[b] * conj(q_(j-3)[b]) * 2^-step_pq)
+
+where h_pq[b] is the tap that the filter used for the same bin in this block, e_p is the error of output
+polarization p (x for ``xx`` and ``xy``, y for ``yx`` and ``yy``), q_(j-3) is the 8-bit history sample of input
+polarization q, and the product is exact. The rounding is to the nearest integer at the tap LSB, with ties away
+from zero. Step 15 gives a zero delta for that sub-filter (the words are still written). Each new tap part is
+saturated to -32768 to +32767. The delta is zero for an unqualified word and in a COPY block. The latency from the
+error pins to the tap written is 5 cycles: the error word sampled at edge n is written into the bank at edge n+5.
+
+History
+~~~~~~~
+
+Each input sample is rounded by 2 LSBs (round half up) and saturated to 8 bits, -128 to +127, and kept for four
+blocks in a ring of four history banks. Block j, counted from 0 at the first block after a core reset and
+including interrupted blocks, is written to bank j mod 4, and during block j bank (j+1) mod 4, which holds block
+j-3, is read for the error. Each bank has a valid flag:
+
+* cleared by a core reset, by every COMMIT swap, and when a block starts writing the bank,
+* set when that block completes (its word 255 is accepted), so an interrupted block leaves it clear.
+
+A COMMIT swap clears all four flags after any flag that a completing block sets in the same or an earlier cycle,
+so the three blocks that start with or after the swap see no qualified error. The flag that qualifies block j's
+errors is the one of bank (j+1) mod 4 as it is when block j starts.
+
+Bank protocol
+-------------
+
+Each sub-filter has two banks of 512 taps. At any time one bank is active, read by the filter, and the other is
+idle, written by the update or by software. Where this section speaks of the banks, the four sub-filters act
+together.
+
+The core keeps three flags, readable in ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Reset
+     - Meaning
+   * - ``LOADED``
+     - 0
+     - The active banks hold taps that software has committed. Set by COMMIT, cleared only by a core reset.
+   * - ``FROZEN``
+     - 1
+     - The idle banks may be read and written by software. Cleared when an UPDATE block starts.
+   * - ``CORE_RESET``
+     - 1
+     - Sticky: a core reset has taken place since software last cleared the bit.
+
+A block is in progress from the edge that samples its word 0 until the edge that writes its last word into the
+banks, 7 edges after the edge that samples its last word. This holds for every mode and for interrupted blocks.
+
+Block modes
+~~~~~~~~~~~
+
+At each block start the core chooses the block's mode from ``FREEZE`` (as synchronized into the core clock at that
+edge) and its flags. The first row that applies is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - When
+     - Filter
+     - Update
+     - When the block completes
+   * - UPDATE
+     - ``FREEZE`` = 0 and ``LOADED`` = 1
+     - active bank
+     - writes every word of the idle bank
+     - the banks swap
+   * - COPY
+     - ``FREEZE`` = 1 and ``FROZEN`` = 0
+     - active bank
+     - writes every word of the idle bank with a zero delta
+     - the banks swap and ``FROZEN`` is set
+   * - HOLD
+     - otherwise
+     - active bank
+     - none
+     - nothing
+
+An UPDATE block clears ``FROZEN`` when it starts. ``FROZEN`` is also set at any edge where ``FREEZE`` is 1 and no
+block is in progress, so a freeze with the stream idle, or after the stream stops, takes effect at once. In that
+case, when the last block was an UPDATE block, the idle banks hold the taps from one update earlier than the
+active ones. After a COPY block both banks hold the same taps. A COPY block that is interrupted makes no swap and
+leaves ``FROZEN`` clear, so the next block is a COPY block again. With ``FROZEN`` already set, a block is never a
+COPY block, so taps that software has loaded into the idle banks are never overwritten before COMMIT.
+
+The mode, bank choice, step and qualification travel with each word through the pipeline, so the last words of a
+block and the first words of the next one may be in flight together and each uses its own block's values.
+
+COMMIT
+~~~~~~
+
+Writing 1 to ``COMMIT`` is accepted only while ``FROZEN`` is 1; otherwise the write ends at once with
+``apb_pslverr`` and has no effect. An accepted COMMIT is pending until the next block start, or until an edge at
+which no block is in progress, whichever comes first. At that edge the banks of all four sub-filters swap,
+``LOADED`` is set, and the four history valid flags are cleared. A block that starts at that edge already uses the
+new active banks. The APB write completes only after the swap, so it can last up to a block and 8 cycles. A
+COMMIT that has reached the core is applied even if an APB reset ends the transfer; a core reset drops it.
+
+Tap access
+~~~~~~~~~~
+
+The taps are read and written one at a time through the APB window (see `Registers`_). An access always takes the
+idle bank of its sub-filter. The core accepts it only while ``FROZEN`` is 1 and no UPDATE or COPY block is in
+progress; the access then completes, with ``apb_pready`` low until it is done. Otherwise, and while the core is in
+reset, it ends with ``apb_pslverr``, a write has no effect and a read returns 0. A read returns the tap; a write
+replaces one tap and leaves the other tap of the same bank word unchanged.
+
+HOLD blocks may run during an access, since they read only the active banks. If ``FREEZE`` has been cleared while
+``FROZEN`` is still 1 (after COMMIT, with the stream idle), an access is still accepted, and the first UPDATE block
+then overwrites the idle banks, the accessed tap included. An access accepted at the edge before that block's
+first word completes before the block's first write.
+
+Resources where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Block completion and block start at the same edge
+     - Cannot happen: word 255 and word 0 of the next block are sampled at different edges.
+   * - COMMIT pending and a block start
+     - The swap is made at that edge and the starting block uses the new active banks and sees cleared history flags.
+   * - COMMIT swap and a history flag set by a completing block
+     - The clear wins.
+   * - ``FREEZE`` changing near a block start
+     - The block takes the value that the synchronizer gives at its start edge; either value is a valid outcome.
+   * - ``STEP`` written during a block
+     - The block keeps the steps taken at its start; the new value applies from the next block start.
+   * - Write-one-to-clear of a sticky bit and a new event at the same edge
+     - The bit stays set.
+   * - Tap access and the filter
+     - Never on one bank: the filter reads the active bank, the access the idle one.
+   * - Tap access and update writes
+     - Never together: the access is refused while an UPDATE or COPY block is in progress.
+   * - The update's last writes of a block and the filter's first reads of the next block
+     - On one bank after a swap. The write takes the bank, and the filter takes words 0 to 3 from the head buffer
+       (see the plan). Seen from the ports, the filter always uses the tap that the previous block wrote.
+
+Registers
+---------
+
+APB3, 32-bit data, byte addresses on ``apb_paddr[15:0]``; ``apb_paddr[1:0]`` are ignored. Accesses to ``CTRL`` and
+reads of ``COMMIT`` are served in the APB clock domain without wait states. All other registers are in the core
+clock domain, reached through a request and acknowledge handshake, and the access holds ``apb_pready`` low until
+the core answers (a few cycles of ``pclk``; COMMIT can take longer). ``apb_pslverr`` is valid with ``apb_pready``.
+``apb_prdata`` is 0 except in the cycle that completes a read. An address not listed ends with ``apb_pslverr``,
+reads 0 and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``CTRL``
+     - 0 ``FREEZE``
+     - RW
+     - 1
+     - Freeze adaptation at the next block start. Reset by the APB reset only.
+   * - 0x0004
+     - ``COMMIT``
+     - 0 ``COMMIT``
+     - W
+     - 0
+     - Write 1 to swap the banks (see `COMMIT`_). Writing 0 has no effect. Reads 0.
+   * - 0x0008
+     - ``STATUS``
+     - 0 ``FROZEN``, 1 ``LOADED``
+     - R
+     - 1, 0
+     - Live flags of the core.
+   * -
+     -
+     - 8 ``CORE_RESET``, 9 ``SPEC_FRAME``, 10 ``ERR_FRAME``
+     - R, W1C
+     - 1, 0, 0
+     - Sticky: a core reset; an interrupted spectrum block or a stray word; a misaligned error word.
+   * - 0x000C
+     - ``STEP``
+     - 3:0 ``STEP_XX``, 7:4 ``STEP_XY``, 11:8 ``STEP_YX``, 15:12 ``STEP_YY``
+     - RW
+     - 0xFFFF
+     - Step of each sub-filter, 0 to 15. Reset by the core reset only.
+   * - 0x8000 to 0x9FFC
+     - ``TAP``
+     - 15:0 real, 31:16 imaginary
+     - RW
+     - undefined
+     - Tap of sub-filter ``apb_paddr[12:11]`` (0 xx, 1 xy, 2 yx, 3 yy), bin ``apb_paddr[10:2]``, in its idle bank.
+
+Unused bits read 0 and ignore writes.
+
+Register access
+~~~~~~~~~~~~~~~
+
+A core access is passed to the core by a four-phase handshake: the APB side raises a request with the address and
+data held stable, the core acts and raises an acknowledge with the read data and error, and both return low before
+the next access. The core acts on a request only after it has seen the request low once since its own reset, so a
+request left high across a core reset is answered with an error and not carried out. The APB side waits for the
+acknowledge to return low before it raises a new request, also after an APB reset.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; held low in functional operation
+   * - ``scan_in``
+     - in
+     - 10
+     - Chains 0 to 9
+   * - ``scan_out``
+     - out
+     - 10
+     - Chains 0 to 9
+
+Chains 0 to 7 run through the four sub-filters (two each: xx 0 and 1, xy 2 and 3, yx 4 and 5, yy 6 and 7), chain 8
+holds the top's core-clock flip-flops and chain 9 its APB-clock flip-flops. The flip-flops are mux-D with an
+inverting output, so each chain inverts. In shift mode both clocks run at 10 ns. The chains are inserted after
+placement; in the RTL the scan outputs are 0.
