@@ -1,0 +1,15 @@
+# synthesis and place and route programs
+SYNTH_EXE ?= $(shell command -v gatesyn)
+OPENROAD_EXE ?= $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# synthesis
+# $(1) design, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder
+define run_synthesis
+	mkdir -p $(5) $(5)/stages
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RC=$(CURDIR)/flow/asap7_rc.tcl \
+	SYNTH_NETLIST=$(4) SYNTH_REPORTS=$(5) SYNTH_STAGES=$(5)/stages TMPDIR=/tmp \
+	$(SYNTH_EXE) --run-record $(5)/synth_record.json tools/synth.tcl 2>&1 | tee $(5)/synth.log; \
+	test $${PIPESTATUS[0]} -eq 0
+endef
