@@ -1,0 +1,47 @@
+export DESIGN_NAME = fdeq_subfilter
+export DESIGN_NICKNAME = fdeq_subfilter
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/fdeq_subfilter/synth/fdeq_subfilter.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fdeq_subfilter.func.sdc
+
+# libraries and macros
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/asap7_rc.tcl
+
+# floorplan
+# 1114 um2 of cells after the scan swap and 1404 um2 of tap banks start at 52% of the core
+export DIE_AREA = 0 0 100.44 51.30
+export CORE_AREA = 1.08 1.08 99.36 50.22
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export BANK_GAP = 28.0
+export EDGE_REGISTER_ROWS = 16
+export PIN_EDGE = bottom
+export PIN_SPAN = right
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5 M3
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 2
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# timing repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

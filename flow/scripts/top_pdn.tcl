@@ -1,0 +1,36 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# In the spine and channels the grid is the partition's own: M1 and M2 rails, M5 and M6 straps.
+# M7 straps then cross the whole die, partitions included, under an M8 and M9 mesh that the
+# bumps feed.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The cut pitches keep the V6 and V8 arrays at the spacing that the rule deck wants, which the
+# default arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# Their supply pins are M6 straps, which the M7 straps above join.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fdeq_subfilter
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# history banks
+# The banks' M4 supply rails join the M5 straps that cross them.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid banks -layers {M4 M5}
