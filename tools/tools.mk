@@ -13,3 +13,5 @@ define run_synthesis
 	$(SYNTH_EXE) --run-record $(5)/synth_record.json tools/synth.tcl 2>&1 | tee $(5)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 endef
+
+include tools/eqcheck.mk
