@@ -5,6 +5,8 @@ THREADS ?= 8
 DESIGNS := fdeq_subfilter
 DESIGN ?= fdeq_subfilter
 FLOW_VARIANT ?= base
+BUILD ?= build
+CI_BUILD = build/ci
 
 include tools/tools.mk
 
@@ -33,32 +35,56 @@ SYNTH_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_FOLDER)/asap7sc7p5t
 SYNTH_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS *+\{0,1\}= *//p' $(PLATFORM_DIR)/config.mk) \
                  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
+# libraries by corner
+# The kit has a second, newer RVT FF file of the SIMPLE cells (250407); the 21xxxx and 22xxxx files are the
+# set that the platform itself lists. The tap banks have a typical view only, used at every corner.
+corner_tag_slow = SS
+corner_tag_typical = TT
+corner_tag_fast = FF
+corner_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_FOLDER)/asap7sc7p5t_*_$(vt)_$(corner_tag_$(1))_nldm_2[12]*.lib*)) \
+              $(LIB_FOLDER)/fakeram_256x64.lib
+
 # sources
 fdeq_subfilter_SOURCES = rtl/fdeq_pkg.sv rtl/fdeq_clock_gate.sv rtl/fdeq_sram_256x64.sv \
                          rtl/fdeq_sf_banks.sv rtl/fdeq_sf_filter.sv rtl/fdeq_sf_update.sv \
                          rtl/fdeq_sf_tap_access.sv rtl/fdeq_subfilter.sv
 
 # stage folders
-synth_dir = build/$(1)/synth
-results_dir = $(CURDIR)/build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
-reports_dir = $(CURDIR)/build/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
+synth_dir = $(BUILD)/$(1)/synth
+results_dir = $(CURDIR)/$(BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+reports_dir = $(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
+flow_sdc = $(BUILD)/$(1)/flow.sdc
 
 # the stock flow, from the netlist of synthesis on
+# Each target runs its stages anew (the flow's do- targets), because make does not remake them on account of
+# the netlist passed with -o.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
        PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
        OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(shell command -v yosys) PROJECT_ROOT=$(CURDIR) \
        -o $(call results_dir,$(1))/1_2_yosys.v -o $(call results_dir,$(1))/1_2_yosys.sdc
+
+# flow constraints
+# Synthesis and layout read the func constraints with scan_en left free, so that shift paths are timed at the
+# functional period and get hold repair. Sign-off holds scan_en in each of its modes.
+SCAN_EN_NOTE = \# scan_en is held low here, and the flow leaves it free so that shift paths get hold repair
+SCAN_EN_CASE = set_case_analysis 0 [get_ports scan_en]
+without_scan_en_case = grep -vxF -e '$(SCAN_EN_NOTE)' -e '$(SCAN_EN_CASE)'
+
+$(BUILD)/%/flow.sdc: constraints/%.func.sdc
+	mkdir -p $(@D)
+	grep -qxF '$(SCAN_EN_CASE)' $< || { echo "$< holds no case analysis on scan_en" >&2; exit 1; }
+	{ echo "# written from $< by make without holding scan_en low"; $(without_scan_en_case) $< | cat -s; } > $@
 
 # synthesis
 .PHONY: synth $(addprefix synth-,$(DESIGNS))
 synth: synth-$(DESIGN)
 
-$(addprefix synth-,$(DESIGNS)): synth-%: $(PLATFORM_STAMP)
-	$(call run_synthesis,$*,$($*_SOURCES),constraints/$*.func.sdc,$(call synth_dir,$*)/$*.v,$(call synth_dir,$*))
+$(addprefix synth-,$(DESIGNS)): synth-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
+	$(call run_synthesis,$*,$($*_SOURCES),$(call flow_sdc,$*),$(call synth_dir,$*)/$*.v,$(call synth_dir,$*))
 	mkdir -p $(call results_dir,$*)
 	cp $(call synth_dir,$*)/$*.v $(call results_dir,$*)/1_2_yosys.v
-	cp constraints/$*.func.sdc $(call results_dir,$*)/1_2_yosys.sdc
+	cp $(call flow_sdc,$*) $(call results_dir,$*)/1_2_yosys.sdc
 	flow/count_cells.py $(call synth_dir,$*)/$*.v $(LIB_FOLDER) | tee $(call synth_dir,$*)/cell_count.txt
 
 # floorplan and placement
@@ -68,17 +94,79 @@ place: place-$(DESIGN)
 
 $(addprefix floorplan-,$(DESIGNS)): floorplan-%: $(PLATFORM_STAMP)
 	test -f $(call results_dir,$*)/1_2_yosys.v || { echo "run make synth-$* first" >&2; exit 1; }
-	$(call ORFS,$*) floorplan
+	$(call ORFS,$*) do-1_synth do-floorplan
 	STAGE_ODB=$(call results_dir,$*)/2_floorplan.odb STAGE_DEF=$(call results_dir,$*)/2_floorplan.def \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
 
 $(addprefix place-,$(DESIGNS)): place-%: floorplan-%
-	$(call ORFS,$*) place
-	STAGE_ODB=$(call results_dir,$*)/3_place.odb STAGE_DEF=$(call results_dir,$*)/3_place.def \
+	$(call ORFS,$*) do-place
+	$(call stage_def,$*,3_place)
+	$(call stage_report,$*,3_place,slow)
+
+# stage outputs
+# Each stage leaves its database, a DEF of it and a timing report for each corner that it repairs.
+define stage_def
+	STAGE_ODB=$(call results_dir,$(1))/$(2).odb STAGE_DEF=$(call results_dir,$(1))/$(2).def \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
-	STAGE=3_place DESIGN_NAME=$* PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(call results_dir,$*) \
+endef
+
+define stage_report
+	STAGE=$(2) CORNER_NAME=$(3) CORNER_LIBS="$(call corner_libs,$(3))" RESULTS_DIR=$(call results_dir,$(1)) \
+	FLOW_SDC_FILE=$(call flow_sdc,$(1)) LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
-	    flow/scripts/report_stage.tcl 2>&1 | tee $(call reports_dir,$*)/3_place_timing.log
+	    flow/scripts/report_stage.tcl 2>&1 | tee $(call reports_dir,$(1))/$(2)_$(3).log
+endef
+
+# clock tree, routing and the final layout
+# Each stage starts from the database that the stage before it left.
+.PHONY: cts route final $(addprefix cts-,$(DESIGNS)) $(addprefix route-,$(DESIGNS)) $(addprefix final-,$(DESIGNS))
+cts: cts-$(DESIGN)
+route: route-$(DESIGN)
+final: final-$(DESIGN)
+
+$(addprefix cts-,$(DESIGNS)): cts-%: $(PLATFORM_STAMP)
+	test -f $(call results_dir,$*)/3_place.odb || { echo "run make place-$* first" >&2; exit 1; }
+	$(call ORFS,$*) do-cts
+	$(call stage_def,$*,4_cts)
+	$(call stage_report,$*,4_cts,slow)
+	$(call stage_report,$*,4_cts,fast)
+
+$(addprefix route-,$(DESIGNS)): route-%: $(PLATFORM_STAMP)
+	test -f $(call results_dir,$*)/4_cts.odb || { echo "run make cts-$* first" >&2; exit 1; }
+	$(call ORFS,$*) do-route
+	$(call stage_def,$*,5_1_grt)
+	$(call stage_report,$*,5_1_grt,slow)
+	$(call stage_report,$*,5_1_grt,fast)
+	$(call stage_def,$*,5_route)
+	$(call stage_report,$*,5_route,slow)
+	$(call stage_report,$*,5_route,fast)
+
+$(addprefix final-,$(DESIGNS)): final-%: $(PLATFORM_STAMP)
+	test -f $(call results_dir,$*)/5_route.odb || { echo "run make route-$* first" >&2; exit 1; }
+	$(call ORFS,$*) do-finish do-gds
+	$(call stage_report,$*,6_final,slow)
+	$(call stage_report,$*,6_final,fast)
+
+# partition views
+# LEF and a Liberty view for each corner, each written in a session of its own from the final layout, so
+# that no view takes another corner's delays.
+views_dir = $(BUILD)/$(1)/views
+
+.PHONY: views $(addprefix views-,$(DESIGNS))
+views: views-$(DESIGN)
+
+$(addprefix views-,$(DESIGNS)): views-%: $(PLATFORM_STAMP) constraints/%.func.views.sdc
+	test -f $(call results_dir,$*)/6_final.odb || { echo "run make final-$* first" >&2; exit 1; }
+	mkdir -p $(call views_dir,$*)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; \
+	        typical) echo '$(call corner_libs,typical)';; fast) echo '$(call corner_libs,fast)';; esac)" \
+	    VIEW_ODB=$(call results_dir,$*)/6_final.odb VIEW_SDC=constraints/$*.func.views.sdc \
+	    VIEW_DIR=$(call views_dir,$*) VIEW_NAME=$* LAYER_PARASITICS_FILE=flow/asap7_rc.tcl \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_views.tcl \
+	        2>&1 | tee $(call views_dir,$*)/$$corner.log; \
+	done
 
 # floorplan check
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(DESIGNS))
@@ -88,9 +176,55 @@ $(addprefix check-floorplan-,$(DESIGNS)): check-floorplan-%:
 	CHECK_ODB=$(call results_dir,$*)/3_place.odb CHECK_FLOORPLAN_ODB=$(call results_dir,$*)/2_floorplan.odb \
 	CONFIG=$(CURDIR)/flow/$*/config.mk $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/floorplan_check.tcl
 
-# timing views need constraints without the driving cell that names the slow library
+# constraints, macros and supplies of the placed layout
+.PHONY: check-setup $(addprefix check-setup-,$(DESIGNS))
+check-setup: check-setup-$(DESIGN)
+
+$(addprefix check-setup-,$(DESIGNS)): check-setup-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
+	CHECK_ODB=$(call results_dir,$*)/3_place.odb CHECK_LIBS="$(call corner_libs,slow)" \
+	CHECK_SDCS="$(call flow_sdc,$*) constraints/$*.func.sdc constraints/$*.shift.sdc" \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/setup_check.tcl
+
+# clock cells and SLVT share, on the latest database of a design
+latest_odb = $(lastword $(wildcard $(addprefix $(call results_dir,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+.PHONY: $(addprefix check-clock-cells-,$(DESIGNS)) $(addprefix check-slvt-,$(DESIGNS))
+$(addprefix check-clock-cells-,$(DESIGNS)): check-clock-cells-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
+	test -n "$(call latest_odb,$*)" || { echo "$* has no placed database" >&2; exit 1; }
+	CHECK_ODB=$(call latest_odb,$*) CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(call flow_sdc,$*) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
+
+$(addprefix check-slvt-,$(DESIGNS)): check-slvt-%:
+	test -n "$(call latest_odb,$*)" || { echo "$* has no placed database" >&2; exit 1; }
+	CHECK_ODB=$(call latest_odb,$*) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
+
+# early sign-off
+# Constraints and taps before routing: the partition on its placed DEF, the top on its netlist.
+.PHONY: early-fdeq_subfilter early-fdeq_slice
+early-fdeq_subfilter:
+	test -f $(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/3_place.def || \
+	    { echo "run make place-fdeq_subfilter first" >&2; exit 1; }
+	signoff run signoff/fdeq_subfilter.toml --early $(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/3_place.def
+
+early-fdeq_slice:
+	test -f signoff/fdeq_slice.toml || { echo "signoff/fdeq_slice.toml does not exist yet" >&2; exit 1; }
+	test -f $(BUILD)/fdeq_slice/synth/fdeq_slice.v || { echo "run make synth-fdeq_slice first" >&2; exit 1; }
+	signoff run signoff/fdeq_slice.toml --early $(BUILD)/fdeq_slice/synth/fdeq_slice.v
+
+# ci
+# The partition through placement in its own build folder, held to its constraints, macros, supplies,
+# floorplan and scan targets. make ci-equiv then proves the placed netlist equal to the RTL.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-setup-fdeq_subfilter check-floorplan-fdeq_subfilter \
+	    check-clock-cells-fdeq_subfilter check-slvt-fdeq_subfilter
+
+# timing views need constraints without the driving cell that names the slow library, and with scan_en
+# free as in the flow, so that the view keeps its scan arcs
 constraints/%.views.sdc: constraints/%.sdc
-	{ echo "# generated from $*.sdc by make without its set_driving_cell lines"; grep -v '^set_driving_cell' $<; } > $@
+	{ echo "# generated from $*.sdc by make without its set_driving_cell lines and without holding scan_en low"; \
+	  grep -v '^set_driving_cell' $< | $(without_scan_en_case) | cat -s; } > $@
 
 .PHONY: views-sdc
 views-sdc: $(foreach design,$(DESIGNS),constraints/$(design).func.views.sdc constraints/$(design).shift.views.sdc)

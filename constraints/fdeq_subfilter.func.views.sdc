@@ -1,11 +1,9 @@
-# generated from fdeq_subfilter.func.sdc by make without its set_driving_cell lines
+# generated from fdeq_subfilter.func.sdc by make without its set_driving_cell lines and without holding scan_en low
 # clk
 set period 941.0
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
-
-# scan_en is left free in this mode, so that shift paths are timed and get hold repair in the flow.
 
 # ocv
 set_timing_derate -early -cell_delay 0.95

@@ -1,4 +1,4 @@
-# generated from fdeq_subfilter.shift.sdc by make without its set_driving_cell lines
+# generated from fdeq_subfilter.shift.sdc by make without its set_driving_cell lines and without holding scan_en low
 # clk
 set period 10000.0
 create_clock -name clk -period $period [get_ports clk]

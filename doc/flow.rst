@@ -44,14 +44,68 @@ Stages
    * - ``make floorplan-fdeq_subfilter``
      - ``results/asap7/fdeq_subfilter/base/2_floorplan.odb`` and ``.def``
    * - ``make place-fdeq_subfilter``
-     - ``3_place.odb`` and ``.def``, timing in ``reports/.../3_place_timing.log``
-   * - ``make check-floorplan-fdeq_subfilter``
-     - the floorplan and scan targets, ``N passed, N failed``
+     - ``3_place.odb`` and ``.def``
+   * - ``make cts-fdeq_subfilter``
+     - ``4_cts.odb`` and ``.def``
+   * - ``make route-fdeq_subfilter``
+     - ``5_1_grt.odb``, ``5_route.odb`` and a DEF of each
+   * - ``make final-fdeq_subfilter``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
+   * - ``make views-fdeq_subfilter``
+     - ``views/fdeq_subfilter.lef``, and ``views/fdeq_subfilter_CORNER.lib`` and ``.spef`` for the slow,
+       typical and fast corners
    * - ``make views-sdc``
-     - ``constraints/*.views.sdc``, the constraints for timing views, without ``set_driving_cell``
+     - ``constraints/*.views.sdc``, the constraints for timing views
 
-Every stage uses 8 threads (``THREADS``). The stock flow is called with ``-o`` on the synthesis netlist, so that a
-later call does not synthesize again.
+Each stage target runs its stages of the stock flow anew from the database that the stage before it left, and
+writes a timing report for each corner that it repairs, ``reports/asap7/fdeq_subfilter/base/STAGE_CORNER.log``
+(the slow corner at placement, the slow and fast corners from the clock tree on). Placement and the tree are timed
+with the layer values of the RC section, global routing with its guides and a routed layout by extraction. Every
+stage uses 8 threads (``THREADS``). The stock flow is called with ``-o`` on the synthesis netlist, so that it does
+not synthesize again.
+
+Constraints in the flow
+-----------------------
+
+Sign-off reads ``constraints/fdeq_subfilter.func.sdc`` and ``constraints/fdeq_subfilter.shift.sdc``, which hold
+``scan_en`` at 0 and at 1 by case analysis. Synthesis and the layout flow read ``build/fdeq_subfilter/flow.sdc``,
+which make writes from the ``func`` file without its case analysis on ``scan_en``. The flow therefore times the
+scan enables and the scan inputs at the functional period, and its hold repair covers the shift paths, which have
+no logic between flops. A change to the functional constraints is made once, in the ``func`` file.
+
+The timing views take the ``func`` constraints without ``set_driving_cell`` and with ``scan_en`` free, so that the
+view keeps the arcs of the scan ports for the top. The driving cell would otherwise be counted into every arc of
+the view.
+
+Clock tree
+----------
+
+The tree is built from the kit's BUFx4, BUFx8, BUFx12f and BUFx16f in RVT, and only the nine clock gates of the RTL
+stand between them. Clock wires are estimated on M5.
+
+The tree builder would put the two tap banks on a macro tree of their own, clocked well before the registers that
+feed them. Their clock pins are therefore taken off the clock net before the tree is built
+(``flow/scripts/cts_banks_off.tcl``). Afterwards each bank gets a buffer of its own beside its clock pin, a twin
+of the nearest leaf buffer on the same input net (``flow/scripts/cts_repair.tcl``). A first layout hung the banks
+straight on that leaf net, and the banks' pins and wires slowed its edges to 88 ps at the typical corner, against
+the limit of 60 ps.
+
+The tree step repairs nothing itself (``SKIP_CTS_REPAIR_TIMING``). The same hook then reads the constraints again
+with the tree built, so that the port budgets count from the mean clock arrival of the registers, repairs setup
+and hold at the slow and fast corners and legalizes. Hold is repaired to a margin of 10 ps
+(``HOLD_SLACK_MARGIN``). The banks have a typical view only, so in the flow their clock pins carry a hold
+uncertainty of 20 ps in place of the constraints' 8 ps (``BANK_HOLD_UNCERTAINTY``).
+
+Routing and views
+-----------------
+
+Global routing repairs once more with its own estimates, and the detailed router then runs on M2 to M6. The final
+stage fills the rows, writes the DEF, netlist and SPEF and merges the GDS. The kit has no GDS for
+``fakeram_256x64``, and the platform's ``GDS_ALLOW_EMPTY`` lets the merge leave it as an empty cell.
+
+The views are written from ``6_final.odb`` in one session a corner, each with its own extraction, because a
+session with several corners gives every view the slow clock-to-output. The LEF has every layer that the
+partition uses blocked except at its pins.
 
 Partition floorplan
 -------------------
@@ -83,35 +137,86 @@ the current RTL, 1,041 um2). The plan's outline of 132 x 66 um assumed 22,000 ce
    * - Scan
      - after the floorplan every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive and Vt, with ``SE`` on
        ``scan_en``; after global placement two chains of equal length are stitched nearest first from
-       ``scan_in[i]`` to ``scan_out[i]``
+       ``scan_in[i]`` to ``scan_out[i]``, each ending on a port buffer of its own, since the RTL ties
+       ``scan_out`` low and placement buffers no constant port
 
 The hook scripts (``flow/scripts``) find the banks, flops, boundary registers and pins by query, and read the
 geometry from ``flow/fdeq_subfilter/config.mk``.
 
-Results at placement
---------------------
-
-Slow corner, scan flops and clock gates in, 5% OCV, 28 ps setup uncertainty, ideal clocks, with the layer values of
-the RC section:
+Checks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Cells after synthesis
-     - 7,430 and two tap banks (1,255 flops, 9 clock gates)
-   * - Cells after placement
-     - 8,026
-   * - Utilization after placement
-     - 53.5%
-   * - Setup WNS, TNS
-     - -7.4 ps, -31.1 ps (8 endpoints, all ``write_data`` of the update path)
-   * - Hold WNS at SS
-     - -7.0 ps (repaired after the clock tree)
-   * - SLVT share
-     - 19.5% (26.7% after synthesis)
-   * - Run time
-     - 42 s from the RTL to the placed database
+   * - Command
+     - Check
+   * - ``make check-setup-fdeq_subfilter``
+     - the placed layout against the flow, ``func`` and ``shift`` constraints, each read in a session of its own:
+       a message while reading (a name that matches nothing), and every finding of ``check_setup``
+       (unconstrained endpoints, unclocked registers, missing port delays, loops); the macros inside the core, on
+       the manufacturing grid and apart; legal placement; every supply pin on a supply net of its kind
+   * - ``make check-floorplan-fdeq_subfilter``
+     - the floorplan and scan targets
+   * - ``make check-clock-cells-fdeq_subfilter``
+     - every cell on a clock net, from the clock port to the register and macro clock pins, is an ICG or a BUF,
+       INV or CKINVDC cell of x4 and up
+   * - ``make check-slvt-fdeq_subfilter``
+     - at most 35% of the placed cells are SLVT, without macros, taps and fill
 
-Placement runs no setup repair; the stock flow repairs after the clock tree.
+The last two read the latest database of the partition. Each check prints a line for each item and ends with a
+nonzero status on a miss, or when a file that it needs is missing.
+
+Continuous integration
+----------------------
+
+``make ci-flow`` runs the partition from RTL through placement in ``build/ci``, then the four checks above. It took
+35 s. ``make ci-equiv`` then proves the placed netlist, with the scan flops swapped in and stitched, equal to the
+RTL, with ``scan_en`` held at 0 and the scan outputs taken off both designs. It took 4 s, and only a status of 0
+passes. ``make early-fdeq_subfilter`` runs the early sign-off on the placed DEF of ``build/fdeq_subfilter``
+(``BUILD=build/ci`` for the CI copy), and ``make early-fdeq_slice`` on the top's netlist.
+
+Results by stage
+----------------
+
+Flow constraints, 5% OCV, 28 ps setup and 8 ps hold uncertainty. Slack in ps, at SS for setup and at FF for hold
+from the clock tree on (SS at placement, with ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - SLVT
+   * - placement
+     - 8,028
+     - -6.8
+     - -28.5
+     - -6.9
+     - 19.5%
+   * - clock tree
+     - 8,914
+     - 11.6
+     - 0
+     - 10.0
+     - 20.1%
+   * - global route
+     - 9,098
+     - 10.0
+     - 0
+     - 11.5
+     - 19.9%
+   * - detailed route
+     - 9,098
+     - 22.4
+     - 0
+     - 9.7
+     - 19.9%
+
+Global routing left no overflow (692 tracks over at the first pass, none after its extra iterations), and the detailed
+router ended with no violation. Utilization is 56% after routing. The clock nets hold 85 cells: 76 buffers, the
+two bank buffers among them, and the nine clock gates. The register clock latency at SS is 188 ps and the banks'
+258 ps. From the RTL to the GDS and the views took about a minute.

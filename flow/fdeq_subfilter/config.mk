@@ -3,8 +3,10 @@ export DESIGN_NICKNAME = fdeq_subfilter
 export PLATFORM = asap7
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/fdeq_subfilter/synth/fdeq_subfilter.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/fdeq_subfilter.func.sdc
+# The flow's constraints are the func ones with scan_en free, written by make beside the netlist.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/fdeq_subfilter.v
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export FLOW_SDC_FILE = $(WORK_HOME)/flow.sdc
 
 # libraries and macros
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -37,6 +39,16 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 2
+
+# clock tree
+# The tree step repairs nothing itself. POST_CTS_TCL joins the tap banks to the register tree, reads the
+# constraints again for the port budgets, repairs and legalizes.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_banks_off.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# hold uncertainty at the tap banks' clock pins, in place of the constraints' 8 ps
+export BANK_HOLD_UNCERTAINTY = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,18 +1,35 @@
-# timing at a stage, at the slow corner alone
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
-set results $::env(RESULTS_DIR)
-set library $::env(PLATFORM_DIR)/lib/NLDM
+# timing at a stage, one corner a session
+set stage $::env(STAGE)
+set corner $::env(CORNER_NAME)
+set stage_number [string index $stage 0]
 
-foreach vt {RVT LVT SLVT} {
-    foreach lib [glob $library/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
-        read_liberty $lib
-    }
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
 }
-read_liberty $library/fakeram_256x64.lib
-read_db $results/$stage.odb
-read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
-source $::env(PROJECT_ROOT)/flow/asap7_rc.tcl
-estimate_parasitics -placement
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# parasitics
+# Placement and the tree are estimated from placement, global routing from its guides, and a routed
+# design is extracted.
+if {$stage_number >= 5 && $stage ne "5_1_grt"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+    read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+} elseif {$stage eq "5_1_grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# the port budgets count from the mean clock arrival once the tree is built
+if {$stage_number >= 4} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC_FILE)
+if {$stage_number >= 4} {
+    set_propagated_clock [all_clocks]
+}
 
 # summary
 set block [ord::get_db_block]
@@ -22,15 +39,17 @@ set lvt 0
 set scan 0
 set gates 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match "TAPCELL*" $master]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set name [$master getName]
     incr cells
-    if {[string match "*_SL" $master]} { incr slvt }
-    if {[string match "*_L" $master]} { incr lvt }
-    if {[string match "SDFH*" $master]} { incr scan }
-    if {[string match "ICG*" $master]} { incr gates }
+    if {[string match "*_SL" $name]} { incr slvt }
+    if {[string match "*_L" $name]} { incr lvt }
+    if {[string match "SDFH*" $name]} { incr scan }
+    if {[string match "ICG*" $name]} { incr gates }
 }
 puts "stage $stage"
+puts "corner $corner"
 puts "cells $cells"
 puts "scan_flops $scan"
 puts "clock_gates $gates"
@@ -42,10 +61,23 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set hold_failures 0
+set hold_total 0.0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
+    incr hold_failures
+    set hold_total [expr {$hold_total + [get_property $path slack]}]
+}
+puts [format "hold_tns %.1f" $hold_total]
+puts "hold_failing_endpoints $hold_failures"
+if {$stage_number >= 4} {
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+}
 
 # worst paths
 report_checks -path_delay max -from [all_inputs] -format end -group_path_count 3 -digits 1
 report_checks -path_delay max -to [all_outputs] -format end -group_path_count 3 -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay max -to [all_outputs] -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1

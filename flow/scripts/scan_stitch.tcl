@@ -73,6 +73,21 @@ proc chain_tail {block port net} {
             }
         }
     }
+    # the RTL ties scan_out low, so placement gave it no port buffer: the chain's end gets one of its own
+    if {$sink eq $port} {
+        set name [regsub -all {\W} [$port getName] ""]
+        set buffer [odb::dbInst_create $block [[$block getDb] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+        set port_net [odb::dbNet_create $block ${name}_port]
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}] \
+            [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+        $buffer setPlacementStatus PLACED
+        $port disconnect
+        $port connect $port_net
+        [$buffer findITerm Y] connect $port_net
+        set sink [$buffer findITerm A]
+    }
     $sink disconnect
     $sink connect $net
 
@@ -116,3 +131,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     chain_tail $block [$block findBTerm "scan_out\[$chain\]"] $previous
     utl::info FLW 920 "scan chain $chain: [llength $members] flops"
 }
+
+# supplies of the port buffers added above
+global_connect

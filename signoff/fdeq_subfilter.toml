@@ -1,0 +1,33 @@
+include = "signoff/fdeq_subfilter.limits.toml"
+design = "designs/fdeq_subfilter.json"
+
+[files]
+synth = "build/fdeq_subfilter/synth/fdeq_subfilter.v"
+def = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.def"
+gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdeq_subfilter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_subfilter.shift.sdc"]
+
+# the partition's own budgets: the hub register and the channel outside take 65% of the period
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
