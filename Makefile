@@ -1,1 +1,2 @@
 include Makefile.flow.mk
+include flow/fdeq_slice.mk

@@ -40,13 +40,15 @@ set channel_right [expr { $partition_width + $channel_width }]
 utl::info FLW 912 [format "partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
   $partition_width $partition_height $channel_width $spine_height]
 
-# The inner corners meet at the hub, and every partition's pin edge faces the spine.
-place_macro -macro_name u_sf_xx -location [list 0 $spine_top] -orientation R0 -exact
-place_macro -macro_name u_sf_xy -location [list $channel_right $spine_top] -orientation MY -exact
-place_macro -macro_name u_sf_yx -location [list 0 0] -orientation MX -exact
-place_macro -macro_name u_sf_yy -location [list $channel_right 0] -orientation R180 -exact
-foreach name $partitions {
-  [$block findInst $name] setPlacementStatus FIRM
+# The inner corners meet at the hub, and every partition's pin edge faces the spine. The
+# partitions stand flush with the die, beyond the core's edge row, which place_macro refuses, so
+# they are placed in the database.
+foreach {name orientation x y} [list u_sf_xx R0 0 $spine_top u_sf_xy MY $channel_right $spine_top \
+                                  u_sf_yx MX 0 0 u_sf_yy R180 $channel_right 0] {
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr { round($x * $units) }] [expr { round($y * $units) }]
+  $inst setPlacementStatus FIRM
 }
 
 # span of the partition pins along the spine-facing edge, in the partition's own frame
@@ -66,8 +68,9 @@ foreach mterm [$partition_master getMTerms] {
 utl::info FLW 913 [format "partition pins from %.3f to %.3f um of %.3f" $pin_left $pin_right $partition_width]
 
 # history banks
-# Two banks stand upright on each side of the hub, pins toward it, just outside the span of the
-# partition pins, so the hub's wiring to the partitions passes over standard cells only.
+# Two banks stand upright on each side of the hub, pins toward it, the inner one ending where the
+# span of the partition pins begins, so the hub's wiring to the partitions passes over standard
+# cells only.
 set banks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fakeram_256x64" && [string match *u_hist* [$inst getName]] } {
@@ -84,9 +87,9 @@ set bank_height [expr { [$bank_master getHeight] / $units }]
 
 # Bank corners sit on the M4 tracks vertically and where sites and M5 tracks meet horizontally.
 set bank_y [snap [expr { $spine_bottom + ($spine_height - $bank_height) / 2 }] 0.048 nearest]
-set inner_west [snap [expr { $pin_left - $::env(BANK_CLEARANCE) - $bank_width }] 0.432 down]
+set inner_west [snap [expr { $pin_left - $bank_width }] 0.432 down]
 set outer_west [snap [expr { $inner_west - $::env(BANK_GAP) - $bank_width }] 0.432 down]
-set inner_east [snap [expr { $die_width - $pin_left + $::env(BANK_CLEARANCE) }] 0.432 up]
+set inner_east [snap [expr { $die_width - $pin_left }] 0.432 up]
 set outer_east [snap [expr { $inner_east + $bank_width + $::env(BANK_GAP) }] 0.432 up]
 if { $outer_west < $::env(EDGE_REGISTER_DEPTH) + $halo_x } {
   utl::error FLW 915 "the west banks leave no room for the ingress registers"

@@ -1,9 +1,9 @@
-# Prints the top's die area from the partition's LEF: two partition columns with the channel
-# between them, two partition rows with the spine between them.
+# Prints the top's die or core area from the partition's LEF: two partition columns with the
+# channel between them, two partition rows with the spine between them.
 #
-#   tclsh flow/scripts/top_outline.tcl PARTITION_LEF CHANNEL_LIMIT SPINE_HEIGHT
+#   tclsh flow/scripts/top_outline.tcl die|core PARTITION_LEF CHANNEL_LIMIT SPINE_HEIGHT
 
-lassign $argv lef_file channel_limit spine_height
+lassign $argv area lef_file channel_limit spine_height
 
 set channel [open $lef_file]
 set text [read $channel]
@@ -33,4 +33,10 @@ if { $channel_width <= 0 } {
 set rows [expr { int(ceil((2 * $height + $spine_height) / 0.27 - 1e-6)) }]
 set die_height [expr { $rows * 0.27 }]
 
-puts [format "0 0 %.3f %.3f" $die_width $die_height]
+# The core stops one row short of the die at the top and bottom, so that the rails on its edge
+# rows stay inside the die.
+if { $area eq "core" } {
+  puts [format "0 0.27 %.3f %.3f" $die_width [expr { $die_height - 0.27 }]]
+} else {
+  puts [format "0 0 %.3f %.3f" $die_width $die_height]
+}

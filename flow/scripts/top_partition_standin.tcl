@@ -1,8 +1,6 @@
-# Writes a stand-in LEF and Liberty view of fdeq_subfilter, for floorplanning the top before the
-# partition has its own abstract. The outline is given, the ports come from the partition's RTL,
-# and every pin lies on the south edge, in the east half, with clk at the south-east corner, as
-# for u_sf_xx in orientation R0. The timing figures are estimates, so every result that rests on
-# this view is an estimate too.
+# A stand-in view of fdeq_subfilter for the top's floorplan before the partition has an abstract:
+# the given outline, the RTL's ports on the south edge in its east half with clk at the corner (as
+# u_sf_xx sees them in R0), and estimated timing, so results that rest on it are estimates.
 #
 #   tclsh flow/scripts/top_partition_standin.tcl RTL WIDTH HEIGHT OUTPUT_DIR
 
@@ -81,6 +79,7 @@ file mkdir $output_dir
 
 # abstract
 set lef [open [file join $output_dir fdeq_subfilter.lef] w]
+puts $lef "# stand-in written by flow/scripts/top_partition_standin.tcl"
 puts $lef "VERSION 5.8 ;"
 puts $lef "BUSBITCHARS \"\[\]\" ;"
 puts $lef "DIVIDERCHAR \"/\" ;"
@@ -144,7 +143,10 @@ set output_slew 25
 set input_capacitance 0.6
 set clock_capacitance 4.0
 
-set lib [open [file join $output_dir fdeq_subfilter.lib] w]
+set lib_file [file join $output_dir slow fdeq_subfilter.lib]
+file mkdir [file dirname $lib_file]
+set lib [open $lib_file w]
+puts $lib "/* stand-in written by flow/scripts/top_partition_standin.tcl */"
 puts $lib "library (fdeq_subfilter_standin) {"
 puts $lib "  delay_model : table_lookup;"
 puts $lib "  time_unit : \"1ps\";"
@@ -237,5 +239,9 @@ foreach port $ports {
 puts $lib "  }"
 puts $lib "}"
 close $lib
+
+# The estimate serves both corners.
+file mkdir [file join $output_dir fast]
+file copy -force $lib_file [file join $output_dir fast fdeq_subfilter.lib]
 
 puts "top_partition_standin: [llength $bits] pins, $width x $height um, in $output_dir"

@@ -29,5 +29,3 @@ set_io_pin_constraint -pin_names [get_ports {err_in_valid err_in_first err_in_da
 # apb, scan, resets and pclk in the span of the south channel
 set south [get_ports {rst_n pclk presetn apb_* scan_en scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $south -region bottom:$channel
-
-place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V)

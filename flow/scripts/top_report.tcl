@@ -81,23 +81,20 @@ foreach kind {register logic tap} {
 }
 set own [expr { [dict get $counts register] + [dict get $counts logic] + [dict get $counts tap] }]
 puts $report [format "own cells: %d, of them %d without taps" $own [expr { $own - [dict get $counts tap] }]]
+set logic_cells [expr { $own - [dict get $counts tap] }]
 foreach flavour {R L SL} {
   set count 0
   foreach inst [$block getInsts] {
-    if { [string match *_ASAP7_75t_$flavour [[$inst getMaster] getName]] } {
+    set name [[$inst getMaster] getName]
+    if { [string match *_ASAP7_75t_$flavour $name] && ![string match TAPCELL* $name] } {
       incr count
     }
   }
-  puts $report [format "%-4s share %.3f" ${flavour}VT [expr { double($count) / $own }]]
+  puts $report [format "%-4s share %.3f of the cells without taps" ${flavour}VT [expr { double($count) / $logic_cells }]]
 }
 
 # edge fences and hub registers
 foreach group [$block getGroups] {
-  set distances {}
-  foreach inst [$group getInsts] {
-    lassign [center_um $inst] x y
-    lappend distances [list $x $y]
-  }
   set region [$group getRegion]
   set box [lindex [$region getBoundaries] 0]
   puts $report [format "fence %s: %d cells in %.3f %.3f %.3f %.3f" [$group getName] [llength [$group getInsts]] \
@@ -109,7 +106,21 @@ if { [string match 3_* $::env(STAGE)] } {
   set hub_registers [concat \
     [get_fanin -to [get_pins -of_objects $partitions -filter "direction == input"] -startpoints_only -only_cells] \
     [get_fanout -from [get_pins -of_objects $partitions -filter "direction == output"] -endpoints_only -only_cells]]
+  # the hub reaches from the inner west bank to the inner east bank
+  set hub_left 0
+  set hub_right [expr { [$die dx] / $units }]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
+      lassign [box_um $inst] x1 - x2 -
+      if { $x2 < $hub_x } {
+        set hub_left [expr { max($hub_left, $x2) }]
+      } else {
+        set hub_right [expr { min($hub_right, $x1) }]
+      }
+    }
+  }
   set distances {}
+  set inside 0
   foreach cell $hub_registers {
     set inst [$block findInst [get_full_name $cell]]
     if { $inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] } {
@@ -117,11 +128,15 @@ if { [string match 3_* $::env(STAGE)] } {
     }
     lassign [center_um $inst] x y
     lappend distances [expr { abs($x - $hub_x) + abs($y - $hub_y) }]
+    if { $x > $hub_left && $x < $hub_right } {
+      incr inside
+    }
   }
   set distances [lsort -real $distances]
   set count [llength $distances]
   if { $count > 0 } {
-    puts $report [format "hub registers: %d, distance to the hub median %.1f um, 90%% %.1f um, most %.1f um" $count \
+    puts $report [format "hub registers: %d, %d between the inner banks (x %.1f to %.1f um)" $count $inside $hub_left $hub_right]
+    puts $report [format "  distance to the inner corners: median %.1f um, 90%% %.1f um, most %.1f um" \
       [lindex $distances [expr { $count / 2 }]] [lindex $distances [expr { int(0.9 * $count) }]] [lindex $distances end]]
   }
 
