@@ -52,20 +52,23 @@ core is frozen (``FROZEN`` = 1) with ``LOADED`` = 0, so every block is a HOLD bl
 and the sticky bit ``CORE_RESET`` is set. The tap banks keep their contents, which are undefined to software:
 software loads the idle bank, writes ``COMMIT`` and then clears ``FREEZE``. ``STEP`` returns to its reset value.
 
-Core register accesses (``COMMIT``, ``STATUS``, ``STEP`` and the taps) end with ``apb_pslverr`` while the core is
-in reset, and also while the reset is still seen in the APB domain, which can last up to 4 cycles of ``pclk`` after
-``rst_n`` rises. An access that was in the core when the core reset was asserted ends with ``apb_pslverr``; a tap
-write among them may or may not have been written, which does not matter because ``LOADED`` is cleared.
-``CTRL`` is served normally throughout.
+Core register accesses (a write of 1 to ``COMMIT``, ``STATUS``, ``STEP`` and the taps) end with ``apb_pslverr``
+while the core is in reset, and also while the reset is still seen in the APB domain, which can last up to 4 cycles
+of ``pclk`` after ``rst_n`` rises. A read of ``COMMIT`` or a write of 0 to it is answered at once, with
+``apb_pslverr`` while the core is seen in reset. An access that was in the core when the core reset was asserted
+ends with ``apb_pslverr``, unless the core had already answered it, in which case the answer stands. A tap write
+among them may or may not have been written, which does not matter because ``LOADED`` is cleared. ``CTRL`` is
+served normally throughout.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 An APB reset returns the APB register file to its reset values, so ``FREEZE`` becomes 1 and the core freezes at
 its next block start (a COPY block if it is adapting, see `Bank protocol`_). The core itself, its ``STEP``,
-``STATUS`` and banks are unchanged. While the APB reset is asserted, and for the two cycles of ``pclk`` after
-``presetn`` rises that the synchronizer takes, ``apb_pready`` is low and no transfer is accepted. A core access that
-had already reached the core when ``presetn`` was asserted is completed in the core; one that had not is dropped.
+``STATUS`` and banks are unchanged. From the second rising edge of ``pclk`` after ``presetn`` falls until the
+second rising edge after it rises, which the synchronizer takes, ``apb_pready`` is low and no transfer is accepted.
+A core access that had already reached the core when ``presetn`` was asserted is completed in the core, without an
+answer to the APB side; one that had not is dropped.
 An access started in the first cycle after the APB reset ends is held with ``apb_pready`` low until the core has
 finished any access from before the reset, and is then served normally.
 
@@ -175,8 +178,8 @@ that spectrum word is sampled at edge n. This edge is the word's error slot.
 * At the slot of word 0, ``err_in_valid`` and ``err_in_first`` both high align the error block. ``err_in_valid``
   high with ``err_in_first`` low there is a misaligned word: it sets ``ERR_FRAME`` and leaves the block unaligned.
   ``err_in_valid`` low leaves the block unaligned and sets nothing.
-* ``err_in_first`` high with ``err_in_valid`` at any other edge sets ``ERR_FRAME``, and the rest of the current
-  block, if any, is unaligned.
+* ``err_in_first`` high with ``err_in_valid`` at any other edge sets ``ERR_FRAME``, and that word and the rest of
+  the current block, if any, are unaligned.
 * Error words in cycles that are not a slot are otherwise ignored.
 
 Error word k is qualified when ``err_in_valid`` is high at its slot, its block is aligned, and the history bank
@@ -269,11 +272,17 @@ edge) and its flags. The first row that applies is taken.
      - none
      - nothing
 
-An UPDATE block clears ``FROZEN`` when it starts. ``FROZEN`` is also set at any edge where ``FREEZE`` is 1 and no
+A block completes at the edge that accepts its word 255, and the swap and the setting of ``FROZEN`` in the last
+column take effect at that edge for the choices that follow; the words already in flight keep their own bank
+choice. A COMMIT that is applied at a block start (see `COMMIT`_) is applied first, so that block's mode is chosen
+with ``LOADED`` = 1. An UPDATE block clears ``FROZEN`` when it starts, and a COMMIT or tap access that reaches the
+core at that edge is refused. ``FROZEN`` is also set at any edge where ``FREEZE`` is 1 and no
 block is in progress, so a freeze with the stream idle, or after the stream stops, takes effect at once. In that
 case, when the last block was an UPDATE block, the idle banks hold the taps from one update earlier than the
 active ones. After a COPY block both banks hold the same taps. A COPY block that is interrupted makes no swap and
-leaves ``FROZEN`` clear, so the next block is a COPY block again. With ``FROZEN`` already set, a block is never a
+leaves ``FROZEN`` clear. If the next block starts while the interrupted one is still in progress, it is a COPY
+block again. Otherwise ``FROZEN`` is set when the interrupted block ends, and the idle banks hold the active taps in
+the words that the interrupted block wrote and the taps from one update earlier in the others. With ``FROZEN`` already set, a block is never a
 COPY block, so taps that software has loaded into the idle banks are never overwritten before COMMIT.
 
 The mode, bank choice, step and qualification travel with each word through the pipeline, so the last words of a

@@ -92,7 +92,7 @@ module fdeq_sf_tap_access (
   assign access_bank = bank_q;
   assign access_addr = bin_q[8:1];
 
-  tap_request_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  tap_request_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tap_req |-> !(request_q || read_q || capture_q || write_back_q));
 
 endmodule
