@@ -356,3 +356,387 @@ view only): eight tap banks, two in each partition, and four history banks at th
 of this macro ORs a write into the old word, so the project uses its own model, in which a write replaces the word
 and a read returns the old word. Timing that rests on the macro's typical-only view is an estimate, and sign-off
 derates the macro by 10%.
+
+Sizes
+-----
+
+The first synthesis of each level (slow corner, RVT first, registers kept as written) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells at first synthesis
+     - Flip-flops
+     - Clock gates
+     - Cell area (um2)
+     - Macro area (um2)
+   * - ``fdeq_subfilter``
+     - 22,000
+     - 7,430
+     - 1,255
+     - 9
+     - 1,041
+     - 1,376
+   * - ``fdeq_slice``, own logic
+     - 9,000
+     - 3,105
+     - 889
+     - 4
+     - 454
+     - 2,752
+
+``LANES`` is 2, the largest value that the specification allows and the one nearest the planned sizes. One lane
+would halve the filter and update datapaths, moving the partition further from 22,000 cells, and would miss the
+throughput. The planned sizes were estimates. The design holds no logic beyond its function, so the slice is smaller
+than planned: with taps, scan and repair buffers about 4 x 9,100 + 8,600, some 45,000 placed cells, against about
+97,000 in the requirements. The floorplans are sized from the synthesized area, not from the estimate.
+
+Partition floorplan
+-------------------
+
+The partition is a landscape rectangle of about 2:1. Its core is sized from the synthesized cell area, the scan
+swap and the two tap banks at 52% starting utilization: 1,041 um2 of cells, about 92 um2 more for the scan flops and
+1,404 um2 of banks give a core of 98.28 x 49.14 um and a die of 100.44 x 51.30 um (52.5%). The tap banks sit flush
+against the outer edge (the top of the R0 master), 28 um apart either side of the middle, MY on the left and R0 on
+the right, so their pins face each other. The filter and update datapath lies between and below them, and the
+boundary registers are fenced in a strip of 16 rows along the pin edge. Every pin lies on the spine-facing edge
+(the bottom of the R0 master) in the half nearer the hub (the right half), with ``clk`` at the inner corner. The
+power grid has M1 rails and M5 and M6 straps, with the supply pins on M6.
+
+
+Top floorplan
+-------------
+
+The top is a rectangle of four partitions in a 2x2 array, a horizontal spine between the two rows and a channel
+between the two columns. The partitions stand flush with the outer edges of the die. The core stops one row short
+of the die at the top and bottom, so that the supply rails of its edge rows stay inside the die. Every size below
+is computed by the flow from the partition's abstract, so a new partition outline moves the whole floorplan with
+it.
+
+Outline
+~~~~~~~
+
+With the partition of 100.44 x 51.30 um the die is 212.76 x 152.82 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+     - Pin edge
+   * - ``u_sf_xx``
+     - R0
+     - 0, 101.52
+     - south, east half
+   * - ``u_sf_xy``
+     - MY
+     - 112.32, 101.52
+     - south, west half
+   * - ``u_sf_yx``
+     - MX
+     - 0, 0
+     - north, east half
+   * - ``u_sf_yy``
+     - R180
+     - 112.32, 0
+     - north, west half
+
+The die width is twice the partition width plus the channel. It must be a whole number of sites (0.054 um), so
+that the rows fill the die, and 0.024 um more than a whole number of M5 pitches (0.048 um), so that the pins of the
+mirrored partitions fall on the top's M5 tracks as those of the others do. Both hold at 0.216 um plus a multiple
+of 0.432 um, and the channel is the widest such value within the limit of 12 um, which gives 11.88 um. The die
+height is twice the partition height plus the spine, a whole number of rows (0.27 um).
+
+Spine
+~~~~~
+
+The spine carries the signals between the edge registers, the history banks and the hub. Its height is set by the
+nets that pass the inner history bank on each side, because over a bank only M6 runs horizontally (the bank blocks
+M1 to M4) and beside it M2 and M4 have only the space left between the bank and the partitions.
+
+The inner banks end where the span of the partition pins begins (50.2 um from the outer edge). Only the outer bank's
+nets and the spectrum then pass them, not the partitions' buses. From the first synthesis of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets past the inner bank
+     - West
+     - East
+   * - Outer bank: read data, write data, address, enables, clock
+     - 139
+     - 139
+   * - Spectrum between the edge registers and the hub
+     - 82
+     - 82
+   * - Total from the netlist
+     - 221
+     - 221
+   * - Counted across the bank on the placed top, with reset, scan and buffers
+     - 226
+     - 224
+
+Were the inner banks under the pin span, most of the 586 pins of the two partitions on that side would be reached
+past them, which is where the first estimate of about 700 nets came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Height (um)
+     - Pitch (um)
+     - Tracks
+   * - M6, over the bank
+     - 50.22
+     - 0.064
+     - 670 (784 less the M6 supply straps)
+   * - M4, beside the bank
+     - 8.22
+     - 0.048
+     - 171
+   * - M2, beside the bank
+     - 8.22
+     - six signal tracks a row
+     - 182
+   * - Total
+     -
+     -
+     - 1,023
+
+The nets take 22% of the tracks, so routing does not bind. The bank does: 42 um of bank and 2 um of row keep-out on
+each side need 46 um, and the spine is held to its least height of 50 um. The spine is 50.22 um, the first
+whole number of rows (186) above it, which leaves 4.1 um between each bank and the partition edges. A trial global
+route of the placed top used 21% of M6 and left no overflow past the banks.
+
+Channels
+~~~~~~~~
+
+The south channel takes 110 pins (``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB and scan ports), the north
+one the 58 ``err_in`` pins. On M5 and M7 at two tracks apart (0.096 and 0.128 um) a channel holds 18 pins per um,
+so the south pins need 6.0 um, and 8 um with 1 um kept clear of each partition corner. The channels are 11.88 um
+(see the outline), which also holds the error registers at the north end and the clock entry at the south end.
+
+History banks
+~~~~~~~~~~~~~
+
+The four history banks stand upright in the spine, centred in its height on the M4 tracks, and two on each side of
+the hub. The west ones are mirrored (MY) and the east ones are not (R0), so every bank has its pins toward the hub.
+The outer bank sits 6 um from the inner one, which leaves 2 um of rows between their keep-outs for the outer bank's
+hold buffers and the vias that lift its pins to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_history.u_hist0``
+     - MY
+     - 10.368, 55.392
+   * - ``u_history.u_hist1``
+     - MY
+     - 33.264, 55.392
+   * - ``u_history.u_hist2``
+     - R0
+     - 162.864, 55.392
+   * - ``u_history.u_hist3``
+     - R0
+     - 185.760, 55.392
+
+Pins and edge registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+     - Layers
+   * - west
+     - ``spec_in_*``
+     - the spine, 1 um from the partition corners
+     - M4, M6
+   * - east
+     - ``spec_out_*``
+     - the spine
+     - M4, M6
+   * - north
+     - ``err_in_*``
+     - the north channel, 1 um from the partition corners
+     - M5, M7
+   * - south
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - the south channel
+     - M5, M7
+
+``clk`` is placed on M7 in the middle of the south channel, straight below the hub. The registers that take the
+spectrum and error inputs and the registers that drive the spectrum output are found from the ports by timing
+query and fenced at their edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Registers
+     - Area
+   * - west end of the spine
+     - 82 spectrum input registers
+     - 6 um deep, 277 um2
+   * - east end of the spine
+     - 82 spectrum output registers
+     - 6 um deep, 277 um2
+   * - north end of the north channel
+     - 58 error input registers
+     - 6 um deep, 47 um2
+
+The hub registers, which drive the partition inputs and take their outputs, are left to timing-driven placement,
+which pulls them to the partition pins beside the hub.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch in um)
+     - Where
+   * - M1, M2
+     - rails on the rows
+     - spine and channels
+   * - M5
+     - 0.12, 5.4
+     - spine and channels
+   * - M6
+     - 0.288, 5.4
+     - spine and channels
+   * - M7
+     - 0.544, 5.4
+     - the whole die, joined to the partitions' M6 supply pins
+   * - M8
+     - 2.0, 6.4
+     - the whole die
+   * - M9
+     - 2.0, 8
+     - the whole die, supply pins
+
+Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and those from
+M8 to M9 one of 0.114 um, because the default via arrays break the rule deck's cut spacing there. The history
+banks' M4 rails join the M5 straps that cross them. The M7 straps take about a quarter of M7's tracks, which is the
+only signal layer over the partitions but carries little signal wire (1.5% of its capacity in a trial global route).
+
+The grid is fed from bumps of 16 um on a 40 um pitch, centred on the die, VDD and VSS in a checkerboard: 10 of each on
+this die. Each bump feeds the M9 straps of its net under it at four points 4 um apart, which the flow writes for the
+static IR analysis as ``power_sources.toml`` beside the floorplan database.
+
+The top's share of the drop limit is 1.0%. The strap sizes come from a static analysis of the placed top from these
+feed points, with 13.2 mW for each partition (its 5,150 um2 at 1.6 W/mm2 and its two banks at 2.5 mW) and 2.5 mW
+for each history bank. These powers are estimates, and the analysis puts each macro's current at one point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - M7 at 10.8 um, M8 and M9 straps of 1.6 um at 10 and 8 um
+     - 1.52%
+     - 1.19%
+   * - M7 at 5.4 um
+     - 1.12%
+     - 1.03%
+   * - M7 at 5.4 um, M8 and M9 straps of 2.0 um at 6.4 and 8 um
+     - 0.68%
+     - 0.69%
+
+The worst points are the partitions' current points. The top's own cells see at most 0.49%.
+
+Top scan chains
+~~~~~~~~~~~~~~~
+
+After the floorplan every top flop becomes the SDFH flop of the same drive and Vt, in the same fence. After a
+first placement without the pins, chain 8 takes the flops on ``clk`` and chain 9 those on ``pclk``, each found by
+following its clock net through the clock gates. A chain runs from the south channel to the nearest flop
+not yet taken, and never ends on the first stage of a synchronizer.
+
+Power and clock
+---------------
+
+The supplies are VDD and VSS. The static IR-drop limit of 2% per rail is shared out as 1.0% in each partition and
+1.0% at the top, because the drops of the two levels add. Both analyses count 2.5 mW for every SRAM, and at the top
+each partition instance draws its own workload power, its two tap banks included, which sign-off takes from the
+partition's own run.
+
+``clk`` enters at the south channel and rises to the hub. The top's tree serves the four partition clock pins, the
+four history banks and the top's flip-flops, and is balanced to the partitions' insertion delay as their timing
+views give it. Clock nets carry only the kit's ICG cells and BUF and INV cells of x4 and up. Clock gates sit on the
+update path (closed in HOLD), the tap access datapath, the head buffer, the APB request copy, the core's copies of
+the request and response, and the history write data. RVT gives the flip-flops and clock buffers; LVT and SLVT
+serve the paths, with SLVT at most 35% of the cells at each level.
+
+Scan
+----
+
+Scan uses SDFH mux-D flip-flops, which have only QN, so each chain inverts. A partition has two chains
+(``scan_in[1:0]``, ``scan_out[1:0]``) on ``clk``. At the top, chains 0 to 7 are the partitions' chains (``u_sf_xx``
+0 and 1, ``u_sf_xy`` 2 and 3, ``u_sf_yx`` 4 and 5, ``u_sf_yy`` 6 and 7), chain 8 holds the top's ``clk``
+flip-flops and chain 9 its ``pclk`` flip-flops. No chain mixes clocks, so no lockup latch is needed, and no chain
+ends on the first stage of a synchronizer. ``scan_en`` drives the clock gates' test enable. The flip-flops are
+swapped after the floorplan and the chains stitched by location after global placement.
+
+
+Partition port budgets
+----------------------
+
+Every partition input is captured by the partition input register (or the error and history registers) and every
+output leaves the partition output register (or the tap-access registers). On the top's side each port is driven by
+or feeds a hub register. A path across the boundary is therefore one register-to-register path of the core clock,
+split at the partition pin, and its budget is a share of the period. The constraints give the top's side 65% of the
+period on both inputs and outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - func
+     - shift
+   * - Period ``T``
+     - 941 ps
+     - 10000 ps
+   * - Setup uncertainty ``U``
+     - 28 ps
+     - 28 ps
+   * - Input and output delay at the partition (0.65 ``T``)
+     - 612 ps
+     - 6500 ps
+   * - Left to the partition (0.35 ``T`` - ``U``)
+     - 301 ps
+     - 3472 ps
+   * - Minimum input and output delay
+     - 0 ps
+     - 0 ps
+
+The partition's side of a path is one register at the pin edge: a port buffer, at most a few microns of wire to the
+strip of boundary registers, and the setup time of an SDFH flop (about 50 ps at SS), or the flop's clock-to-output
+(about 75 ps) and an inverter and buffer on the way out. That is 100 to 180 ps, well inside 301 ps.
+
+The top's side is longer. An input starts at a hub register (about 75 ps to its output at SS) and crosses half the
+spine, the channel and up to 50 um along the partition edge, about 90 um of M5 and M6 with repeaters, which costs
+about 100 ps with the layer values of the RC section. An output ends at the combiner at the hub, where the two 23-bit
+products of a polarization are added before the hub sum register (edge 8), so the top's side also holds a 24-bit
+adder (about 200 ps) and the flop's setup. The output side therefore sets the share: about 400 ps are needed of the
+612 ps, and the rest covers the skew between the top's tree and the partition's insertion delay, which the top
+balances only to the partition's timing views.
+
+The same share holds for ``rst_n`` and ``scan_en``. Both fan out inside the partition without a register of their
+own, so their 301 ps pay for a buffer tree (the synchronized reset reaches every control flop, and ``scan_en`` every
+scan flop and clock gate). In shift mode the share leaves 5000 ps for the top's own scan input delay and 1500 ps for
+the wire to the partition.
+
+Port delays count from the mean clock arrival at the partition's registers, so the clock tree's insertion delay does
+not eat into either side. At placement the worst partition-side paths had 72 ps of slack (``scan_en`` to the scan
+enables) and 118 ps (``prod_data`` out), with ideal clocks.
