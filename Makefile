@@ -1,2 +1,3 @@
 include Makefile.flow.mk
 include flow/fdeq_slice.mk
+include checks/checks.mk

@@ -433,4 +433,6 @@ Scan ports
 Chains 0 to 7 run through the four sub-filters (two each: xx 0 and 1, xy 2 and 3, yx 4 and 5, yy 6 and 7), chain 8
 holds the top's core-clock flip-flops and chain 9 its APB-clock flip-flops. The flip-flops are mux-D with an
 inverting output, so each chain inverts. In shift mode both clocks run at 10 ns. The chains are inserted after
-placement; in the RTL the scan outputs are 0.
+placement; in the RTL the scan outputs are 0. Outside shift mode each ``scan_out`` bit shows the last flip-flop of
+its chain, which holds datapath state without a reset, so it has no defined value after reset and is read only in
+shift mode.

@@ -1,0 +1,155 @@
+# Include after Makefile.flow.mk and flow/fdeq_slice.mk, whose library, source and stage-folder macros this uses.
+CHECKS_DIR = $(BUILD)/checks
+CHECK_THREADS = 4
+
+include tools/sim.mk
+
+checked_partition = $(call results_dir,fdeq_subfilter)
+checked_top = $(call results_dir,fdeq_slice)
+slice_rtl = $(fdeq_subfilter_SOURCES) $(filter-out $(fdeq_subfilter_SOURCES),$(fdeq_slice_SOURCES))
+sim_models = model/fakeram_256x64.v model/asap7_icg.v
+
+# cell models
+# Functional models of every cell of the slow libraries, written from their Liberty. The clock gate has no
+# function there and comes from model/asap7_icg.v.
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+
+$(CELL_MODELS): $(PLATFORM_STAMP)
+	mkdir -p $(@D)
+	yosys -q -l $(CHECKS_DIR)/cells.log -p '$(foreach lib,$(filter-out %fakeram_256x64.lib,$(call corner_libs,slow)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# scan shift
+# Every chain of a netlist is shifted with scan_en high at 10 ns. Each chain must return the stream after
+# exactly its length, and the lengths must add up to the scan flops of the netlist.
+SCAN_PARTITION_NETLIST ?= $(checked_partition)/6_final.v
+SCAN_TOP_NETLIST ?= $(checked_top)/6_final.v
+scan_count = $$(grep -cE '^ *SDFH[^ ]* ' $(1))
+SCAN_VERILATOR = verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+                 --x-initial unique --x-assign unique --top-module scan_shift_tb
+
+# $(1) folder, $(2) defines, $(3) netlists, $(4) scan flops
+define scan_shift
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SCAN_VERILATOR) $(2) -Mdir $(1)/obj $(CELL_MODELS) $(sim_models) $(3) checks/scan_shift_tb.sv \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +scan_flops=$(4) 2>&1 | tee $(1)/run.log
+	grep -qx 'SCAN PASS' $(1)/run.log
+endef
+
+.PHONY: check-scan check-scan-fdeq_subfilter check-scan-fdeq_slice
+check-scan: check-scan-fdeq_subfilter check-scan-fdeq_slice
+
+check-scan-fdeq_subfilter: $(CELL_MODELS)
+	test -f $(SCAN_PARTITION_NETLIST) || { echo "no partition netlist $(SCAN_PARTITION_NETLIST)" >&2; exit 1; }
+	$(call scan_shift,$(CHECKS_DIR)/scan_fdeq_subfilter,+define+SCAN_DUT=fdeq_subfilter +define+SCAN_CHAINS=2,$\
+	    $(SCAN_PARTITION_NETLIST),$(call scan_count,$(SCAN_PARTITION_NETLIST)))
+
+# chains 0 to 7 run through the partition netlist, once in each of the four instances
+check-scan-fdeq_slice: $(CELL_MODELS)
+	test -f $(SCAN_PARTITION_NETLIST) || { echo "no partition netlist $(SCAN_PARTITION_NETLIST)" >&2; exit 1; }
+	test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)" >&2; exit 1; }
+	$(call scan_shift,$(CHECKS_DIR)/scan_fdeq_slice,+define+SCAN_DUT=fdeq_slice +define+SCAN_CHAINS=10 +define+SCAN_TOP_LEVEL,$\
+	    $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST),$$(( $(call scan_count,$(SCAN_TOP_NETLIST)) + 4 * $(call scan_count,$(SCAN_PARTITION_NETLIST)) )))
+
+# a netlist of the placed top, for the scan and reset checks before the top is routed
+.PHONY: placed-netlist-fdeq_slice
+placed-netlist-fdeq_slice:
+	mkdir -p $(CHECKS_DIR)
+	NETLIST_ODB=$(checked_top)/3_place.odb NETLIST_DROP_PORTS="" NETLIST_FILE=$(CURDIR)/$(CHECKS_DIR)/fdeq_slice_placed.v \
+	$(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/write_netlist.tcl
+
+# reset from an unknown state
+# Both resets at their minimum lengths, then no control output may be unknown, and the data outputs are 0.
+# RESET_RTL names another folder for a changed copy of the RTL.
+RESET_RTL ?= rtl
+RESET_PARTITION_NETLIST ?= $(checked_partition)/6_final.v
+
+# $(1) folder, $(2) files, $(3) top, $(4) more options
+define reset_simulation
+	mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	$(call run_simulation,$(1)/files.f,$(3),$(1)/run.log,$(4))
+	grep -q 'RESET PASS' $(1)/run.log
+endef
+
+.PHONY: check-reset check-reset-rtl check-reset-fdeq_subfilter
+check-reset: check-reset-rtl check-reset-fdeq_subfilter
+
+check-reset-rtl:
+	$(call reset_simulation,$(CHECKS_DIR)/reset_rtl,$(patsubst rtl/%,$(RESET_RTL)/%,$(slice_rtl)) $(sim_models) \
+	    checks/reset_xcheck_tb.sv,reset_xcheck_tb,)
+
+check-reset-fdeq_subfilter: $(CELL_MODELS)
+	test -f $(RESET_PARTITION_NETLIST) || { echo "no partition netlist $(RESET_PARTITION_NETLIST)" >&2; exit 1; }
+	$(call reset_simulation,$(CHECKS_DIR)/reset_fdeq_subfilter,$(CELL_MODELS) $(sim_models) $(RESET_PARTITION_NETLIST) \
+	    checks/reset_xcheck_partition_tb.sv,reset_xcheck_partition_tb,$(SIM_NETLIST_OPTIONS))
+
+# error to tap latency
+# One error word in the RTL of the top, timed to the write of its updated tap into a bank of sub-filter xx.
+LATENCY_LIMIT ?= 8
+
+.PHONY: check-latency
+check-latency:
+	mkdir -p $(CHECKS_DIR)/latency
+	printf '%s\n' $(slice_rtl) $(sim_models) checks/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
+	$(call run_simulation,$(CHECKS_DIR)/latency/files.f,latency_tb,$(CHECKS_DIR)/latency/run.log,+limit=$(LATENCY_LIMIT))
+	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
+
+# layer rc against extraction
+# The routed partition, extracted with the kit's rules against the flow's estimate from its global routes.
+RC_RESULTS ?= $(checked_partition)
+RC_LAYERS = M1 M2 M3 M4 M5 M6
+RC_LAYER_FILE ?= flow/asap7_rc.tcl
+rc_environment = RC_DIR=$(CURDIR)/$(CHECKS_DIR)/rc RC_LAYERS="$(RC_LAYERS)" RC_PATHS=100 \
+    RC_CAPACITANCE_LIMIT=10 RC_DELAY_LIMIT=5 LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) \
+    RC_ODB=$(RC_RESULTS)/5_route.odb RC_DEF=$(RC_RESULTS)/5_route.def RC_SDC=constraints/fdeq_subfilter.func.sdc \
+    RC_LIBS="$(call corner_libs,slow)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    RC_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    RC_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef"
+
+.PHONY: check-rc
+check-rc: $(PLATFORM_STAMP)
+	test -f $(RC_RESULTS)/5_route.odb || { echo "run make route-fdeq_subfilter first" >&2; exit 1; }
+	rm -rf $(CHECKS_DIR)/rc
+	mkdir -p $(CHECKS_DIR)/rc
+	$(rc_environment) RC_STEP=extract openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
+	    > $(CHECKS_DIR)/rc/extract.log 2>&1 || { tail -20 $(CHECKS_DIR)/rc/extract.log; exit 1; }
+	$(rc_environment) RC_STEP=paths $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
+	    > $(CHECKS_DIR)/rc/paths.log 2>&1 || { tail -20 $(CHECKS_DIR)/rc/paths.log; exit 1; }
+	$(rc_environment) RC_STEP=estimate $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/rc/estimate.log
+	grep -q 'RC CORRELATION PASS' $(CHECKS_DIR)/rc/estimate.log
+
+# stage margins
+# The worst setup endpoints of the routed partition, extracted, timed again at every stage before it.
+MARGIN_RESULTS ?= $(checked_partition)
+margin_odb_synthesis = 1_synth
+margin_odb_floorplan = 2_floorplan
+margin_odb_placement = 3_place
+margin_odb_clock_tree = 4_cts
+margin_odb_global_route = 5_1_grt
+margin_odb_routed = 5_route
+margin_environment = MARGIN_DIR=$(CURDIR)/$(CHECKS_DIR)/margins MARGIN_PATHS=100 MARGIN_RESULTS=$(MARGIN_RESULTS) \
+    MARGIN_SDC=constraints/fdeq_subfilter.func.sdc MARGIN_LIBS="$(call corner_libs,slow)" \
+    LAYER_PARASITICS_FILE=flow/asap7_rc.tcl MARGIN_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    MARGIN_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    MARGIN_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef"
+
+.PHONY: stage-margins
+stage-margins: $(PLATFORM_STAMP)
+	test -f $(MARGIN_RESULTS)/5_route.odb || { echo "run make route-fdeq_subfilter first" >&2; exit 1; }
+	rm -rf $(CHECKS_DIR)/margins
+	mkdir -p $(CHECKS_DIR)/margins
+	$(margin_environment) STAGE_NAME=extract openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/stage_slack.tcl \
+	    > $(CHECKS_DIR)/margins/extract.log 2>&1 || { tail -20 $(CHECKS_DIR)/margins/extract.log; exit 1; }
+	for stage in routed synthesis floorplan placement clock_tree global_route; do \
+	    case $$stage in synthesis) odb=$(margin_odb_synthesis);; floorplan) odb=$(margin_odb_floorplan);; \
+	        placement) odb=$(margin_odb_placement);; clock_tree) odb=$(margin_odb_clock_tree);; \
+	        global_route) odb=$(margin_odb_global_route);; routed) odb=$(margin_odb_routed);; esac; \
+	    $(margin_environment) STAGE_NAME=$$stage MARGIN_ODB=$(MARGIN_RESULTS)/$$odb.odb \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/stage_slack.tcl \
+	        > $(CHECKS_DIR)/margins/$$stage.log 2>&1 || { tail -20 $(CHECKS_DIR)/margins/$$stage.log; exit 1; }; \
+	    tail -1 $(CHECKS_DIR)/margins/$$stage.log; \
+	done
+	$(margin_environment) STAGE_NAME=summary tclsh flow/scripts/stage_slack.tcl | tee $(CHECKS_DIR)/margins/summary.txt

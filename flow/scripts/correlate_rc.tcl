@@ -1,0 +1,263 @@
+# layer rc against extraction on the routed partition
+# Run three times, by RC_STEP:
+#   extract   extraction of the routed DEF with the kit's rules, once as they are and once for each layer
+#             with that layer's capacitance doubled, and the routed length of each layer
+#   paths     the worst setup paths with the extracted parasitics
+#   estimate  the flow's estimate from the global routes, the same paths timed with it, and the verdict
+# The capacitance of a layer is the rise of the total when that layer's capacitance alone is doubled, in
+# the extraction and in the estimate alike.
+set step $::env(RC_STEP)
+set work $::env(RC_DIR)
+set layers $::env(RC_LAYERS)
+
+proc write_lines {file lines} {
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+proc read_pairs {file} {
+    set channel [open $file]
+    set pairs [dict create]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            dict set pairs {*}$line
+        }
+    }
+    close $channel
+    return $pairs
+}
+
+# total net capacitance of a SPEF, in fF
+proc spef_total {file} {
+    set channel [open $file]
+    set scale 1.0
+    set total 0.0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> number unit]} {
+            set scale [expr {$number * [dict get {FF 1.0 PF 1e3 NF 1e6} [string toupper $unit]]}]
+        } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> value]} {
+            set total [expr {$total + $value * $scale}]
+        }
+    }
+    close $channel
+    return $total
+}
+
+if {$step eq "extract"} {
+    read_lef $::env(RC_TECH_LEF)
+    foreach lef $::env(RC_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(RC_DEF)
+
+    # routed length of each layer, from the wires of the DEF
+    set lengths [dict create]
+    set channel [open $::env(RC_DEF)]
+    set in_nets 0
+    set scale 1000.0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            set scale [expr {double($units)}]
+        }
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+            continue
+        }
+        if {!$in_nets} continue
+        if {[regexp {^END NETS} $line]} break
+        if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> layer rest]} continue
+        # a patch (RECT) is metal beside the path, not a length of it
+        regsub {\s(RECT|VIRTUAL).*$} $rest {} rest
+        set previous {}
+        foreach {all x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+            if {$previous ne {}} {
+                lassign $previous last_x last_y
+                if {$x eq "*"} { set x $last_x }
+                if {$y eq "*"} { set y $last_y }
+                dict incr lengths $layer [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            } else {
+                if {$x eq "*" || $y eq "*"} continue
+            }
+            set previous [list $x $y]
+        }
+    }
+    close $channel
+
+    # the rules as they are, then each layer doubled
+    set rules_channel [open $::env(RC_RULES)]
+    set rules [split [read $rules_channel] \n]
+    close $rules_channel
+
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $work/extracted.spef
+    set base [spef_total $work/extracted.spef]
+    set results [list "total $base"]
+
+    foreach layer $layers {
+        set metal [string range $layer 1 end]
+        set scaled {}
+        set inside 0
+        foreach line $rules {
+            if {[regexp {^Metal (\d+) (\S+)} $line -> number context]} {
+                set inside [expr {$number == $metal && $context ne "RESOVER"}]
+            }
+            if {$inside && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+                lassign $line spacing coupling fringe resistance
+                set line [list $spacing [expr {2 * $coupling}] [expr {2 * $fringe}] $resistance]
+            }
+            lappend scaled $line
+        }
+        write_lines $work/rules_$layer $scaled
+        extract_parasitics -ext_model_file $work/rules_$layer
+        write_spef $work/extracted_$layer.spef
+        set layer_total [spef_total $work/extracted_$layer.spef]
+        lappend results "$layer [expr {$layer_total - $base}]"
+        file delete $work/extracted_$layer.spef
+    }
+    foreach layer $layers {
+        lappend results "length_$layer [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] / $scale : 0.0}]"
+    }
+    write_lines $work/extracted.txt $results
+    exit 0
+}
+
+# timing set-up for the two timing steps, as at signed-off routing
+foreach lib $::env(RC_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(RC_ODB)
+set ::clock_tree_built 1
+
+if {$step eq "paths"} {
+    read_spef $work/extracted.spef
+    read_sdc $::env(RC_SDC)
+    set_propagated_clock [all_clocks]
+
+    set lines {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+        set points [get_property $path points]
+        set pins {}
+        foreach point $points {
+            lappend pins [get_full_name [get_property $point pin]]
+        }
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        lappend lines [list $pins $delay [get_property $path slack]]
+    }
+    write_lines $work/paths.txt $lines
+    puts "[llength $lines] paths written"
+    exit 0
+}
+
+# estimate: total and per layer, with the project's layer values
+source $::env(LAYER_PARASITICS_FILE)
+read_sdc $::env(RC_SDC)
+set_propagated_clock [all_clocks]
+
+proc estimated_total {} {
+    estimate_parasitics -global_routing
+    set corner [sta::cmd_corner]
+    set total 0.0
+    foreach net [get_nets *] {
+        set total [expr {$total + [$net wire_capacitance $corner max]}]
+    }
+    return [expr {$total * 1e15}]
+}
+
+set layer_capacitance [dict create]
+set channel [open $::env(LAYER_PARASITICS_FILE)]
+set layer_lines [split [read $channel] \n]
+close $channel
+foreach line $layer_lines {
+    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        dict set layer_capacitance $layer [list $resistance $capacitance]
+    }
+}
+
+set base [estimated_total]
+set estimated [dict create total $base]
+foreach layer $layers {
+    lassign [dict get $layer_capacitance $layer] resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {2 * $capacitance}]
+    dict set estimated $layer [expr {[estimated_total] - $base}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+estimate_parasitics -global_routing
+
+# capacitance table
+set extracted [read_pairs $work/extracted.txt]
+set limit $::env(RC_CAPACITANCE_LIMIT)
+set failures 0
+puts [format "%-6s %12s %12s %9s %12s %14s %14s" layer estimated_fF extracted_fF error_pct routed_um set_fF_per_um routed_fF_per_um]
+foreach layer [concat $layers total] {
+    set estimate [dict get $estimated $layer]
+    set extraction [dict get $extracted $layer]
+    if {$extraction <= 0.0} {
+        puts [format "%-6s %12.1f %12.1f %9s" $layer $estimate $extraction "none"]
+        continue
+    }
+    set error [expr {100.0 * ($estimate - $extraction) / $extraction}]
+    if {abs($error) > $limit} {
+        incr failures
+    }
+    if {$layer eq "total"} {
+        puts [format "%-6s %12.1f %12.1f %9.1f" $layer $estimate $extraction $error]
+    } else {
+        set length [dict get $extracted length_$layer]
+        set value [lindex [dict get $layer_capacitance $layer] 1]
+        set routed_value [expr {$length > 0 ? $extraction / $length : 0.0}]
+        puts [format "%-6s %12.1f %12.1f %9.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error $length $value $routed_value]
+    }
+}
+set total_error [expr {100.0 * ([dict get $estimated total] - [dict get $extracted total]) / [dict get $extracted total]}]
+puts [format "FIGURE rc_total_capacitance_error_pct %.1f" $total_error]
+
+# the same paths with the estimate
+set channel [open $work/paths.txt]
+set paths [split [string trim [read $channel]] \n]
+close $channel
+set worst 0.0
+set worst_path {}
+set sum 0.0
+set slack_shift 0.0
+set beyond 0
+foreach path $paths {
+    lassign $path pins extracted_delay extracted_slack
+    set through {}
+    foreach pin [lrange $pins 1 end-1] {
+        lappend through -through [get_pins $pin]
+    }
+    set from [lindex $pins 0]
+    set to [lindex $pins end]
+    set from_object [expr {[llength [get_pins -quiet $from]] ? [get_pins $from] : [get_ports $from]}]
+    set to_object [expr {[llength [get_pins -quiet $to]] ? [get_pins $to] : [get_ports $to]}]
+    set estimate_path [lindex [find_timing_paths -path_delay max -from $from_object {*}$through -to $to_object] 0]
+    set points [get_property $estimate_path points]
+    set estimated_delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set error [expr {100.0 * ($estimated_delay - $extracted_delay) / $extracted_delay}]
+    set sum [expr {$sum + $error}]
+    if {abs($error) > $::env(RC_DELAY_LIMIT)} {
+        incr beyond
+    }
+    set shift [expr {[get_property $estimate_path slack] - $extracted_slack}]
+    if {abs($shift) > abs($slack_shift)} {
+        set slack_shift $shift
+    }
+    if {abs($error) > abs($worst)} {
+        set worst $error
+        set worst_path [list $from $to $estimated_delay $extracted_delay]
+    }
+}
+puts [format "paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
+          [llength $paths] [expr {$sum / [llength $paths]}] $worst {*}$worst_path]
+puts [format "paths beyond %s%%: %d, largest slack change %.1f ps" $::env(RC_DELAY_LIMIT) $beyond $slack_shift]
+puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
+if {abs($worst) > $::env(RC_DELAY_LIMIT)} {
+    incr failures
+}
+
+if {$failures} {
+    puts "RC CORRELATION FAIL: $failures figures beyond their limits ($limit% capacitance, $::env(RC_DELAY_LIMIT)% delay)"
+    exit 1
+}
+puts "RC CORRELATION PASS"
