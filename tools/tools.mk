@@ -15,3 +15,10 @@ define run_synthesis
 endef
 
 include tools/eqcheck.mk
+
+# the team's programs must all be on PATH
+.PHONY: tools-present
+tools-present:
+	@for program in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$program >/dev/null || { echo "missing program: $$program" >&2; exit 1; }; \
+	done
