@@ -18,11 +18,6 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# resets
-# rst_n and presetn are asynchronous at the pins and reach only their own reset synchronizers.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
 # scan_en is held low here, and the flow leaves it free so that shift paths get hold repair
 set_case_analysis 0 [get_ports scan_en]
 
@@ -67,10 +62,32 @@ set_input_delay {*}$apb -min 0.0 $apb_in
 set_output_delay {*}$apb -max 5000.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
 
-# scan, at half the core period
-set scan_in [get_ports {scan_en scan_in*}]
-set scan_out [get_ports scan_out*]
-set_input_delay {*}$core -max [expr {0.5 * $clk_period}] $scan_in
-set_input_delay {*}$core -min 0.0 $scan_in
-set_output_delay {*}$core -max [expr {0.5 * $clk_period}] $scan_out
-set_output_delay {*}$core -min 0.0 $scan_out
+# scan enable
+# scan_en is held constant in both sign-off modes, so its budget here only steers the flow, which times
+# it at the functional period. A quarter of the period leaves about 600 ps for the buffer tree from the
+# south channel to the scan flops at the far ends of the spine.
+set_input_delay {*}$core -max [expr {0.25 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
+# scan, at half the period of the clock that shifts each chain
+# Chains 0 to 8 shift on clk and chain 9 on pclk, as in shift mode, so that the flow repairs hold into
+# the first flop of each chain against its own clock.
+set scan_in_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set scan_out_core [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max [expr {0.5 * $clk_period}] $scan_in_core
+set_input_delay {*}$core -min 0.0 $scan_in_core
+set_output_delay {*}$core -max [expr {0.5 * $clk_period}] $scan_out_core
+set_output_delay {*}$core -min 0.0 $scan_out_core
+set_input_delay {*}$apb -max [expr {0.5 * $pclk_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay {*}$apb -max [expr {0.5 * $pclk_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[9]}]
+
+# resets
+# rst_n and presetn are asynchronous at the pins and reach only their own reset synchronizers. Each
+# starts at an edge of its own clock, so that the bound of one core period has a start point, and
+# its hold check is void because the synchronizer may take the pin in any cycle.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$apb 0.0 [get_ports presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -18,11 +18,6 @@ set_max_delay 941.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# resets
-# rst_n and presetn are asynchronous at the pins and reach only their own reset synchronizers.
-set_max_delay 941.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
 # shift: every scan flop takes its scan input, and clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
 
@@ -71,3 +66,12 @@ set_input_delay {*}$apb -max 5000.0 $apb_in
 set_input_delay {*}$apb -min 0.0 $apb_in
 set_output_delay {*}$apb -max 5000.0 $apb_out
 set_output_delay {*}$apb -min 0.0 $apb_out
+
+# resets
+# rst_n and presetn are asynchronous at the pins and reach only their own reset synchronizers. Each
+# starts at an edge of its own clock, so that the bound of one core period has a start point, and
+# its hold check is void because the synchronizer may take the pin in any cycle.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$apb 0.0 [get_ports presetn]
+set_max_delay 941.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -5,82 +5,122 @@ fdeq_subfilter_ONLY = rtl/fdeq_subfilter.sv $(wildcard rtl/fdeq_sf_*.sv)
 fdeq_slice_SOURCES = $(sort $(wildcard rtl/fdeq_*_pkg.sv) rtl/fdeq_pkg.sv) \
                      $(filter-out %_pkg.sv $(fdeq_subfilter_ONLY),$(sort $(wildcard rtl/fdeq_*.sv)))
 
-# partition view
-# The partition's own views once its flow has written them, else an abstract of its latest stage
-# from make abstract-fdeq_subfilter, else a stand-in of its planned outline with its RTL's ports.
-VIEWS_DIR = $(BUILD)/fdeq_subfilter/views
-ABSTRACT_DIR = $(BUILD)/abstract
-STANDIN_DIR = $(BUILD)/abstract/standin
-PARTITION_VIEW ?= $(CURDIR)/$(firstword $(patsubst %/fdeq_subfilter.lef,%,$(wildcard \
-                  $(VIEWS_DIR)/fdeq_subfilter.lef $(ABSTRACT_DIR)/fdeq_subfilter.lef)) $(STANDIN_DIR))
-STANDIN_SIZE = $(or $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/fdeq_subfilter/config.mk)),132 66)
-
-$(STANDIN_DIR)/fdeq_subfilter.lef $(STANDIN_DIR)/slow/fdeq_subfilter.lib $(STANDIN_DIR)/fast/fdeq_subfilter.lib &: \
-    flow/scripts/top_partition_standin.tcl rtl/fdeq_subfilter.sv flow/fdeq_subfilter/config.mk
-	tclsh flow/scripts/top_partition_standin.tcl rtl/fdeq_subfilter.sv $(STANDIN_SIZE) $(STANDIN_DIR)
-
-.PHONY: standin-fdeq_subfilter
-standin-fdeq_subfilter: $(STANDIN_DIR)/fdeq_subfilter.lef
-
-# partition abstract
-# From the partition's latest stage, one corner a session.
+# partition views
+# The top takes the hardened partition by the LEF and the Liberty views of each corner that
+# make views-fdeq_subfilter writes from its final layout.
+partition_views = $(BUILD)/fdeq_subfilter/views
+partition_lib = $(partition_views)/fdeq_subfilter_$(1).lib
 partition_results = $(call results_dir,fdeq_subfilter)
-abstract_odb = $(lastword $(wildcard $(addprefix $(partition_results)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
-abstract_libs_slow = $(SYNTH_LIB_FILES)
-abstract_libs_fast = $(filter-out %_250407.lib.gz,$(subst _SS_,_FF_,$(SYNTH_LIB_FILES)))
 
-define abstract_corner
-	ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(abstract_libs_$(1))" ABSTRACT_ODB=$(abstract_odb) \
-	ABSTRACT_SDC=constraints/fdeq_subfilter.func.views.sdc ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/partition_abstract.tcl
-endef
+$(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner))):
+	@echo "$@ is missing: run make views-fdeq_subfilter first" >&2; exit 1
 
-.PHONY: abstract-fdeq_subfilter
-abstract-fdeq_subfilter: $(PLATFORM_STAMP) constraints/fdeq_subfilter.func.views.sdc
-	test -n "$(abstract_odb)" || { echo "the partition has no placed database yet" >&2; exit 1; }
-	$(call abstract_corner,slow)
-	$(call abstract_corner,fast)
-
-# flow constraints
-# Where the func constraints hold scan_en by case analysis, the flow reads the copy without it, so
-# that shift paths are timed and get hold repair.
-top_sdc = $(if $(and $(SCAN_EN_CASE),$(shell grep -sxF '$(SCAN_EN_CASE)' constraints/fdeq_slice.func.sdc)),$\
-            $(call flow_sdc,fdeq_slice),constraints/fdeq_slice.func.sdc)
+top_views = $(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
 
 top_results = $(call results_dir,fdeq_slice)
 top_reports = $(call reports_dir,fdeq_slice)
-ORFS_TOP = $(call ORFS,fdeq_slice) PARTITION_VIEW=$(PARTITION_VIEW)
+top_sdc = $(call flow_sdc,fdeq_slice)
+top_corner_libs = $(call corner_libs,$(1)) $(CURDIR)/$(call partition_lib,$(1))
+ORFS_TOP = $(call ORFS,fdeq_slice)
 
 # synthesis
 .PHONY: synth-fdeq_slice
-synth-fdeq_slice: SYNTH_LIB_FILES += $(PARTITION_VIEW)/slow/fdeq_subfilter.lib
-synth-fdeq_slice: $(PLATFORM_STAMP) $(PARTITION_VIEW)/slow/fdeq_subfilter.lib $(top_sdc)
+synth-fdeq_slice: SYNTH_LIB_FILES += $(call partition_lib,slow)
+synth-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
 	$(call run_synthesis,fdeq_slice,$(fdeq_slice_SOURCES),$(top_sdc),$(call synth_dir,fdeq_slice)/fdeq_slice.v,$(call synth_dir,fdeq_slice))
 	mkdir -p $(top_results)
 	cp $(call synth_dir,fdeq_slice)/fdeq_slice.v $(top_results)/1_2_yosys.v
 	cp $(top_sdc) $(top_results)/1_2_yosys.sdc
 
+# stage outputs
+# Each stage leaves its database, a DEF of it, the top's own figures and a timing report for each
+# corner that it repairs, with the partition timed by its view of that corner.
+define top_stage_def
+	STAGE_ODB=$(top_results)/$(1).odb STAGE_DEF=$(top_results)/$(1).def \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
+endef
+
+define top_stage_report
+	$(ORFS_TOP) STAGE=$(1) TOP_REPORT=$(top_reports)/$(1)_top.rpt run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl
+endef
+
+define top_stage_timing
+	STAGE=$(1) CORNER_NAME=$(2) CORNER_LIBS="$(call top_corner_libs,$(2))" RESULTS_DIR=$(top_results) \
+	FLOW_SDC_FILE=$(top_sdc) LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/report_stage.tcl \
+	    2>&1 | tee $(top_reports)/$(1)_$(2).log
+endef
+
 # floorplan and placement
-# Each stage runs anew, from the netlist that synthesis left, and leaves its database, a DEF of it
-# and the top's own figures in the reports.
-.PHONY: floorplan-fdeq_slice place-fdeq_slice
-floorplan-fdeq_slice: $(PLATFORM_STAMP) $(PARTITION_VIEW)/fdeq_subfilter.lef
+# Each stage runs anew from the database that the stage before it left.
+.PHONY: floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice route-fdeq_slice final-fdeq_slice
+floorplan-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
 	test -f $(top_results)/1_2_yosys.v || { echo "run make synth-fdeq_slice first" >&2; exit 1; }
 	$(ORFS_TOP) do-1_synth do-floorplan
-	STAGE_ODB=$(top_results)/2_floorplan.odb STAGE_DEF=$(top_results)/2_floorplan.def \
-	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
-	$(ORFS_TOP) STAGE=2_floorplan TOP_REPORT=$(top_reports)/2_floorplan_top.rpt \
-	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl
+	$(call top_stage_def,2_floorplan)
+	$(call top_stage_report,2_floorplan)
 
 place-fdeq_slice: floorplan-fdeq_slice
 	$(ORFS_TOP) do-place
-	STAGE_ODB=$(top_results)/3_place.odb STAGE_DEF=$(top_results)/3_place.def \
-	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
-	$(ORFS_TOP) STAGE=3_place TOP_REPORT=$(top_reports)/3_place_top.rpt \
-	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl
-	STAGE=3_place CORNER_NAME=slow RESULTS_DIR=$(top_results) FLOW_SDC_FILE=$(top_sdc) \
-	CORNER_LIBS="$(abstract_libs_slow) $(PARTITION_VIEW)/slow/fdeq_subfilter.lib" \
-	LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/report_stage.tcl \
-	    2>&1 | tee $(top_reports)/3_place_slow.log
+	$(call top_stage_def,3_place)
+	$(call top_stage_report,3_place)
+	$(call top_stage_timing,3_place,slow)
+
+# clock tree, routing and the final layout
+cts-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
+	test -f $(top_results)/3_place.odb || { echo "run make place-fdeq_slice first" >&2; exit 1; }
+	$(ORFS_TOP) do-cts
+	$(call top_stage_def,4_cts)
+	$(call top_stage_report,4_cts)
+	$(call top_stage_timing,4_cts,slow)
+	$(call top_stage_timing,4_cts,fast)
+
+route-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
+	test -f $(top_results)/4_cts.odb || { echo "run make cts-fdeq_slice first" >&2; exit 1; }
+	$(ORFS_TOP) do-route
+	$(call top_stage_def,5_1_grt)
+	$(call top_stage_timing,5_1_grt,slow)
+	$(call top_stage_timing,5_1_grt,fast)
+	$(call top_stage_def,5_route)
+	$(call top_stage_report,5_route)
+	$(call top_stage_timing,5_route,slow)
+	$(call top_stage_timing,5_route,fast)
+
+final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
+	test -f $(top_results)/5_route.odb || { echo "run make route-fdeq_slice first" >&2; exit 1; }
+	$(ORFS_TOP) do-finish do-gds
+	$(call top_stage_timing,6_final,slow)
+	$(call top_stage_timing,6_final,fast)
+
+$(partition_results)/6_final.gds:
+	@echo "$@ is missing: run make final-fdeq_subfilter first" >&2; exit 1
+
+# floorplan check
+# The placed top and its settings against the floorplan targets of the plan.
+.PHONY: check-floorplan-fdeq_slice
+check-floorplan-fdeq_slice:
+	CHECK_ODB=$(top_results)/3_place.odb CONFIG=$(CURDIR)/flow/fdeq_slice/config.mk \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl
+
+# flat timing
+# Both levels' final netlists and parasitics, one session for each mode and corner.
+flat_dir = $(BUILD)/flat
+flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: flat-timing
+flat-timing: $(PLATFORM_STAMP)
+	test -f $(top_results)/6_final.v || { echo "run make final-fdeq_slice first" >&2; exit 1; }
+	test -f $(partition_results)/6_final.v || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
+	mkdir -p $(flat_dir)
+	for mode in func shift; do for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/fdeq_slice.$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
+	    FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
+	    FLAT_NETLISTS="$(partition_results)/6_final.v $(top_results)/6_final.v" \
+	    FLAT_TOP_SPEF=$(top_results)/6_final_$$corner.spef FLAT_PARTITION_SPEF=$(partition_results)/6_final_$$corner.spef \
+	    FLAT_DIR=$(flat_dir) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
+	        2>&1 | tee $(flat_dir)/$${mode}_$$corner.log; \
+	done; done
+	cat $(flat_dir)/summary_*.txt > $(flat_dir)/summary.txt
+	cat $(flat_dir)/summary.txt
+	! grep -q VIOLATED $(flat_dir)/summary.txt

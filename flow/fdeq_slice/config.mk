@@ -3,24 +3,26 @@ export DESIGN_NICKNAME = fdeq_slice
 export PLATFORM = asap7
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/fdeq_slice/synth/fdeq_slice.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/fdeq_slice.func.sdc
-export FLOW_SDC_FILE = $(SDC_FILE)
+# The flow's constraints are the func ones with scan_en free, written by make beside the netlist.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/fdeq_slice.v
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export FLOW_SDC_FILE = $(WORK_HOME)/flow.sdc
 
-# partition view
-# The partition's own abstract once it exists, else the stand-in that flow/fdeq_slice.mk makes.
-PARTITION_VIEW ?= $(PROJECT_ROOT)/build/abstract/standin
-export PARTITION_LEF = $(PARTITION_VIEW)/fdeq_subfilter.lef
+# partition
+# The hardened partition's LEF, Liberty of each corner and GDS, from its own build folder.
+PARTITION_VIEWS = $(dir $(WORK_HOME))fdeq_subfilter/views
+export PARTITION_LEF = $(PARTITION_VIEWS)/fdeq_subfilter.lef
+export ADDITIONAL_GDS = $(dir $(WORK_HOME))fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/6_final.gds
 
 # libraries and macros
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEW)/slow/fdeq_subfilter.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/fdeq_subfilter_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                        $(PARTITION_VIEW)/fast/fdeq_subfilter.lib
+                        $(PARTITION_VIEWS)/fdeq_subfilter_fast.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/asap7_rc.tcl
 
 # floorplan
@@ -56,10 +58,24 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 
+# clock tree
+# The tree balances the partitions' clock pins against their insertion delay, which their views
+# carry. The history banks leave the clock net before the tree is built and are hung on the register
+# tree after it, as in the partition. The tree step repairs nothing itself: POST_CTS_TCL reads the
+# constraints again for the port budgets, repairs and legalizes.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_banks_off.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# hold uncertainty at the history banks' clock pins, in place of the constraints' 8 ps
+export BANK_HOLD_UNCERTAINTY = 20
+
 # routing
-# M7 is the only signal layer over the partitions. M8 and M9 carry power only.
+# M7 is the only signal layer over the partitions. M8 and M9 carry power only. PRE_GLOBAL_ROUTE_TCL
+# adds tracks through the mirrored partitions' M3 pins.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_route_tracks.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10

@@ -15,9 +15,10 @@ set spine [format "%.3f-%.3f" [expr { $spine_bottom + $margin }] [expr { $spine_
 set channel [format "%.3f-%.3f" [expr { $channel_left + $margin }] [expr { $channel_right - $margin }]]
 
 # clock
-# clk enters in the middle of the south channel, straight below the hub.
+# clk enters in the middle of the south channel, straight below the hub. The pin is of the least
+# width, because M7 allows only the widths of its width table.
 set clock_x [expr { ($channel_left + $channel_right) / 2 }]
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0.1] -pin_size {0.064 0.2} -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.1] -pin_size {0.032 0.2} -force_to_die_boundary
 
 # spectrum in and out at the ends of the spine
 set_io_pin_constraint -pin_names [get_ports {spec_in_valid spec_in_first spec_in_data[*]}] -region left:$spine

@@ -134,3 +134,6 @@ foreach {chain clock} {8 clk 9 pclk} {
   }
   utl::info FLW 953 "scan chain $chain ($clock): [llength $members] flops"
 }
+
+# scan enable tree
+source [file join [file dirname [info script]] top_scan_enable.tcl]
