@@ -1,3 +1,44 @@
 include Makefile.flow.mk
 include flow/fdeq_slice.mk
 include checks/checks.mk
+
+# test command
+# Sign-off of the sources at both levels, then the partition through placement with its checks and the
+# equivalence proof, the early sign-off of both levels and the top's floorplan check, all in build/ci.
+.PHONY: ci ci-signoff ci-layout
+ci: tools-present ci-signoff ci-layout
+
+CI_CHECKS = lock,design,bench,mutants
+
+ci-signoff:
+	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
+	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-equiv
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_subfilter
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter \
+	    views-fdeq_subfilter
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice \
+	    check-floorplan-fdeq_slice
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
+
+# every level from RTL to GDS, its whole sign-off, and the project's own checks
+.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
+signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
+
+signoff-fdeq_subfilter:
+	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
+	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter
+	signoff run signoff/fdeq_subfilter.toml
+
+signoff-fdeq_slice:
+	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
+	    route-fdeq_slice final-fdeq_slice
+	signoff run signoff/fdeq_slice.toml
+
+own-checks:
+	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
+	    check-clock-cells-fdeq_subfilter check-slvt-fdeq_subfilter check-scan check-reset check-latency \
+	    check-rc flat-timing

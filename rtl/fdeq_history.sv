@@ -16,6 +16,15 @@ module fdeq_history (
   output logic [63:0] read_data
 );
 
+  // The assertions start after the first reset, so a random start does not trip them. The flag has a
+  // starting value and serves the assertions alone.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   logic wdata_clk;
   logic [63:0] hub_wdata_q;
   logic [3:0] hub_read_select_q;
@@ -73,11 +82,10 @@ module fdeq_history (
     .read_data(bank_data[3])
   );
 
-  // the ring reads bank (j+1) mod 4 while it writes bank j mod 4. The check starts one edge late,
-  // so the selects have been loaded once and a random start does not trip it.
+  // the ring reads bank (j+1) mod 4 while it writes bank j mod 4
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
-    history_bank_single_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      1'b1 |=> !(write_select[bank] && read_select[bank]));
+    history_bank_single_access: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      !(write_select[bank] && read_select[bank]));
   end
 
   // output register at the hub, edge 3

@@ -29,6 +29,15 @@ module fdeq_sf_banks
   output logic [1:0][63:0] bank_data
 );
 
+  // The assertions start after the first reset, so a random start does not trip them. The flag has a
+  // starting value and serves the assertions alone.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   logic [1:0] read_request;
   logic [1:0] read_granted;
   logic [1:0] access_request;
@@ -71,7 +80,7 @@ module fdeq_sf_banks
       .read_data(bank_data[bank])
     );
 
-    bank_single_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_single_access: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(write_enable[bank] && access_request[bank]) && !(read_request[bank] && access_request[bank]));
 
     // a read can lose the port only for the first words of a block. A block writes the bank that
@@ -79,7 +88,7 @@ module fdeq_sf_banks
     // one (blocks start at least 256 cycles apart, and a cut block ends before the next starts).
     // With word 0 sampled at edge t, word k is read at edge t + 3 + k or later and every earlier
     // write lands by edge t - 1 + 7, so the two meet only for k < 7 - 3 = HEAD_DEPTH
-    bank_read_clash_in_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_read_clash_in_head: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       read_request[bank] && write_enable[bank] |-> read_addr < 8'(HEAD_DEPTH));
   end
 
@@ -129,7 +138,7 @@ module fdeq_sf_banks
     end
   end
 
-  head_hit_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_hit_valid: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     head_hit |-> |(head_valid & (HEAD_DEPTH'(1) << head_addr)));
 
 endmodule

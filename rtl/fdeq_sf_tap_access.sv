@@ -20,6 +20,15 @@ module fdeq_sf_tap_access (
   input  logic [1:0][63:0] bank_data
 );
 
+  // The assertions start after the first reset, so a random start does not trip them. The flag has a
+  // starting value and serves the assertions alone.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   logic request_q;
   logic read_q;
   logic capture_q;
@@ -92,7 +101,7 @@ module fdeq_sf_tap_access (
   assign access_bank = bank_q;
   assign access_addr = bin_q[8:1];
 
-  tap_request_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  tap_request_when_idle: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     tap_req |-> !(request_q || read_q || capture_q || write_back_q));
 
 endmodule
