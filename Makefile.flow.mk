@@ -5,6 +5,10 @@ THREADS ?= 8
 DESIGNS := fdeq_subfilter
 DESIGN ?= fdeq_subfilter
 FLOW_VARIANT ?= base
+
+# the installed OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD ?= build
 CI_BUILD = build/ci
 
@@ -22,10 +26,13 @@ $(PLATFORM_STAMP): flow/setup_platform.sh flow/asap7_rc.tcl
 	flow/setup_platform.sh $(PLATFORM_DIR)
 
 # layer rc
-# flow/asap7_rc.tcl is committed; this rule writes it again from the kit's files.
+# flow/asap7_rc.tcl is committed. This rule writes it again from the kit's files and the routed partition's
+# figures in flow/asap7_rc_routed.txt, which make rc-figures measures.
 .PHONY: rc
 rc:
-	flow/derive_rc.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/rcx_patterns.rules > flow/asap7_rc.tcl
+	flow/derive_rc.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/rcx_patterns.rules \
+	    --routed flow/asap7_rc_routed.txt > flow/asap7_rc.tcl.new
+	mv flow/asap7_rc.tcl.new flow/asap7_rc.tcl
 
 # libraries for synthesis
 # Slow corner, RVT first, since the first file sets the units and RVT gives the flops. The macro comes last.

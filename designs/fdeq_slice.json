@@ -55,7 +55,16 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=taps",
+      "+test=frames",
+      "+test=review",
+      "+test=modes",
+      "+test=resets",
+      "+test=apb_reset",
+      "+test=dual_reset +seed=1",
+      "+test=dual_reset +seed=2",
+      "+test=dual_reset +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,8 +11,18 @@
     "rtl/fdeq_subfilter.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fdeq_slice_tb",
     "files": [
@@ -33,13 +43,37 @@
     "inc": [],
     "instance": "dut.u_sf_xx",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=taps",
+      "+test=frames",
+      "+test=review",
+      "+test=modes",
+      "+test=resets",
+      "+test=apb_reset",
+      "+test=dual_reset +seed=1",
+      "+test=dual_reset +seed=2",
+      "+test=dual_reset +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fdeq_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fdeq_subfilter/config.mk", "sdc": ["constraints/fdeq_subfilter.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fdeq_subfilter/config.mk",
+    "sdc": [
+      "constraints/fdeq_subfilter.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

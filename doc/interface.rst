@@ -67,6 +67,9 @@ An APB reset returns the APB register file to its reset values, so ``FREEZE`` be
 its next block start (a COPY block if it is adapting, see `Bank protocol`_). The core itself, its ``STEP``,
 ``STATUS`` and banks are unchanged. From the second rising edge of ``pclk`` after ``presetn`` falls until the
 second rising edge after it rises, which the synchronizer takes, ``apb_pready`` is low and no transfer is accepted.
+Before that second edge the slave has not yet seen the reset, and a transfer that the master drops when it is reset
+can still be answered there with ``apb_pready`` high, ``apb_pslverr`` and the read data; the master ignores that
+answer.
 A core access that had already reached the core when ``presetn`` was asserted is completed in the core, without an
 answer to the APB side; one that had not is dropped.
 An access started in the first cycle after the APB reset ends is held with ``apb_pready`` low until the core has

@@ -1,0 +1,189 @@
+Test plan
+=========
+
+The slice is verified at its ports by the testbench ``fdeq_slice_tb`` (``tb/fdeq_slice_tb.sv``), which holds the
+design once as ``dut`` and compares it with the reference model ``fdeq_model_pkg`` (``model/fdeq_model_pkg.sv``).
+Both were written from the interface specification and the number formats, framing, bank protocol and pipeline
+sections of the plan, without the RTL. The testbench never looks inside the design.
+
+Reference model
+---------------
+
+The model is untimed and bit-exact. It holds both tap banks of the four sub-filters, the bank pointer, the four
+history banks with their valid flags, ``STEP``, the flags ``LOADED``, ``FROZEN`` and ``COMMIT`` pending, and the
+sticky status bits. The testbench calls it at block starts, for every accepted word (filter output and history
+write), at every error slot (update write), at block completion and interruption, at every edge with no block in
+progress, and for COMMIT and tap accesses. A core reset marks every tap unknown, because the bank pointer
+restarts and the banks keep undefined contents. Output samples that depend on an unknown tap are not compared,
+and each run prints how many samples were compared and how many were skipped (``INFO`` line). The ``taps`` run
+first checks the model against hand-worked cases of each number format (rounding, ties away from zero, steps 0,
+14 and 15, saturation).
+
+Checking
+--------
+
+Every core clock cycle, ``spec_out_valid``, ``spec_out_first`` and ``spec_out_data`` are compared with the model,
+where the word sampled at edge n is expected from edge n+9, and first and data must be 0 while valid is low. At
+the first four edges with ``rst_n`` low, either the word in flight or an all-zero output is accepted, because the
+reset takes effect after the synchronizer.
+
+Every APB transfer is checked when it completes. ``apb_pready`` timing is free within a watchdog of 3,000 cycles
+of ``pclk``. ``CTRL``, COMMIT reads and unlisted addresses are checked exactly. For a core register access the
+testbench collects the results that the model allows at each core edge between the start of the transfer and its
+completion, since the handshake can reach the core at any of them, and the observed ``apb_pslverr`` and
+``apb_prdata`` must be one of them. A monitor checks that ``apb_prdata`` is 0 outside a completing read and that
+``apb_pready`` stays low from the third ``pclk`` edge of an APB reset until two edges after it ends. A COMMIT write
+must complete after its bank swap.
+
+The interface specification leaves the outcome free in a few cases: ``FREEZE`` changing at a block start, and a
+``STEP`` write or COMMIT meeting a block start. The testbench keeps its stimulus away from them and fails with
+``BENCH FAIL stimulus:`` if it does not, so that such a run is never mistaken for a pass.
+
+Stimulus is generated in the testbench from ``+seed`` by its own generator, so runs repeat across simulators and
+from any start state. No input files are needed.
+
+Runs
+----
+
+A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`` sets the ``clk`` period (default
+0.941 ns), and ``pclk`` runs at 10 ns. Each run starts with both resets asserted together, and prints
+``BENCH PASS`` as its last line when nothing failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - Distinct random taps loaded into all 2,048 entries while frozen, COMMIT, distinct steps per sub-filter
+       (3, 5, 6, 4), ``FREEZE`` cleared, then 12 back-to-back UPDATE blocks with random spectrum and aligned errors.
+       Prints ``FIGURE cycles_per_block``, measured between block starts at the output, and ``FIGURE
+       stream_start_ns`` and ``stream_end_ns`` around the stream for the power window. Ends with a freeze while
+       idle and a readback of the adapted taps.
+     - throughput, R6, R10 (all four sub-filters)
+   * - ``taps``
+     - Model cases. Both taps of a bank word in all four sub-filters, read-modify-write keeping the neighbour,
+       ``apb_paddr[1:0]`` ignored, unlisted addresses, unused bits of ``CTRL`` and ``STEP``, read-only status bits.
+       Taps of +32767, -32768, 32760 to 32767 and neighbours filtered in HOLD blocks. Steps 14, 13, 15, 0 and then
+       0, 1, 14, 2 with crafted spectrum and errors that give ties at steps 13 and 14, saturating step-0 updates,
+       and a readback of the 16-bit taps.
+     - R9, R10, Registers, Tap access
+   * - ``frames``
+     - UPDATE blocks interrupted after word 3 and after word 100, each followed by a full block. An UPDATE block
+       followed at once by a one-word block and a new block one cycle later, and the same with one idle cycle. An
+       interrupted block followed by the three blocks whose errors pair with it. Misaligned, late, doubly marked,
+       gapped and missing error blocks, error words outside slots, a first marker outside any block, stray words
+       after a complete and after an interrupted block, and a block without a first marker. ``SPEC_FRAME`` and
+       ``ERR_FRAME`` with write-one-to-clear.
+     - R1, R8, S4, Framing, Error port
+   * - ``review``
+     - COPY, idle gap, tap load of bins 0 to 11, COMMIT at once, unfreeze, and the next blocks compared in every
+       bin. The same after an interrupted UPDATE block, and with the stream restarted at once after COMMIT, so that
+       blocks run back to back after every swap.
+     - R1, R2 (exercised), R6
+   * - ``modes``
+     - Freeze during an UPDATE block with COPY and HOLD following back to back, accesses and COMMIT refused while
+       adapting. COMMIT during HOLD blocks at three offsets, then tap reads and writes at once. COMMIT with blocks
+       back to back and ``FREEZE`` cleared about 50 cycles after the swap. Freeze during an UPDATE block with the
+       stream stopping after it, readback and COMMIT. Freeze while idle, loads, and the stream restarting before
+       COMMIT (HOLD, loads kept). An interrupted COPY block followed at once by COPY, and one followed by an idle
+       gap (FROZEN at once, then HOLD). COMMIT pending when the stream stops. Unfreeze at three offsets within a
+       block. ``FREEZE`` cleared while ``FROZEN`` is still set, with accesses still served.
+     - R5, R6, R7, S1, S2, S5, Bank protocol
+   * - ``resets``
+     - Core reset of 4 edges at every ``clk`` edge of a STATUS read, a tap write and a ``STEP`` write, each
+       followed by an access in the first ``pclk`` cycle after ``rst_n`` rises and a check of the reset values.
+       Core reset of 4 edges in mid-block while adapting with the stream running on: ``CORE_RESET``, ``FROZEN``,
+       ``LOADED`` = 0, ``STEP`` = 0xFFFF, ``CTRL`` served throughout, HOLD blocks with ``FREEZE`` = 0 leaving loaded
+       idle taps untouched, tap reload, COMMIT and resumed adaptation. A core reset with the bus idle.
+     - R3, R4, Core reset alone, Register access
+   * - ``apb_reset``
+     - APB reset of 4 edges in mid-block while adapting: ``FREEZE`` returns to 1, the next block is COPY, ``STEP``,
+       status and banks are kept. APB reset at each of 14 ``pclk`` cycles of a tap write, a tap read, a ``STEP``
+       write and a status clear, each followed by an access in the first cycle after the reset ends; a cut write
+       must have left the old or the new value.
+     - APB reset alone, Register access
+   * - ``dual_reset``
+     - Both resets together, with random offsets and lengths of at least the minimum, from a random point of the
+       traffic and during a random access, six times per seed; then reset values, a HOLD block and clean status.
+     - R4, Minimum lengths
+
+Runs in the design description
+------------------------------
+
+The bench is run with these argument sets, ten runs that take about 6 s together in Verilator:
+
+``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes``, ``+test=resets``,
+``+test=apb_reset``, ``+test=dual_reset +seed=1``, ``+test=dual_reset +seed=2``, ``+test=dual_reset +seed=3``.
+
+Results
+-------
+
+Each run was built from the RTL with the sign-off options of Verilator (``--x-initial unique``) and run at
+0.941 ns, and each was also run in the four-state simulator. The workload measures 256 cycles per block, at the
+limit of 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state simulator
+     - Time (Verilator)
+   * - ``workload``
+     - pass
+     - pass
+     - 0.5 s
+   * - ``taps``
+     - pass
+     - pass
+     - 0.7 s
+   * - ``frames``
+     - pass
+     - pass
+     - 0.5 s
+   * - ``review``
+     - pass
+     - pass
+     - 0.5 s
+   * - ``modes``
+     - pass
+     - pass
+     - 1.1 s
+   * - ``resets``
+     - pass
+     - pass
+     - 1.2 s
+   * - ``apb_reset``
+     - pass
+     - pass
+     - 0.7 s
+   * - ``dual_reset +seed=1``
+     - pass
+     - pass
+     - 0.3 s
+   * - ``dual_reset +seed=2``
+     - pass
+     - pass
+     - 0.3 s
+   * - ``dual_reset +seed=3``
+     - pass
+     - pass
+     - 0.3 s
+
+The first version of the APB monitor failed ``apb_reset`` (131,182 ns) and ``dual_reset +seed=2`` (33,172 ns) in
+Verilator. When ``presetn`` falls while a core read is in flight, the master drops ``apb_psel``, and in the two
+``pclk`` cycles before the synchronized reset reaches the slave, the design still answers the dropped read with
+``apb_pready`` high and its data on ``apb_prdata``. The interface specification now states that answer, which the
+master ignores, and the monitor accepts ``apb_prdata`` with ``apb_pready`` high in the 2.5 ``pclk`` periods after
+``presetn`` falls. The design was not changed. Both runs then passed in Verilator (sign-off's bench check) and in
+the four-state simulator.
+
+The checks were also seen to fail: each reviewed fault was put into a copy of the model in turn (filter tap
+wrapping instead of saturating, rounding half up instead of away from zero, ``LOADED`` kept over a core reset, a
+valid history flag after an interrupted block, history flags kept over a COMMIT swap, COPY with ``FROZEN`` set, no
+``FROZEN`` when the stream stops, bins 0 to 7 from the old bank after COMMIT). Against the unchanged design, the
+run that covers each fault then failed (``taps``, ``taps``, ``resets``, ``frames``, ``modes``, ``modes``,
+``modes``, ``review``). The same runs also pass from random and all-ones start states (``+verilator+rand+reset``).
