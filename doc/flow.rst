@@ -99,7 +99,9 @@ uncertainty of 20 ps in place of the constraints' 8 ps (``BANK_HOLD_UNCERTAINTY`
 Routing and views
 -----------------
 
-Global routing repairs once more with its own estimates, and the detailed router then runs on M2 to M6. The final
+Global routing repairs once more with its own estimates, and the detailed router then runs on M2 to M6. The
+partition's global routing chooses layers without timing, because the detailed router did not keep the critical
+nets on the upper layers where it put them (see the layer RC document). The final
 stage fills the rows, writes the DEF, netlist and SPEF and merges the GDS. The kit has no GDS for
 ``fakeram_256x64``, and the platform's ``GDS_ALLOW_EMPTY`` lets the merge leave it as an empty cell.
 
@@ -180,9 +182,10 @@ Results by stage
 ----------------
 
 Flow constraints, 5% OCV, 28 ps setup and 8 ps hold uncertainty. Slack in ps, at SS for setup and at FF for hold
-from the clock tree on (SS at placement, with ideal clocks).
+from the clock tree on (SS at placement, with ideal clocks). HEAD ``c0addba`` with the fitted layer values of the
+layer RC document, run on 2026-12-23 with ``make THREADS=8``.
 
-.. list-table::
+.. list-table:: ``fdeq_subfilter``
    :header-rows: 1
 
    * - Stage
@@ -192,31 +195,96 @@ from the clock tree on (SS at placement, with ideal clocks).
      - Hold WNS
      - SLVT
    * - placement
-     - 8,028
-     - -6.8
-     - -28.5
-     - -6.9
-     - 19.5%
+     - 7,895
+     - -26.6
+     - -245.8
+     - -7.3
+     - 20.2%
    * - clock tree
-     - 8,914
+     - 8,815
+     - 8.5
+     - 0
+     - 10.1
+     - 14.7%
+   * - global route
+     - 9,030
+     - 11.7
+     - 0
+     - 11.4
+     - 14.3%
+   * - detailed route
+     - 9,030
      - 11.6
      - 0
-     - 10.0
-     - 20.1%
-   * - global route
-     - 9,098
-     - 10.0
-     - 0
-     - 11.5
-     - 19.9%
-   * - detailed route
-     - 9,098
-     - 22.4
-     - 0
-     - 9.7
-     - 19.9%
+     - 10.9
+     - 14.3%
 
-Global routing left no overflow (692 tracks over at the first pass, none after its extra iterations), and the detailed
-router ended with no violation. Utilization is 56% after routing. The clock nets hold 85 cells: 76 buffers, the
-two bank buffers among them, and the nine clock gates. The register clock latency at SS is 188 ps and the banks'
-258 ps. From the RTL to the GDS and the views took about a minute.
+Placement repairs no setup, and the repair after the tree closes what it misses. Global routing ended with no
+overflow (914 tracks over at the first pass, none after its extra iterations), and the detailed router ended with
+no violation. Utilization is 56% after routing. The clock nets hold 86 cells: 77 buffers, the two bank buffers
+among them, and the nine clock gates. The register clock latency at SS is 186 ps and the banks' 254 ps. From the
+RTL to the GDS and the views took 71 s.
+
+.. list-table:: ``fdeq_slice``
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - SLVT
+   * - placement
+     - 5,789
+     - 62.2
+     - 0
+     - 23.0
+     - 4.1%
+   * - clock tree
+     - 6,352
+     - 45.5
+     - 0
+     - 10.1
+     - 3.2%
+   * - global route
+     - 7,243
+     - 41.2
+     - 0
+     - 10.9
+     - 6.9%
+   * - detailed route
+     - 7,243
+     - 52.7
+     - 0
+     - 10.5
+     - 6.9%
+
+The top's cells are its own, without the partitions, the history banks, taps and fill. Global routing ended with
+no overflow (18,372 tracks over at the first pass), and the detailed router ended with no violation. From
+synthesis to the merged GDS took 63 s.
+
+Top
+---
+
+The top ``fdeq_slice`` is built by the same stock flow from its own synthesis, with the partition as a hardened
+macro. ``flow/fdeq_slice.mk`` holds its targets, ``make synth-fdeq_slice`` to ``make final-fdeq_slice``, which
+leave their results under ``build/fdeq_slice``.
+
+* The partition enters by its views (``make views-fdeq_subfilter``): the LEF for placement and routing, the Liberty
+  view of each corner for synthesis and timing, and its GDS for the merge of the final stage.
+* The top reads its own flow constraints, written by make from ``constraints/fdeq_slice.func.sdc`` without the
+  case analysis on ``scan_en``, as the partition does.
+* The die holds the four partitions in a 2x2 array around the spine, which holds the four history banks
+  (``flow/scripts/top_floorplan.tcl``). The outline follows from the partition's LEF, the channel width of at most
+  12 um and the spine height (``flow/scripts/top_outline.tcl``).
+* The mirrored partitions (``u_sf_xy`` MY and ``u_sf_yy`` R180) keep their M3 pins half a pitch off the top's M3
+  tracks, since no die width keeps both M3 and M5 on the grid. Before global routing,
+  ``flow/scripts/top_route_tracks.tcl`` adds a second set of M3 tracks through those pins at the same pitch.
+* After the floorplan the top's flops become scan flops, and after a first placement they are stitched by location
+  into two chains (``clk`` and ``pclk``). ``scan_en`` then gets a buffer tree of its own
+  (``flow/scripts/top_scan_enable.tcl``). Its 899 loads over the whole die are grouped under 50 leaf buffers, and
+  these under 10 branch buffers, which later repairs keep.
+* The history banks leave the clock net before the tree is built (``flow/scripts/top_cts_banks_off.tcl``) and are
+  hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
+  partition clock pins against the insertion delay that their views carry.
+* The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.

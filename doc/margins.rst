@@ -54,10 +54,13 @@ to ``build/checks/margins/endpoints.csv``.
 Run
 ---
 
-Tree ``314550d``, built on 2026-12-23 with ``make BUILD=build/checks/flow THREADS=4`` from synthesis to the final
-stage, with the layer values now in ``flow/asap7_rc.tcl``. Then ``make stage-margins MARGIN_RESULTS=...`` on that
-folder (6 s). The tap banks have a typical view only, used at every corner, so figures of paths through them are
-estimates.
+HEAD ``c0addba`` with the layer values of this change, built on 2026-12-23 with ``make THREADS=8`` from
+``synth-fdeq_subfilter`` to ``views-fdeq_subfilter`` in ``build/fdeq_subfilter``, the same layout as the RC
+correlation's. Then ``make stage-margins`` (8 s). The tap banks have a typical view only, used at every corner, so
+figures of paths through them are estimates.
+
+Of the 100 endpoints, 10 are reached from ``rst_n`` (the enables of eight clock gates, which are forced on during
+reset, and the synchronous resets of ``input_valid_q`` and ``u_tap_access.request_q``) and 90 from registers.
 
 .. list-table:: Slack of the 100 endpoints in ps
    :header-rows: 1
@@ -66,47 +69,47 @@ estimates.
      - Worst
      - Mean
      - Mean loss
-     - Largest loss, registers (91)
-     - Largest loss, clock gate enables (9)
+     - Largest loss, from registers (90)
+     - Largest loss, from ``rst_n`` (10)
      - Margin needed
    * - Synthesis
-     - 92.5
-     - 136.7
-     - 83.0
-     - 119.6
-     - 113.3
-     - 120
+     - 73.4
+     - 126.2
+     - 93.1
+     - 132.1
+     - 185.7
+     - 186
    * - Floorplan
-     - 71.5
-     - 117.8
-     - 64.0
-     - 98.4
-     - 113.3
-     - 114
+     - 58.8
+     - 106.4
+     - 73.4
+     - 109.8
+     - 173.8
+     - 174
    * - Placement
-     - -6.8
-     - 46.7
-     - -7.0
-     - 54.8
-     - 141.7
-     - 142
+     - -26.6
+     - 48.4
+     - 15.4
+     - 74.0
+     - 144.6
+     - 145
    * - Clock tree
-     - 12.5
-     - 33.9
-     - -19.8
-     - 8.2
-     - -12.0
-     - 9
+     - 21.4
+     - 43.8
+     - 10.7
+     - 31.9
+     - 14.3
+     - 32
    * - Global route
-     - 10.1
-     - 30.8
-     - -22.9
-     - -11.1
-     - -13.5
+     - 11.7
+     - 24.4
+     - -8.6
+     - -2.0
+     - -2.9
      - 0
    * - Signed-off routing
-     - 27.6
-     - 53.7
+     - 20.6
+     - 33.1
      - 0
      - 0
      - 0
@@ -125,80 +128,143 @@ estimates.
    * - ``u_update.u_gradient_gate.u_icg/SE``
      - 141.0
      - 141.0
-     - 153.0
-     - 12.5
-     - 10.1
-     - 27.6
+     - 165.2
+     - 23.8
+     - 15.1
+     - 20.6
+   * - ``u_update.write_data[59]/D``
+     - 106.3
+     - 83.7
+     - -21.3
+     - 47.2
+     - 12.0
+     - 20.9
+   * - ``u_update.write_data[58]/D``
+     - 109.2
+     - 86.3
+     - -11.9
+     - 43.0
+     - 12.1
+     - 21.1
+   * - ``u_update.g_lane[1].gradient_im_q[15]/D``
+     - 73.4
+     - 58.9
+     - 56.6
+     - 40.0
+     - 14.9
+     - 22.4
+   * - ``u_update.g_lane[0].gradient_re_q[14]/D``
+     - 101.6
+     - 82.9
+     - 55.3
+     - 41.8
+     - 14.4
+     - 23.0
    * - ``u_tap_access.u_result_gate.u_icg/SE``
      - 141.0
      - 141.0
-     - 153.0
-     - 18.3
-     - 12.0
-     - 30.3
-   * - ``u_update.u_new_tap_gate.u_icg/SE``
-     - 141.0
-     - 141.0
-     - 152.9
-     - 15.8
-     - 12.0
-     - 30.7
+     - 166.5
+     - 28.8
+     - 17.8
+     - 23.2
+   * - ``u_filter.g_lane[1].product_ir_q[20]/D``
+     - 97.9
+     - 78.1
+     - 58.1
+     - 37.8
+     - 11.7
+     - 24.0
+   * - ``u_filter.g_lane[0].product_rr_q[16]/D``
+     - 126.7
+     - 104.0
+     - 98.1
+     - 51.3
+     - 13.0
+     - 24.2
+   * - ``u_filter.g_lane[0].product_ii_q[14]/D``
+     - 108.1
+     - 86.6
+     - 74.5
+     - 54.8
+     - 14.1
+     - 24.8
+   * - ``u_update.g_lane[1].gradient_re_q[14]/D``
+     - 77.2
+     - 60.6
+     - 71.5
+     - 25.3
+     - 16.9
+     - 25.1
    * - ``u_update.u_error_gate.u_icg/SE``
      - 141.0
      - 141.0
-     - 174.5
-     - 13.1
-     - 15.3
-     - 32.7
-   * - ``u_banks.g_head[0..3].u_head_gate.u_icg/SE``
-     - 141.0
-     - 141.0
-     - 152.9
-     - 16.6
-     - 16.7
-     - 33.5
-   * - ``u_filter.g_lane[0].product_ri_q[19]/D``
-     - 127.0
-     - 107.7
-     - 59.7
-     - 41.4
-     - 16.1
-     - 36.8
-   * - ``u_update.write_data[23]/D``
-     - 157.8
-     - 136.6
-     - 12.8
-     - 31.8
-     - 21.5
-     - 38.2
-   * - ``u_update.write_data[61]/D``
-     - 119.2
-     - 96.8
-     - -4.5
-     - 47.9
-     - 16.3
-     - 41.3
+     - 166.2
+     - 29.0
+     - 22.3
+     - 25.2
    * - ``u_filter.g_lane[0].product_ii_q[16]/D``
-     - 142.1
-     - 122.8
-     - 46.6
-     - 14.4
-     - 25.1
-     - 41.9
+     - 88.9
+     - 67.4
+     - 76.3
+     - 53.9
+     - 12.8
+     - 25.3
+
+Register names lose the ``$_DFF_P_`` suffix of synthesis here.
+
+.. list-table:: Margin needed before and after the fitted layer values, ps
+   :header-rows: 1
+
+   * - Stage
+     - Rules at occupancy 0.5
+     - Fitted
+   * - Synthesis
+     - 120
+     - 186
+   * - Floorplan
+     - 114
+     - 174
+   * - Placement
+     - 142
+     - 145
+   * - Clock tree
+     - 9
+     - 32
+   * - Global route
+     - 0
+     - 0
 
 Reading the table
 -----------------
 
-The clock gate enables are the worst endpoints after the tree. Each is driven from ``rst_n`` (the gate is forced on
-during reset) with the port's 65% input budget. Before the tree the gate's clock pin is ideal. Once the tree is built
-the gate sits near its root and is clocked about 140 ps before the mean of the registers from which the port
-budget counts, so the path loses that much at once. This loss belongs to the clock tree and not to the wires, and it
-sets the placement margin of 142 ps.
+Paths from ``rst_n`` carry the port's 65% input budget. Before the tree, the clock pins at their ends are ideal.
+Once the tree is built, the clock gates sit near its root and are clocked well before the mean of the registers from
+which the port budget counts, so these paths lose up to 145 ps at once. This loss belongs to the clock tree and not
+to the wires, and it sets the margins of synthesis, the floorplan and placement.
 
-Register endpoints lose up to 120 ps from synthesis and 98 ps from the floorplan, where no wire is counted, and up
-to 55 ps from placement. From the clock tree on, the estimates are pessimistic: the global route view loses nothing,
-since its layer capacitance is 38% above extraction (see the RC correlation document). With the values proposed
-there, the global route view comes within 2.5% of the extracted path delays, and this table must be measured again.
+Register paths lose up to 132 ps from synthesis and 110 ps from the floorplan, where no wire is counted, 74 ps from
+placement and 32 ps from the clock tree, whose repair still uses the placement estimate. From global routing on,
+every endpoint gains: the global-route view is 2.3% above extraction in capacitance and 1.1% in path delay (see the
+RC correlation document), so it loses nothing to routing. With the rules' values the clock tree and global route
+stages were pessimistic by 20 to 23 ps on average, and that pessimism hid most of the wire loss. The fitted values
+remove it, so the margins of the early stages now show what the wires really cost.
 
-The flow sets no setup margin of its own yet (``SETUP_SLACK_MARGIN`` is 0), and the repair after the tree
-recovered the placement misses of this run.
+Setup margin of the flow
+------------------------
+
+The flow repairs setup at three points: after the floorplan without wires, after the tree with the placement
+estimate, and after global routing with its guides. Placement itself repairs only slew, capacitance and fanout.
+``SETUP_SLACK_MARGIN`` stays 0 at every stage, for these reasons:
+
+* Global routing is the last repair before the detailed router, and its margin needed is 0. Every endpoint that
+  it leaves met stays met after routing, by at least 2 ps.
+* The clock tree stage needs 32 ps on its own. The repair after global routing recovers this loss, which the
+  routed slack of 20.6 ps on these endpoints shows, so a margin there would only spend area and SLVT cells on paths
+  that are repaired later with better wires.
+* The margins of synthesis, the floorplan and placement are set by the clock tree's effect on the ``rst_n`` paths
+  and by missing wires. A margin of 145 to 186 ps, 15 to 20% of the period, at a stage that has no wires or no
+  clock tree would upsize most of the datapath for a loss that the later repairs recover.
+
+A stage that must stand on its own, such as the partition's timing before its tree for an early view, takes the
+margin of the table. A new margin is needed if the global route stage ever shows a loss, which ``make
+stage-margins`` reports as ``FIGURE margin_global_route_ps``.

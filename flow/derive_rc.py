@@ -4,11 +4,14 @@
 Reads the kit's technology LEF (width, pitch, direction of each routing layer) and the
 extraction rules (resistance and capacitance tables by context and spacing), and writes
 the set_layer_rc / set_wire_rc lines that the flow sources in place of the kit's setRC.tcl.
+With --routed, the capacitance of each layer listed there is the extracted capacitance of
+the routed partition per micron of its global routes, rounded up.
 
-    flow/derive_rc.py TECH.lef RULES [--occupancy 0.5] [--table] > flow/asap7_rc.tcl
+    flow/derive_rc.py TECH.lef RULES [--routed FIGURES] [--occupancy 0.5] [--table] > flow/asap7_rc.tcl
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -98,6 +101,26 @@ def context_table(tables, metal):
     raise SystemExit(f"derive_rc: no capacitance table for M{metal}")
 
 
+def read_routed(path):
+    """Extracted fF, global-route um and detailed-route um of each layer of the routed partition."""
+    figures = {}
+    with open(path) as routed:
+        for line in routed:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or words[0] not in LAYERS:
+                raise SystemExit(f"derive_rc: {path}: cannot read '{line.strip()}'")
+            figures[words[0]] = {
+                "extracted": float(words[1]), "global_route": float(words[2]), "detailed_route": float(words[3]),
+            }
+    return figures
+
+
+def round_up(value, step):
+    return math.ceil(value / step - 1e-6) * step
+
+
 def layer_values(lef, tables, occupancy):
     values = {}
     for index, layer in enumerate(LAYERS, start=1):
@@ -116,7 +139,7 @@ def layer_values(lef, tables, occupancy):
                     + (1 - occupancy) ** 2 * side_capacitance(rows, None))
         values[layer] = {
             "width": width, "pitch": pitch, "context": context,
-            "resistance": ohms, "capacitance": 2 * per_side * 1000.0,
+            "resistance": ohms, "capacitance": 2 * per_side * 1000.0, "rules": 2 * per_side * 1000.0,
             "min_space": 2 * side_capacitance(rows, near) * 1000.0,
             "isolated": 2 * side_capacitance(rows, None) * 1000.0,
             "direction": lef[layer].get("direction", ""),
@@ -129,6 +152,8 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("rules")
     parser.add_argument("--occupancy", type=float, default=0.5)
+    parser.add_argument("--routed", help="per-layer figures of the routed partition")
+    parser.add_argument("--step", type=float, default=0.005, help="fF/um to which a routed value is rounded up")
     parser.add_argument("--clock-layer", default="M5")
     parser.add_argument("--table", action="store_true", help="print an RST table in place of the Tcl")
     arguments = parser.parse_args()
@@ -136,28 +161,51 @@ def main():
     lef = read_lef(arguments.lef)
     tables = read_rules(arguments.rules)
     values = layer_values(lef, tables, arguments.occupancy)
+    signal_layers = ["M2", "M3", "M4", "M5", "M6"]
+    signal_c = sum(values[layer]["capacitance"] for layer in signal_layers) / len(signal_layers)
+
+    # The estimate prices the global routes, so a routed layer's value is its extracted capacitance per
+    # micron of global route. Rounding up keeps the estimate on the slow side of extraction.
+    routed = read_routed(arguments.routed) if arguments.routed else {}
+    for layer, figures in routed.items():
+        if figures["global_route"] <= 0:
+            raise SystemExit(f"derive_rc: {layer} has no global-route length in {arguments.routed}")
+        values[layer]["fitted"] = figures["extracted"] / figures["global_route"]
+        values[layer]["capacitance"] = round_up(values[layer]["fitted"], arguments.step)
+    if all(layer in routed for layer in signal_layers):
+        extracted = sum(routed[layer]["extracted"] for layer in signal_layers)
+        length = sum(routed[layer]["global_route"] for layer in signal_layers)
+        signal_c = round_up(extracted / length, arguments.step)
+    elif routed:
+        raise SystemExit(f"derive_rc: {arguments.routed} must give every one of {' '.join(signal_layers)}")
 
     if arguments.table:
-        print("===== ======== ======== =============== ======== ======= ============ =============")
-        print("layer width um pitch um context         R ohm/um C fF/um C near fF/um C alone fF/um")
-        print("===== ======== ======== =============== ======== ======= ============ =============")
+        print("===== ======== ======== =============== ======== ============= ============ ============= ======= =======")
+        print("layer width um pitch um context         R ohm/um C rules fF/um C near fF/um C alone fF/um fitted  C fF/um")
+        print("===== ======== ======== =============== ======== ============= ============ ============= ======= =======")
         for layer, value in values.items():
+            fitted = f"{value['fitted']:.4f}" if "fitted" in value else "none"
             print(f"{layer:<5} {value['width']:<8.3f} {value['pitch']:<8.3f} {value['context']:<15} "
-                  f"{value['resistance'] * 1000:<8.1f} {value['capacitance']:<7.3f} "
-                  f"{value['min_space']:<12.3f} {value['isolated']:.3f}")
-        print("===== ======== ======== =============== ======== ======= ============ =============")
+                  f"{value['resistance'] * 1000:<8.1f} {value['rules']:<13.3f} "
+                  f"{value['min_space']:<12.3f} {value['isolated']:<13.3f} {fitted:<7} {value['capacitance']:.3f}")
+        print("===== ======== ======== =============== ======== ============= ============ ============= ======= =======")
+        print(f"signal C {signal_c:.3f} fF/um")
         return
 
     out = sys.stdout
-    out.write(f"# generated by flow/derive_rc.py from the technology LEF and the extraction rules, "
-              f"track occupancy {arguments.occupancy}\n")
+    inputs = f"the technology LEF, the extraction rules and {arguments.routed}" if routed else \
+        "the technology LEF and the extraction rules"
+    out.write(f"# generated by flow/derive_rc.py from {inputs}\n")
+    if routed:
+        out.write(f"# {' '.join(routed)} fitted to the routed partition and rounded up to {arguments.step} fF/um, "
+                  f"the rest at track occupancy {arguments.occupancy}\n")
+    else:
+        out.write(f"# track occupancy {arguments.occupancy}\n")
     out.write("# units: kohm/um and fF/um\n")
     for layer, value in values.items():
         out.write(f"set_layer_rc -layer {layer} -resistance {value['resistance']:.5E} "
                   f"-capacitance {value['capacitance']:.5E}\n")
-    signal_layers = ["M2", "M3", "M4", "M5", "M6"]
     signal_r = sum(values[layer]["resistance"] for layer in signal_layers) / len(signal_layers)
-    signal_c = sum(values[layer]["capacitance"] for layer in signal_layers) / len(signal_layers)
     out.write(f"set_wire_rc -signal -resistance {signal_r:.5E} -capacitance {signal_c:.5E}\n")
     out.write(f"set_wire_rc -clock -layer {arguments.clock_layer}\n")
     out.write("\n")

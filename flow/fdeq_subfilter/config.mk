@@ -51,8 +51,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_HOLD_UNCERTAINTY = 20
 
 # routing
+# Global routing chooses layers without timing. With the slack of each net in view it lifts critical
+# nets onto M6, which the detailed router does not keep, so their estimates were the most optimistic.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 
 # timing repair
 export HOLD_SLACK_MARGIN = 10

@@ -3,7 +3,8 @@
 #   extract   extraction of the routed DEF with the kit's rules, once as they are and once for each layer
 #             with that layer's capacitance doubled, and the routed length of each layer
 #   paths     the worst setup paths with the extracted parasitics
-#   estimate  the flow's estimate from the global routes, the same paths timed with it, and the verdict
+#   estimate  the flow's estimate from the global routes, the same paths timed with it, the per-layer
+#             figures that the layer values are fitted to, and the verdict
 # The capacitance of a layer is the rise of the total when that layer's capacitance alone is doubled, in
 # the extraction and in the estimate alike.
 set step $::env(RC_STEP)
@@ -185,10 +186,13 @@ foreach layer $layers {
 estimate_parasitics -global_routing
 
 # capacitance table
+# The global-route length of a layer is its estimated capacitance over its set value. The figures file
+# holds, for each layer with routed wire, what flow/derive_rc.py fits the layer values to.
 set extracted [read_pairs $work/extracted.txt]
 set limit $::env(RC_CAPACITANCE_LIMIT)
 set failures 0
-puts [format "%-6s %12s %12s %9s %12s %14s %14s" layer estimated_fF extracted_fF error_pct routed_um set_fF_per_um routed_fF_per_um]
+set figures [list "# layer extracted_fF global_route_um detailed_route_um"]
+puts [format "%-6s %12s %12s %9s %12s %12s %14s %14s" layer estimated_fF extracted_fF error_pct global_um detailed_um set_fF_per_um fitted_fF_per_um]
 foreach layer [concat $layers total] {
     set estimate [dict get $estimated $layer]
     set extraction [dict get $extracted $layer]
@@ -205,10 +209,14 @@ foreach layer [concat $layers total] {
     } else {
         set length [dict get $extracted length_$layer]
         set value [lindex [dict get $layer_capacitance $layer] 1]
-        set routed_value [expr {$length > 0 ? $extraction / $length : 0.0}]
-        puts [format "%-6s %12.1f %12.1f %9.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error $length $value $routed_value]
+        set global_length [expr {$estimate / $value}]
+        set fitted [expr {$global_length > 0 ? $extraction / $global_length : 0.0}]
+        puts [format "%-6s %12.1f %12.1f %9.1f %12.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error \
+                  $global_length $length $value $fitted]
+        lappend figures [format "%s %.1f %.1f %.1f" $layer $extraction $global_length $length]
     }
 }
+write_lines $work/routed_figures.txt $figures
 set total_error [expr {100.0 * ([dict get $estimated total] - [dict get $extracted total]) / [dict get $extracted total]}]
 puts [format "FIGURE rc_total_capacitance_error_pct %.1f" $total_error]
 
