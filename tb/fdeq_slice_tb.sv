@@ -1111,11 +1111,11 @@ module fdeq_slice_tb;
     end_time = $realtime + PCLK_PERIOD / 2 - 1;
     if (!aborted)
       @(negedge pclk);
+    // an idle bus may carry anything: the address stays, direction and data are noise
     apb_psel = 0;
     apb_penable = 0;
-    apb_pwrite = 0;
-    apb_paddr = 0;
-    apb_pwdata = 0;
+    apb_pwrite = 1'($urandom);
+    apb_pwdata = $urandom;
     close_access(write, address, wdata, error, rdata, aborted, end_time);
   endtask
 
