@@ -187,3 +187,33 @@ valid history flag after an interrupted block, history flags kept over a COMMIT 
 ``FROZEN`` when the stream stops, bins 0 to 7 from the old bank after COMMIT). Against the unchanged design, the
 run that covers each fault then failed (``taps``, ``taps``, ``resets``, ``frames``, ``modes``, ``modes``,
 ``modes``, ``review``). The same runs also pass from random and all-ones start states (``+verilator+rand+reset``).
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and runs the bench on each. On tree ``dcdba1e`` it caught enough to
+pass both bars at the top; four survivors remain, and each is a weakness of the bench that no short run reaches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no run catches it
+   * - ``fdeq_core_access``: a stale request answered with an error also clears ``ERR_FRAME``
+     - The bit would have to be set in the few core cycles between the end of a core reset, which clears it, and
+       the answer to the request left high across that reset.
+   * - ``fdeq_clock_gate`` of ``u_sf_xy.u_update.u_new_tap_gate``: the clock not forced on during reset
+     - The registers behind that gate hold datapath values without a reset, so forcing their clock on changes
+       nothing that a run can see.
+   * - ``fdeq_core_access``: ``hub_seen_low_q`` inverted
+     - A request left high across a core reset would be carried out instead of refused. The bench accepts any
+       outcome that the specification allows for an access met by a core reset, and carrying it out looks like
+       an access that the core answered before the reset.
+   * - ``fdeq_sf_tap_access``: ``capture_q`` without its reset
+     - The flag lasts one cycle and clears itself within the minimum reset length, so no output differs after
+       the reset.
+
+A mutant that let a ``CTRL`` write happen outside the setup phase survived the first draw, because the bench drove
+address, direction and data 0 on the idle bus. The idle bus now keeps the last address and carries random
+direction and data, and that mutant is caught.
