@@ -42,3 +42,14 @@ own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-slvt-fdeq_subfilter check-scan check-reset check-latency \
 	    check-rc flat-timing
+
+# layout pictures of the final layouts, for the README and runs/
+picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+.PHONY: pictures
+pictures:
+	PICTURE_LEFS="$(picture_lefs)" PICTURE_DEF=$(call results_dir,fdeq_subfilter)/6_final.def PICTURE_RESOLUTION=0.15 \
+	PICTURE_PNG=runs/fdeq_subfilter.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
+	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
+	PICTURE_DEF=$(call results_dir,fdeq_slice)/6_final.def PICTURE_RESOLUTION=0.4 \
+	PICTURE_PNG=runs/fdeq_slice.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
