@@ -8,7 +8,7 @@ include checks/checks.mk
 .PHONY: ci ci-signoff ci-layout
 ci: tools-present ci-signoff ci-layout
 
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
@@ -20,6 +20,7 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_subfilter
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter \
 	    views-fdeq_subfilter
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-scan-fdeq_subfilter check-reset check-latency
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice \
 	    check-floorplan-fdeq_slice
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
@@ -40,8 +41,8 @@ signoff-fdeq_slice:
 
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
-	    check-clock-cells-fdeq_subfilter check-slvt-fdeq_subfilter check-scan check-reset check-latency \
-	    check-rc flat-timing
+	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
+	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
 # layout pictures of the final layouts, for the README and runs/
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -53,3 +54,19 @@ pictures:
 	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
 	PICTURE_DEF=$(call results_dir,fdeq_slice)/6_final.def PICTURE_RESOLUTION=0.4 \
 	PICTURE_PNG=runs/fdeq_slice.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
+
+# the top's clock cells and SLVT share, by the partition's scripts
+.PHONY: check-clock-cells-fdeq_slice check-slvt-fdeq_slice
+check-clock-cells-fdeq_slice: $(PLATFORM_STAMP) $(BUILD)/fdeq_slice/flow.sdc
+	test -n "$(call latest_odb,fdeq_slice)" || { echo "fdeq_slice has no placed database" >&2; exit 1; }
+	CHECK_ODB=$(call latest_odb,fdeq_slice) CHECK_LIBS="$(call top_corner_libs,slow)" CHECK_SDC=$(call flow_sdc,fdeq_slice) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
+
+check-slvt-fdeq_slice:
+	test -n "$(call latest_odb,fdeq_slice)" || { echo "fdeq_slice has no placed database" >&2; exit 1; }
+	CHECK_ODB=$(call latest_odb,fdeq_slice) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
+
+# static IR drop of both levels added for each rail, against the 2% of the requirements
+.PHONY: check-ir-sum
+check-ir-sum:
+	checks/ir_sum.py 2.0 build/signoff/fdeq_subfilter/report.json build/signoff/fdeq_slice/report.json

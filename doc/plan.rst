@@ -393,6 +393,14 @@ throughput. The planned sizes were estimates. The design holds no logic beyond i
 than planned: with taps, scan and repair buffers about 4 x 9,100 + 8,600, some 45,000 placed cells, against about
 97,000 in the requirements. The floorplans are sized from the synthesized area, not from the estimate.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``c0addba``. A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, named in its commit. At the freeze the die outlines are 100.44 x 51.30 um (5,152.6 um2) for the
+partition, from its first synthesis at 52% starting utilization, and 212.76 x 152.82 um (32,514 um2) for the top.
+Both configurations hold the die area to these outlines as goals.
+
 Partition floorplan
 -------------------
 

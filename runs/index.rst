@@ -74,3 +74,36 @@ not reach that figure.
      - 0
      - 7,545
      - ``r05-top-route.rst``
+   * - r06
+     - ``05574e4``
+     - partition
+     - final
+     - +11.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,030
+     - ``r06-correlated-rc.rst``
+   * - r06
+     - ``05574e4``
+     - top
+     - final
+     - +52.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 7,243
+     - ``r06-correlated-rc.rst``
+   * - r07
+     - ``dcdba1e``
+     - partition
+     - sign-off, PASS
+     - +15.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 9,030
+     - ``r07-partition-signoff.rst``

@@ -1,0 +1,32 @@
+name,figure,value
+fdeq_slice,bench_cycles_per_block,256
+fdeq_slice,bench_stream_end_ns,126484
+fdeq_slice,bench_stream_start_ns,123581
+fdeq_slice,cell_area_um2,876.068
+fdeq_slice,core_area_um2,32399.1
+fdeq_slice,die_area_um2,32514
+fdeq_slice,excepted_endpoints,340
+fdeq_slice,exceptions,14
+fdeq_slice,hold_slack_ns,0.008808
+fdeq_slice,max_delays_ns,0.941
+fdeq_slice,period_ns,0.941
+fdeq_slice,power_mw,78.7849
+fdeq_slice,setup_slack_ns,0.050021
+fdeq_slice,synth_cells,3200
+fdeq_slice,timed_endpoints,5729
+fdeq_slice,wire_length_um,114639
+fdeq_subfilter,bench_cycles_per_block,256
+fdeq_subfilter,bench_stream_end_ns,126484
+fdeq_subfilter,bench_stream_start_ns,123581
+fdeq_subfilter,cell_area_um2,1280.65
+fdeq_subfilter,core_area_um2,4829.48
+fdeq_subfilter,die_area_um2,5152.57
+fdeq_subfilter,excepted_endpoints,0
+fdeq_subfilter,exceptions,2
+fdeq_subfilter,hold_slack_ns,0.010692
+fdeq_subfilter,period_ns,0.941
+fdeq_subfilter,power_mw,13.4722
+fdeq_subfilter,setup_slack_ns,0.015403
+fdeq_subfilter,synth_cells,7421
+fdeq_subfilter,timed_endpoints,5597
+fdeq_subfilter,wire_length_um,52563.4
