@@ -623,45 +623,31 @@ Power grid
      - 0.288, 5.4
      - spine and channels
    * - M7
-     - 0.544, 5.4
+     - 0.544, 2.7
      - the whole die, joined to the partitions' M6 supply pins
    * - M8
-     - 2.0, 6.4
+     - 2.0, 6.0
      - the whole die
    * - M9
-     - 2.0, 8
+     - 2.0, 6.0
      - the whole die, supply pins
 
-Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut pitch of 0.34 x 0.08 um and those from
-M8 to M9 one of 0.114 um, because the default via arrays break the rule deck's cut spacing there. The history
-banks' M4 rails join the M5 straps that cross them. The M7 straps take about a quarter of M7's tracks, which is the
-only signal layer over the partitions but carries little signal wire (1.5% of its capacity in a trial global route).
+Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut pitch of 0.078 x 0.08 um and those
+from M8 to M9 one of 0.114 um, because the default via arrays break the rule deck's cut spacing there. The history
+banks' M4 rails join the M5 straps that cross them. The M7 straps take about half of M7's tracks, which is the only
+signal layer over the partitions but carries little signal wire (0.8% of its capacity after routing).
 
-The grid is fed from bumps of 16 um on a 40 um pitch, centred on the die, VDD and VSS in a checkerboard: 10 of each on
-this die. Each bump feeds the M9 straps of its net under it at four points 4 um apart, which the flow writes for the
-static IR analysis as ``power_sources.toml`` beside the floorplan database.
+The grid is fed from bumps of 16 um on a 40 um pitch, centred on the die, VDD and VSS in a checkerboard. Each bump
+feeds the M9 straps of its net under it, 104 points for VDD and 112 for VSS, which the flow writes for the static IR
+analysis as ``power_sources.toml`` beside the floorplan database and sign-off takes as its feed points.
 
-The top's share of the drop limit is 1.0%. The strap sizes come from a static analysis of the placed top from these
-feed points, with 13.2 mW for each partition (its 5,150 um2 at 1.6 W/mm2 and its two banks at 2.5 mW) and 2.5 mW
-for each history bank. These powers are estimates, and the analysis puts each macro's current at one point.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grid
-     - Worst drop, VDD
-     - Worst drop, VSS
-   * - M7 at 10.8 um, M8 and M9 straps of 1.6 um at 10 and 8 um
-     - 1.52%
-     - 1.19%
-   * - M7 at 5.4 um
-     - 1.12%
-     - 1.03%
-   * - M7 at 5.4 um, M8 and M9 straps of 2.0 um at 6.4 and 8 um
-     - 0.68%
-     - 0.69%
-
-The worst points are the partitions' current points. The top's own cells see at most 0.49%.
+The top's share of the drop limit is 1.0%. Sign-off puts each partition's whole current (13.47 mW from its own
+workload run, its two tap banks included) at the middle of each of its M6 supply pins, so the current leaves the
+top's grid through the M6-to-M7 vias nearest those points. With M7 straps at 5.4 um, a sparse via array (0.34 um
+cut pitch) and M8 and M9 at 6.4 and 8 um, the top's drop was 1.32% on VDD and 1.19% on VSS. Halving the M7 pitch and
+offsetting it so that a strap of each net lies within 0.81 um of every pin middle, the dense M6-to-M7 via array,
+and the widest and closest M8 and M9 straps that the rule deck allows, bring it to 0.79% on both rails. The
+partition's own drop is 0.33%, so the two levels add to about 1.1% against the 2% of the requirements.
 
 Top scan chains
 ~~~~~~~~~~~~~~~

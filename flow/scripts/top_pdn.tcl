@@ -13,22 +13,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
+# M7 has half the M6 pitch, and its offset puts a strap of each net within 0.81 um of the middle of
+# every partition pin, where the static IR analysis lumps the partition's current. M8 and M9 straps
+# are as wide and as close as the rule deck allows, since the bumps stand 40 um apart.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.43
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The cut pitches keep the V6 and V8 arrays at the spacing that the rule deck wants, which the
 # default arrays break.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Their supply pins are M6 straps, which the M7 straps above join.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fdeq_subfilter
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.08}
 
 # history banks
 # The banks' M4 supply rails join the M5 straps that cross them.
