@@ -141,7 +141,9 @@ Second reading
      - serious
      - At the top each partition instance draws its own workload power, SRAMs included; sign-off takes a hardened
        block's power from its own run unless the configuration gives ``macro_mw``.
-     - sign-off ``ir`` at the top (not run yet; the top is placed but not routed)
+     - sign-off ``ir`` at the top, which counted each partition with the 13.47 mW of its own run; the top's grid
+       was strengthened over the partitions' supply pins to meet its share (run r08); ``make check-ir-sum`` adds
+       the two levels
    * - S4
      - A head-valid flag set at a block's last write came after the next block's first reads, and one cleared by
        an interruption let a later block read a bank with writes still pending.

@@ -107,3 +107,14 @@ not reach that figure.
      - 0
      - 9,030
      - ``r07-partition-signoff.rst``
+   * - r08
+     - ``bb0ba2d``
+     - top
+     - sign-off, PASS
+     - +59.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,238
+     - ``r08-top-signoff.rst``

@@ -2,19 +2,19 @@ name,figure,value
 fdeq_slice,bench_cycles_per_block,256
 fdeq_slice,bench_stream_end_ns,126484
 fdeq_slice,bench_stream_start_ns,123581
-fdeq_slice,cell_area_um2,876.068
+fdeq_slice,cell_area_um2,876.929
 fdeq_slice,core_area_um2,32399.1
 fdeq_slice,die_area_um2,32514
 fdeq_slice,excepted_endpoints,340
 fdeq_slice,exceptions,14
-fdeq_slice,hold_slack_ns,0.008808
+fdeq_slice,hold_slack_ns,0.009124
 fdeq_slice,max_delays_ns,0.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,78.7849
-fdeq_slice,setup_slack_ns,0.050021
+fdeq_slice,power_mw,78.8114
+fdeq_slice,setup_slack_ns,0.059893
 fdeq_slice,synth_cells,3200
 fdeq_slice,timed_endpoints,5729
-fdeq_slice,wire_length_um,114639
+fdeq_slice,wire_length_um,114549
 fdeq_subfilter,bench_cycles_per_block,256
 fdeq_subfilter,bench_stream_end_ns,126484
 fdeq_subfilter,bench_stream_start_ns,123581
