@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, in three
-independent readings: ordinary streaming; limits, errors and mode changes; the budgets. A second reading of the
+The plan's review before design work took three independent readings of only the requirements and the plan:
+ordinary streaming; limits, errors and mode changes; the budgets. A second reading of the
 plan against the requirements followed (S1 to S5). Every finding below was checked against the plan. The table
 gives the failing case, its severity, the fix, and the run or check that covers it. Bench runs are named by their
 ``+test`` argument and listed in the test plan.

@@ -390,8 +390,8 @@ The first synthesis of each level (slow corner, RVT first, registers kept as wri
 ``LANES`` is 2, the largest value that the specification allows and the one nearest the planned sizes. One lane
 would halve the filter and update datapaths, moving the partition further from 22,000 cells, and would miss the
 throughput. The planned sizes were estimates. The design holds no logic beyond its function, so the slice is smaller
-than planned: with taps, scan and repair buffers about 4 x 9,100 + 8,600, some 45,000 placed cells, against about
-97,000 in the requirements. The floorplans are sized from the synthesized area, not from the estimate.
+than planned: with scan, clock tree and repair buffers, 4 x 9,030 + 7,238 = 43,358 placed cells (runs r07 and r08),
+against about 97,000 in the requirements. The floorplans are sized from the synthesized area, not from the estimate.
 
 RTL freeze
 ~~~~~~~~~~

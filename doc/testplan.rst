@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The slice is verified at its ports by the testbench ``fdeq_slice_tb`` (``tb/fdeq_slice_tb.sv``), which holds the
+The slice is checked at its ports by the testbench ``fdeq_slice_tb`` (``tb/fdeq_slice_tb.sv``), which holds the
 design once as ``dut`` and compares it with the reference model ``fdeq_model_pkg`` (``model/fdeq_model_pkg.sv``).
 Both were written from the interface specification and the number formats, framing, bank protocol and pipeline
 sections of the plan, without the RTL. The testbench never looks inside the design.
@@ -181,7 +181,7 @@ master ignores, and the monitor accepts ``apb_prdata`` with ``apb_pready`` high 
 ``presetn`` falls. The design was not changed. Both runs then passed in Verilator (sign-off's bench check) and in
 the four-state simulator.
 
-The checks were also seen to fail: each reviewed fault was put into a copy of the model in turn (filter tap
+The checks were also seen to fail: each fault from the design review was put into a copy of the model in turn (filter tap
 wrapping instead of saturating, rounding half up instead of away from zero, ``LOADED`` kept over a core reset, a
 valid history flag after an interrupted block, history flags kept over a COMMIT swap, COPY with ``FROZEN`` set, no
 ``FROZEN`` when the stream stops, bins 0 to 7 from the old bank after COMMIT). Against the unchanged design, the

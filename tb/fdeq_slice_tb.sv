@@ -767,7 +767,7 @@ module fdeq_slice_tb;
     end
   end
 
-  // stream helpers
+  // stream tasks
 
   task automatic push_block(int words = 256, int err_policy = ERR_ALIGNED, int pattern = PAT_RANDOM,
                             int err_arg = 0, bit no_first = 0);
