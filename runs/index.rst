@@ -118,3 +118,14 @@ not reach that figure.
      - 0
      - 7,238
      - ``r08-top-signoff.rst``
+   * - r09
+     - ``013d068``
+     - both
+     - clean rebuild, sign-off PASS at both levels
+     - +15.4, +59.9
+     - 0
+     - +10.7, +9.1
+     - 0
+     - 0
+     - 9,030, 7,238
+     - ``r09-clean-rebuild.rst``
