@@ -11,6 +11,12 @@ set micron [$block getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
                [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# the supply mesh would hide the design: its wires leave this session's copy only
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
