@@ -2,7 +2,7 @@ Implementation flow
 ===================
 
 The partition ``fdeq_subfilter`` is built by OpenROAD-flow-scripts from a netlist of the project's own synthesis
-step, with the project's platform copy, constraints and hook scripts. ``tools/README.rst`` names the programs that
+step, with the project's platform copy, constraints and hook scripts. The tools README in ``tools/`` names the programs that
 run each step.
 
 Platform

@@ -14,8 +14,8 @@ APB control. Twelve `fakeram_256x64` SRAMs hold the taps (eight) and the history
 Both levels pass sign-off: the whole sign-off run of the partition (run r07) and of the top (run r08) each end in
 SIGNOFF PASS, and every own check passes. The RTL is frozen at commit `c0addba`. A rebuild of both levels from a
 clean checkout by `make signoff` (run r09, tree `013d068`) passed sign-off at both levels and every own check,
-within 2% of the recorded figures. The figures below are from the runs named (`runs/index.rst`);
-`runs/signoff.csv` holds sign-off's recorded figures.
+within 2% of the recorded figures. The figures below are from the runs named in the run table in `runs/`,
+where `signoff.csv` holds sign-off's recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ within 2% of the recorded figures. The figures below are from the runs named (`r
 
 The slice holds no logic beyond its function, and synthesis gives 7,421 cells a partition and 3,200 at the top,
 against the 22,000 and 9,000 of the estimate; `LANES` is already 2, the largest allowed. The plan
-(`doc/plan.rst`, Sizes) gives the counts and why the floorplans are sized from them.
+(section Sizes) gives the counts and why the floorplans are sized from them.
 
 Closed: the specification, reference model, RTL and testbench (ten runs; mutants and coverage pass at both
 levels), constraints by mode, the restricted platform, correlated layer RC and stage margins, both levels placed,
@@ -57,7 +57,7 @@ top through placement with its floorplan check, and the early sign-off of both l
 
 The project needs the sign-off command `signoff` (sign-off is only its SIGNOFF PASS), OpenROAD-flow-scripts with
 OpenROAD, Yosys, Verilator and KLayout, and the ASAP7 platform of the flow. The team's synthesis, place-and-route,
-simulation and equivalence programs are named, with their versions and steps, in `tools/README.rst`; everything
+simulation and equivalence programs are named, with their versions and steps, in the tools README in `tools/`; everything
 that names them lives in `tools/`.
 
 ## Make targets
@@ -77,6 +77,6 @@ that names them lives in `tools/`.
 
 ## Documents
 
-`doc/plan.rst` (specification, floorplans, budgets), `doc/interface.rst` (ports, registers, protocol, resets),
-`doc/design_review.rst`, `doc/testplan.rst`, `doc/flow.rst`, `doc/rc.rst`, `doc/correlation.rst`,
-`doc/margins.rst`, and `runs/` with the run table and records.
+In `doc/`: the Plan (the specification, floorplans, budgets and sizes), the Interface (ports, registers, bank
+protocol, resets), the Design review, the Test plan, the Implementation flow, Layer RC, RC correlation and Stage
+margins. `runs/` holds the run table, a record of each run that decided something and the layout pictures.
