@@ -78,3 +78,7 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 32515

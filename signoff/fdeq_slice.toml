@@ -64,7 +64,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned and the interface ignores the two low address bits"
 
-# the outline at RTL freeze: 212.76 x 152.82 um, four partitions, the 50.22 um spine and 11.88 um channels
-[[goal]]
-figure = "die_area_um2"
-max = 32515

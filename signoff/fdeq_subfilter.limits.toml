@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5153

@@ -32,7 +32,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# the outline at RTL freeze: 100.44 x 51.30 um, from the first synthesis at 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 5153
