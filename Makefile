@@ -1,6 +1,7 @@
 include Makefile.flow.mk
 include flow/fdeq_slice.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # test command
 # Sign-off of the sources at both levels, then the partition through placement with its checks and the
@@ -26,18 +27,21 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
 
 # every level from RTL to GDS, its whole sign-off, and the project's own checks
+# Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
 	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter
-	signoff run signoff/fdeq_subfilter.toml
+	signoff run signoff/fdeq_subfilter.toml $(SIGNOFF_FLAGS)
 
 signoff-fdeq_slice:
 	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
 	    route-fdeq_slice final-fdeq_slice
-	signoff run signoff/fdeq_slice.toml
+	signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
