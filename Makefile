@@ -48,6 +48,18 @@ own-checks:
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
 	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
+# workload power at the slow and fast corners
+# Sign-off gives power at TT. Its power check runs again here at SS and FF on the same layouts, each in a
+# folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from.
+POWER_CORNERS = SS FF
+
+.PHONY: power-corners
+power-corners:
+	for corner in $(POWER_CORNERS); do for design in fdeq_subfilter fdeq_slice; do \
+	    signoff run signoff/$$design.toml --only power -D power_corner=$$corner --out $(BUILD)/power/$$design.$$corner -j 4; \
+	done; done
+	flow/power_corners.py $(BUILD)/power $(BUILD)/signoff $(POWER_CORNERS) | tee $(BUILD)/power/corners.txt
+
 # layout pictures of the final layouts, for the README and runs/
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef

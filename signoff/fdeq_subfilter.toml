@@ -1,6 +1,13 @@
 include = "signoff/fdeq_subfilter.limits.toml"
 design = "designs/fdeq_subfilter.json"
 
+# sign-off gives power at TT; make power-corners runs the power check again at SS and FF
+[vars]
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
+
 [files]
 synth = "build/fdeq_subfilter/synth/fdeq_subfilter.v"
 def = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.def"
