@@ -288,3 +288,112 @@ leave their results under ``build/fdeq_slice``.
   hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
   partition clock pins against the insertion delay that their views carry.
 * The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.
+
+Hand-off
+--------
+
+``make handoff`` writes both signed-off levels to ``build/handoff`` as chip integration takes them, from the final
+layouts, and ``make check-handoff`` reads them back. The folder is never committed. Its ``MANIFEST.txt`` lists
+every file with its level, corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files under ``build/handoff``
+     - Content
+     - Target
+   * - ``LEVEL/LEVEL.gds``
+     - the final GDS; the top's is already merged with the partition's
+     - ``handoff-LEVEL``
+   * - ``LEVEL/LEVEL.lef``
+     - abstract with the pins on their layers, the supply pins and every used layer blocked elsewhere
+     - ``handoff-LEVEL``
+   * - ``LEVEL/LEVEL_CORNER.lib``
+     - timing model of the slow, typical and fast corners
+     - ``handoff-LEVEL``
+   * - ``LEVEL/LEVEL.v``
+     - netlist without fill, decap and tap cells, which have no signal pins (the GDS holds them); the top's
+       holds ``fdeq_subfilter`` as a cell
+     - ``handoff-LEVEL``
+   * - ``LEVEL/LEVEL_CORNER.spef``
+     - parasitics of the level's own nets, the top's with the partitions as cells
+     - ``handoff-LEVEL``
+   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, with every value literal
+     - ``handoff-LEVEL``
+   * - ``lib/``
+     - the kit's sequential libraries without one condition of the clock gates (below)
+     - ``handoff-libs``
+   * - ``constraints/``, ``setup_platform.sh``, ``asap7_rc.tcl``
+     - the constraints by mode as written, the platform set-up script and the layer RC values
+     - ``handoff``
+
+The partition's abstract and models are copies of its views (``make views-fdeq_subfilter``), with which the top
+was built and signed off. The top's models are written in the same way, one corner a session, from the top's
+final layout with the partitions timed by their own models. The parasitics are extracted by OpenRCX from the
+final DEF with the platform's rules and the via resistances of ``flow/asap7_rc.tcl``, one corner a session, as
+sign-off extracts them. The kit has one set of rules, so the three files of a level hold the same values.
+
+The committed constraints source sign-off's helper for the port budgets, which integration does not have.
+``make handoff`` therefore reads each mode's constraints on the final layout with the tree built, with one
+corner loaded, and writes what the timer holds. The budgets count from the register nearest the mean clock
+arrival, and that register differs by corner (at the top in ``func``, ``u_ingress.hub_data_q[42]`` at SS,
+``u_history.hub_read_select_q[0]`` at TT and ``u_ctrl.hub_word_addr_q[3]`` at FF for ``clk``). Each mode
+therefore has a file for each corner, and each file matches the constraints that sign-off timed at that corner.
+
+The kit's clock gates pass no rising edge in the timer while ``SE`` or ``ENA`` is held at 1, so in ``shift`` the
+gated registers lose their clock, and the budgets would count from other registers. Sign-off times them. The
+hand-off therefore carries the kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)`` taken off
+the gates' falling arc, and the models, the constraints and the check use these in place of the kit's.
+
+``make check-handoff`` reads only ``build/handoff`` and the kit's cells in ``build/platform``, in a fresh session
+of the router's timer for each level, mode and corner, and prints one line for each item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``link``
+     - every cell of the netlist has a Liberty and a LEF view, and linking reports no unknown module
+   * - ``parasitics``
+     - every net with a load is annotated, and the SPEF reads without a warning
+   * - ``constraints``
+     - each constraints file reads without a warning
+   * - ``timing``
+     - the worst setup and hold slack are within 1 ps of sign-off's figures of the same mode and corner
+   * - ``model``
+     - the top's own model in a wrapper and the top's layout give the same worst setup and hold slack, within
+       2 ps, at each interface (spectrum in and out, error in, APB in and out)
+
+A model has no clock pin inside, so for the last item each reference register of the constraints is replaced
+by its clock arrival in the layout, and both the model and the layout are timed with that file. The layout under
+the hand-off constraints reads more slack at the outputs (23.5 ps on the spectrum outputs and 9.1 ps on the APB
+outputs at SS), because the launching register and the reference register share part of the tree, and
+reconvergence pessimism is removed for that part. The model cannot carry that credit, so a chip that times the
+slice by its model sees the outputs that much later than the slice's own sign-off does.
+
+The check ends with ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL`` and a nonzero status on any failure or on
+a file that it cannot read. ``CHECK_HANDOFF_DIR`` points it at another hand-off folder, such as a damaged copy.
+
+.. list-table:: ``make check-handoff`` on the layouts of run r10, slack in ps against sign-off's
+   :header-rows: 1
+
+   * - Level and corner (``func``)
+     - Setup
+     - Hold
+   * - ``fdeq_subfilter`` SS
+     - 15.459 (15.403)
+     - 36.841 (36.881)
+   * - ``fdeq_subfilter`` FF
+     - 155.040 (155.059)
+     - 10.721 (10.692)
+   * - ``fdeq_slice`` SS
+     - 59.560 (59.893)
+     - 30.763 (30.697)
+   * - ``fdeq_slice`` FF
+     - 186.957 (187.009)
+     - 9.162 (9.124)
+
+Sign-off times in OpenROAD and the check in the router's timer, which accounts for the differences of up to
+0.33 ps. On those layouts ``make handoff`` took 130 s and ``make check-handoff`` 12 s.

@@ -1,0 +1,191 @@
+# Include after Makefile.flow.mk, flow/fdeq_slice.mk and checks/checks.mk, whose macros this uses.
+
+# hand-off
+# Both signed-off levels as chip integration takes them, in build/handoff, which is never committed. The
+# parasitics and the evaluated constraints come from OpenROAD, which extracts and times as sign-off does. The
+# top's timing models and abstract come from the router, as the partition's views do.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_THREADS = 4
+handoff_logs = $(BUILD)/handoff_logs
+handoff_corners = slow typical fast
+handoff_modes = func shift
+
+# clock gates
+# The kit's clock gates pass no rising edge in the timer while SE or ENA is held at 1, which leaves their
+# registers unclocked in shift and moves the reference registers of the port budgets. Sign-off times them, so
+# the hand-off carries the kit's sequential libraries without that when condition on the gates' falling arc,
+# and the views and constraints are made with them.
+# $(1) corner, $(2) folder of the hand-off
+sequential_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+cell_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(2)/lib/$(notdir $(lib)),$(lib)))
+
+# $(1) level, $(2) corner
+handoff_level = $(HANDOFF_DIR)/$(1)
+handoff_lefs = $(flat_lefs) $(if $(filter fdeq_slice,$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter.lef)
+handoff_libs = $(call cell_libs,$(2),$(HANDOFF_DIR)) \
+               $(if $(filter fdeq_slice,$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter_$(2).lib)
+
+# $(1) log, the rest a command
+handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+# netlist without fill, decap and tap cells
+define handoff_netlist
+	$(call handoff_run,$(handoff_logs)/$(1)_netlist.log,NETLIST_ODB=$(call results_dir,$(1))/6_final.odb \
+	    NETLIST_DROP_PORTS="" NETLIST_FILE=$(CURDIR)/$(handoff_logs)/$(1).v \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/write_netlist.tcl)
+	{ echo "// written by make handoff (flow/scripts/write_netlist.tcl) from the final layout without fill, decap and tap cells"; \
+	  cat $(handoff_logs)/$(1).v; } > $(call handoff_level,$(1))/$(1).v
+endef
+
+# parasitics, one corner a session
+define handoff_parasitics
+	$(foreach corner,$(handoff_corners),$(call handoff_run,$(handoff_logs)/$(1)_spef_$(corner).log,\
+	    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(call results_dir,$(1))/6_final.def \
+	    LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
+	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_extract.tcl);)
+endef
+
+# constraints, one mode and corner a session
+# The port budgets count from the register nearest the mean clock arrival, which is another register at
+# each corner, so each corner has its own file, as sign-off reads one corner a session.
+define handoff_constraints
+	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	$(call handoff_run,$(handoff_logs)/$(1)_sdc_$(mode)_$(corner).log,\
+	    HANDOFF_CORNER=$(corner) HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
+	    HANDOFF_DEF=$(call results_dir,$(1))/6_final.def HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
+	    HANDOFF_CONSTRAINTS=constraints/$(1).$(mode).sdc HANDOFF_SDC=$(call handoff_level,$(1))/$(1).$(mode).$(corner).sdc \
+	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl);))
+	{ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	    sed -n 's/^REFERENCE /$(1) $(mode) /p' $(handoff_logs)/$(1)_sdc_$(mode)_$(corner).log;)) } \
+	    | tee $(handoff_logs)/$(1)_reference_pins.txt
+endef
+
+# timing models and abstract of the top, one corner a session
+define handoff_models
+	$(foreach corner,$(handoff_corners),$(call handoff_run,$(handoff_logs)/$(1)_model_$(corner).log,\
+	    HANDOFF_CORNER=$(corner) HANDOFF_NAME=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
+	    HANDOFF_ODB=$(call results_dir,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
+	    HANDOFF_VIEW_SDC=$(handoff_logs)/$(1).func.views.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_model.tcl);)
+endef
+
+# $(1) level
+define handoff_start
+	test -f $(call results_dir,$(1))/6_final.odb || { echo "run make final-$(1) first" >&2; exit 1; }
+	rm -rf $(call handoff_level,$(1))
+	mkdir -p $(call handoff_level,$(1)) $(handoff_logs)
+	cp $(call results_dir,$(1))/6_final.gds $(call handoff_level,$(1))/$(1).gds
+endef
+
+.PHONY: handoff handoff-libs handoff-fdeq_subfilter handoff-fdeq_slice
+handoff: handoff-fdeq_subfilter handoff-fdeq_slice
+	rm -rf $(HANDOFF_DIR)/constraints
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(foreach level,fdeq_subfilter fdeq_slice,$(foreach mode,$(handoff_modes),constraints/$(level).$(mode).sdc)) \
+	    $(HANDOFF_DIR)/constraints/
+	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
+	flow/scripts/handoff_manifest.py $(HANDOFF_DIR)
+	cat $(HANDOFF_DIR)/MANIFEST.txt
+
+handoff-libs: $(PLATFORM_STAMP)
+	rm -rf $(HANDOFF_DIR)/lib
+	mkdir -p $(HANDOFF_DIR)/lib
+	$(foreach lib,$(foreach corner,$(handoff_corners),$(call sequential_libs,$(corner))),\
+	    sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//;}' $(lib) > $(HANDOFF_DIR)/lib/$(notdir $(lib)); \
+	    if cmp -s $(lib) $(HANDOFF_DIR)/lib/$(notdir $(lib)); then echo "no clock gate condition in $(lib)" >&2; exit 1; fi;)
+
+# The partition's abstract and models are the views that the top was built and signed off with.
+handoff-fdeq_subfilter: $(PLATFORM_STAMP) handoff-libs
+	test ! $(partition_results)/6_final.odb -nt $(call partition_lib,slow) || \
+	    { echo "the views are older than the final layout: run make views-fdeq_subfilter" >&2; exit 1; }
+	$(call handoff_start,fdeq_subfilter)
+	cp $(partition_views)/fdeq_subfilter.lef $(foreach corner,$(handoff_corners),$(call partition_lib,$(corner))) \
+	    $(call handoff_level,fdeq_subfilter)/
+	$(call handoff_netlist,fdeq_subfilter)
+	$(call handoff_parasitics,fdeq_subfilter)
+	$(call handoff_constraints,fdeq_subfilter)
+
+# The top's GDS is already merged with the partition's.
+handoff-fdeq_slice: handoff-fdeq_subfilter $(handoff_logs)/fdeq_slice.func.views.sdc
+	$(call handoff_start,fdeq_slice)
+	$(call handoff_netlist,fdeq_slice)
+	$(call handoff_parasitics,fdeq_slice)
+	$(call handoff_models,fdeq_slice)
+	$(call handoff_constraints,fdeq_slice)
+
+$(handoff_logs)/fdeq_slice.func.views.sdc: constraints/fdeq_slice.func.sdc
+	mkdir -p $(@D)
+	{ echo "# generated from $< by make without its set_driving_cell lines and without holding scan_en low"; \
+	  grep -v '^set_driving_cell' $< | $(without_scan_en_case) | cat -s; } > $@
+
+# hand-off check
+# Every file of the hand-off is read in fresh sessions of the timer, with only the kit's cells beside it: the
+# netlists link, the parasitics cover every net, the constraints match every object, each level times as
+# sign-off timed it, and the top's timing model agrees with its layout at every interface.
+# CHECK_HANDOFF_DIR names another hand-off folder, such as a damaged copy.
+CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+handoff_check = $(CHECKS_DIR)/handoff
+handoff_results = $(handoff_check)/results.txt
+
+# $(1) level, $(2) corner
+check_lefs = $(flat_lefs) $(if $(filter fdeq_slice,$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter.lef)
+check_libs = $(call cell_libs,$(2),$(CHECK_HANDOFF_DIR)) \
+             $(if $(filter fdeq_slice,$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter_$(2).lib)
+
+# $(1) level, $(2) figure; empty when sign-off's report lacks it
+signoff_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+                 $(HANDOFF_SIGNOFF)/$(1)/report.json $(2) 2>/dev/null)
+
+# $(1) log, the rest a command; a session that ends badly leaves a failure
+check_run = $(2) > $(1) 2>&1 || echo "FAIL session $(notdir $(1)): status $$?, see $(1)" >> $(handoff_results)
+
+# $(1) level
+define check_level
+	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+	$(call check_run,$(handoff_check)/$(1)_$(mode)_$(corner).log,\
+	    CHECK_LEVEL=$(1) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,$(1))" \
+	    CHECK_LIBS="$(call check_libs,$(1),$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v \
+	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+	    CHECK_SDC=$(CHECK_HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
+	    CHECK_SETUP_NS=$(call signoff_figure,$(1),setup_slack_$(mode)_$(corner_tag_$(corner))_ns) \
+	    CHECK_HOLD_NS=$(call signoff_figure,$(1),hold_slack_$(mode)_$(corner_tag_$(corner))_ns) \
+	    $(if $(filter fdeq_slice.func,$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc) \
+	    CHECK_RESULTS=$(handoff_results) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_check.tcl);))
+endef
+
+# the top's layout and its timing model under the same boundary constraints
+define check_model
+	$(foreach corner,$(handoff_corners),\
+	$(call check_run,$(handoff_check)/layout_$(corner).log,\
+	    CHECK_DESIGN=layout CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,fdeq_slice)" \
+	    CHECK_LIBS="$(call check_libs,fdeq_slice,$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v \
+	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).spef \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(corner).txt \
+	    CHECK_RESULTS=$(handoff_results) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);\
+	$(call check_run,$(handoff_check)/model_$(corner).log,\
+	    CHECK_DESIGN=model CHECK_CORNER=$(corner) CHECK_LEFS="$(flat_lefs) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.lef" \
+	    CHECK_LIBS="$(call cell_libs,$(corner),$(CHECK_HANDOFF_DIR)) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).lib" \
+	    CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v CHECK_WORK=$(handoff_check) \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(corner).txt \
+	    CHECK_RESULTS=$(handoff_results) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);)
+endef
+
+.PHONY: check-handoff
+check-handoff: $(PLATFORM_STAMP)
+	rm -rf $(handoff_check)
+	mkdir -p $(handoff_check)
+	touch $(handoff_results)
+	$(call check_level,fdeq_subfilter)
+	$(call check_level,fdeq_slice)
+	$(check_model)
+	cat $(handoff_results)
+	passed=$$(grep -c '^PASS' $(handoff_results) || true); failed=$$(grep -c '^FAIL' $(handoff_results) || true); \
+	if [ "$$failed" -gt 0 ] || [ "$$passed" -eq 0 ]; then \
+	    echo "HANDOFF CHECK FAIL: $$failed of $$((passed + failed)) items failed in $(CHECK_HANDOFF_DIR)"; exit 1; \
+	fi; \
+	echo "HANDOFF CHECK PASS: $$passed items in $(CHECK_HANDOFF_DIR)"
