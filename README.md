@@ -77,6 +77,7 @@ that names them lives in `tools/`.
 
 ## Documents
 
-In `doc/`: the Plan (the specification, floorplans, budgets and sizes), the Interface (ports, registers, bank
-protocol, resets), the Design review, the Test plan, the Implementation flow, Layer RC, RC correlation and Stage
+In `doc/`: the Integration notes (outline, pins and budgets, clocks, resets, scan, power and the hand-off files,
+for chip integration), the Plan (the specification, floorplans, budgets and sizes), the Interface (ports,
+registers, bank protocol, resets), the Design review, the Test plan, the Implementation flow, Layer RC, RC correlation and Stage
 margins. `runs/` holds the run table, a record of each run that decided something and the layout pictures.
