@@ -48,8 +48,10 @@ First reading
      - serious
      - Flip-flops with reset values stay on ungated clocks, and the clock gate is forced on while its domain's
        reset is asserted; the reset lengths count it.
-     - bench run ``resets`` at the minimum lengths; the four-state reset simulation; gate-level runs from random
-       and all-ones starts in sign-off
+     - bench run ``resets`` at the minimum lengths, the four-state reset simulation and gate-level runs from random
+       and all-ones starts in sign-off, for the flip-flops with reset values, which are all on ungated clocks. No
+       case covers the force-on of any clock gate, so R4 is covered only for those flip-flops. No gate has a
+       flip-flop with a reset behind it, and every run passes with the force-on removed (test plan, Mutants).
    * - R5
      - A COMMIT deferred to the next block start and followed by a tap write let the read-modify-write land on the
        bank that had just become active, against the filter's reads.

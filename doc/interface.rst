@@ -60,6 +60,11 @@ ends with ``apb_pslverr``, unless the core had already answered it, in which cas
 among them may or may not have been written, which does not matter because ``LOADED`` is cleared. ``CTRL`` is
 served normally throughout.
 
+The APB domain sees the core reset up to 2 cycles of ``pclk`` after ``rst_n`` falls. An access set up in that time
+can reach the core after a short reset has already ended there and be carried out, and still end with
+``apb_pslverr`` once the APB domain sees the reset. Software that gets ``apb_pslverr`` while ``CORE_RESET`` is set
+cannot tell whether such a write took effect, and repeats it after reading ``STATUS``.
+
 APB reset alone
 ~~~~~~~~~~~~~~~
 

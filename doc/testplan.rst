@@ -37,7 +37,16 @@ must complete after its bank swap.
 
 The interface specification leaves the outcome free in a few cases: ``FREEZE`` changing at a block start, and a
 ``STEP`` write or COMMIT meeting a block start. The testbench keeps its stimulus away from them and fails with
-``BENCH FAIL stimulus:`` if it does not, so that such a run is never mistaken for a pass.
+``BENCH FAIL stimulus:`` if it does not, so that such a run is never mistaken for a pass. The same holds for a
+COMMIT cut by an APB reset, except in the case of ``apb_reset`` that is built on one. The testbench takes a COMMIT
+as having reached the core one ``pclk`` period and three ``clk`` periods after its setup phase starts, and when the
+APB reset comes earlier, ``LOADED`` is left unchecked until the next core reset.
+
+An access that ends with ``apb_pslverr`` only because the APB side still sees a core reset that the core has
+already left may have been carried out (Interface, Core reset alone). No run reaches that window, and no check
+depends on its outcome, because the core-reset sweeps lower ``rst_n`` no earlier than the cycle in
+which the setup phase of the access starts, and ``dual_reset`` cuts only STATUS reads, which change nothing, and tap
+writes, whose taps the core reset has made unknown.
 
 Stimulus is generated in the testbench from ``+seed`` by its own generator, so runs repeat across simulators and
 from any start state. No input files are needed.
@@ -95,6 +104,9 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
    * - ``resets``
      - Core reset of 4 edges at every ``clk`` edge of a STATUS read, a tap write and a ``STEP`` write, each
        followed by an access in the first ``pclk`` cycle after ``rst_n`` rises and a check of the reset values.
+       The same at each of 70 ``clk`` edges of a STATUS write of 0x700, with a first marker on the error pins at
+       the fourth edge after ``rst_n`` rises, the first that takes words. A clear that ends with ``apb_pslverr``
+       was not carried out, so ``ERR_FRAME`` and ``CORE_RESET`` must then read as set.
        Core reset of 4 edges in mid-block while adapting with the stream running on: ``CORE_RESET``, ``FROZEN``,
        ``LOADED`` = 0, ``STEP`` = 0xFFFF, ``CTRL`` served throughout, HOLD blocks with ``FREEZE`` = 0 leaving loaded
        idle taps untouched, tap reload, COMMIT and resumed adaptation. A core reset with the bus idle.
@@ -103,7 +115,10 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
      - APB reset of 4 edges in mid-block while adapting: ``FREEZE`` returns to 1, the next block is COPY, ``STEP``,
        status and banks are kept. APB reset at each of 14 ``pclk`` cycles of a tap write, a tap read, a ``STEP``
        write and a status clear, each followed by an access in the first cycle after the reset ends; a cut write
-       must have left the old or the new value.
+       must have left the old or the new value. Twelve times after a core reset: a COMMIT waiting for a block
+       start during HOLD blocks, cut by an APB reset 1 to 6 ``pclk`` cycles after its setup phase, then a STATUS
+       read started in the first cycle after the APB reset ends, which must wait for the COMMIT and end without
+       ``apb_pslverr``.
      - APB reset alone, Register access
    * - ``dual_reset``
      - Both resets together, with random offsets and lengths of at least the minimum, from a random point of the
@@ -113,7 +128,8 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
 Runs in the design description
 ------------------------------
 
-The bench is run with these argument sets, ten runs that take about 6 s together in Verilator:
+The bench is run with these argument sets, ten runs that take about 4.4 s together in Verilator. Sign-off's bench
+check takes about 23 s with its build.
 
 ``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes``, ``+test=resets``,
 ``+test=apb_reset``, ``+test=dual_reset +seed=1``, ``+test=dual_reset +seed=2``, ``+test=dual_reset +seed=3``.
@@ -123,7 +139,7 @@ Results
 
 Each run was built from the RTL with the sign-off options of Verilator (``--x-initial unique``) and run at
 0.941 ns, and each was also run in the four-state simulator. The workload measures 256 cycles per block, at the
-limit of 256.
+limit of 256. The times are Verilator's wall times in sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -135,31 +151,31 @@ limit of 256.
    * - ``workload``
      - pass
      - pass
-     - 0.5 s
+     - 0.4 s
    * - ``taps``
      - pass
      - pass
-     - 0.7 s
+     - 0.5 s
    * - ``frames``
      - pass
      - pass
-     - 0.5 s
+     - 0.4 s
    * - ``review``
      - pass
      - pass
-     - 0.5 s
+     - 0.4 s
    * - ``modes``
      - pass
      - pass
-     - 1.1 s
+     - 0.5 s
    * - ``resets``
      - pass
      - pass
-     - 1.2 s
+     - 0.9 s
    * - ``apb_reset``
      - pass
      - pass
-     - 0.7 s
+     - 0.4 s
    * - ``dual_reset +seed=1``
      - pass
      - pass
@@ -188,31 +204,146 @@ valid history flag after an interrupted block, history flags kept over a COMMIT 
 run that covers each fault then failed (``taps``, ``taps``, ``resets``, ``frames``, ``modes``, ``modes``,
 ``modes``, ``review``). The same runs also pass from random and all-ones start states (``+verilator+rand+reset``).
 
+The two reset cases added for the mutants below were seen to fail on copies of the RTL. With a refused request
+that also clears ``ERR_FRAME``, the STATUS-write sweep of ``resets`` failed at 28 of its 70 offsets. With
+``hub_seen_low_q`` read inverted, the cut COMMIT of ``apb_reset`` failed in 8 of its 12 trials, where the STATUS
+read ended with ``apb_pslverr``. With that flag reset to 1, so that a request left high across a core reset is
+carried out, the ``STEP`` read after the ``STEP``-write sweep of ``resets`` failed at 31 of its 40 offsets and the
+STATUS-write sweep at 8 of its 70.
+
 Mutants
 -------
 
-Sign-off draws mutants from the RTL and runs the bench on each. On tree ``dcdba1e`` it caught enough to
-pass both bars at the top; four survivors remain, and each is a weakness of the bench that no short run reaches:
+Sign-off draws mutants from the RTL and runs the bench on each, at the top and, through the top's bench, in
+``u_sf_xx`` for the partition. With the RTL unchanged since ``c0addba`` and the runs above, sign-off 1.6d gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
 
-   * - Survivor
+   * - Level
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - ``fdeq_slice``
+     - 29 of 30 (97%)
+     - 19 of 20 (95%), one more set aside by sign-off's rule
+   * - ``fdeq_subfilter``
+     - 26 of 30 (87%)
+     - 14 of 20 (70%)
+
+Before the two reset cases, the top caught 27 of 30 and the same 19 of 20. The survivors that they catch are a
+refused request that also clears ``ERR_FRAME`` (``resets``) and ``hub_seen_low_q`` read inverted (``apb_reset``).
+Read inverted, the flag toggles while a request waits. A request left high across a core reset is still decoded
+with the flag clear and refused, so the ``STEP``-write sweep cannot show this mutant, but a request that waits for
+a COMMIT cut by an APB reset is refused or served depending on how many cycles it waited. The partition's verdicts
+did not change.
+
+The survivors are listed below. Most of them concern the clock gates that are forced on while the core reset is
+asserted, and no functional run can reach them, because no register behind these gates has a reset. Each of
+these registers holds datapath values and is read only while it holds the value of its last enabled load, even
+with its gate open in every cycle, so a gate that stays closed in reset or opens in other cycles changes no output.
+With the force-on removed from every gate, all runs in both simulators and the four-state reset simulation still
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Gate
+     - Registers behind it, none with a reset
+     - Read only
+   * - ``u_history.u_wdata_gate``
+     - ``hub_wdata_q``
+     - by a history bank write, which ``hist_write`` selects at the edge that loads it
+   * - ``u_update.u_error_gate``
+     - ``error_mode_q``, ``error_addr_q``, ``error_bank_q``, ``error_step_q``, ``error_qual_q``, ``error_q``,
+       ``history_q``
+     - by the gradient registers, at the edge after ``error_update_q`` rises with the load
+   * - ``u_update.u_gradient_gate``
+     - ``gradient_addr_q``, ``gradient_bank_q``, ``gradient_step_q``, ``zero_delta_q``, ``gradient_tap_q``,
+       ``gradient_re_q``, ``gradient_im_q``
+     - by the new-tap registers and ``write_enable``, at the edge after ``gradient_update_q`` rises with the load
+   * - ``u_update.u_new_tap_gate``
+     - ``write_addr``, ``write_data``
+     - while ``write_enable``, loaded at the same edge, is set
+   * - ``u_tap_access.u_operand_gate``
+     - ``write_q``, ``bank_q``, ``bin_q``, ``wdata_q``
+     - from ``read_q`` on, which rises at the loading edge, while the top holds the operands until ``tap_done``
+   * - ``u_tap_access.u_result_gate``
+     - ``tap_rdata``, ``access_data``
+     - in the cycle of ``tap_done`` or ``write_back_q``, both set at the loading edge
+   * - ``u_banks.g_head[k].u_head_gate``, k = 0 to 3
+     - ``g_head[k].entry_q``
+     - on a head hit, which needs ``head_valid[k]``, a flag with a reset on the ungated clock
+
+The synchronous core reset lasts at least two edges (Interface, Minimum lengths). A control flag that has lost its
+reset is harmless when it follows a flag that the reset clears at its first edge, so that it is 0 from the second
+edge, and when everything it drives has a reset of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Level
+     - Draw
+     - Survivor
      - Why no run catches it
-   * - ``fdeq_core_access``: a stale request answered with an error also clears ``ERR_FRAME``
-     - The bit would have to be set in the few core cycles between the end of a core reset, which clears it, and
-       the answer to the request left high across that reset.
-   * - ``fdeq_clock_gate`` of ``u_sf_xy.u_update.u_new_tap_gate``: the clock not forced on during reset
-     - The registers behind that gate hold datapath values without a reset, so forcing their clock on changes
-       nothing that a run can see.
-   * - ``fdeq_core_access``: ``hub_seen_low_q`` inverted
-     - A request left high across a core reset would be carried out instead of refused. The bench accepts any
-       outcome that the specification allows for an access met by a core reset, and carrying it out looks like
-       an access that the core answered before the reset.
-   * - ``fdeq_sf_tap_access``: ``capture_q`` without its reset
-     - The flag lasts one cycle and clears itself within the minimum reset length, so no output differs after
-       the reset.
+   * - top
+     - all
+     - ``u_sf_xy.u_update.u_new_tap_gate`` not forced on in reset
+     - No register with a reset behind the gate (table above).
+   * - top
+     - control
+     - ``u_sf_xx.u_tap_access.capture_q`` without its reset
+     - Follows ``read_q``, which the reset clears at its first edge, so it is 0 from the second. ``write_back_q``
+       and ``tap_done`` have resets, and the result gate is open in reset anyway.
+   * - partition
+     - all
+     - ``u_tap_access.u_result_gate`` test enable stuck at 0
+     - Changes the gate only while ``scan_en`` is high, which functional operation never drives.
+   * - partition
+     - all
+     - ``u_tap_access.u_operand_gate`` open outside reset, closed in reset
+     - The operands are loaded in every cycle, but the top holds them from the request until ``tap_done``, so
+       they are the same whenever they are read (table above).
+   * - partition
+     - all
+     - ``u_update.u_new_tap_gate`` always open
+     - Loaded in every cycle, read only while ``write_enable`` is set (table above).
+   * - partition
+     - all
+     - ``u_update.u_gradient_gate`` always open
+     - Loaded in every cycle, read only at the edge after ``gradient_update_q`` rises (table above).
+   * - partition
+     - control
+     - ``input_valid_q`` without its reset
+     - Follows ``word_valid``, whose register in the top's control the reset clears at its first edge, so it is 0
+       from the second. ``read_update_q`` and ``head_hit`` have resets, and the one extra bank read changes no
+       stored tap.
+   * - partition
+     - control
+     - ``u_update.gradient_update_q`` without its reset
+     - Follows ``error_update_q``, which the reset clears at its first edge, so it is 0 from the second.
+       ``write_enable`` has a reset, and the new-tap gate is open in reset anyway.
+   * - partition
+     - control
+     - ``u_tap_access.u_result_gate`` not forced on in reset
+     - No register with a reset behind the gate (table above).
+   * - partition
+     - control
+     - ``u_update.u_error_gate`` test enable stuck at 0
+     - Changes the gate only while ``scan_en`` is high, which functional operation never drives.
+   * - partition
+     - control
+     - ``u_update.u_new_tap_gate`` not forced on in reset
+     - No register with a reset behind the gate (table above).
+   * - partition
+     - control
+     - ``u_tap_access.u_result_gate`` open outside reset, closed in reset
+     - Loaded in every cycle, but read only in the cycle of ``tap_done`` or ``write_back_q``, when it holds the
+       value of the loading edge (table above).
+
+Sign-off set aside one more control mutant at the top by rule, without proof. It is the result gate of ``u_sf_yy``
+not forced on in reset, the partition's survivor of the same kind.
 
 A mutant that let a ``CTRL`` write happen outside the setup phase survived the first draw, because the bench drove
 address, direction and data 0 on the idle bus. The idle bus now keeps the last address and carries random

@@ -235,6 +235,7 @@ module fdeq_slice_tb;
   bit commit_error;
   bit commit_accept_seen;
   bit commit_refusal_seen;
+  bit commit_cut_allowed;
   bit verbose;
 
   // taps whose write was cut by an APB reset
@@ -596,6 +597,7 @@ module fdeq_slice_tb;
   logic err_pipe_first[2];
   logic [55:0] err_pipe_data[2];
   int error_pulse_request;
+  int error_pulse_edge;
 
   function automatic logic [19:0] spectrum_sample(int pattern, int bin, int sample);
     int re;
@@ -642,11 +644,12 @@ module fdeq_slice_tb;
       err_in_valid = err_pipe_valid[0];
       err_in_first = err_pipe_first[0];
       err_in_data = err_pipe_data[0];
-    end else if (error_pulse_request > 0) begin
+    end else if (error_pulse_request > 0 || edge_count + 1 == error_pulse_edge) begin
       err_in_valid = 1;
       err_in_first = 1;
       err_in_data = {random32(), random32()};
-      error_pulse_request--;
+      if (error_pulse_request > 0)
+        error_pulse_request--;
     end else begin
       err_in_valid = error_noise > 0 && random_range(0, 3) == 0;
       err_in_first = 0;
@@ -904,7 +907,13 @@ module fdeq_slice_tb;
           end
         end
         ACC_STATUS_WRITE: status_unknown |= wdata & 32'h700;
-        ACC_COMMIT_WRITE: stimulus_fault("COMMIT cut by an APB reset");
+        // a COMMIT cut before the bench took it for the core's may still have reached the core
+        ACC_COMMIT_WRITE: begin
+          if (!commit_cut_allowed)
+            stimulus_fault("COMMIT cut by an APB reset");
+          else if (!commit_decided)
+            status_unknown[1] = 1;
+        end
         default: ;
       endcase
       return;
@@ -1760,6 +1769,29 @@ module fdeq_slice_tb;
     end
   endtask
 
+  // a STATUS clear cut by a core reset, with ERR_FRAME raised at the first edge that takes words again. A clear
+  // left high across the reset is refused, so ERR_FRAME must stay set.
+  task automatic sweep_stale_clear(int span);
+    bit error;
+    for (int offset = 0; offset < span; offset++) begin
+      fork
+        apb_write(ADDR_STATUS, 32'h700, error);
+        begin
+          wait_pclk(1);
+          wait_clk(offset);
+          core_reset(4);
+          error_pulse_edge = edge_count + 4;
+        end
+      join
+      check_read(ADDR_STATUS);
+      wait_pclk(4);
+      expect_status(32'h501, 32'h503);
+    end
+    error_pulse_edge = -1;
+    clear_status();
+    expect_status(32'h001, 32'h703);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit error;
@@ -1767,6 +1799,7 @@ module fdeq_slice_tb;
 
     // core reset across a transfer, and an access in the first cycle after
     sweep_core_reset(ACC_STATUS_READ, 70);
+    sweep_stale_clear(70);
     sweep_core_reset(ACC_TAP_WRITE, 70);
     sweep_core_reset(ACC_STEP_WRITE, 40);
 
@@ -1831,6 +1864,8 @@ module fdeq_slice_tb;
   task automatic run_apb_reset();
     logic [31:0] data;
     bit error;
+    bit read_error;
+    int base;
     power_up();
     start_adapting(16'h5555);
 
@@ -1880,6 +1915,35 @@ module fdeq_slice_tb;
     set_freeze(1);
     wait_pclk(2);
     read_taps(100, 113);
+
+    // a COMMIT held in the core until a block start and cut by an APB reset. The STATUS read after the reset
+    // waits for it and must end without an error. Every tap is unknown after the core reset, so a COMMIT that
+    // may not have reached the core changes no compared output.
+    commit_cut_allowed = 1;
+    for (int trial = 0; trial < 12; trial++) begin
+      core_reset(4);
+      wait_pclk(6);
+      base = pushed_blocks;
+      if (trial % 2)
+        push_idle(1);
+      push_block();
+      push_block();
+      wait_word(base + 1, 40);
+      fork
+        apb_write(ADDR_COMMIT, 1, error);
+        begin
+          wait_pclk(1 + trial / 2);
+          apb_reset(4);
+          wait_pclk(1);
+          apb_read(ADDR_STATUS, data, read_error);
+          if (read_error)
+            fail("STATUS read after an APB reset that cut a COMMIT ended with pslverr");
+        end
+      join
+      wait_stream_done();
+      expect_status(32'h103, 32'h103);
+    end
+    commit_cut_allowed = 0;
   endtask
 
   // both resets together from a random point of the traffic
@@ -1969,6 +2033,8 @@ module fdeq_slice_tb;
     pushed_blocks = 0;
     error_noise = 0;
     error_pulse_request = 0;
+    error_pulse_edge = -1;
+    commit_cut_allowed = 0;
     apb_guard_from = -1000;
     apb_guard_until = -1000;
     apb_monitor_on = 0;
