@@ -89,6 +89,7 @@ route-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
 final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
 	test -f $(top_results)/5_route.odb || { echo "run make route-fdeq_slice first" >&2; exit 1; }
 	$(ORFS_TOP) do-finish do-gds
+	klayout -zz -r flow/scripts/gds_unique_shapes.py -rd gds=$(top_results)/6_final.gds
 	$(call top_stage_timing,6_final,slow)
 	$(call top_stage_timing,6_final,fast)
 
