@@ -48,6 +48,16 @@ own-checks:
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
 	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
+# release
+# Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off with the
+# release bars, the own checks, power at every corner, and the hand-off with its check.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory power-corners
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-handoff
+
 # workload power at the slow and fast corners
 # Sign-off gives power at TT. Its power check runs again here at SS and FF on the same layouts, each in a
 # folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from.
