@@ -376,7 +376,7 @@ slice by its model sees the outputs that much later than the slice's own sign-of
 The check ends with ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL`` and a nonzero status on any failure or on
 a file that it cannot read. ``CHECK_HANDOFF_DIR`` points it at another hand-off folder, such as a damaged copy.
 
-.. list-table:: ``make check-handoff`` on the layouts of run r10, slack in ps against sign-off's
+.. list-table:: ``make check-handoff`` in run r11 (release 1.0), slack in ps against sign-off's
    :header-rows: 1
 
    * - Level and corner (``func``)
@@ -396,4 +396,4 @@ a file that it cannot read. ``CHECK_HANDOFF_DIR`` points it at another hand-off 
      - 9.162 (9.124)
 
 Sign-off times in OpenROAD and the check in the router's timer, which accounts for the differences of up to
-0.33 ps. On those layouts ``make handoff`` took 130 s and ``make check-handoff`` 12 s.
+0.33 ps. On the same layouts in run r10, ``make handoff`` took 130 s and ``make check-handoff`` 12 s.

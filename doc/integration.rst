@@ -7,8 +7,9 @@ equalized spectrum on its east edge, takes the error spectrum on its north edge,
 slave and ten scan chains on its south edge. What is seen at the ports is specified in the interface document. This
 document gives what the chip needs to place, connect, clock, power and test the block.
 
-Every figure names its run. The layouts in ``build/`` are those of run r09 (tree ``013d068``), which rebuilt both
-levels from a clean checkout and signed them off within 2% of runs r07 (partition) and r08 (top). Slack at the ports
+Every figure names its run. Release 1.0 (run r11, tree ``f83d0cb``) rebuilt both levels with the same layouts as
+run r09 (tree ``013d068``), equal in every figure that sign-off records, so figures measured on the r09 layouts
+hold for the release. Slack at the ports
 and clock arrival at single pins were measured on the r09 database in the timer, with sign-off's extraction,
 libraries and constraints, 5% OCV and the uncertainties of the constraints included.
 
