@@ -334,7 +334,7 @@ final layout with the partitions timed by their own models. The parasitics are e
 final DEF with the platform's rules and the via resistances of ``flow/asap7_rc.tcl``, one corner a session, as
 sign-off extracts them. The kit has one set of rules, so the three files of a level hold the same values.
 
-The committed constraints source sign-off's helper for the port budgets, which integration does not have.
+The committed constraints source sign-off's procedure file for the port budgets, which integration does not have.
 ``make handoff`` therefore reads each mode's constraints on the final layout with the tree built, with one
 corner loaded, and writes what the timer holds. The budgets count from the register nearest the mean clock
 arrival, and that register differs by corner (at the top in ``func``, ``u_ingress.hub_data_q[42]`` at SS,

@@ -10,7 +10,7 @@ KINDS = [
     (r"\.lib$", "timing model (Liberty)"),
     (r"\.v$", "netlist (Verilog)"),
     (r"\.spef$", "parasitics (SPEF)"),
-    (r"^constraints/", "constraints as written, sourcing sign-off's helper"),
+    (r"^constraints/", "constraints as written, sourcing sign-off's procedure file"),
     (r"\.sdc$", "constraints, every value literal"),
     (r"\.sh$", "platform set-up script"),
     (r"\.tcl$", "layer RC for placement and global routing"),
