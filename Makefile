@@ -10,10 +10,14 @@ include flow/handoff.mk
 ci: tools-present ci-signoff ci-layout
 
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_CHECKS_1125 = lock,design,bench
 
+# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz.
 ci-signoff:
 	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
+	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_1125)
+	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_1125)
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow

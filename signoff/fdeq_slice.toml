@@ -1,25 +1,21 @@
-include = "signoff/fdeq_slice.limits.toml"
+include = ["signoff/fdeq_slice.limits.toml", "signoff/fdeq_slice.common.toml"]
 design = "designs/fdeq_slice.json"
 
-# sign-off gives power at TT; make power-corners runs the power check again at SS and FF
-[vars]
-power_corner = "TT"
+[[mode]]
+name = "func"
+sdc = ["constraints/fdeq_slice.func.sdc"]
 
-[files]
-synth = "build/fdeq_slice/synth/fdeq_slice.v"
-def = "build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.def"
-gds = "build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.gds"
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_slice.shift.sdc"]
 
-# feed points under the bumps, copied from the power_sources.toml that flow/scripts/top_feed_points.tcl
-# writes beside the floorplan database
-# activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first
-# idle-bank write of block 3, the first block whose update changes a tap
-[power]
-corner = "$power_corner"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-sources.VDD = [["M9", 34.000, 10.410], ["M9", 34.000, 14.410], ["M9", 34.000, 18.410], ["M9", 34.000, 22.410], ["M9", 28.000, 10.410], ["M9", 28.000, 14.410], ["M9", 28.000, 18.410], ["M9", 28.000, 22.410], ["M9", 22.000, 10.410], ["M9", 22.000, 14.410], ["M9", 22.000, 18.410], ["M9", 22.000, 22.410], ["M9", 112.000, 10.410], ["M9", 112.000, 14.410], ["M9", 112.000, 18.410], ["M9", 112.000, 22.410], ["M9", 106.000, 10.410], ["M9", 106.000, 14.410], ["M9", 106.000, 18.410], ["M9", 106.000, 22.410], ["M9", 100.000, 10.410], ["M9", 100.000, 14.410], ["M9", 100.000, 18.410], ["M9", 100.000, 22.410], ["M9", 190.000, 10.410], ["M9", 190.000, 14.410], ["M9", 190.000, 18.410], ["M9", 190.000, 22.410], ["M9", 184.000, 10.410], ["M9", 184.000, 14.410], ["M9", 184.000, 18.410], ["M9", 184.000, 22.410], ["M9", 70.000, 50.410], ["M9", 70.000, 54.410], ["M9", 70.000, 58.410], ["M9", 70.000, 62.410], ["M9", 64.000, 50.410], ["M9", 64.000, 54.410], ["M9", 64.000, 58.410], ["M9", 64.000, 62.410], ["M9", 154.000, 50.410], ["M9", 154.000, 54.410], ["M9", 154.000, 58.410], ["M9", 154.000, 62.410], ["M9", 148.000, 50.410], ["M9", 148.000, 54.410], ["M9", 148.000, 58.410], ["M9", 148.000, 62.410], ["M9", 142.000, 50.410], ["M9", 142.000, 54.410], ["M9", 142.000, 58.410], ["M9", 142.000, 62.410], ["M9", 34.000, 90.410], ["M9", 34.000, 94.410], ["M9", 34.000, 98.410], ["M9", 34.000, 102.410], ["M9", 28.000, 90.410], ["M9", 28.000, 94.410], ["M9", 28.000, 98.410], ["M9", 28.000, 102.410], ["M9", 22.000, 90.410], ["M9", 22.000, 94.410], ["M9", 22.000, 98.410], ["M9", 22.000, 102.410], ["M9", 112.000, 90.410], ["M9", 112.000, 94.410], ["M9", 112.000, 98.410], ["M9", 112.000, 102.410], ["M9", 106.000, 90.410], ["M9", 106.000, 94.410], ["M9", 106.000, 98.410], ["M9", 106.000, 102.410], ["M9", 100.000, 90.410], ["M9", 100.000, 94.410], ["M9", 100.000, 98.410], ["M9", 100.000, 102.410], ["M9", 190.000, 90.410], ["M9", 190.000, 94.410], ["M9", 190.000, 98.410], ["M9", 190.000, 102.410], ["M9", 184.000, 90.410], ["M9", 184.000, 94.410], ["M9", 184.000, 98.410], ["M9", 184.000, 102.410], ["M9", 70.000, 130.410], ["M9", 70.000, 134.410], ["M9", 70.000, 138.410], ["M9", 70.000, 142.410], ["M9", 64.000, 130.410], ["M9", 64.000, 134.410], ["M9", 64.000, 138.410], ["M9", 64.000, 142.410], ["M9", 154.000, 130.410], ["M9", 154.000, 134.410], ["M9", 154.000, 138.410], ["M9", 154.000, 142.410], ["M9", 148.000, 130.410], ["M9", 148.000, 134.410], ["M9", 148.000, 138.410], ["M9", 148.000, 142.410], ["M9", 142.000, 130.410], ["M9", 142.000, 134.410], ["M9", 142.000, 138.410], ["M9", 142.000, 142.410]]
-sources.VSS = [["M9", 73.000, 10.410], ["M9", 73.000, 14.410], ["M9", 73.000, 18.410], ["M9", 73.000, 22.410], ["M9", 67.000, 10.410], ["M9", 67.000, 14.410], ["M9", 67.000, 18.410], ["M9", 67.000, 22.410], ["M9", 61.000, 10.410], ["M9", 61.000, 14.410], ["M9", 61.000, 18.410], ["M9", 61.000, 22.410], ["M9", 151.000, 10.410], ["M9", 151.000, 14.410], ["M9", 151.000, 18.410], ["M9", 151.000, 22.410], ["M9", 145.000, 10.410], ["M9", 145.000, 14.410], ["M9", 145.000, 18.410], ["M9", 145.000, 22.410], ["M9", 139.000, 10.410], ["M9", 139.000, 14.410], ["M9", 139.000, 18.410], ["M9", 139.000, 22.410], ["M9", 31.000, 50.410], ["M9", 31.000, 54.410], ["M9", 31.000, 58.410], ["M9", 31.000, 62.410], ["M9", 25.000, 50.410], ["M9", 25.000, 54.410], ["M9", 25.000, 58.410], ["M9", 25.000, 62.410], ["M9", 19.000, 50.410], ["M9", 19.000, 54.410], ["M9", 19.000, 58.410], ["M9", 19.000, 62.410], ["M9", 109.000, 50.410], ["M9", 109.000, 54.410], ["M9", 109.000, 58.410], ["M9", 109.000, 62.410], ["M9", 103.000, 50.410], ["M9", 103.000, 54.410], ["M9", 103.000, 58.410], ["M9", 103.000, 62.410], ["M9", 193.000, 50.410], ["M9", 193.000, 54.410], ["M9", 193.000, 58.410], ["M9", 193.000, 62.410], ["M9", 187.000, 50.410], ["M9", 187.000, 54.410], ["M9", 187.000, 58.410], ["M9", 187.000, 62.410], ["M9", 181.000, 50.410], ["M9", 181.000, 54.410], ["M9", 181.000, 58.410], ["M9", 181.000, 62.410], ["M9", 73.000, 90.410], ["M9", 73.000, 94.410], ["M9", 73.000, 98.410], ["M9", 73.000, 102.410], ["M9", 67.000, 90.410], ["M9", 67.000, 94.410], ["M9", 67.000, 98.410], ["M9", 67.000, 102.410], ["M9", 61.000, 90.410], ["M9", 61.000, 94.410], ["M9", 61.000, 98.410], ["M9", 61.000, 102.410], ["M9", 151.000, 90.410], ["M9", 151.000, 94.410], ["M9", 151.000, 98.410], ["M9", 151.000, 102.410], ["M9", 145.000, 90.410], ["M9", 145.000, 94.410], ["M9", 145.000, 98.410], ["M9", 145.000, 102.410], ["M9", 139.000, 90.410], ["M9", 139.000, 94.410], ["M9", 139.000, 98.410], ["M9", 139.000, 102.410], ["M9", 31.000, 130.410], ["M9", 31.000, 134.410], ["M9", 31.000, 138.410], ["M9", 31.000, 142.410], ["M9", 25.000, 130.410], ["M9", 25.000, 134.410], ["M9", 25.000, 138.410], ["M9", 25.000, 142.410], ["M9", 19.000, 130.410], ["M9", 19.000, 134.410], ["M9", 19.000, 138.410], ["M9", 19.000, 142.410], ["M9", 109.000, 130.410], ["M9", 109.000, 134.410], ["M9", 109.000, 138.410], ["M9", 109.000, 142.410], ["M9", 103.000, 130.410], ["M9", 103.000, 134.410], ["M9", 103.000, 138.410], ["M9", 103.000, 142.410], ["M9", 193.000, 130.410], ["M9", 193.000, 134.410], ["M9", 193.000, 138.410], ["M9", 193.000, 142.410], ["M9", 187.000, 130.410], ["M9", 187.000, 134.410], ["M9", 187.000, 138.410], ["M9", 187.000, 142.410], ["M9", 181.000, 130.410], ["M9", 181.000, 134.410], ["M9", 181.000, 138.410], ["M9", 181.000, 142.410]]
+# the partition's power comes from its sign-off run at this grade
+[[macro]]
+name = "fdeq_subfilter"
+lef = "build/fdeq_subfilter/views/fdeq_subfilter.lef"
+gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
+report = "build/signoff/fdeq_subfilter/report.json"
+lib = { slow = "build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
 
 # release 1.1 is release 1.0's layout with a functional ECO of the APB and control units
 [frozen]
@@ -84,56 +80,3 @@ except = [
     "remap2970", "remap2971", "remap2972", "remap2973"
 ]
 reason = "release 1.1's ECO adds the registers of the tap sequence copy and removes the gates of the replaced fan-in cones"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fdeq_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fdeq_slice.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/fakeram_256x64.v"]
-
-[[macro]]
-name = "fdeq_subfilter"
-lef = "build/fdeq_subfilter/views/fdeq_subfilter.lef"
-gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
-lib = { slow = "build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into the two-stage synchronizer of its own clock"
-
-# register handshake between pclk and clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.south_freeze_q", "u_apb_regs.south_request_q", "u_ctrl.u_core_access.hub_ack_q", "u_core_reset_sync.sync_stage2_q"]
-reason = "FREEZE, the request and acknowledge levels of the four-phase handshake, and the core's reset state, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.south_write_q", "u_apb_regs.south_target_q", "u_apb_regs.south_subfilter_q", "u_apb_regs.south_bin_q", "u_apb_regs.south_wdata_q"]
-reason = "request operands, held stable while the request level is high and captured in the core after its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.u_core_access.hub_response_rdata_q", "u_ctrl.u_core_access.hub_response_error_q"]
-reason = "response data and error, held stable while the acknowledge level is high and read in the APB clock after its synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are word aligned and the interface ignores the two low address bits"
-
