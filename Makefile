@@ -42,9 +42,9 @@ signoff-fdeq_subfilter:
 	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter
 	signoff run signoff/fdeq_subfilter.toml $(SIGNOFF_FLAGS)
 
-# The top is release 1.0's layout, rebuilt from its netlist, with the ECO of release 1.1.
 signoff-fdeq_slice:
-	$(MAKE) --no-print-directory synth-fdeq_slice start-fdeq_slice eco-fdeq_slice
+	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
+	    route-fdeq_slice final-fdeq_slice
 	signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS)
 
 own-checks:

@@ -78,7 +78,10 @@ SCAN_EN_NOTE = \# scan_en is held low here, and the flow leaves it free so that 
 SCAN_EN_CASE = set_case_analysis 0 [get_ports scan_en]
 without_scan_en_case = grep -vxF -e '$(SCAN_EN_NOTE)' -e '$(SCAN_EN_CASE)'
 
-$(BUILD)/%/flow.sdc: constraints/%.func.sdc
+# Each level is laid out once, at the 1.125 GHz grade's period, and signed off at both grades.
+FLOW_GRADE = _1125
+
+$(BUILD)/%/flow.sdc: constraints/%$(FLOW_GRADE).func.sdc
 	mkdir -p $(@D)
 	grep -qxF '$(SCAN_EN_CASE)' $< || { echo "$< holds no case analysis on scan_en" >&2; exit 1; }
 	{ echo "# written from $< by make without holding scan_en low"; $(without_scan_en_case) $< | cat -s; } > $@
@@ -162,13 +165,13 @@ views_dir = $(BUILD)/$(1)/views
 .PHONY: views $(addprefix views-,$(DESIGNS))
 views: views-$(DESIGN)
 
-$(addprefix views-,$(DESIGNS)): views-%: $(PLATFORM_STAMP) constraints/%.func.views.sdc
+$(addprefix views-,$(DESIGNS)): views-%: $(PLATFORM_STAMP) constraints/%$(FLOW_GRADE).func.views.sdc
 	test -f $(call results_dir,$*)/6_final.odb || { echo "run make final-$* first" >&2; exit 1; }
 	mkdir -p $(call views_dir,$*)
 	for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner VIEW_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; \
 	        typical) echo '$(call corner_libs,typical)';; fast) echo '$(call corner_libs,fast)';; esac)" \
-	    VIEW_ODB=$(call results_dir,$*)/6_final.odb VIEW_SDC=constraints/$*.func.views.sdc \
+	    VIEW_ODB=$(call results_dir,$*)/6_final.odb VIEW_SDC=constraints/$*$(FLOW_GRADE).func.views.sdc \
 	    VIEW_DIR=$(call views_dir,$*) VIEW_NAME=$* LAYER_PARASITICS_FILE=flow/asap7_rc.tcl \
 	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_views.tcl \
@@ -189,7 +192,7 @@ check-setup: check-setup-$(DESIGN)
 
 $(addprefix check-setup-,$(DESIGNS)): check-setup-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
 	CHECK_ODB=$(call results_dir,$*)/3_place.odb CHECK_LIBS="$(call corner_libs,slow)" \
-	CHECK_SDCS="$(call flow_sdc,$*) constraints/$*.func.sdc constraints/$*.shift.sdc" \
+	CHECK_SDCS="$(call flow_sdc,$*) constraints/$*.func.sdc constraints/$*$(FLOW_GRADE).func.sdc constraints/$*.shift.sdc" \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/setup_check.tcl
 
 # clock cells and SLVT share, on the latest database of a design
@@ -234,4 +237,4 @@ constraints/%.views.sdc: constraints/%.sdc
 	  grep -v '^set_driving_cell' $< | $(without_scan_en_case) | cat -s; } > $@
 
 .PHONY: views-sdc
-views-sdc: $(foreach design,$(DESIGNS),constraints/$(design).func.views.sdc constraints/$(design).shift.views.sdc)
+views-sdc: $(foreach design,$(DESIGNS),constraints/$(design)$(FLOW_GRADE).func.views.sdc constraints/$(design).shift.views.sdc)

@@ -24,14 +24,10 @@ top_corner_libs = $(call corner_libs,$(1)) $(CURDIR)/$(call partition_lib,$(1))
 ORFS_TOP = $(call ORFS,fdeq_slice)
 
 # synthesis
-# The RTL's netlist is sign-off's and the ECO's. The layout starts from release 1.0's netlist, which is
-# committed, and the ECO brings the layout to the RTL.
 .PHONY: synth-fdeq_slice
 synth-fdeq_slice: SYNTH_LIB_FILES += $(call partition_lib,slow)
 synth-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
 	$(call run_synthesis,fdeq_slice,$(fdeq_slice_SOURCES),$(top_sdc),$(call synth_dir,fdeq_slice)/fdeq_slice.v,$(call synth_dir,fdeq_slice))
-
-START_NETLIST = flow/fdeq_slice/fdeq_slice_1.0.v
 
 # stage outputs
 # Each stage leaves its database, a DEF of it, the top's own figures and a timing report for each
@@ -57,7 +53,8 @@ endef
 .PHONY: floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice route-fdeq_slice final-fdeq_slice
 floorplan-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
 	mkdir -p $(top_results)
-	cp $(START_NETLIST) $(top_results)/1_2_yosys.v
+	test -f $(call synth_dir,fdeq_slice)/fdeq_slice.v || { echo "run make synth-fdeq_slice first" >&2; exit 1; }
+	cp $(call synth_dir,fdeq_slice)/fdeq_slice.v $(top_results)/1_2_yosys.v
 	cp $(top_sdc) $(top_results)/1_2_yosys.sdc
 	$(ORFS_TOP) do-1_synth do-floorplan
 	$(call top_stage_def,2_floorplan)
@@ -99,36 +96,38 @@ final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gd
 $(partition_results)/6_final.gds:
 	@echo "$@ is missing: run make final-fdeq_subfilter first" >&2; exit 1
 
-# start of the ECO
-# Release 1.0's final layout, rebuilt from its netlist by the stages above, is kept apart, because the ECO
-# writes the final layout of the same flow variant.
+# functional ECO
+# The frozen design's RTL and scripts rebuild the start, and the final layout is kept apart as the ECO's
+# start, because the ECO writes the final layout of the same flow variant. The change is a patch under eco/,
+# applied to a copy of the RTL and bench. The netlist of that copy gives the cones of the registers whose
+# function changed. The patch copies them into the start, and the ECO stage places the new cells with all
+# others held, routes the changed nets again and fills. The flow's final steps then write the final layout,
+# its GDS and its timing.
 start_dir = $(BUILD)/fdeq_slice/start
 start_files = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef
+eco_dir = $(BUILD)/fdeq_slice/eco
+eco_source = $(eco_dir)/source
+eco_libs = $(call top_corner_libs,typical)
 
-.PHONY: start-fdeq_slice
+.PHONY: start-fdeq_slice eco-fdeq_slice
+eco-fdeq_slice: SYNTH_LIB_FILES += $(call partition_lib,slow)
 start-fdeq_slice:
-	$(MAKE) --no-print-directory floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice route-fdeq_slice final-fdeq_slice
+	test -f $(top_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	rm -rf $(start_dir)
 	mkdir -p $(start_dir)
 	cp $(addprefix $(top_results)/,$(start_files)) $(start_dir)/
+	cp $(call synth_dir,fdeq_slice)/fdeq_slice.v $(start_dir)/synth.v
 	cp $(top_reports)/6_final_slow.log $(top_reports)/6_final_fast.log $(start_dir)/
-	sha256sum $(addprefix $(partition_results)/,6_final.gds 6_final.odb 6_final.v) $(partition_views)/fdeq_subfilter.lef \
-	    $(foreach corner,slow typical fast,$(call partition_lib,$(corner))) > $(start_dir)/partition.sha256
 
-# functional ECO
-# The new RTL's netlist gives the cones of the registers whose function changed. The patch copies them into
-# the start, and the ECO stage places the new cells with all others held, routes the changed nets again and
-# fills. The flow's final steps then write the final layout, its GDS and its timing.
-eco_dir = $(BUILD)/fdeq_slice/eco
-eco_libs = $(call top_corner_libs,typical)
-
-.PHONY: eco-fdeq_slice
 eco-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
+	test -n "$(ECO_PATCH)" || { echo "name the change: make eco-fdeq_slice ECO_PATCH=eco/NAME.patch" >&2; exit 1; }
 	test -f $(start_dir)/6_final.odb || { echo "run make start-fdeq_slice first" >&2; exit 1; }
-	test -f $(call synth_dir,fdeq_slice)/fdeq_slice.v || { echo "run make synth-fdeq_slice first" >&2; exit 1; }
 	rm -rf $(eco_dir)
-	mkdir -p $(eco_dir)
-	flow/eco/eco_patch.py patch --old $(START_NETLIST) --new $(call synth_dir,fdeq_slice)/fdeq_slice.v \
+	mkdir -p $(eco_source)
+	cp -r rtl tb model $(eco_source)/
+	patch -d $(eco_source) -p1 --batch < $(ECO_PATCH)
+	$(call run_synthesis,fdeq_slice,$(addprefix $(eco_source)/,$(fdeq_slice_SOURCES)),$(top_sdc),$(eco_dir)/fdeq_slice.v,$(eco_dir)/synth)
+	flow/eco/eco_patch.py patch --old $(start_dir)/synth.v --new $(eco_dir)/fdeq_slice.v \
 	    --libs "$(eco_libs)" --tcl $(eco_dir)/patch.tcl | tee $(eco_dir)/patch.log
 	rm -f $(top_results)/6_1_fill.odb $(top_results)/6_final.*
 	$(ORFS_TOP) ECO_START_ODB=$(CURDIR)/$(start_dir)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_dir)/patch.tcl \
@@ -140,7 +139,7 @@ eco-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
 	klayout -zz -r flow/scripts/gds_unique_shapes.py -rd gds=$(top_results)/6_final.gds
 	$(call top_stage_timing,6_final,slow)
 	$(call top_stage_timing,6_final,fast)
-	flow/eco/eco_patch.py check --new $(call synth_dir,fdeq_slice)/fdeq_slice.v --patched $(top_results)/6_final.v \
+	flow/eco/eco_patch.py check --new $(eco_dir)/fdeq_slice.v --patched $(top_results)/6_final.v \
 	    --libs "$(eco_libs)" | tee $(eco_dir)/check.log
 	cat $(eco_dir)/eco_figures.txt
 

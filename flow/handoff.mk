@@ -91,8 +91,7 @@ handoff: handoff-fdeq_subfilter handoff-fdeq_slice
 	    $(HANDOFF_DIR)/constraints/
 	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
-	test -f $(start_dir)/partition.sha256 || { echo "run make start-fdeq_slice first" >&2; exit 1; }
-	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --start $(start_dir)/partition.sha256 --edited $(HANDOFF_KIT_DIR)/lib \
+	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 

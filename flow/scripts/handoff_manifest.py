@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import pathlib
 import re
 import sys
@@ -36,8 +35,6 @@ def main():
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
     parser.add_argument("--kit", required=True, nargs="+", action="append",
                         help="corner tag, then the kit libraries that the views of that corner were made with")
-    parser.add_argument("--start", type=pathlib.Path,
-                        help="checksums of the partition's files when the top's ECO start was built")
     arguments = parser.parse_args()
     folder = arguments.folder
 
@@ -75,46 +72,7 @@ def main():
     for name, corner in kit:
         use = "edited by scripts/clock_gate_libs.py" if name in edited else "as installed"
         lines.append(f"{name:<{width}}  {corner:<7}  {use}")
-    # partition files against the start of the top's ECO
-    if arguments.start:
-        lines += partition_against_start(folder, arguments.start)
     (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
-    if any(line.endswith("DIFFERENT") for line in lines):
-        sys.exit("handoff_manifest: a partition file differs from the ECO's start")
-
-
-def sha256(path):
-    return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
-
-
-def handoff_copy(build_path):
-    name = pathlib.PurePath(build_path).name
-    if name == "6_final.gds":
-        return "fdeq_subfilter/fdeq_subfilter.gds"
-    if name.startswith("fdeq_subfilter"):
-        return f"fdeq_subfilter/{name}"
-    return None
-
-
-def partition_against_start(folder, start_file):
-    lines = ["",
-             "# the partition's files: sha256 when the top's ECO start was built, now, and of the hand-off's copy",
-             "# (the hand-off netlist is written from 6_final.odb)"]
-    entries = [line.split() for line in start_file.read_text().splitlines() if line.strip()]
-    if not entries:
-        sys.exit(f"handoff_manifest: no checksums in {start_file}")
-    for start_hash, build_path in entries:
-        now = sha256(build_path)
-        copy = handoff_copy(build_path)
-        copy_hash = sha256(folder / copy) if copy else "-"
-        equal = now == start_hash and copy_hash in ("-", start_hash)
-        lines.append(f"{build_path}")
-        lines.append(f"    start {start_hash}")
-        lines.append(f"    now   {now}")
-        if copy:
-            lines.append(f"    {copy} {copy_hash}")
-        lines.append(f"    {'equal' if equal else 'DIFFERENT'}")
-    return lines
 
 
 if __name__ == "__main__":
