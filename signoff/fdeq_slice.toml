@@ -12,7 +12,7 @@ sdc = ["constraints/fdeq_slice.shift.sdc"]
 # the partition's power comes from its sign-off run at this grade
 [[macro]]
 name = "fdeq_subfilter"
-lef = "build/fdeq_subfilter/views/fdeq_subfilter.lef"
-gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
-report = "build/signoff/fdeq_subfilter/report.json"
-lib = { slow = "build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
+lef = "$build/fdeq_subfilter/views/fdeq_subfilter.lef"
+gds = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
+report = "$build/signoff/fdeq_subfilter/report.json"
+lib = { slow = "$build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "$build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "$build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }

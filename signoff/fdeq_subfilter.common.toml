@@ -1,6 +1,8 @@
 # sign-off gives power at TT; make power-corners runs the power check again at SS and FF
 [vars]
 power_corner = "TT"
+# the build folder, for a trial layout in another folder
+build = "build"
 
 # activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first
 # idle-bank write of block 3, the first block whose update changes a tap
@@ -10,13 +12,9 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 [files]
-synth = "build/fdeq_subfilter/synth/fdeq_subfilter.v"
-def = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.def"
-gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fdeq_subfilter.shift.sdc"]
+synth = "$build/fdeq_subfilter/synth/fdeq_subfilter.v"
+def = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.def"
+gds = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
 
 # the partition's own budgets: the hub register and the channel outside take 65% of the period
 [[timing.port]]

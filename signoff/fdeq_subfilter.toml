@@ -4,3 +4,7 @@ design = "designs/fdeq_subfilter.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/fdeq_subfilter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_subfilter.shift.sdc"]

@@ -4,3 +4,7 @@ design = "designs/fdeq_subfilter_1125.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/fdeq_subfilter_1125.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_subfilter.shift.sdc"]

@@ -58,5 +58,7 @@ export MAX_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 
 # timing repair
+# Each repair aims for 25 ps of setup, about what the worst endpoints lose from the clock tree to routing
+# (Stage margins), so that the routed partition keeps its margin at 888 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25

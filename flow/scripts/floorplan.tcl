@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 911 "$swapped flops swapped to scan flops"
 
+# clock gates
+# A gate is clocked about 145 ps ahead of the registers that the port budgets count from, and rst_n reaches
+# its SE pin within the partition with little logic, so the gate's own setup sets the slack. The SLVT gate
+# needs about 20 ps less setup at SS than the RVT one that the RTL names.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
+        incr gates
+    }
+}
+utl::info FLW 918 "$gates clock gates swapped to SLVT"
+
 # boundary registers
 # Registers that take a data input straight from a port, or drive an output port, through buffers and
 # inverters at most, are fenced into a strip of rows along the pin edge.
