@@ -3,7 +3,7 @@ Design review
 
 The plan's review before design work took three independent readings of only the requirements and the plan:
 ordinary streaming; limits, errors and mode changes; the budgets. A second reading of the
-plan against the requirements followed (S1 to S5). Every finding below was checked against the plan. The table
+plan against the requirements followed (S1 to S5), and a reading of the 1.125 GHz grade (G1 to G4). Every finding below was checked against the plan. The table
 gives the failing case, its severity, the fix, and the run or check that covers it. Bench runs are named by their
 ``+test`` argument and listed in the test plan.
 
@@ -207,3 +207,48 @@ fixed in release 1.1, the first by an ECO of the top (see the ECO section of the
      - minor
      - The edit is a script that integration runs on its own copy of the kit; the manifest names the kit's files.
      - ``make check-handoff`` runs that script on the installed kit
+
+Review of the 1.125 GHz grade
+-----------------------------
+
+The plan's 1.125 GHz speed grade was read against the requirements before its layouts were made. Rows G1 to G4 hold
+what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Power and IR drop of the faster grade taken from the workload at 941 ps (window 124,311 to 127,202 ns,
+       3,072 cycles of 0.941 ns) read the top at 0.991% and passed. At 888 ps the top reads about 1.04% at TT and
+       1.28% at SS, over its 1.0% share.
+     - serious
+     - Each grade has its own design file, so the bench and its workload run at that grade's period, and the
+       faster top counts the faster partition's power (the ``report`` key of its partition macro).
+     - sign-off ``power`` and ``ir`` of ``fdeq_slice_1125`` and ``fdeq_subfilter_1125``, with the window at
+       124,270 to 126,998 ns (3,072 cycles of 0.888 ns); ``make power-corners`` at SS and FF of both grades
+       (run r18)
+   * - G2
+     - Error registers moved to the north end of the spine, 51 um further from the ``err_in`` pins, add about
+       57 ps to a path that keeps only 13 ps at 888 ps (235 ps used of 248 ps).
+     - minor
+     - The error registers stay fenced at the die's north edge, and this path gets no hold padding.
+     - sign-off's port budget on ``err_in_*`` at ``fdeq_slice_1125``; the top's floorplan check in CI
+   * - G3
+     - The new top, laid out from RTL with a new grid, fails the ``[frozen]`` table that the 1.0625 GHz
+       configuration kept against release 1.0's layout.
+     - minor
+     - The 1.0625 GHz configuration drops that table, and both grades sign off the same new layout.
+     - sign-off of ``fdeq_slice`` with ``--release`` in the release run (run r18)
+   * - G4
+     - The plan ruled out an added stage, yet a stage on the update side keeps the port timing and the 8-cycle
+       bound (latency 6, head buffer 5 words).
+     - minor
+     - Kept as the fallback, to be added only when a run shows that the update path cannot close without it.
+       Run r16 closed the update class at +38 ps without it, so no stage was added and the latency stays 5 cycles.
+     - partition placement at 0.888 ns with the 100 worst paths read by class (run r16); ``make check-latency``

@@ -67,13 +67,16 @@ not synthesize again.
 Constraints in the flow
 -----------------------
 
-Sign-off reads ``constraints/fdeq_subfilter.func.sdc`` and ``constraints/fdeq_subfilter.shift.sdc``, which hold
-``scan_en`` at 0 and at 1 by case analysis. Synthesis and the layout flow read ``build/fdeq_subfilter/flow.sdc``,
-which make writes from the ``func`` file without its case analysis on ``scan_en``. The flow therefore times the
-scan enables and the scan inputs at the functional period, and its hold repair covers the shift paths, which have
-no logic between flops. A change to the functional constraints is made once, in the ``func`` file.
+Each level is laid out once, at the 1.125 GHz grade's period of 888 ps, and the same files are signed off at both
+grades. Sign-off of the 1.0625 GHz grade reads ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``,
+and that of the 1.125 GHz grade ``constraints/LEVEL_1125.func.sdc`` and the shift constraints of its grade (the
+partition's shift constraints serve both). The two ``func`` files differ only in the period. The mode files hold
+``scan_en`` at 0 and at 1 by case analysis. Synthesis and the layout flow read ``build/LEVEL/flow.sdc``, which make
+writes from the 1.125 GHz ``func`` file (``FLOW_GRADE``) without its case analysis on ``scan_en``. The flow
+therefore times the scan enables and the scan inputs at the functional period, and its hold repair covers the shift
+paths, which have no logic between flops.
 
-The timing views take the ``func`` constraints without ``set_driving_cell`` and with ``scan_en`` free, so that the
+The timing views take the same constraints without ``set_driving_cell`` and with ``scan_en`` free, so that the
 view keeps the arcs of the scan ports for the top. The driving cell would otherwise be counted into every arc of
 the view.
 
@@ -112,15 +115,16 @@ partition uses blocked except at its pins.
 ECO of the top
 --------------
 
-Release 1.1 changes the top's APB and control units after release 1.0 was signed off, and puts that change into
-the released layout by an ECO instead of a new layout. The partition does not change.
+A change that is asked for as an ECO leaves the frozen design's RTL and scripts as they are, so that make still
+rebuilds the frozen layout. The change itself is a patch under ``eco/``, and the ECO has a sign-off configuration of
+its own, ``signoff/fdeq_slice_eco_NAME.toml``, which includes the same locked limits, adds a ``[frozen]`` table
+against the start, and names its own files and targets. The steps are these:
 
-The start is release 1.0's netlist of the top, ``flow/fdeq_slice/fdeq_slice_1.0.v``, which is committed as a
-generated file because synthesis of the current RTL no longer gives it. ``make start-fdeq_slice`` takes it
-through the unchanged stages to the final layout and keeps that layout in ``build/fdeq_slice/start``, where
-sign-off's ``[frozen]`` table compares against it. ``make eco-fdeq_slice`` then runs these steps:
-
-#. ``make synth-fdeq_slice`` has synthesized the current RTL, which is sign-off's ``files.synth``.
+#. ``make signoff-fdeq_slice`` (or the stage targets up to ``final-fdeq_slice``) builds the frozen layout from the
+   RTL, and ``make start-fdeq_slice`` keeps its final layout and the synthesized netlist of the frozen RTL in
+   ``build/fdeq_slice/start``, where the ``[frozen]`` table compares against it.
+#. ``make eco-fdeq_slice ECO_PATCH=eco/NAME.patch`` copies ``rtl/``, ``tb/`` and ``model/`` to
+   ``build/fdeq_slice/eco/source``, applies the patch there with ``patch -p1`` and synthesizes the copy.
 #. ``flow/eco/eco_patch.py patch`` compares the two netlists endpoint by endpoint (register inputs, clock-gate
    enables and output ports, with registers matched by name) by random simulation, and proves the endpoints that
    simulate equal but are built differently with decision diagrams. For each changed endpoint it writes the new
@@ -134,9 +138,13 @@ sign-off's ``[frozen]`` table compares against it. ``make eco-fdeq_slice`` then 
 #. The flow's final steps write the DEF, netlist, SPEF and merged GDS, the stage timing runs at SS and FF, and
    ``eco_patch.py check`` compares the final netlist with the new one at every endpoint in the same way.
 
-The change needs M1 to M7: the new cells have their pins on M1 and M2, and the rerouted nets include the tap read
-data from the four partitions, which reach the hub over the partitions on M7, the only signal layer there. M8 and
-M9 carry the power grid only, and they and the vias V7 and V8 stay as they were, which ``[frozen]`` holds.
+The ECO's configuration reads the patched copy's RTL and bench and the new netlist as ``files.synth``. Added
+registers go on a scan chain by the patch, or are listed as open.
+
+Release 1.1 was made differently. Its change went into the RTL in place, and the start was release 1.0's netlist,
+committed for that purpose, with ``[frozen]`` in the top's own configuration. Release 1.2 lays the top out anew from
+its RTL, so that netlist, the start stage in ``make signoff`` and the ``[frozen]`` table are gone. The ECO steps
+above were not run in release 1.2.
 
 Partition floorplan
 -------------------
@@ -170,6 +178,11 @@ the current RTL, 1,041 um2). The plan's outline of 132 x 66 um assumed 22,000 ce
        ``scan_en``; after global placement two chains of equal length are stitched nearest first from
        ``scan_in[i]`` to ``scan_out[i]``, each ending on a port buffer of its own, since the RTL ties
        ``scan_out`` low and placement buffers no constant port
+   * - Clock gates
+     - after the floorplan the nine RVT ``ICGx1`` gates of the RTL become the SLVT ``ICGx1``, whose setup at ``SE``
+       is about 20 ps shorter at SS. A gate is clocked about 145 ps ahead of the registers from whose mean
+       arrival the port budgets count, so ``rst_n`` into the gates' ``SE`` pins was the worst path class at 888 ps
+       (run r16)
 
 The hook scripts (``flow/scripts``) find the banks, flops, boundary registers and pins by query, and read the
 geometry from ``flow/fdeq_subfilter/config.mk``.

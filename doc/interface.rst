@@ -17,7 +17,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0625 GHz (941 ps). Every port except the APB is sampled and driven on its rising edge.
+     - Core clock, 1.0625 GHz (941 ps), or 1.125 GHz (888 ps) in the faster grade. Every port except the APB is
+       sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the pin.

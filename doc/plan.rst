@@ -12,7 +12,8 @@ taps from the error spectrum that a neighbouring transform block returns three b
     h_pq[b] <- h_pq[b] + 2^-step_pq * e_p[b] * conj(q_(j-3)[b])
 
 A block is 512 bins at two bins per cycle, so a block takes 256 cycles. The core clock is the 136 GSa/s converter rate
-divided by 128, 1.0625 GHz, and the SDC period is 941 ps. What is seen at the ports and registers is specified in
+divided by 128, 1.0625 GHz, and the SDC period is 941 ps. A second speed grade of 1.125 GHz (888 ps) serves 72 GBd
+systems from the same layouts (see Speed grade 1.125 GHz). What is seen at the ports and registers is specified in
 the interface document; this plan gives the structure, the pipeline, the floorplan and the budgets behind it.
 
 Levels and units
@@ -116,7 +117,7 @@ Clocks, modes and resets
      - Logic
    * - ``clk``
      - ``clk``
-     - 941 ps
+     - 941 ps (888 ps in the 1.125 GHz grade)
      - 10 ns
      - everything except the APB slave and register file
    * - ``pclk``
@@ -704,21 +705,27 @@ period on both inputs and outputs:
    :header-rows: 1
 
    * - Quantity
-     - func
+     - func, 1.0625 GHz
+     - func, 1.125 GHz
      - shift
    * - Period ``T``
      - 941 ps
+     - 888 ps
      - 10000 ps
    * - Setup uncertainty ``U``
      - 28 ps
      - 28 ps
+     - 28 ps
    * - Input and output delay at the partition (0.65 ``T``)
      - 612 ps
+     - 577 ps
      - 6500 ps
    * - Left to the partition (0.35 ``T`` - ``U``)
      - 301 ps
+     - 283 ps
      - 3472 ps
    * - Minimum input and output delay
+     - 0 ps
      - 0 ps
      - 0 ps
 
@@ -742,3 +749,52 @@ the wire to the partition.
 Port delays count from the mean clock arrival at the partition's registers, so the clock tree's insertion delay does
 not eat into either side. At placement the worst partition-side paths had 72 ps of slack (``scan_en`` to the scan
 enables) and 118 ps (``prod_data`` out), with ideal clocks.
+
+Speed grade 1.125 GHz
+---------------------
+
+The 1.125 GHz grade serves 72 GBd systems, whose converters run at 144 GSa/s, so the core clock is held at 888 ps.
+It is the same block: the same RTL, cycle timing at every port, outlines, pins and macros, so a chip can place
+either grade in the same spot. Each level is laid out once, at 888 ps, and signed off under both grades'
+configurations on the same files (``fdeq_subfilter`` and ``fdeq_subfilter_1125``, ``fdeq_slice`` and
+``fdeq_slice_1125``), as a speed bin. Both have the clocks, modes, ports and instance names of this plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0625 GHz
+     - 1.125 GHz
+   * - ``clk`` period in ``func``
+     - 941 ps
+     - 888 ps
+   * - Spectrum in and out, error in, APB and scan budgets
+     - 425 ps, 425 ps, 612 ps, 5 ns
+     - the same, because they are the neighbours' clock-to-output and wire delays
+   * - Left to the error input after the 28 ps uncertainty
+     - 301 ps
+     - 248 ps
+   * - Partition port budgets
+     - 65% of the period
+     - 65% of the period
+   * - ``pclk`` and scan shift
+     - 100 MHz
+     - 100 MHz
+   * - Latency from the error pins to the tap written
+     - 5 cycles (4.71 ns)
+     - 5 cycles (4.44 ns)
+   * - Block
+     - 256 cycles
+     - 256 cycles
+
+The error input's path used 235 ps of its 248 ps at 1.0625 GHz with the error registers fenced at the die's north
+edge, so they stay there, and the path gets no hold padding. The uncertainties, the SLVT cap, the cell ceilings,
+the latency bound and the outlines do not change.
+
+Setup at 888 ps is closed by the layout alone: synthesis and every repair at 888 ps with a 25 ps setup margin, and
+SLVT clock gates in the partition, whose shorter setup at ``SE`` serves the reset paths into the gates (see the flow
+document, Partition floorplan). A register stage on the update side remains the fallback. It would keep the port
+timing, make the latency 6 cycles and the head buffer 5 words deep, and it was not needed (run r16).
+
+Each grade's power comes from the workload run at its own period, because the bench runs at the period of its
+design file, and the faster top counts the faster partition's power.
