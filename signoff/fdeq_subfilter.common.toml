@@ -4,7 +4,10 @@ power_corner = "TT"
 
 # activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first
 # idle-bank write of block 3, the first block whose update changes a tap
+# The mode is named because the shift mode below merges ahead of each grade's func mode, and power
+# takes the first mode unless told.
 [power]
+mode = "func"
 corner = "$power_corner"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
