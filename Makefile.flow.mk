@@ -81,6 +81,10 @@ without_scan_en_case = grep -vxF -e '$(SCAN_EN_NOTE)' -e '$(SCAN_EN_CASE)'
 # Each level is laid out once, at the 1.125 GHz grade's period, and signed off at both grades.
 FLOW_GRADE = _1125
 
+# sign-off names of a level at both grades, and the partition of a top's grade
+grade_names = $(1) $(1)_1125
+partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(1))
+
 $(BUILD)/%/flow.sdc: constraints/%$(FLOW_GRADE).func.sdc
 	mkdir -p $(@D)
 	grep -qxF '$(SCAN_EN_CASE)' $< || { echo "$< holds no case analysis on scan_en" >&2; exit 1; }

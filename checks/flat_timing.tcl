@@ -1,10 +1,11 @@
 # Times the top with its partitions in place, from both levels' final netlists and parasitics,
 # in one mode and corner a session.
-# Environment: FLAT_MODE, FLAT_CORNER, FLAT_SDC, FLAT_LEFS, FLAT_LIBS, FLAT_NETLISTS (partition first),
-# FLAT_TOP_SPEF, FLAT_PARTITION_SPEF, FLAT_DIR.
-# Writes FLAT_DIR/summary_MODE_CORNER.txt and exits 1 on a violation, and on anything that keeps the
-# timing from running.
+# Environment: FLAT_NAME (the grade's sign-off name), FLAT_MODE, FLAT_CORNER, FLAT_SDC, FLAT_LEFS, FLAT_LIBS,
+# FLAT_NETLISTS (partition first), FLAT_TOP_SPEF, FLAT_PARTITION_SPEF, FLAT_DIR.
+# Writes FLAT_DIR/summary_MODE_CORNER.txt, whose lines end in MET or VIOLATED, and exits 1 on anything
+# that keeps the timing from running.
 
+set name $::env(FLAT_NAME)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set summary_file $::env(FLAT_DIR)/summary_${mode}_$corner.txt
@@ -61,8 +62,8 @@ foreach kind {max min} check {setup hold} {
   set failing [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
   set total [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
   set status [expr { $worst >= 0 ? "MET" : "VIOLATED" }]
-  lappend lines [format "%-5s %-4s %-5s worst %8.1f ps, across the partition pins %8.1f ps, tns %9.1f ps, %d failing endpoints  %s" \
-                   $mode $corner $check $worst $across $total [llength $failing] $status]
+  lappend lines [format "%-15s %-5s %-4s %-5s worst %8.1f ps, across the partition pins %8.1f ps, tns %9.1f ps, %d failing endpoints  %s" \
+                   $name $mode $corner $check $worst $across $total [llength $failing] $status]
 }
 
 # paths

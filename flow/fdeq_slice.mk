@@ -151,24 +151,29 @@ check-floorplan-fdeq_slice:
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl
 
 # flat timing
-# Both levels' final netlists and parasitics, one session for each mode and corner.
+# Both levels' final netlists and parasitics, one session for each mode and corner, under the constraints of
+# each grade, with a summary for each grade.
 flat_dir = $(BUILD)/flat
 flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+FLAT_NAMES = $(call grade_names,fdeq_slice)
 
-.PHONY: flat-timing
-flat-timing: $(PLATFORM_STAMP)
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_NAMES))
+flat-timing: $(addprefix flat-timing-,$(FLAT_NAMES))
+
+$(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	test -f $(top_results)/6_final.v || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	test -f $(partition_results)/6_final.v || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
-	mkdir -p $(flat_dir)
+	rm -rf $(flat_dir)/$*
+	mkdir -p $(flat_dir)/$*
 	for mode in func shift; do for corner in slow fast; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/fdeq_slice.$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
+	    FLAT_NAME=$* FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$*.$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
 	    FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
 	    FLAT_NETLISTS="$(partition_results)/6_final.v $(top_results)/6_final.v" \
 	    FLAT_TOP_SPEF=$(top_results)/6_final_$$corner.spef FLAT_PARTITION_SPEF=$(partition_results)/6_final_$$corner.spef \
-	    FLAT_DIR=$(flat_dir) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
-	        2>&1 | tee $(flat_dir)/$${mode}_$$corner.log; \
+	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
+	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done
-	cat $(flat_dir)/summary_*.txt > $(flat_dir)/summary.txt
-	cat $(flat_dir)/summary.txt
-	! grep -q VIOLATED $(flat_dir)/summary.txt
+	cat $(flat_dir)/$*/summary_*.txt > $(flat_dir)/$*/summary.txt
+	cat $(flat_dir)/$*/summary.txt
+	! grep -q VIOLATED $(flat_dir)/$*/summary.txt
