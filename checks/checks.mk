@@ -88,6 +88,7 @@ check-reset-fdeq_subfilter: $(CELL_MODELS)
 
 # error to tap latency
 # One error word in the RTL of the top, timed to the write of its updated tap into a bank of sub-filter xx.
+# The count is in core cycles and holds at either grade's period.
 LATENCY_LIMIT ?= 8
 
 .PHONY: check-latency
@@ -98,13 +99,14 @@ check-latency:
 	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
 
 # layer rc against extraction
-# The routed partition, extracted with the kit's rules against the flow's estimate from its global routes.
+# The routed partition, extracted with the kit's rules against the flow's estimate from its global routes,
+# timed at the period that the layout was closed at.
 RC_RESULTS ?= $(checked_partition)
 RC_LAYERS = M1 M2 M3 M4 M5 M6
 RC_LAYER_FILE ?= flow/asap7_rc.tcl
 rc_environment = RC_DIR=$(CURDIR)/$(CHECKS_DIR)/rc RC_LAYERS="$(RC_LAYERS)" RC_PATHS=100 \
     RC_CAPACITANCE_LIMIT=10 RC_DELAY_LIMIT=5 LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) \
-    RC_ODB=$(RC_RESULTS)/5_route.odb RC_DEF=$(RC_RESULTS)/5_route.def RC_SDC=constraints/fdeq_subfilter.func.sdc \
+    RC_ODB=$(RC_RESULTS)/5_route.odb RC_DEF=$(RC_RESULTS)/5_route.def RC_SDC=constraints/fdeq_subfilter$(FLOW_GRADE).func.sdc \
     RC_LIBS="$(call corner_libs,slow)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     RC_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     RC_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef"
@@ -143,7 +145,8 @@ rc-figures: $(PLATFORM_STAMP)
 	cat $(RC_FIGURES)
 
 # stage margins
-# The worst setup endpoints of the routed partition, extracted, timed again at every stage before it.
+# The worst setup endpoints of the routed partition, extracted, timed again at every stage before it, at the
+# period that the layout was closed at.
 MARGIN_RESULTS ?= $(checked_partition)
 margin_odb_synthesis = 1_synth
 margin_odb_floorplan = 2_floorplan
@@ -152,7 +155,7 @@ margin_odb_clock_tree = 4_cts
 margin_odb_global_route = 5_1_grt
 margin_odb_routed = 5_route
 margin_environment = MARGIN_DIR=$(CURDIR)/$(CHECKS_DIR)/margins MARGIN_PATHS=100 MARGIN_RESULTS=$(MARGIN_RESULTS) \
-    MARGIN_SDC=constraints/fdeq_subfilter.func.sdc MARGIN_LIBS="$(call corner_libs,slow)" \
+    MARGIN_SDC=constraints/fdeq_subfilter$(FLOW_GRADE).func.sdc MARGIN_LIBS="$(call corner_libs,slow)" \
     LAYER_PARASITICS_FILE=flow/asap7_rc.tcl MARGIN_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     MARGIN_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     MARGIN_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef"
