@@ -1,7 +1,7 @@
 # worst slack at each interface of the top, timed from the layout or from the top's own timing model
 set design $::env(CHECK_DESIGN)
 set corner $::env(CHECK_CORNER)
-set label "fdeq_slice func $corner"
+set label "$::env(CHECK_NAME) func $corner"
 set results [open $::env(CHECK_RESULTS) a]
 
 proc verdict {passed item text} {

@@ -1,8 +1,8 @@
-# one level, mode and corner of the hand-off, read as integration reads it
+# one level, grade, mode and corner of the hand-off, read as integration reads it
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set label "$level $mode $corner"
+set label "$::env(CHECK_NAME) $mode $corner"
 set results [open $::env(CHECK_RESULTS) a]
 
 proc verdict {passed item text} {

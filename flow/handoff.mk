@@ -3,12 +3,20 @@
 # hand-off
 # Both signed-off levels as chip integration takes them, in build/handoff, which is never committed. The
 # parasitics and the evaluated constraints come from OpenROAD, which extracts and times as sign-off does. The
-# top's timing models and abstract come from the router, as the partition's views do.
+# top's timing models and abstract come from the router, as the partition's views do. Each level has one set
+# of physical views and timing models, and constraints for each grade under the grade's sign-off name.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS = 4
 handoff_logs = $(BUILD)/handoff_logs
 handoff_corners = slow typical fast
 handoff_modes = func shift
+
+# constraints of one grade's level and mode, as its sign-off configuration reads them
+# The partition's shift constraints serve both grades.
+shared_constraints = constraints/fdeq_subfilter.shift.sdc
+grade_constraints_fdeq_subfilter_1125.shift = $(shared_constraints)
+grade_constraints = $(or $(grade_constraints_$(1).$(2)),constraints/$(1).$(2).sdc)
+handoff_names = $(call grade_names,fdeq_subfilter) $(call grade_names,fdeq_slice)
 
 # clock gates
 # The kit's clock gates pass no rising edge in the timer while SE or ENA is held at 1, which leaves their
@@ -51,19 +59,20 @@ define handoff_parasitics
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_extract.tcl);)
 endef
 
-# constraints, one mode and corner a session
+# constraints of one grade, one mode and corner a session
 # The port budgets count from the register nearest the mean clock arrival, which is another register at
 # each corner, so each corner has its own file, as sign-off reads one corner a session.
+# $(1) level, $(2) the grade's sign-off name
 define handoff_constraints
 	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
-	$(call handoff_run,$(handoff_logs)/$(1)_sdc_$(mode)_$(corner).log,\
+	$(call handoff_run,$(handoff_logs)/$(2)_sdc_$(mode)_$(corner).log,\
 	    HANDOFF_CORNER=$(corner) HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
 	    HANDOFF_DEF=$(call results_dir,$(1))/6_final.def HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
-	    HANDOFF_CONSTRAINTS=constraints/$(1).$(mode).sdc HANDOFF_SDC=$(call handoff_level,$(1))/$(1).$(mode).$(corner).sdc \
+	    HANDOFF_CONSTRAINTS=$(call grade_constraints,$(2),$(mode)) HANDOFF_SDC=$(call handoff_level,$(1))/$(2).$(mode).$(corner).sdc \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl);))
 	{ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
-	    sed -n 's/^REFERENCE /$(1) $(mode) /p' $(handoff_logs)/$(1)_sdc_$(mode)_$(corner).log;)) } \
-	    | tee $(handoff_logs)/$(1)_reference_pins.txt
+	    sed -n 's/^REFERENCE /$(2) $(mode) /p' $(handoff_logs)/$(2)_sdc_$(mode)_$(corner).log;)) } \
+	    | tee $(handoff_logs)/$(2)_reference_pins.txt
 endef
 
 # timing models and abstract of the top, one corner a session
@@ -71,7 +80,7 @@ define handoff_models
 	$(foreach corner,$(handoff_corners),$(call handoff_run,$(handoff_logs)/$(1)_model_$(corner).log,\
 	    HANDOFF_CORNER=$(corner) HANDOFF_NAME=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
 	    HANDOFF_ODB=$(call results_dir,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
-	    HANDOFF_VIEW_SDC=$(handoff_logs)/$(1).func.views.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
+	    HANDOFF_VIEW_SDC=$(handoff_logs)/$(1)$(FLOW_GRADE).func.views.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_model.tcl);)
 endef
 
@@ -87,11 +96,11 @@ endef
 handoff: handoff-fdeq_subfilter handoff-fdeq_slice
 	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
-	cp $(foreach level,fdeq_subfilter fdeq_slice,$(foreach mode,$(handoff_modes),constraints/$(level).$(mode).sdc)) \
+	cp $(sort $(foreach name,$(handoff_names),$(foreach mode,$(handoff_modes),$(call grade_constraints,$(name),$(mode))))) \
 	    $(HANDOFF_DIR)/constraints/
 	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
-	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib \
+	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --shared $(shared_constraints) \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -108,25 +117,29 @@ handoff-fdeq_subfilter: $(PLATFORM_STAMP) handoff-libs
 	    $(call handoff_level,fdeq_subfilter)/
 	$(call handoff_netlist,fdeq_subfilter)
 	$(call handoff_parasitics,fdeq_subfilter)
-	$(call handoff_constraints,fdeq_subfilter)
+	$(call handoff_constraints,fdeq_subfilter,fdeq_subfilter)
+	$(call handoff_constraints,fdeq_subfilter,fdeq_subfilter_1125)
 
-# The top's GDS is already merged with the partition's.
-handoff-fdeq_slice: handoff-fdeq_subfilter $(handoff_logs)/fdeq_slice.func.views.sdc
+# The top's GDS is already merged with the partition's. Its timing models come from the constraints that the
+# layout was closed with, as the partition's views do, and serve both grades.
+handoff-fdeq_slice: handoff-fdeq_subfilter $(handoff_logs)/fdeq_slice$(FLOW_GRADE).func.views.sdc
 	$(call handoff_start,fdeq_slice)
 	$(call handoff_netlist,fdeq_slice)
 	$(call handoff_parasitics,fdeq_slice)
 	$(call handoff_models,fdeq_slice)
-	$(call handoff_constraints,fdeq_slice)
+	$(call handoff_constraints,fdeq_slice,fdeq_slice)
+	$(call handoff_constraints,fdeq_slice,fdeq_slice_1125)
 
-$(handoff_logs)/fdeq_slice.func.views.sdc: constraints/fdeq_slice.func.sdc
+$(handoff_logs)/fdeq_slice$(FLOW_GRADE).func.views.sdc: constraints/fdeq_slice$(FLOW_GRADE).func.sdc
 	mkdir -p $(@D)
 	{ echo "# generated from $< by make without its set_driving_cell lines and without holding scan_en low"; \
 	  grep -v '^set_driving_cell' $< | $(without_scan_en_case) | cat -s; } > $@
 
 # hand-off check
 # Every file of the hand-off is read in fresh sessions of the timer, with only the kit's cells beside it: the
-# netlists link, the parasitics cover every net, the constraints match every object, each level times as
-# sign-off timed it, and the top's timing model agrees with its layout at every interface.
+# netlists link, the parasitics cover every net, the constraints match every object, each level times at each
+# grade as that grade's sign-off run timed it, and the top's timing model agrees with its layout at every
+# interface under each grade's constraints.
 # CHECK_HANDOFF_DIR names another hand-off folder, such as a damaged copy.
 CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -145,36 +158,37 @@ signoff_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[
 # $(1) log, the rest a command; a session that ends badly leaves a failure
 check_run = $(2) > $(1) 2>&1 || echo "FAIL session $(notdir $(1)): status $$?, see $(1)" >> $(handoff_results)
 
-# $(1) level
+# $(1) level, $(2) the grade's sign-off name
 define check_level
 	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
-	$(call check_run,$(handoff_check)/$(1)_$(mode)_$(corner).log,\
-	    CHECK_LEVEL=$(1) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,$(1))" \
+	$(call check_run,$(handoff_check)/$(2)_$(mode)_$(corner).log,\
+	    CHECK_LEVEL=$(1) CHECK_NAME=$(2) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,$(1))" \
 	    CHECK_LIBS="$(call check_libs,$(1),$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v \
 	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
-	    CHECK_SDC=$(CHECK_HANDOFF_DIR)/$(1)/$(1).$(mode).$(corner).sdc \
-	    CHECK_SETUP_NS=$(call signoff_figure,$(1),setup_slack_$(mode)_$(corner_tag_$(corner))_ns) \
-	    CHECK_HOLD_NS=$(call signoff_figure,$(1),hold_slack_$(mode)_$(corner_tag_$(corner))_ns) \
-	    $(if $(filter fdeq_slice.func,$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc) \
+	    CHECK_SDC=$(CHECK_HANDOFF_DIR)/$(1)/$(2).$(mode).$(corner).sdc \
+	    CHECK_SETUP_NS=$(call signoff_figure,$(2),setup_slack_$(mode)_$(corner_tag_$(corner))_ns) \
+	    CHECK_HOLD_NS=$(call signoff_figure,$(2),hold_slack_$(mode)_$(corner_tag_$(corner))_ns) \
+	    $(if $(filter fdeq_slice.func,$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc) \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_check.tcl);))
 endef
 
-# the top's layout and its timing model under the same boundary constraints
+# the top's layout and its timing model under the same boundary constraints of one grade
+# $(1) the grade's sign-off name
 define check_model
 	$(foreach corner,$(handoff_corners),\
-	$(call check_run,$(handoff_check)/layout_$(corner).log,\
-	    CHECK_DESIGN=layout CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,fdeq_slice)" \
+	$(call check_run,$(handoff_check)/$(1)_layout_$(corner).log,\
+	    CHECK_DESIGN=layout CHECK_NAME=$(1) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,fdeq_slice)" \
 	    CHECK_LIBS="$(call check_libs,fdeq_slice,$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v \
 	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).spef \
-	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(corner).txt \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(1)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(1)_$(corner).txt \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);\
-	$(call check_run,$(handoff_check)/model_$(corner).log,\
-	    CHECK_DESIGN=model CHECK_CORNER=$(corner) CHECK_LEFS="$(flat_lefs) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.lef" \
+	$(call check_run,$(handoff_check)/$(1)_model_$(corner).log,\
+	    CHECK_DESIGN=model CHECK_NAME=$(1) CHECK_CORNER=$(corner) CHECK_LEFS="$(flat_lefs) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.lef" \
 	    CHECK_LIBS="$(call cell_libs,$(corner),$(handoff_check)/lib) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).lib" \
 	    CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v CHECK_WORK=$(handoff_check) \
-	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(corner).txt \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(1)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(1)_$(corner).txt \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);)
 endef
@@ -207,9 +221,12 @@ check-handoff: $(PLATFORM_STAMP)
 	mkdir -p $(handoff_check)
 	touch $(handoff_results)
 	$(check_kit_libs)
-	$(call check_level,fdeq_subfilter)
-	$(call check_level,fdeq_slice)
-	$(check_model)
+	$(call check_level,fdeq_subfilter,fdeq_subfilter)
+	$(call check_level,fdeq_subfilter,fdeq_subfilter_1125)
+	$(call check_level,fdeq_slice,fdeq_slice)
+	$(call check_level,fdeq_slice,fdeq_slice_1125)
+	$(call check_model,fdeq_slice)
+	$(call check_model,fdeq_slice_1125)
 	cat $(handoff_results)
 	passed=$$(grep -c '^PASS' $(handoff_results) || true); failed=$$(grep -c '^FAIL' $(handoff_results) || true); \
 	if [ "$$failed" -gt 0 ] || [ "$$passed" -eq 0 ]; then \

@@ -19,6 +19,13 @@ KINDS = [
 LEVELS = ("fdeq_subfilter", "fdeq_slice")
 
 
+# Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
+def grade_of(name, shared):
+    if not name.endswith(".sdc") or name in shared:
+        return "both"
+    return "1.125 GHz" if re.search(r"_1125\.", name) else "1.0625 GHz"
+
+
 def describe(name):
     level = next((level for level in LEVELS if re.search(rf"(^|/){level}[._/]", name)), "both")
     corners = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -33,6 +40,8 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--edited", required=True, type=pathlib.Path,
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
+    parser.add_argument("--shared", nargs="*", default=[],
+                        help="constraint files that both grades read, as the project names them")
     parser.add_argument("--kit", required=True, nargs="+", action="append",
                         help="corner tag, then the kit libraries that the views of that corner were made with")
     arguments = parser.parse_args()
@@ -44,8 +53,9 @@ def main():
     # hand-off files
     names = sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
     names = [name for name in names if name != "MANIFEST.txt"]
-    rows = [(name, *describe(name)) for name in names]
-    unknown = [name for name, level, corner, mode, kind in rows if kind is None]
+    shared = {str(pathlib.PurePath("constraints") / pathlib.PurePath(path).name) for path in arguments.shared}
+    rows = [(name, *describe(name), grade_of(name, shared)) for name in names]
+    unknown = [name for name, level, corner, mode, kind, grade in rows if kind is None]
     if unknown:
         sys.exit(f"handoff_manifest: not a hand-off file: {' '.join(unknown)}")
     copies = [name for name in names if pathlib.Path(name).name in kit_names]
@@ -53,10 +63,10 @@ def main():
         sys.exit(f"handoff_manifest: kit libraries in the hand-off: {' '.join(copies)}")
     width = max(len(name) for name in names)
     lines = ["# written by make handoff (flow/scripts/handoff_manifest.py)",
-             f"{'file':<{width}}  {'level':<14}  {'corner':<7}  {'mode':<5}  content"]
-    for name, level, corner, mode, kind in rows:
-        lines.append(f"{name:<{width}}  {level:<14}  {corner:<7}  {mode:<5}  {kind}")
-    lines.append(f"{'MANIFEST.txt':<{width}}  {'both':<14}  {'-':<7}  {'-':<5}  this list")
+             f"{'file':<{width}}  {'level':<14}  {'grade':<10}  {'corner':<7}  {'mode':<5}  content"]
+    for name, level, corner, mode, kind, grade in rows:
+        lines.append(f"{name:<{width}}  {level:<14}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
+    lines.append(f"{'MANIFEST.txt':<{width}}  {'both':<14}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
 
     # kit libraries
     edited = {path.name for path in arguments.edited.iterdir()}
