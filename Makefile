@@ -30,8 +30,10 @@ ci-layout:
 	    check-floorplan-fdeq_slice
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
 
-# every level from RTL to GDS, its whole sign-off, and the project's own checks
-# Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them.
+# every level from RTL to GDS, its whole sign-off at both grades, and the project's own checks
+# Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them. Each level is
+# built once and signed off at 1.0625 GHz, then at 1.125 GHz, the partition first, because the top of each grade
+# takes its power from the partition's run of that grade.
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
@@ -40,21 +42,28 @@ signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
 	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter
-	signoff run signoff/fdeq_subfilter.toml $(SIGNOFF_FLAGS)
+	for name in $(call grade_names,fdeq_subfilter); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
+	done
 
 signoff-fdeq_slice:
 	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
 	    route-fdeq_slice final-fdeq_slice
-	signoff run signoff/fdeq_slice.toml $(SIGNOFF_FLAGS)
+	for name in $(call grade_names,fdeq_slice); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
+	done
 
+# Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
+# share, scan, reset and layer RC belong to the one layout of each level, and the latency is counted in
+# cycles of the RTL, whatever the period.
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
 	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
 # release
-# Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off with the
-# release bars, the own checks, power at every corner, and the hand-off with its check.
+# Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
+# with the release bars, the own checks, power at every corner, and the hand-off with its check.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff
@@ -96,7 +105,11 @@ check-slvt-fdeq_slice:
 	test -n "$(call latest_odb,fdeq_slice)" || { echo "fdeq_slice has no placed database" >&2; exit 1; }
 	CHECK_ODB=$(call latest_odb,fdeq_slice) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
 
-# static IR drop of both levels added for each rail, against the 2% of the requirements
-.PHONY: check-ir-sum
-check-ir-sum:
-	checks/ir_sum.py 2.0 build/signoff/fdeq_subfilter/report.json build/signoff/fdeq_slice/report.json
+# static IR drop of both levels added for each rail, at each grade, against the 2% of the requirements
+IR_SUM_NAMES = $(call grade_names,fdeq_slice)
+
+.PHONY: check-ir-sum $(addprefix check-ir-sum-,$(IR_SUM_NAMES))
+check-ir-sum: $(addprefix check-ir-sum-,$(IR_SUM_NAMES))
+
+$(addprefix check-ir-sum-,$(IR_SUM_NAMES)): check-ir-sum-%:
+	checks/ir_sum.py 2.0 build/signoff/$(call partition_of,$*)/report.json build/signoff/$*/report.json
