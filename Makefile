@@ -73,15 +73,28 @@ release:
 
 # workload power at the slow and fast corners
 # Sign-off gives power at TT. Its power check runs again here at SS and FF on the same layouts, each in a
-# folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from.
+# folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from. Each top
+# counts the partition's run of its own grade and corner, through partition_run. Sign-off takes a hardened
+# block's power only from a run whose inputs hold the block's GDS, so the partition's runs include lvs, which
+# reads it. Without it the top counts no partition power at all.
 POWER_CORNERS = SS FF
+power_run = $(BUILD)/power/$(1).$(2)
+
+# $(1) top, $(2) corner
+define power_corner
+	signoff run signoff/$(call partition_of,$(1)).toml --only power,lvs -D power_corner=$(2) \
+	    --out $(call power_run,$(call partition_of,$(1)),$(2)) -j $(THREADS)
+	signoff run signoff/$(1).toml --only power -D power_corner=$(2) \
+	    -D partition_run=$(call power_run,$(call partition_of,$(1)),$(2)) --out $(call power_run,$(1),$(2)) -j $(THREADS)
+
+endef
 
 .PHONY: power-corners
 power-corners:
-	for corner in $(POWER_CORNERS); do for design in fdeq_subfilter fdeq_slice; do \
-	    signoff run signoff/$$design.toml --only power -D power_corner=$$corner --out $(BUILD)/power/$$design.$$corner -j 4; \
-	done; done
-	flow/power_corners.py $(BUILD)/power $(BUILD)/signoff $(POWER_CORNERS) | tee $(BUILD)/power/corners.txt
+	$(foreach top,$(call grade_names,fdeq_slice),$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(top),$(corner))))
+	flow/power_corners.py $(BUILD)/power $(BUILD)/signoff --corners $(POWER_CORNERS) \
+	    $(foreach top,$(call grade_names,fdeq_slice),--grade $(call partition_of,$(top)) $(top)) \
+	    | tee $(BUILD)/power/corners.txt
 
 # layout pictures of the final layouts, for the README and runs/
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -17,31 +19,54 @@ def figures(report):
     return {name: data[name] for name in names}
 
 
-def row(level, corner, values):
+# the partition power that the top's power check counted, as its note states it
+def counted_partition(report):
+    path = Path(report)
+    notes = json.loads(path.read_text()).get("checks", {}).get("power", {}).get("notes", [])
+    for note in notes:
+        match = re.search(r"each fdeq_subfilter counts with the ([0-9.]+) mW", note)
+        if match:
+            return float(match.group(1))
+    sys.exit(f"{path}: no note of the partition power that the top counts")
+
+
+def row(grade, level, corner, values):
     parts = "".join(f"{values[f'{part}_power_mw']:11.2f}" for part in PARTS)
-    return f"{level:10}{corner:8}{parts}{values['power_mw']:10.2f}"
+    return f"{grade:17}{level:11}{corner:8}{parts}{values['power_mw']:10.2f}"
 
 
 def main():
-    power_dir, signoff_dir, corners = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
-    reports = {"TT": (signoff_dir / "fdeq_subfilter" / "report.json", signoff_dir / "fdeq_slice" / "report.json")}
-    for corner in corners:
-        reports[corner] = (power_dir / f"fdeq_subfilter.{corner}" / "report.json",
-                           power_dir / f"fdeq_slice.{corner}" / "report.json")
-    partition_typical = figures(reports["TT"][0])["power_mw"]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("power_dir", type=Path, help="folder of the runs at the other corners")
+    parser.add_argument("signoff_dir", type=Path, help="folder of the whole sign-off runs, at TT")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("PARTITION", "TOP"),
+                        help="sign-off names of one grade's levels")
+    arguments = parser.parse_args()
 
-    # The top counts each partition with the TT figure of the partition's own run, as macro power, so the
-    # top's own row takes those four out and the slice adds the four of the same corner.
-    print(f"{'level':10}{'corner':8}" + "".join(f"{part:>11}" for part in PARTS) + f"{'total':>10}   (mW)")
-    for corner, (partition_report, top_report) in reports.items():
-        partition = figures(partition_report)
-        top = figures(top_report)
-        own = dict(top)
-        own["macro_power_mw"] -= PARTITIONS * partition_typical
-        own["power_mw"] -= PARTITIONS * partition_typical
-        print(row("partition", corner, partition))
-        print(row("top own", corner, own))
-        print(f"{'slice':10}{corner:8}{'':55}{own['power_mw'] + PARTITIONS * partition['power_mw']:10.2f}")
+    print(f"{'grade':17}{'level':11}{'corner':8}" + "".join(f"{part:>11}" for part in PARTS) + f"{'total':>10}   (mW)")
+    for partition_name, top_name in arguments.grade:
+        reports = {"TT": (arguments.signoff_dir / partition_name / "report.json",
+                          arguments.signoff_dir / top_name / "report.json")}
+        for corner in arguments.corners:
+            reports[corner] = (arguments.power_dir / f"{partition_name}.{corner}" / "report.json",
+                               arguments.power_dir / f"{top_name}.{corner}" / "report.json")
+
+        # Each top run counts the four partitions as macro power, from the partition's run of the same grade
+        # and corner, so the top's own row takes them out and the slice is the top's total.
+        for corner, (partition_report, top_report) in reports.items():
+            partition = figures(partition_report)
+            top = figures(top_report)
+            counted = counted_partition(top_report)
+            if abs(counted - partition["power_mw"]) > 0.005:
+                sys.exit(f"{top_report}: the top counts {counted:.2f} mW for each partition, "
+                         f"but {partition_report} gives {partition['power_mw']:.2f} mW")
+            own = dict(top)
+            own["macro_power_mw"] -= PARTITIONS * partition["power_mw"]
+            own["power_mw"] -= PARTITIONS * partition["power_mw"]
+            print(row(top_name, "partition", corner, partition))
+            print(row(top_name, "top own", corner, own))
+            print(f"{top_name:17}{'slice':11}{corner:8}{'':55}{top['power_mw']:10.2f}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,9 @@
 include = ["signoff/fdeq_slice.limits.toml", "signoff/fdeq_slice.common.toml"]
 design = "designs/fdeq_slice.json"
 
+[vars]
+partition_run = "build/signoff/fdeq_subfilter"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdeq_slice.func.sdc"]
@@ -9,10 +12,11 @@ sdc = ["constraints/fdeq_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/fdeq_slice.shift.sdc"]
 
-# the partition's power comes from its sign-off run at this grade
+# The partition's power comes from its sign-off run at this grade. make power-corners points
+# partition_run at the partition's run of the same corner.
 [[macro]]
 name = "fdeq_subfilter"
 lef = "build/fdeq_subfilter/views/fdeq_subfilter.lef"
 gds = "build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
-report = "build/signoff/fdeq_subfilter/report.json"
+report = "$partition_run/report.json"
 lib = { slow = "build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
