@@ -6,7 +6,9 @@ build = "build"
 
 # activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first
 # idle-bank write of block 3, the first block whose update changes a tap
+# Power takes the first mode unless told, so the mode is named.
 [power]
+mode = "func"
 corner = "$power_corner"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
