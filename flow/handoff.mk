@@ -13,8 +13,8 @@ handoff_modes = func shift
 
 # constraints of one grade's level and mode, as its sign-off configuration reads them
 # The partition's shift constraints serve both grades.
-shared_constraints = constraints/fdeq_subfilter.shift.sdc
-grade_constraints_fdeq_subfilter_1125.shift = $(shared_constraints)
+common_constraints = constraints/fdeq_subfilter.shift.sdc
+grade_constraints_fdeq_subfilter_1125.shift = $(common_constraints)
 grade_constraints = $(or $(grade_constraints_$(1).$(2)),constraints/$(1).$(2).sdc)
 handoff_names = $(call grade_names,fdeq_subfilter) $(call grade_names,fdeq_slice)
 
@@ -100,7 +100,7 @@ handoff: handoff-fdeq_subfilter handoff-fdeq_slice
 	    $(HANDOFF_DIR)/constraints/
 	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
-	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --shared $(shared_constraints) \
+	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --common $(common_constraints) \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 

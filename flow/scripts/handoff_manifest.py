@@ -20,8 +20,8 @@ LEVELS = ("fdeq_subfilter", "fdeq_slice")
 
 
 # Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
-def grade_of(name, shared):
-    if not name.endswith(".sdc") or name in shared:
+def grade_of(name, common):
+    if not name.endswith(".sdc") or name in common:
         return "both"
     return "1.125 GHz" if re.search(r"_1125\.", name) else "1.0625 GHz"
 
@@ -40,7 +40,7 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--edited", required=True, type=pathlib.Path,
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
-    parser.add_argument("--shared", nargs="*", default=[],
+    parser.add_argument("--common", nargs="*", default=[],
                         help="constraint files that both grades read, as the project names them")
     parser.add_argument("--kit", required=True, nargs="+", action="append",
                         help="corner tag, then the kit libraries that the views of that corner were made with")
@@ -53,8 +53,8 @@ def main():
     # hand-off files
     names = sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
     names = [name for name in names if name != "MANIFEST.txt"]
-    shared = {str(pathlib.PurePath("constraints") / pathlib.PurePath(path).name) for path in arguments.shared}
-    rows = [(name, *describe(name), grade_of(name, shared)) for name in names]
+    common = {str(pathlib.PurePath("constraints") / pathlib.PurePath(path).name) for path in arguments.common}
+    rows = [(name, *describe(name), grade_of(name, common)) for name in names]
     unknown = [name for name, level, corner, mode, kind, grade in rows if kind is None]
     if unknown:
         sys.exit(f"handoff_manifest: not a hand-off file: {' '.join(unknown)}")
