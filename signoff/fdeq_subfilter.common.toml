@@ -4,7 +4,10 @@ power_corner = "TT"
 
 # activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first
 # idle-bank write of block 3, the first block whose update changes a tap
+# This file's shift mode comes ahead of the func mode of the file that includes it, so power names
+# its mode, or it would take shift.
 [power]
+mode = "func"
 corner = "$power_corner"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
