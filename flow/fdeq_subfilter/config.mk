@@ -27,6 +27,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pin_pieces.tcl
 export BANK_GAP = 28.0
 export EDGE_REGISTER_ROWS = 16
 export PIN_EDGE = bottom
