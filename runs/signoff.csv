@@ -4,37 +4,37 @@ fdeq_slice,bench_power_from_ns,124311
 fdeq_slice,bench_power_to_ns,127202
 fdeq_slice,bench_stream_end_ns,127447
 fdeq_slice,bench_stream_start_ns,123581
-fdeq_slice,cell_area_um2,870.47
+fdeq_slice,cell_area_um2,850.51
 fdeq_slice,core_area_um2,32399.1
 fdeq_slice,die_area_um2,32514
 fdeq_slice,excepted_endpoints,340
 fdeq_slice,exceptions,14
-fdeq_slice,hold_slack_ns,0.007915
+fdeq_slice,hold_slack_ns,0.009545
 fdeq_slice,max_delays_ns,0.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,95.219
-fdeq_slice,setup_slack_ns,0.034338
-fdeq_slice,synth_cells,3244
-fdeq_slice,timed_endpoints,5737
-fdeq_slice,wire_length_um,117451
+fdeq_slice,power_mw,95.1878
+fdeq_slice,setup_slack_ns,0.073642
+fdeq_slice,synth_cells,3021
+fdeq_slice,timed_endpoints,5745
+fdeq_slice,wire_length_um,114508
 fdeq_slice_1125,bench_cycles_per_block,256
 fdeq_slice_1125,bench_power_from_ns,124270
 fdeq_slice_1125,bench_power_to_ns,126998
 fdeq_slice_1125,bench_stream_end_ns,127229
 fdeq_slice_1125,bench_stream_start_ns,123581
-fdeq_slice_1125,cell_area_um2,849.489
+fdeq_slice_1125,cell_area_um2,850.51
 fdeq_slice_1125,core_area_um2,32399.1
 fdeq_slice_1125,die_area_um2,32514
 fdeq_slice_1125,excepted_endpoints,340
 fdeq_slice_1125,exceptions,14
-fdeq_slice_1125,hold_slack_ns,0.008435
+fdeq_slice_1125,hold_slack_ns,0.009545
 fdeq_slice_1125,max_delays_ns,0.888
 fdeq_slice_1125,period_ns,0.888
-fdeq_slice_1125,power_mw,99.0513
-fdeq_slice_1125,setup_slack_ns,0.020599
+fdeq_slice_1125,power_mw,99.0178
+fdeq_slice_1125,setup_slack_ns,0.020642
 fdeq_slice_1125,synth_cells,3021
 fdeq_slice_1125,timed_endpoints,5745
-fdeq_slice_1125,wire_length_um,114144
+fdeq_slice_1125,wire_length_um,114508
 fdeq_subfilter,bench_cycles_per_block,256
 fdeq_subfilter,bench_power_from_ns,124311
 fdeq_subfilter,bench_power_to_ns,127202
