@@ -171,7 +171,7 @@ the current RTL, 1,041 um2). The plan's outline of 132 x 66 um assumed 22,000 ce
    * - Datapath
      - between and below the banks, by the placer
    * - Power
-     - M1 rails (doubled on M2, as the kit's cells expect), M5 and M6 straps at 5.4 um, supply pins on M6; the
+     - M1 rails (doubled on M2, as the kit's cells expect), M5 and M6 straps at 5.4 um, supply pins on M6, each cut into one piece for each M5 strap of its net; the
        banks' M4 rails join the M5 straps
    * - Scan
      - after the floorplan every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive and Vt, with ``SE`` on

@@ -420,7 +420,7 @@ against the outer edge (the top of the R0 master), 28 um apart either side of th
 the right, so their pins face each other. The filter and update datapath lies between and below them, and the
 boundary registers are fenced in a strip of 16 rows along the pin edge. Every pin lies on the spine-facing edge
 (the bottom of the R0 master) in the half nearer the hub (the right half), with ``clk`` at the inner corner. The
-power grid has M1 rails and M5 and M6 straps, with the supply pins on M6.
+power grid has M1 rails and M5 and M6 straps, with the supply pins on M6, each in pieces, one for each M5 strap of its net.
 
 
 Top floorplan
@@ -632,7 +632,8 @@ Power grid
      - 0.288, 5.4
      - spine and channels
    * - M7
-     - 0.544, 2.7
+     - 0.544, 2.808 (a 40th of the distance between the partition columns), with an added pair beside each
+       partition's centre line
      - the whole die, joined to the partitions' M6 supply pins
    * - M8
      - 2.0, 6.0
@@ -641,7 +642,8 @@ Power grid
      - 2.0, 6.0
      - the whole die, supply pins
 
-Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut pitch of 0.078 x 0.08 um and those
+Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut pitch of 0.078 x 0.077 um (four rows of
+cuts under each M7 strap) and those
 from M8 to M9 one of 0.114 um, because the default via arrays break the rule deck's cut spacing there. The history
 banks' M4 rails join the M5 straps that cross them. The M7 straps take about half of M7's tracks, which is the only
 signal layer over the partitions but carries little signal wire (0.8% of its capacity after routing).
@@ -650,13 +652,17 @@ The grid is fed from bumps of 16 um on a 40 um pitch, centred on the die, VDD an
 feeds the M9 straps of its net under it, 104 points for VDD and 112 for VSS, which the flow writes for the static IR
 analysis as ``power_sources.toml`` beside the floorplan database and sign-off takes as its feed points.
 
-The top's share of the drop limit is 1.0%. Sign-off puts each partition's whole current (13.47 mW from its own
-workload run, its two tap banks included) at the middle of each of its M6 supply pins, so the current leaves the
-top's grid through the M6-to-M7 vias nearest those points. With M7 straps at 5.4 um, a sparse via array (0.34 um
-cut pitch) and M8 and M9 at 6.4 and 8 um, the top's drop was 1.32% on VDD and 1.19% on VSS. Halving the M7 pitch and
-offsetting it so that a strap of each net lies within 0.81 um of every pin middle, the dense M6-to-M7 via array,
-and the widest and closest M8 and M9 straps that the rule deck allows, bring it to 0.79% on both rails. The
-partition's own drop is 0.33%, so the two levels add to about 1.1% against the 2% of the requirements.
+The top's share of the drop limit is 1.0%. Sign-off puts each partition's whole current (from its own workload
+run at the same grade, its two tap banks included) at the middle of each of its M6 supply pins, so the current
+leaves the top's grid through the M6-to-M7 vias nearest those points. Release 1.0 halved the M7 pitch so that a
+strap of each net lay within 0.81 um of every pin middle, with the dense M6-to-M7 via array and the widest and
+closest M8 and M9 straps that the rule deck allows. On the stream of the 1.125 GHz grade that grid read 1.28% at SS,
+because all the pin middles lie on each partition's vertical centre line and the current reached M7 sideways
+through the 0.288 um pins. Release 1.2 therefore puts a VDD and VSS pair of M7 straps astride each centre line with a
+second pair beside it, four rows of M6-to-M7 cuts, and cuts each of the partition's M6 supply pins into one piece
+for each M5 strap of its net, so that the partition's current enters the top's grid where the partition's straps
+take it. The top's drop at 1.125 GHz is then 0.71% at SS and 0.64% at TT, and the partition's 0.55%, against the
+1.0% share of each and the 2% of both added (run r17).
 
 Top scan chains
 ~~~~~~~~~~~~~~~
