@@ -223,9 +223,9 @@ passes. ``make early-fdeq_subfilter`` runs the early sign-off on the placed DEF 
 Results by stage
 ----------------
 
-Flow constraints, 5% OCV, 28 ps setup and 8 ps hold uncertainty. Slack in ps, at SS for setup and at FF for hold
-from the clock tree on (SS at placement, with ideal clocks). HEAD ``c0addba`` with the fitted layer values of the
-layer RC document, run on 2026-12-23 with ``make THREADS=8``.
+Flow constraints at 888 ps, 5% OCV, 28 ps setup and 8 ps hold uncertainty. Slack in ps, at SS for setup and at FF
+for hold from the clock tree on (SS at placement, with ideal clocks). Tree ``255a0cf``, the layouts of release 1.2,
+built with ``make THREADS=8``.
 
 .. list-table:: ``fdeq_subfilter``
    :header-rows: 1
@@ -237,35 +237,34 @@ layer RC document, run on 2026-12-23 with ``make THREADS=8``.
      - Hold WNS
      - SLVT
    * - placement
-     - 7,895
-     - -26.6
-     - -245.8
-     - -7.3
-     - 20.2%
+     - 8,018
+     - 29.9
+     - 0
+     - -9.3
+     - 21.7%
    * - clock tree
-     - 8,815
-     - 8.5
+     - 8,887
+     - 32.6
      - 0
-     - 10.1
-     - 14.7%
+     - 9.9
+     - 21.7%
    * - global route
-     - 9,030
-     - 11.7
+     - 9,205
+     - 34.4
      - 0
-     - 11.4
-     - 14.3%
+     - 10.2
+     - 22.3%
    * - detailed route
-     - 9,030
-     - 11.6
+     - 9,205
+     - 36.7
      - 0
-     - 10.9
-     - 14.3%
+     - 9.5
+     - 22.3%
 
-Placement repairs no setup, and the repair after the tree closes what it misses. Global routing ended with no
-overflow (914 tracks over at the first pass, none after its extra iterations), and the detailed router ended with
-no violation. Utilization is 56% after routing. The clock nets hold 86 cells: 77 buffers, the two bank buffers
-among them, and the nine clock gates. The register clock latency at SS is 186 ps and the banks' 254 ps. From the
-RTL to the GDS and the views took 71 s.
+Repair aims for 25 ps of setup at every stage. The routed partition's worst setup path in the flow is ``scan_en``
+into a scan enable, which sign-off holds constant; its worst register path has +38.2 ps (run r16). Global routing
+ended with 3 tracks of overflow on 3 gcell edges (489 at the first pass), and the detailed router ended with no
+violation. From the RTL to the GDS and the views took about 70 s.
 
 .. list-table:: ``fdeq_slice``
    :header-rows: 1
@@ -277,33 +276,33 @@ RTL to the GDS and the views took 71 s.
      - Hold WNS
      - SLVT
    * - placement
-     - 5,789
-     - 62.2
-     - 0
-     - 23.0
-     - 4.1%
+     - 5,491
+     - -6.1
+     - -9.6
+     - 14.8
+     - 6.0%
    * - clock tree
-     - 6,352
-     - 45.5
+     - 6,107
+     - 31.0
      - 0
-     - 10.1
-     - 3.2%
+     - 10.4
+     - 3.9%
    * - global route
-     - 7,243
-     - 41.2
+     - 6,837
+     - 16.8
      - 0
-     - 10.9
-     - 6.9%
+     - 11.9
+     - 7.1%
    * - detailed route
-     - 7,243
-     - 52.7
+     - 6,837
+     - 18.7
      - 0
-     - 10.5
-     - 6.9%
+     - 8.6
+     - 7.1%
 
 The top's cells are its own, without the partitions, the history banks, taps and fill. Global routing ended with
-no overflow (18,372 tracks over at the first pass), and the detailed router ended with no violation. From
-synthesis to the merged GDS took 63 s.
+2 tracks of overflow on 2 gcell edges (13,114 at the first pass), and the detailed router ended with no violation.
+From synthesis to the merged GDS took about 70 s.
 
 Top
 ---
@@ -314,7 +313,7 @@ leave their results under ``build/fdeq_slice``.
 
 * The partition enters by its views (``make views-fdeq_subfilter``): the LEF for placement and routing, the Liberty
   view of each corner for synthesis and timing, and its GDS for the merge of the final stage.
-* The top reads its own flow constraints, written by make from ``constraints/fdeq_slice.func.sdc`` without the
+* The top reads its own flow constraints, written by make from ``constraints/fdeq_slice_1125.func.sdc`` without the
   case analysis on ``scan_en``, as the partition does.
 * The die holds the four partitions in a 2x2 array around the spine, which holds the four history banks
   (``flow/scripts/top_floorplan.tcl``). The outline follows from the partition's LEF, the channel width of at most
