@@ -7,32 +7,72 @@ equalized spectrum on its east edge, takes the error spectrum on its north edge,
 slave and ten scan chains on its south edge. What is seen at the ports is specified in the interface document. This
 document gives what the chip needs to place, connect, clock, power and test the block.
 
-Every figure names its run. Release 1.0 (run r11, tree ``f83d0cb``) rebuilt both levels with the same layouts as
-run r09 (tree ``013d068``), equal in every figure that sign-off records, so figures measured on the r09 layouts
-hold for the release. Slack at the ports
-and clock arrival at single pins were measured on the r09 database in the timer, with sign-off's extraction,
-libraries and constraints, 5% OCV and the uncertainties of the constraints included.
+Every figure names its run. Figures marked run r18 were measured on the layouts of release 1.2, which run r18
+rebuilds exactly. Slack at the ports and clock arrival at single pins were measured on those layouts in the timer,
+with sign-off's extraction, libraries and constraints, 5% OCV and the uncertainties of the constraints included.
 
-Release 1.1
+Speed grades
+------------
+
+The slice is sold in two speed grades, which are one layout signed off twice. Each grade has its own sign-off
+name and constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Core clock period
+     - Slice
+     - Constraints of the slice
+     - Partition
+     - Constraints of the partition
+   * - 1.0625 GHz
+     - 941 ps
+     - ``fdeq_slice``
+     - ``fdeq_slice.func.sdc``, ``fdeq_slice.shift.sdc``
+     - ``fdeq_subfilter``
+     - ``fdeq_subfilter.func.sdc``, ``fdeq_subfilter.shift.sdc``
+   * - 1.125 GHz
+     - 888 ps
+     - ``fdeq_slice_1125``
+     - ``fdeq_slice_1125.func.sdc``, ``fdeq_slice_1125.shift.sdc``
+     - ``fdeq_subfilter_1125``
+     - ``fdeq_subfilter_1125.func.sdc``, ``fdeq_subfilter.shift.sdc``
+
+Both grades have the same footprint, outline, pins, pin order, macros, grid and clock tree, so a chip places
+either grade in the same spot and with the same wiring. The grades differ only in the period that the constraints
+give ``clk`` and in the bounds of the paths that cross between the clocks or start at the resets. ``pclk``, the port
+budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
+given for each grade.
+
+Release 1.2
 -----------
 
-Release 1.1 puts one functional change into the top by an ECO on release 1.0's layout. For integration it changes
-the following:
+Release 1.2 lays both levels out anew at 888 ps and signs the same layouts off at both grades. For integration it
+changes the following against release 1.1:
 
-* A core register access that ends with ``apb_pslverr`` was not carried out, and one that was carried out ends
-  without it, also around a core reset (interface document, Core reset alone). In release 1.0 an access set up
-  just before the APB side saw a short core reset could be carried out and still end with ``apb_pslverr``.
-* Workload power and the static IR drop are those of a continuous stream (`Workload power`_, `IR drop`_): 95.22 mW
-  a slice at TT, and the top's drop at 0.991% of its 1.0% share, so 0.54% of the 2% is left for the chip's supply.
-* The hand-off carries no kit library, only the script that makes the clock-gate libraries from the chip's own
-  copy of the kit (`Kit libraries`_).
-* The top's layout keeps its outline, pins, pin order, clock tree, M8 and M9 and every cell of release 1.0 in its
-  place, except 385 gates of the changed logic, which are removed. 280 cells are added, among them four registers
-  that are on no scan chain. The partition's GDS, LEF, Liberty views and netlist are those of release 1.0, which
-  the hand-off manifest shows by their checksums.
+* The slice comes in two grades (`Speed grades`_), and the hand-off holds one set of physical views and timing
+  models with literal constraints for each grade (`Hand-off set`_).
+* Outline, footprint and macros are those of release 1.1, but the layout is new. The pins keep their edges and
+  interfaces, but their order along each edge, their layers and their positions changed (`Pins`_), so a chip
+  that was wired to release 1.1 must be wired again.
+* The partition's M6 supply pins are cut into pieces, one for each M5 strap of their net (171 for VDD, 190 for
+  VSS), so that sign-off draws the partition's current where its cells take it. The partition's LEF and Liberty
+  views therefore changed.
+* The top's grid puts an M7 VDD and VSS pair astride the centre line of each partition column and joins M7 to
+  the partitions' M6 pins with four rows of V6 cuts (`Power`_). The M8 and M9 straps and the bump pattern are those
+  of release 1.1.
+* The top is built from its RTL, which includes the register-access change of release 1.1, so no ECO is left.
+  Every flip-flop is on a scan chain. The four registers that release 1.1 left off the chains are on chain 8,
+  which now holds 805 flip-flops (`Scan`_).
+* Every figure of this document was measured again on the layouts of release 1.2 (run r18), except where a
+  figure is marked otherwise.
 
-Figures measured on the top's r09 layout hold for release 1.1 except at the APB ports and in the top's power, which
-name their run.
+Release 1.1 changed the outcome of a core register access around a core reset: an access that ends with
+``apb_pslverr`` was not carried out, and one that ends without it was (interface document, Core reset alone). It
+also took workload power over a continuous stream rather than the whole bench run, and dropped the kit's files
+from the hand-off in favour of a script that makes the clock-gate libraries from the chip's own copy of the kit
+(`Kit libraries`_). All three hold for release 1.2.
 
 Outline
 -------
@@ -52,7 +92,7 @@ Outline
    * - Memories
      - 12 ``fakeram_256x64`` (eight inside the partitions, four in the spine)
    * - Placed cells
-     - 43,358 (4 x 9,030 + 7,238), run r09
+     - 43,657 (4 x 9,205 + 6,837), run r18
 
 Orientation
 ~~~~~~~~~~~
@@ -62,7 +102,7 @@ its lower left corner on a multiple of 0.192 um in both directions. That keeps e
 when the chip uses the slice's own track offsets (M4 and M5 at 0.012 um on a pitch of 0.048 um, M6 and M7 at 0.016 um
 on a pitch of 0.064 um).
 
-The other orientations are not supported by this hand-off. Measured on the pins of the r09 layout:
+The other orientations are not supported by this hand-off. Measured on the pins of the layout of run r18:
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +111,11 @@ The other orientations are not supported by this hand-off. Measured on the pins 
      - Signal pins
      - Supply
    * - MY
-     - The 100 M5 pins stay on their tracks, because the die width is 0.024 um more than a whole number of M5
-       pitches. The 68 M7 pins on the north and south edges fall 0.008 um off the M7 tracks.
+     - The 98 M5 pins stay on their tracks, because the die width is 0.024 um more than a whole number of M5
+       pitches. The 70 M7 pins on the north and south edges fall 0.008 um off the M7 tracks.
      - The M9 straps move by 0.76 um against the bumps, so the feed points of sign-off no longer apply.
    * - MX
-     - The 108 M4 and 56 M6 pins on the west and east edges fall off their tracks (by 0.012 and 0.020 um).
+     - The 112 M4 and 52 M6 pins on the west and east edges fall off their tracks (by 0.012 and 0.020 um).
      - The four bump rows map onto each other in reverse, which changes the net of every bump position, so the
        bump pattern of sign-off no longer fits.
    * - R180
@@ -111,10 +151,12 @@ Pins
 Every stream port is registered inside the slice next to its pin: the spectrum input at the west end of the spine,
 the spectrum output at the east end and the error at the north end of the channel. The APB ports meet the registers
 of the APB slave. Each
-input enters through a port buffer and each output leaves through one (``BUFx2_ASAP7_75t_R`` on the spectrum pins),
-so the chip sees one buffer input or output at every pin.
+input enters through a port buffer and each output leaves through one (``BUFx2_ASAP7_75t_R`` on the spectrum
+outputs),
+so the chip sees one buffer input or output at every pin. The capacitance at the pin is that of the buffer
+input and its wire at SS.
 
-.. list-table:: Pins of the r09 layout, by interface
+.. list-table:: Pins of run r18, by interface
    :header-rows: 1
 
    * - Interface
@@ -126,46 +168,46 @@ so the chip sees one buffer input or output at every pin.
    * - Spectrum in
      - ``spec_in_valid``, ``spec_in_first``, ``spec_in_data[79:0]``
      - west
-     - 55 on M4, 27 on M6
-     - y 53.52 to 99.37
-     - 1.13 to 2.18
+     - 58 on M4, 24 on M6
+     - y 53.96 to 99.37
+     - 1.15 to 2.30
    * - Spectrum out
      - ``spec_out_valid``, ``spec_out_first``, ``spec_out_data[79:0]``
      - east
-     - 53 on M4, 29 on M6
-     - y 53.77 to 99.37
+     - 54 on M4, 28 on M6
+     - y 53.52 to 98.99
      - driven by ``BUFx2_ASAP7_75t_R``
    * - Error in
      - ``err_in_valid``, ``err_in_first``, ``err_in_data[55:0]``
      - north
-     - 37 on M5, 21 on M7
-     - x 102.64 to 109.46
-     - 1.25 to 1.66
+     - 32 on M5, 26 on M7
+     - x 102.67 to 109.46
+     - 1.26 to 1.61
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - south
      - ``clk`` on M7 at x 106.384 (0.032 x 0.2 um), ``rst_n`` on M5
      - x 106.38 to 109.55
-     - 2.30 (``clk``), 1.09
+     - 2.56 (``clk``), 0.71
    * - APB clock and reset
      - ``pclk``, ``presetn``
      - south
      - 2 on M5
-     - x 103.40 to 106.09
-     - 5.84 (``pclk``), 1.65
+     - x 103.60 to 105.80
+     - 2.26 (``pclk``), 0.55
    * - APB3
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``, ``apb_pwdata[31:0]``,
        ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - south
-     - 46 on M5, 39 on M7
-     - x 101.96 to 109.64
-     - up to 4.20 (inputs)
+     - 52 on M5, 33 on M7
+     - x 101.90 to 109.33
+     - up to 5.35 (inputs)
    * - Scan
      - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - south
-     - 14 on M5, 7 on M7
+     - 11 on M5, 10 on M7
      - x 101.48 to 111.28
-     - up to 2.76 (inputs)
+     - up to 4.49 (inputs)
 
 ``apb_paddr[1:0]`` are not read and have no load. The 110 south pins lie in the span of the south channel and the 58
 north pins in that of the north channel, so the chip's wires to them pass between the partitions.
@@ -173,14 +215,14 @@ north pins in that of the north channel, so the chip's wires to them pass betwee
 Budgets
 ~~~~~~~
 
-The slice assumes the following of its neighbours (``constraints/fdeq_slice.func.sdc`` and
-``constraints/fdeq_slice.shift.sdc``). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded
+The slice assumes the following of its neighbours (the constraints of each grade, see `Speed grades`_). The
+budgets are the same at both grades. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded
 with 5 fF, which stand for the repeater and pin of the neighbouring block, so the chip places a repeater of at
 least that strength near each pin. Input and output delays count from the mean clock arrival at the slice's own
-registers (see `Clocks`_), not from the clock pin, so the slice's insertion delay does not enter them. The last two
-columns give the slack that the slice's own side leaves, setup at SS and hold at FF, measured on run r09. The
-ECO of release 1.1 changed the logic behind the APB ports, and their rows give the layout's slack that ``make
-check-handoff`` measured in run r15.
+registers (see `Clocks`_), not from the clock pin, so the slice's insertion delay does not enter them. The last
+three columns give the slack that the slice's own side leaves, setup at SS for each grade and hold at FF, measured
+on run r18. Hold does not depend on the period and is the same at both grades, and so are the APB and scan rows,
+whose clocks keep their period.
 
 .. list-table:: Port budgets, delays in ps
    :header-rows: 1
@@ -189,68 +231,79 @@ check-handoff`` measured in run r15.
      - Mode
      - Clock
      - Delay, max and min
-     - Setup slack at SS
+     - Setup slack at SS, 1.0625 GHz
+     - Setup slack at SS, 1.125 GHz
      - Hold slack at FF
    * - Spectrum in
      - ``func``
      - ``clk``
      - input 425, 0
-     - 259.4
-     - 15.6
+     - 254.4
+     - 201.4
+     - 17.0
    * - Error in
      - ``func``
      - ``clk``
      - input 612, 0
-     - 66.3
-     - 21.9
+     - 78.8
+     - 25.8
+     - 19.4
    * - Spectrum out
      - ``func``
      - ``clk``
      - output 425, 0
-     - 258.8
-     - 46.8
-   * - APB inputs (release 1.1, run r15)
+     - 290.4
+     - 237.4
+     - 61.9
+   * - APB inputs
      - ``func``
      - ``pclk``
      - input 5,000, 0
-     - 4,286.6
-     - 8.0
-   * - APB outputs (release 1.1, run r15)
+     - 4,302.9
+     - 4,302.9
+     - 9.5
+   * - APB outputs
      - ``func``
      - ``pclk``
      - output 5,000, 0
-     - 4,723.5
-     - 58.1
+     - 4,747.1
+     - 4,747.1
+     - 66.5
    * - ``rst_n``, ``presetn``
      - both
      - own clock
-     - at most 941 to the synchronizer, no hold check
-     - 509.7
+     - at most one core period to the synchronizer, no hold check
+     - 554.1
+     - 501.1
      -
    * - ``scan_in[8:0]``
      - ``shift``
      - ``clk``
      - input 5,000, 0
-     - 4,635.5
-     - 20.2
+     - 4,647.2
+     - 4,647.2
+     - 21.5
    * - ``scan_out[8:0]``
      - ``shift``
      - ``clk``
      - output 5,000, 0
-     - 4,590.8
-     - 107.0
+     - 4,651.6
+     - 4,651.6
+     - 116.5
    * - ``scan_in[9]``
      - ``shift``
      - ``pclk``
      - input 5,000, 0
-     - 4,813.0
-     - 20.9
+     - 4,824.0
+     - 4,824.0
+     - 14.3
    * - ``scan_out[9]``
      - ``shift``
      - ``pclk``
      - output 5,000, 0
-     - 4,812.9
-     - 48.4
+     - 4,797.1
+     - 4,797.1
+     - 60.6
 
 The setup uncertainty of 28 ps and the hold uncertainty of 8 ps are already taken from these slacks and stay reserved
 for jitter. ``scan_en`` is covered under `Scan`_.
@@ -263,39 +316,39 @@ registers, the four partitions' clock pins and the four history banks. The tree 
 whose own insertion delay their timing views carry, against the slice's registers. The insertion delay is the mean
 clock arrival at the slice's registers from the ``clk`` pin, which is also the reference of the port budgets.
 
-.. list-table:: Insertion delay in ps
+.. list-table:: Insertion delay in ps, run r18, both grades
    :header-rows: 1
 
    * - Corner
-     - ``clk``, mean of the top's 801 registers (sign-off)
+     - ``clk``, mean of the top's 805 registers (sign-off)
      - ``clk``, the same registers, earliest to latest
      - ``clk``, the partitions' registers
      - ``pclk``, mean of the 90 registers (sign-off)
    * - SS
-     - 324.5
-     - 316.3 to 334.6
-     - 320.7 to 323.4
-     - 127.3
+     - 305.2
+     - 294.0 to 320.9
+     - 295.2 to 305.9
+     - 133.9
    * - TT
-     - 230.0
-     - 224.1 to 239.4
-     - 228.7 to 231.6
-     - 87.4
+     - 217.9
+     - 207.6 to 231.1
+     - 213.1 to 220.6
+     - 94.3
    * - FF
-     - 176.1
-     - 170.7 to 184.8
-     - 176.3 to 179.3
-     - 65.4
+     - 168.1
+     - 158.9 to 179.5
+     - 166.7 to 172.3
+     - 72.0
 
-The sign-off columns are the clock arrival figures of the top's sign-off report (run r09). The other columns were
-measured on the same layout. The partitions' registers are the arrival at each partition's clock pin (108.0 to
-110.7 ps at SS) plus the partition's own insertion delay from its sign-off (212.7, 150.1 and 114.6 ps at SS, TT
-and FF). The 223 registers at the ports lie within 8.2 ps of the mean at SS (sign-off). The figures assume
-that the pin is driven like every input by a ``BUFx2_ASAP7_75t_R``. The ``clk`` pin then sees 2.30 fF (one
-``BUFx12f_ASAP7_75t_R`` input and its wire) and a transition of 22.8 ps at SS. The clock transition at the registers
-is at most 28.5 ps at TT (sign-off).
+The sign-off columns are the clock arrival figures of the top's sign-off reports, which are the same at both
+grades. The other columns were measured on the same layout. The partitions' registers are the arrival at each
+partition's clock pin (108.2 to 118.9 ps at SS) plus the partition's own insertion delay from its sign-off (187.0,
+133.4 and 103.6 ps at SS, TT and FF). The 223 registers at the ports lie within 15.8 ps of the mean at SS
+(sign-off). The figures assume that the pin is driven like every input by a ``BUFx2_ASAP7_75t_R``. The ``clk`` pin
+then sees 2.56 fF (one ``BUFx12f_ASAP7_75t_R`` input and its wire) and a transition of 24.8 ps at SS. The clock
+transition at the registers is at most 32.7 ps at TT (sign-off).
 
-The insertion delay changes by 148 ps between SS and FF. The chip's tree must therefore balance each slice against
+The insertion delay changes by 137 ps between SS and FF. The chip's tree must therefore balance each slice against
 its neighbours at every corner from the slice's timing views, not to one fixed latency.
 
 Skew
@@ -305,50 +358,61 @@ Let the skew be the clock arrival at the slice's registers (the arrival at its `
 above) less the arrival at the registers of the neighbour on the other side of an interface. The budgets give the
 neighbour the full external delay at zero skew, so any skew must come out of the slack that the slice leaves. When
 the slice is later, an input path gains setup time and loses hold time, and an output path loses setup time and gains
-hold time. When the slice is earlier, the reverse holds. Each interface then allows:
+hold time. When the slice is earlier, the reverse holds. Each interface then allows, from the slacks of run r18:
 
 .. list-table:: Skew allowed, slice against neighbour, in ps
    :header-rows: 1
 
    * - Interface
      - Slice later by at most
-     - Slice earlier by at most
+     - Slice earlier by at most, 1.0625 GHz
+     - Slice earlier by at most, 1.125 GHz
      - Set by
    * - Spectrum in
-     - 15.6
-     - 259.4
+     - 17.0
+     - 254.4
+     - 201.4
      - input hold at FF, input setup at SS
    * - Error in
-     - 21.9
-     - 66.3
+     - 19.4
+     - 78.8
+     - 25.8
      - input hold at FF, input setup at SS
    * - Spectrum out
-     - 258.8
-     - 46.8
+     - 290.4 (237.4 at 1.125 GHz)
+     - 61.9
+     - 61.9
      - output setup at SS, output hold at FF
    * - Spectrum in, error in and spectrum out together
-     - 15.6
-     - 46.8
-     - spectrum in hold, spectrum out hold
+     - 17.0
+     - 61.9
+     - 25.8
+     - spectrum in hold, then spectrum out hold at 1.0625 GHz and error in setup at 1.125 GHz
    * - APB (``pclk``)
-     - 9.2
-     - 68.2
+     - 9.5
+     - 66.5
+     - 66.5
      - input hold at FF, output hold at FF
    * - Scan chains 0 to 8 in ``shift``
-     - 20.2
-     - 107.0
+     - 21.5
+     - 116.5
+     - 116.5
      - input hold at FF, output hold at FF
    * - Scan chain 9 in ``shift``
-     - 20.9
-     - 48.4
+     - 14.3
+     - 60.6
+     - 60.6
      - input hold at FF, output hold at FF
 
 The three streams connect every slice to the transform block and to nothing else, so the chip's tree must hold the
-register clock of every slice between 46.8 ps ahead of and 15.6 ps behind the transform block's registers, at every
-corner. Any two slices may then differ by up to 62.4 ps. A tree aimed at the middle of that window, with each slice
-15.6 ps ahead of the transform block, may spend 31 ps either way on each slice. Where the chip joins the scan chains
-of two slices directly, the receiving slice may be later than the sending one by up to 127 ps on chains 0 to 8 and
-69 ps on chain 9, the sum of the two hold slacks, plus the delay of the chip's wire between them.
+register clock of every slice between 61.9 ps ahead of and 17.0 ps behind the transform block's registers at
+1.0625 GHz, and between 25.8 ps ahead and 17.0 ps behind at 1.125 GHz, at every corner. Any two slices may then
+differ by up to 78.9 ps at 1.0625 GHz and 42.8 ps at 1.125 GHz. A tree aimed at the middle of the window, with each
+slice 22.5 ps (1.0625 GHz) or 4.4 ps (1.125 GHz) ahead of the transform block, may spend 39.4 ps or 21.4 ps either
+way on each slice. A chip that may take either grade into the same place plans for the 1.125 GHz window. Where the
+chip joins the scan chains of two slices directly, the receiving slice may be later than the sending one by up to
+138 ps on chains 0 to 8 and 75 ps on chain 9, the sum of the two hold slacks, plus the delay of the chip's wire
+between them.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing passes a two-stage synchronizer or a handshake whose data is held
 while it is sampled, so the two trees need no relation to each other.
@@ -376,7 +440,7 @@ datapath registers have no reset. The interface document (Clocks and resets) giv
        (``FROZEN`` = 1) with ``LOADED`` = 0, ``CORE_RESET`` is set and ``STEP`` is reset. ``CTRL`` is unchanged.
      - Spectrum and error words are ignored on the first three rising edges, and a block may start on the fourth
        or later. A core register access that ends with ``apb_pslverr`` was not carried out, and one that ends
-       without it was (from release 1.1, see below). New ones are refused until up to 4 ``pclk`` cycles after
+       without it was (from release 1.1). New ones are refused until up to 4 ``pclk`` cycles after
        the release.
    * - ``presetn``
      - ``pclk``
@@ -387,8 +451,8 @@ datapath registers have no reset. The interface document (Clocks and resets) giv
        it rises, and no transfer is accepted.
 
 The resets are independent and may be asserted and released in any order. No timing relation to either clock is
-needed at the pins, since the constraints bound only the wire to the synchronizer (941 ps, met with 509.7 ps of
-slack at SS). At power-up the chip runs both clocks, holds both resets low for at least their minimum lengths counted
+needed at the pins, since the constraints bound only the wire to the synchronizer to one core period (941 ps and
+888 ps, met with 554.1 ps and 501.1 ps of slack at SS, run r18). At power-up the chip runs both clocks, holds both resets low for at least their minimum lengths counted
 on the running clocks, and releases them in either order, with ``scan_en`` low throughout. Software then finds
 ``CORE_RESET`` set, loads the idle banks, writes ``COMMIT`` and clears ``FREEZE``. Until that ``COMMIT`` the filter
 uses the active banks, whose contents are undefined after power-up, so the transform block must not use the
@@ -402,7 +466,7 @@ The slice has ten chains of SDFH mux-D flip-flops, which have only an inverting 
 there are no lockup latches. In ``shift`` both clocks run at 10 ns with ``scan_en`` high, which also opens every
 clock gate.
 
-.. list-table:: Chains of run r09
+.. list-table:: Chains of run r18
    :header-rows: 1
 
    * - Chain
@@ -423,7 +487,7 @@ clock gate.
    * - 8
      - the top's ``clk`` flip-flops
      - ``clk``
-     - 801
+     - 805
      - inverted
    * - 9
      - the top's ``pclk`` flip-flops
@@ -431,24 +495,25 @@ clock gate.
      - 90
      - true
 
-The lengths were traced from ``scan_in`` to ``scan_out`` through the r09 databases of both levels and add up to the
-5,911 scan flip-flops of the slice, which ``make check-scan`` also finds by shifting every chain. The stream inverts
-once per flip-flop, so a chain of odd length inverts. The longest chain takes 801 shift cycles, 8.01 us at 10 ns.
+The lengths were found by ``make check-scan``, which shifts every chain of the netlists of run r18, and add up to
+the 5,915 flip-flops of the slice, so every flip-flop is on a chain. The stream inverts
+once per flip-flop, so a chain of odd length inverts. The longest chain takes 805 shift cycles, 8.05 us at 10 ns.
 Outside ``shift`` each ``scan_out`` shows the last flip-flop of its chain, which has no defined value after reset.
 
-``scan_en`` reaches 899 loads: every scan flip-flop and clock gate of the top and the four partitions' ``scan_en``
-pins, through a buffer tree of its own. Sign-off holds it constant in both modes (0 in ``func``, 1 in ``shift``), so
-no transition of it is signed off. The flow times it as an input at the functional period, arriving 235 ps (a
-quarter period) after the mean clock arrival, and the r09 layout leaves 100.7 ps of setup slack at SS and 24.1 ps of
-hold slack at FF on it. The chip holds ``scan_en`` low in functional operation and changes it only with the clocks at
+``scan_en`` reaches 903 loads through a buffer tree of its own: the top's 895 scan flip-flops, its three clock gates
+and one OR gate, and the four partitions' ``scan_en`` pins (run r18). Sign-off holds it constant in both modes (0 in ``func``, 1 in ``shift``), so
+no transition of it is signed off. The flow times it as an input at the 888 ps period that the layout was
+closed at, arriving 222 ps (a quarter period) after the mean clock arrival, and the layout of run r18 leaves 77.9 ps
+of setup slack at SS and 29.7 ps of hold slack at FF on it. The chip holds ``scan_en`` low in functional operation and changes it only with the clocks at
 the shift period or stopped.
 
 Power
 -----
 
-The supplies are VDD and VSS. The slice's grid has one VDD and one VSS strap in every pitch:
+The supplies are VDD and VSS. The slice's grid has one VDD and one VSS strap in every pitch, and both grades
+use the same grid:
 
-.. list-table:: Supply grid of run r09
+.. list-table:: Supply grid of run r18
    :header-rows: 1
 
    * - Layer
@@ -466,11 +531,12 @@ The supplies are VDD and VSS. The slice's grid has one VDD and one VSS strap in 
    * - M6
      - horizontal
      - 0.288, 5.4
-     - spine and channels, and the partitions' supply pins
+     - spine and channels, and the partitions' supply pins, cut into one piece for each M5 strap of their net
    * - M7
      - vertical
-     - 0.544, 2.7
-     - whole die
+     - 0.544, 2.808 (a 40th of the distance between the partition columns), with a VDD and VSS pair 0.072 apart
+       astride the centre line of each partition column and a second pair flanking it
+     - whole die, joined to the partitions' M6 pins by four rows of V6 cuts
    * - M8
      - horizontal
      - 2.0, 6.0
@@ -492,79 +558,81 @@ Otherwise the slice's static IR analysis must be run again with the chip's own f
 Workload power
 ~~~~~~~~~~~~~~
 
-Sign-off gives power at TT (0.70 V), in mode ``func`` on the bench's workload run at 941 ps. ``make
-power-corners`` runs its power check again at SS and FF on the same layouts and activity. From release 1.1 the
-figure is the average over a continuous stream, not over the whole run: 12 UPDATE blocks back to back with
-qualified errors, 3,072 cycles from the first idle-bank write of the first block whose update changes a tap
-(``power_from_ns`` to ``power_to_ns`` of the workload run). The tap loading lies before that window. Release 1.0
-averaged the whole run of 146.3 us, in which the stream ran for 2.9 us, which is the power of a nearly idle slice.
+Sign-off gives power at TT (0.70 V), in mode ``func`` on the bench's workload run at the period of each grade, and
+the faster top counts the faster partition's power. ``make power-corners`` runs the power check again at SS and FF
+on the same layouts and activity. The figure is the average over a continuous stream: 12 UPDATE blocks back to back
+with qualified errors, 3,072 cycles from the first idle-bank write of the first block whose update changes a tap
+(``power_from_ns`` to ``power_to_ns`` of the workload run). The tap loading lies before that window.
 
-.. list-table:: Workload power of the stream in mW, release 1.0's layouts (run r14)
+.. list-table:: Workload power of the stream at TT in mW, run r18
    :header-rows: 1
 
    * - Part
-     - SS
-     - TT
-     - FF
-     - TT in release 1.0
+     - 1.0625 GHz
+     - 1.125 GHz
    * - Slice
-     - 90.20
-     - 95.22
-     - 103.96
-     - 78.81
+     - 95.19
+     - 99.02
    * - One partition, its two tap banks included
-     - 15.96
-     - 16.96
-     - 18.77
-     - 13.47
+     - 17.00
+     - 17.71
    * - Top's own cells and four history banks
-     - 26.35
-     - 27.38
-     - 28.87
-     - 24.92
+     - 27.19
+     - 28.17
 
-At TT the partition's own cells take 5.95 mW and its two tap banks 11.01 mW, and the top's own cells take 5.39 mW
-with its four history banks at 21.99 mW. Each of the 12 memories counts about 5.5 mW at every corner: its
-Liberty view, which is typical only, and the 2.5 mW that the limits state for every SRAM. The memories are thus
-66 mW of the slice's power at every corner, and that part is an estimate. The top with release 1.1's ECO gives
-95.22 mW at TT as well. Not measured: glitch power (the activity comes from a run without cell delays), and the
+The power at SS and FF of each grade is given by ``make power-corners`` on these layouts, in its table
+``build/power/corners.txt``. It was not available for this document.
+
+At TT and 1.0625 GHz the partition's own cells take 5.99 mW and its two tap banks 11.01 mW, and the top's own cells
+take 5.19 mW with its four history banks at 21.99 mW. At 1.125 GHz these are 6.36, 11.36, 5.50 and 22.68 mW. Each of
+the 12 memories counts about 5.5 mW at 1.0625 GHz and 5.7 mW at 1.125 GHz: its Liberty view, which is typical only,
+and the 2.5 mW that the limits state for every SRAM. The memories are thus 66 mW and 68 mW of the slice's power, and
+that part is an estimate. Not measured: glitch power (the activity comes from a run without cell delays), and the
 memories' real power.
 
 IR drop
 ~~~~~~~
 
 The static drop at TT with the stream's power and ideal supplies at the feed points is shared out between the two
-levels. The chip's own drop ahead of the feed points (bumps, package and any distribution above M9) adds to it.
+levels, 1.0% each. The chip's own drop ahead of the feed points (bumps, package and any distribution above M9) adds
+to it. The figures are sign-off's, on the layouts of run r18, at the power of each grade.
 
-.. list-table:: Static IR drop of the stream, release 1.0's layouts (run r14)
+.. list-table:: Static IR drop of the stream at TT, run r18
    :header-rows: 1
 
    * - Part
-     - VDD
-     - VSS
-     - Release 1.0, VDD and VSS
+     - VDD, 1.0625 GHz
+     - VSS, 1.0625 GHz
+     - VDD, 1.125 GHz
+     - VSS, 1.125 GHz
    * - Top grid, at its share of 1.0%
-     - 0.991% (6.9 mV)
-     - 0.989% (6.9 mV)
-     - 0.795%, 0.793%
+     - 0.612% (4.3 mV)
+     - 0.568% (4.0 mV)
+     - 0.644% (4.5 mV)
+     - 0.587% (4.1 mV)
    * - Partition grid, at its share of 1.0%
-     - 0.445% (3.1 mV)
-     - 0.475% (3.3 mV)
-     - 0.293%, 0.326%
+     - 0.511% (3.6 mV)
+     - 0.489% (3.4 mV)
+     - 0.542% (3.8 mV)
+     - 0.519% (3.6 mV)
    * - Both levels added
-     - 1.436% (10.1 mV)
-     - 1.464% (10.2 mV)
-     - 1.088%, 1.118%
+     - 1.123% (7.9 mV)
+     - 1.057% (7.4 mV)
+     - 1.185% (8.3 mV)
+     - 1.106% (7.7 mV)
    * - Left within 2% for the chip's supply
-     - 0.564% (3.9 mV)
-     - 0.536% (3.8 mV)
-     - 0.912%, 0.882%
+     - 0.877% (6.1 mV)
+     - 0.943% (6.6 mV)
+     - 0.815% (5.7 mV)
+     - 0.894% (6.3 mV)
 
-The top's worst drop lies at the supply pins of the partitions ``u_sf_yy`` and ``u_sf_xy`` on the right-hand
-edge, where the partitions' current enters, and the top uses all but 0.01% of its share. Release 1.1's ECO leaves
-these figures unchanged (0.991% and 0.989%). The chip's supply above the straps needs a share of its own, which
-within a 2% total is at most the last row of the table, about a third less than release 1.0 left. At SS the top's
-drop reads 1.22% with the same grid. The limit is judged at TT, the corner of sign-off's power.
+The top's worst drop lies in the spine west of the hub, at a buffer on VDD and at the history bank ``u_hist1`` on
+VSS. The partition's worst drop on VDD lies at its clock root. The pieces of the partition's supply pins and the
+top's M7 pairs over the partitions' centre lines take the top's drop at 1.0625 GHz from 0.991% in release 1.1 to
+0.612%. The
+chip's supply above the straps needs a share of its own, which within a 2% total is at most the last row of the
+table. The limit is judged at TT, the corner of sign-off's power. The drop at SS and FF is not given here; it comes
+with the power of those corners from ``make power-corners``.
 
 Error loop
 ----------
@@ -572,7 +640,8 @@ Error loop
 The transform block computes the error from the slice's output of block j-3 and returns it while block j enters. The
 slice writes the updated taps into the idle banks and swaps the banks when block j completes, so the errors of block
 j-3 reach the taps that filter block j+1. From the error pins to the tap written takes 5 cycles (``make
-check-latency``, run r09), against the 8 cycles that the chip's loop timing allows.
+check-latency``, run r18), 4.7 ns at 941 ps and 4.4 ns at 888 ps, against the 8 cycles that the chip's loop timing
+allows at either grade.
 
 The transform block must meet:
 
@@ -601,11 +670,12 @@ Hand-off set
 
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the signed-off layouts of both levels, and
 ``make check-handoff`` reads it back in fresh sessions of the timer. The check links the netlists, checks that every
-net is annotated and every constraint matches its objects, times both levels in both modes at every corner within
-1 ps of sign-off, and compares the slice's timing model with its layout at every interface within 2 ps. The set
+net is annotated and every constraint matches its objects, times both levels in both modes at every corner and at both grades within 1 ps of that grade's sign-off, and
+compares the slice's timing model with its layout at every interface under each grade's constraints within 2 ps. The set
 holds the slice, and the partition as the slice was built and signed off with it, so that the chip can also time
-the slice flat. It holds no file of the kit. The manifest names every file of the set with its level, corner, mode
-and content, and every kit library that the views and constraints were made with, by file name and corner.
+the slice flat. It holds no file of the kit. One set of physical views, netlists, parasitics and timing models
+serves both grades, and only the constraints come once for each grade. The manifest names every file of the set
+with its level, grade, corner, mode and content, and every kit library that the views and constraints were made with, by file name and corner.
 
 .. list-table::
    :header-rows: 1
@@ -623,9 +693,11 @@ and content, and every kit library that the views and constraints were made with
    * - Parasitics
      - SPEF of both levels at each corner
    * - Constraints
-     - a self-contained SDC for each mode (``func``, ``shift``) and corner, with every value literal, since the
-       register nearest the mean clock arrival differs by corner, and the project's constraints by mode, which find
-       that register through sign-off's own SDC procedures
+     - for each grade, a self-contained SDC for each mode (``func``, ``shift``) and corner, named after the grade's
+       sign-off name (``fdeq_slice.func.slow.sdc``, ``fdeq_slice_1125.func.slow.sdc``), with every value literal,
+       since the register nearest the mean clock arrival differs by corner, and the project's constraints of both
+       grades by mode, which find that register through sign-off's own SDC procedures. The partition's shift
+       constraints serve both grades.
    * - Clock gate libraries
      - ``scripts/clock_gate_libs.py``, which makes the edited sequential libraries from the kit (see below)
    * - Set-up
@@ -672,6 +744,7 @@ These rest on the typical-only view of ``fakeram_256x64`` or on other estimates,
   layout took them as their LEF pins. The chip must insert real memories with the same abstract (16.72 x 42 um, one
   port, pins on one long edge on M4).
 * Extraction uses one set of RC rules for every corner, so the parasitics of each corner carry the same wire RC.
-* The rule deck of sign-off ran on 71 of the slice's 352 windows and on 36 of the partition's 66. ASAP7 has no
+* The rule deck of sign-off ran on 71 of the slice's 352 windows and on 36 of the partition's 66 (run r18). ASAP7 has no
   antenna rules and no LVS deck, so antenna checks and device extraction were not done.
-* Power at SS and FF, streaming power and chip-level IR drop are not measured (see `Power`_).
+* Power and IR drop at SS and FF are not given in this document (see `Workload power`_), and chip-level IR drop
+  is not measured.
