@@ -71,21 +71,24 @@ release:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-handoff
 
-# workload power at the slow and fast corners
-# Sign-off gives power at TT. Its power check runs again here at SS and FF on the same layouts, each in a
-# folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from. Each top
-# counts the partition's run of its own grade and corner, through partition_run. Sign-off takes a hardened
-# block's power only from a run whose inputs hold the block's GDS, so the partition's runs include lvs, which
-# reads it. Without it the top counts no partition power at all.
+# workload power and static IR drop at the slow and fast corners
+# Sign-off gives power and IR drop at TT. Its power and IR checks run again here at SS and FF on the same layouts,
+# each in a folder of its own, after both levels' whole sign-off runs, whose TT figures the table starts from.
+# Each top counts the partition's run of its own grade and corner, through partition_run. Sign-off takes a
+# hardened block's power only from a run whose inputs hold the block's GDS, so the partition's runs include lvs,
+# which reads it. Without it the top counts no partition power at all. Each level's drop is judged by sign-off
+# against its share, and both levels added against 2% by checks/ir_sum.py, at every corner of both grades.
 POWER_CORNERS = SS FF
 power_run = $(BUILD)/power/$(1).$(2)
 
 # $(1) top, $(2) corner
 define power_corner
-	signoff run signoff/$(call partition_of,$(1)).toml --only power,lvs -D power_corner=$(2) \
+	signoff run signoff/$(call partition_of,$(1)).toml --only power,ir,lvs -D power_corner=$(2) \
 	    --out $(call power_run,$(call partition_of,$(1)),$(2)) -j $(THREADS)
-	signoff run signoff/$(1).toml --only power -D power_corner=$(2) \
+	signoff run signoff/$(1).toml --only power,ir -D power_corner=$(2) \
 	    -D partition_run=$(call power_run,$(call partition_of,$(1)),$(2)) --out $(call power_run,$(1),$(2)) -j $(THREADS)
+	checks/ir_sum.py 2.0 $(call power_run,$(call partition_of,$(1)),$(2))/report.json $(call power_run,$(1),$(2))/report.json \
+	    | tee $(call power_run,$(1),$(2))/ir_sum.txt
 
 endef
 

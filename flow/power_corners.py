@@ -30,6 +30,22 @@ def counted_partition(report):
     sys.exit(f"{path}: no note of the partition power that the top counts")
 
 
+# worst static drop of each rail in %, as the IR check's items state it
+def drops(report):
+    path = Path(report)
+    items = json.loads(path.read_text()).get("checks", {}).get("ir", {}).get("items", [])
+    found = {}
+    for item in items:
+        rail = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        number = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+        if not rail or not number:
+            sys.exit(f"{path}: cannot read the IR item {item}")
+        found[rail.group(1)] = float(number.group(1))
+    if sorted(found) != ["VDD", "VSS"]:
+        sys.exit(f"{path}: no IR drop of VDD and VSS")
+    return found
+
+
 def row(grade, level, corner, values):
     parts = "".join(f"{values[f'{part}_power_mw']:11.2f}" for part in PARTS)
     return f"{grade:17}{level:11}{corner:8}{parts}{values['power_mw']:10.2f}"
@@ -45,6 +61,7 @@ def main():
     arguments = parser.parse_args()
 
     print(f"{'grade':17}{'level':11}{'corner':8}" + "".join(f"{part:>11}" for part in PARTS) + f"{'total':>10}   (mW)")
+    drop_rows = []
     for partition_name, top_name in arguments.grade:
         reports = {"TT": (arguments.signoff_dir / partition_name / "report.json",
                           arguments.signoff_dir / top_name / "report.json")}
@@ -67,6 +84,16 @@ def main():
             print(row(top_name, "partition", corner, partition))
             print(row(top_name, "top own", corner, own))
             print(f"{top_name:17}{'slice':11}{corner:8}{'':55}{top['power_mw']:10.2f}")
+            partition_drop = drops(partition_report)
+            top_drop = drops(top_report)
+            drop_rows.append((top_name, corner, partition_drop, top_drop))
+
+    print()
+    print(f"{'grade':17}{'corner':8}{'rail':6}{'partition':>10}{'top':>10}{'added':>10}   (% of the supply)")
+    for top_name, corner, partition_drop, top_drop in drop_rows:
+        for rail in ("VDD", "VSS"):
+            added = partition_drop[rail] + top_drop[rail]
+            print(f"{top_name:17}{corner:8}{rail:6}{partition_drop[rail]:10.3f}{top_drop[rail]:10.3f}{added:10.3f}")
 
 
 if __name__ == "__main__":
