@@ -20,6 +20,68 @@ The paths are the 100 worst setup endpoints, one path each, of the ``func`` cons
 extracted parasitics. The delay of a path runs from its launching clock pin, or its input port, to the endpoint. The
 same pins are then timed with the estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 lays the partition out at 888 ps with the same layer values (``flow/asap7_rc.tcl`` unchanged), so the
+correlation was measured again on its routed layout, by ``make check-rc`` in the release run r18.
+
+.. list-table:: Capacitance by layer, run r18
+   :header-rows: 1
+
+   * - Layer
+     - Estimate fF
+     - OpenRCX fF
+     - Error
+     - Global route um
+     - Detailed route um
+   * - M2
+     - 1,601.7
+     - 1,470.9
+     - +8.9%
+     - 8,214
+     - 8,490
+   * - M3
+     - 2,239.7
+     - 2,153.4
+     - +4.0%
+     - 16,591
+     - 15,526
+   * - M4
+     - 1,643.8
+     - 1,672.8
+     - -1.7%
+     - 11,337
+     - 11,223
+   * - M5
+     - 1,481.2
+     - 1,494.6
+     - -0.9%
+     - 10,215
+     - 10,702
+   * - M6
+     - 953.6
+     - 946.6
+     - +0.7%
+     - 7,947
+     - 7,085
+   * - Total
+     - 7,920.7
+     - 7,734.3
+     - +2.4%
+     -
+     -
+
+Of the 100 paths, the estimate gives a mean delay error of 1.69% and a worst of +3.23%
+(``u_update.gradient_step_q[0]`` to ``u_update.write_data[48]``, 715.6 ps against 693.2 ps). No path is beyond 5%,
+and the largest change of slack is 20.0 ps. Both figures hold. M2 is now 8.9% above extraction, against +1.4% on the
+layout that the values were fitted to, so it keeps only 1.1% of its 10%. Its global-route length hardly changed
+(8,214 um against 8,135 um), while its detailed-route length fell from 8,971 um to 8,490 um and its extracted
+capacitance from 1,564.8 fF to 1,470.9 fF. Why the detailed router put less wire on M2 was not analysed, and the
+values were not fitted again.
+
+The sections below describe how the layer values were derived on the first layout.
+
 Run
 ---
 

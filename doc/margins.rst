@@ -51,6 +51,59 @@ stage needs is the largest loss among the 100 endpoints, or zero where every end
 with at least this slack leaves every one of these endpoints met after routing. The per-endpoint slacks are written
 to ``build/checks/margins/endpoints.csv``.
 
+Release 1.2
+-----------
+
+Release 1.2 lays the partition out at 888 ps, and every repair aims for 25 ps of setup, so the margins were
+measured again on its routed layout (tree ``e417116``, the layout of run r18, ``make stage-margins`` in
+``build/fdeq_subfilter``), with the 1.125 GHz ``func`` constraints at SS and 5% OCV.
+
+.. list-table:: Slack of the 100 endpoints at 888 ps, in ps
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Mean
+     - Mean loss
+     - Margin needed
+   * - Synthesis
+     - 69.0
+     - 118.5
+     - 61.6
+     - 143
+   * - Floorplan
+     - -0.3
+     - 54.0
+     - -2.9
+     - 137
+   * - Placement
+     - 29.9
+     - 76.8
+     - 20.0
+     - 110
+   * - Clock tree
+     - 40.9
+     - 60.6
+     - 3.7
+     - 32
+   * - Global route
+     - 37.9
+     - 48.0
+     - -8.8
+     - 0
+   * - Signed-off routing
+     - 45.6
+     - 56.9
+     - 0
+     -
+
+The clock tree and global route need about what they needed at 941 ps (32 and 0 ps). The repair margin of 25 ps
+covers the mean loss at every stage from placement on and most of the largest loss at the clock tree, and the routed
+partition kept +42.7 ps at sign-off. The tap banks have a typical view only, used at every corner, so figures of
+paths through them are estimates.
+
+The sections below give the first measurement, at 941 ps.
+
 Run
 ---
 
