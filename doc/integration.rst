@@ -580,8 +580,24 @@ with qualified errors, 3,072 cycles from the first idle-bank write of the first 
      - 27.19
      - 28.17
 
-The power at SS and FF of each grade is given by ``make power-corners`` on these layouts, in its table
-``build/power/corners.txt``. It was not available for this document.
+.. list-table:: Workload power of the slice at each corner in mW, run r18 (``make power-corners``)
+   :header-rows: 1
+
+   * - Grade
+     - SS
+     - TT
+     - FF
+   * - 1.0625 GHz
+     - 90.75
+     - 95.19
+     - 103.94
+   * - 1.125 GHz
+     - 94.27
+     - 99.02
+     - 108.30
+
+Of these, one partition takes 16.14, 17.00 and 18.83 mW at 1.0625 GHz and 16.79, 17.71 and 19.65 mW at 1.125 GHz.
+At SS each top run counts the partition's SS run, and at FF its FF run.
 
 At TT and 1.0625 GHz the partition's own cells take 5.99 mW and its two tap banks 11.01 mW, and the top's own cells
 take 5.19 mW with its four history banks at 21.99 mW. At 1.125 GHz these are 6.36, 11.36, 5.50 and 22.68 mW. Each of
@@ -631,8 +647,42 @@ VSS. The partition's worst drop on VDD lies at its clock root. The pieces of the
 top's M7 pairs over the partitions' centre lines take the top's drop at 1.0625 GHz from 0.991% in release 1.1 to
 0.612%. The
 chip's supply above the straps needs a share of its own, which within a 2% total is at most the last row of the
-table. The limit is judged at TT, the corner of sign-off's power. The drop at SS and FF is not given here; it comes
-with the power of those corners from ``make power-corners``.
+table. Sign-off judges the limit at TT, the corner of its power, and ``make power-corners`` runs the same IR check at SS
+and FF, each level against its 1.0% share and both added against 2%:
+
+.. list-table:: Worst static drop of the stream at each corner, VDD / VSS in %, run r18
+   :header-rows: 1
+
+   * - Grade and corner
+     - Partition
+     - Top
+     - Both added
+   * - 1.0625 GHz, SS
+     - 0.520 / 0.502
+     - 0.688 / 0.695
+     - 1.208 / 1.198
+   * - 1.0625 GHz, TT
+     - 0.511 / 0.489
+     - 0.612 / 0.568
+     - 1.123 / 1.057
+   * - 1.0625 GHz, FF
+     - 0.548 / 0.529
+     - 0.608 / 0.505
+     - 1.156 / 1.034
+   * - 1.125 GHz, SS
+     - 0.550 / 0.533
+     - 0.710 / 0.718
+     - 1.260 / 1.251
+   * - 1.125 GHz, TT
+     - 0.542 / 0.519
+     - 0.644 / 0.587
+     - 1.185 / 1.106
+   * - 1.125 GHz, FF
+     - 0.580 / 0.561
+     - 0.640 / 0.531
+     - 1.220 / 1.092
+
+The worst case for the chip's own share is the 1.125 GHz grade at SS, which leaves 0.740% of the 2% on VDD.
 
 Error loop
 ----------
