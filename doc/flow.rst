@@ -323,7 +323,7 @@ leave their results under ``build/fdeq_slice``.
   ``flow/scripts/top_route_tracks.tcl`` adds a second set of M3 tracks through those pins at the same pitch.
 * After the floorplan the top's flops become scan flops, and after a first placement they are stitched by location
   into two chains (``clk`` and ``pclk``). ``scan_en`` then gets a buffer tree of its own
-  (``flow/scripts/top_scan_enable.tcl``). Its 899 loads over the whole die are grouped under 50 leaf buffers, and
+  (``flow/scripts/top_scan_enable.tcl``). Its 903 loads over the whole die are grouped under 49 leaf buffers, and
   these under 10 branch buffers, which later repairs keep.
 * The history banks leave the clock net before the tree is built (``flow/scripts/top_cts_banks_off.tcl``) and are
   hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
@@ -334,8 +334,9 @@ Hand-off
 --------
 
 ``make handoff`` writes both signed-off levels to ``build/handoff`` as chip integration takes them, from the final
-layouts, and ``make check-handoff`` reads them back. The folder is never committed. Its ``MANIFEST.txt`` lists
-every file with its level, corner and mode.
+layouts, and ``make check-handoff`` reads them back and times each level at both grades against that grade's
+sign-off run. The folder is never committed. One set of physical views serves both grades, and only the
+constraints differ. Its ``MANIFEST.txt`` lists every file with its level, corner, mode and grade.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +360,9 @@ every file with its level, corner and mode.
    * - ``LEVEL/LEVEL_CORNER.spef``
      - parasitics of the level's own nets, the top's with the partitions as cells
      - ``handoff-LEVEL``
-   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
-     - constraints of ``func`` and ``shift`` at each corner, with every value literal
+   * - ``LEVEL/NAME.MODE.CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, with every value literal, for each grade: ``NAME`` is
+       the level's sign-off name, ``LEVEL`` at 1.0625 GHz and ``LEVEL_1125`` at 1.125 GHz
      - ``handoff-LEVEL``
    * - ``scripts/clock_gate_libs.py``
      - the script that takes one condition of the clock gates off the kit's sequential libraries (below)
