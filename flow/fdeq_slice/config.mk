@@ -30,10 +30,13 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/asap7_rc.tcl
 # between their rows. The plan derives the spine height.
 export TOP_CHANNEL_LIMIT = 12.0
 export TOP_SPINE_HEIGHT = 50.22
-outline = $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl $(1) \
+
+# The outline is computed here, not by a macro: the flow expands every variable of this file to log it, and a
+# macro expanded without its argument ran the script on the wrong words.
+export DIE_AREA := $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl die \
   $(PARTITION_LEF) $(TOP_CHANNEL_LIMIT) $(TOP_SPINE_HEIGHT))
-export DIE_AREA := $(call outline,die)
-export CORE_AREA := $(call outline,core)
+export CORE_AREA := $(shell tclsh $(PROJECT_ROOT)/flow/scripts/top_outline.tcl core \
+  $(PARTITION_LEF) $(TOP_CHANNEL_LIMIT) $(TOP_SPINE_HEIGHT))
 ifneq ($(words $(DIE_AREA) $(CORE_AREA)),8)
   $(error no outline from $(PARTITION_LEF))
 endif
