@@ -22,3 +22,13 @@ tools-present:
 	@for program in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$program >/dev/null || { echo "missing program: $$program" >&2; exit 1; }; \
 	done
+
+# the changed cones of an ECO, mapped at the layout's period
+# $(1) cones, $(2) netlist, $(3) report folder
+ECO_PERIOD_PS ?= 888
+define run_cone_mapping
+	SYNTH_THREADS=$(THREADS) SYNTH_SOURCES=$(1) SYNTH_PERIOD=$(ECO_PERIOD_PS) SYNTH_LIBS="$(SYNTH_LIB_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RC=$(CURDIR)/flow/asap7_rc.tcl SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3) \
+	TMPDIR=/tmp $(SYNTH_EXE) --run-record $(3)/cones_record.json tools/synth_cones.tcl 2>&1 | tee $(3)/cones.log; \
+	test $${PIPESTATUS[0]} -eq 0
+endef
