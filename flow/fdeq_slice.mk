@@ -97,51 +97,63 @@ $(partition_results)/6_final.gds:
 	@echo "$@ is missing: run make final-fdeq_subfilter first" >&2; exit 1
 
 # functional ECO
-# The frozen design's RTL and scripts rebuild the start, and the final layout is kept apart as the ECO's
-# start, because the ECO writes the final layout of the same flow variant. The change is a patch under eco/,
-# applied to a copy of the RTL and bench. The netlist of that copy gives the cones of the registers whose
-# function changed. The patch copies them into the start, and the ECO stage places the new cells with all
-# others held, routes the changed nets again and fills. The flow's final steps then write the final layout,
-# its GDS and its timing.
-start_dir = $(BUILD)/fdeq_slice/start
-start_files = 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.sdc 6_final_slow.spef 6_final_fast.spef
-eco_dir = $(BUILD)/fdeq_slice/eco
-eco_source = $(eco_dir)/source
+# The release's RTL and scripts rebuild the start, and the change is a patch under eco/ that make applies to a
+# copy of rtl/, tb/ and model/. The ECO compares the copy's RTL with the release's, point by point, maps only
+# the cones of the changed registers and outputs, and patches them into the routed top as a flow variant of its
+# own. The release's synthesized netlist gets the same patch, as the reference of the layout's proof.
+ECO_NAME ?= eco_sat
+ECO_PATCH ?= eco/out_sat.patch
+eco_root = $(BUILD)/fdeq_slice_$(ECO_NAME)
+eco_source = $(eco_root)/source
+eco_cones = $(eco_root)/cones
+base_results = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/base
+eco_results = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(ECO_NAME)
 eco_libs = $(call top_corner_libs,typical)
+eco_lefs = $(flat_lefs) $(partition_views)/fdeq_subfilter.lef
+fdeq_slice_own_SOURCES = $(filter-out rtl/fdeq_subfilter.sv,$(fdeq_slice_SOURCES))
 
-.PHONY: start-fdeq_slice eco-fdeq_slice
-eco-fdeq_slice: SYNTH_LIB_FILES += $(call partition_lib,slow)
-start-fdeq_slice:
-	test -f $(top_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
-	rm -rf $(start_dir)
-	mkdir -p $(start_dir)
-	cp $(addprefix $(top_results)/,$(start_files)) $(start_dir)/
-	cp $(call synth_dir,fdeq_slice)/fdeq_slice.v $(start_dir)/synth.v
-	cp $(top_reports)/6_final_slow.log $(top_reports)/6_final_fast.log $(start_dir)/
-
-eco-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
-	test -n "$(ECO_PATCH)" || { echo "name the change: make eco-fdeq_slice ECO_PATCH=eco/NAME.patch" >&2; exit 1; }
-	test -f $(start_dir)/6_final.odb || { echo "run make start-fdeq_slice first" >&2; exit 1; }
-	rm -rf $(eco_dir)
+.PHONY: eco-source eco-fdeq_slice eco-layout-fdeq_slice
+eco-source:
+	rm -rf $(eco_source)
 	mkdir -p $(eco_source)
 	cp -r rtl tb model $(eco_source)/
-	patch -d $(eco_source) -p1 --batch < $(ECO_PATCH)
-	$(call run_synthesis,fdeq_slice,$(addprefix $(eco_source)/,$(fdeq_slice_SOURCES)),$(top_sdc),$(eco_dir)/fdeq_slice.v,$(eco_dir)/synth)
-	flow/eco/eco_patch.py patch --old $(start_dir)/synth.v --new $(eco_dir)/fdeq_slice.v \
-	    --libs "$(eco_libs)" --tcl $(eco_dir)/patch.tcl | tee $(eco_dir)/patch.log
-	rm -f $(top_results)/6_1_fill.odb $(top_results)/6_final.*
-	$(ORFS_TOP) ECO_START_ODB=$(CURDIR)/$(start_dir)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_dir)/patch.tcl \
-	    ECO_REPORTS=$(CURDIR)/$(eco_dir) ECO_RESULT_ODB=$(top_results)/6_1_fill.odb RUN_LOG_NAME_STEM=eco \
+	patch -d $(eco_source) -p1 --batch --quiet < $(ECO_PATCH)
+
+eco-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
+	test -f $(base_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
+	rm -rf $(eco_cones) $(eco_root)/synth
+	mkdir -p $(eco_cones) $(eco_root)/synth
+	flow/eco/eco_cones.py reach --old . --new $(eco_source) --sources $(fdeq_slice_own_SOURCES) \
+	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R \
+	    --models model/asap7_icg.v model/fakeram_256x64.v --top fdeq_slice \
+	    --registers $(call synth_dir,fdeq_slice)/fdeq_slice.v --work $(eco_cones) | tee $(eco_cones)/reach.log
+	$(call run_cone_mapping,$(eco_cones)/cones.v,$(eco_cones)/cones_mapped.v,$(eco_cones))
+	flow/eco/eco_cones.py patch --work $(eco_cones) --mapped $(eco_cones)/cones_mapped.v \
+	    --registers $(call synth_dir,fdeq_slice)/fdeq_slice.v --libs "$(eco_libs)" --tcl $(eco_cones)/patch.tcl \
+	    --prefix $(ECO_NAME) | tee $(eco_cones)/patch.log
+	ECO_LEFS="$(eco_lefs)" ECO_LIBS="$(eco_libs)" ECO_NETLIST=$(call synth_dir,fdeq_slice)/fdeq_slice.v \
+	ECO_TOP=fdeq_slice ECO_PATCH=$(eco_cones)/patch.tcl ECO_RESULT=$(eco_root)/synth/fdeq_slice.v \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_netlist.tcl 2>&1 | tee $(eco_root)/synth/patch.log
+	$(MAKE) --no-print-directory eco-layout-fdeq_slice FLOW_VARIANT=$(ECO_NAME)
+
+# the routed release's database, patched, placed, repaired and routed again in its own results folder
+# The partition stays as released, so its GDS comes from its own flow variant.
+partition_gds = $(CURDIR)/$(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds
+eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
+	test -f $(partition_gds) || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
+	rm -rf $(eco_results) $(call reports_dir,fdeq_slice)
+	mkdir -p $(eco_results) $(call reports_dir,fdeq_slice)
+	$(ORFS_TOP) ECO_START_ODB=$(base_results)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_cones)/patch.tcl \
+	    ECO_REPORTS=$(CURDIR)/$(eco_root) ECO_RESULT_ODB=$(eco_results)/6_1_fill.odb RUN_LOG_NAME_STEM=eco \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
-	test -f $(top_results)/6_1_fill.odb || { echo "the ECO stage wrote no layout" >&2; exit 1; }
-	cp $(start_dir)/6_final.sdc $(top_results)/6_1_fill.sdc
-	$(ORFS_TOP) do-6_final.sdc do-6_report do-gds
+	test -f $(eco_results)/6_1_fill.odb || { echo "the ECO stage wrote no layout" >&2; exit 1; }
+	cp $(base_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(base_results)/6_final.sdc $(eco_results)/6_final.sdc
+	$(ORFS_TOP) ADDITIONAL_GDS=$(partition_gds) do-6_report do-gds
 	klayout -zz -r flow/scripts/gds_unique_shapes.py -rd gds=$(top_results)/6_final.gds
 	$(call top_stage_timing,6_final,slow)
 	$(call top_stage_timing,6_final,fast)
-	flow/eco/eco_patch.py check --new $(eco_dir)/fdeq_slice.v --patched $(top_results)/6_final.v \
-	    --libs "$(eco_libs)" | tee $(eco_dir)/check.log
-	cat $(eco_dir)/eco_figures.txt
+	cat $(eco_root)/eco_figures.txt
 
 # floorplan check
 # The placed top and its settings against the floorplan targets of the plan.

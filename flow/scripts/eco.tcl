@@ -43,8 +43,32 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# the patch: new cones, moved endpoints, added and removed registers, dead gates swept
+# the patch: new cones, moved endpoints, added registers, dead gates swept
+set ::eco_new_registers {}
 source $::env(ECO_PATCH)
+
+# Added registers become scan flops of the same drive and Vt, as the floorplan's swap makes them. Each
+# one's scan input is tied to its own output until it is stitched below.
+set scan_enable_port [[$block findBTerm scan_en] getNet]
+set new_scan_flops {}
+foreach name $::eco_new_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] - drive flavour]} {
+        error "eco: added register $name is not a DFFHQN flop"
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    foreach pin {D CLK QN} {
+        [$scan_flop findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$scan_flop findITerm SE] connect $scan_enable_port
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
+    lappend new_scan_flops $scan_flop
+}
 
 # nets that the patch left without pins
 set nets_deleted 0
@@ -71,7 +95,7 @@ for {set round 0} {$round < 8 && [llength $pending] > 0} {incr round} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
+            if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -111,6 +135,72 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_connect
+
+# scan chain 8 of the top's clk flops
+# Each added flop goes into the chain just ahead of the nearest flop of clk: that flop's scan input
+# moves to the new flop's output, and the new flop takes its scan input and scan enable nets.
+proc clk_flops {block} {
+    set flops {}
+    set nets [list [[$block findBTerm clk] getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] && [[$term getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "CLK"} {
+                lappend flops $inst
+            } elseif {[regexp {^(ICG|BUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set chain_flops [clk_flops $block]
+foreach flop $new_scan_flops {
+    if {[lsearch -exact $chain_flops $flop] < 0} {
+        error "eco: [$flop getName] is not clocked by clk"
+    }
+    lassign [$flop getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach other $chain_flops {
+        if {[lsearch -exact $new_scan_flops $other] >= 0} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    set neighbour_in [$best findITerm SI]
+    set chain_net [$neighbour_in getNet]
+    set flop_in [$flop findITerm SI]
+    $flop_in disconnect
+    $flop_in connect $chain_net
+    $neighbour_in disconnect
+    $neighbour_in connect [[$flop findITerm QN] getNet]
+    set enable [$flop findITerm SE]
+    $enable disconnect
+    $enable connect [[$best findITerm SE] getNet]
+    utl::info FLW 970 "[$flop getName] stitched into chain 8 ahead of [$best getName],\
+ [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
 
 # timing repair of the new logic
 # The cones come from synthesis unrepaired. Every cell and net of the start is held, so repair sizes and
