@@ -4,11 +4,6 @@ power_corner = "TT"
 # the build folder, for a trial layout in another folder
 build = "build"
 
-[files]
-synth = "$build/fdeq_slice/synth/fdeq_slice.v"
-def = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.def"
-gds = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.gds"
-
 # feed points under the bumps, copied from the power_sources.toml that flow/scripts/top_feed_points.tcl
 # writes beside the floorplan database
 # activity of the stream alone: 12 UPDATE blocks back to back with qualified errors, from the first

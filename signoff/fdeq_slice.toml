@@ -4,6 +4,11 @@ design = "designs/fdeq_slice.json"
 [vars]
 partition_run = "build/signoff/fdeq_subfilter"
 
+[files]
+synth = "$build/fdeq_slice/synth/fdeq_slice.v"
+def = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.def"
+gds = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdeq_slice.func.sdc"]
