@@ -12,12 +12,16 @@ ci: tools-present ci-signoff ci-layout
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_CHECKS_1125 = lock,design,bench
 
-# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz.
+# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz. The ECO's levels read a
+# patched copy of the RTL, bench and model, which make applies first.
 ci-signoff:
 	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_1125)
 	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_1125)
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/fdeq_slice_eco_sat.toml --only $(CI_CHECKS)
+	signoff run signoff/fdeq_slice_eco_sat_1125.toml --only $(CI_CHECKS_1125)
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -36,8 +40,8 @@ ci-layout:
 # takes its power from the partition's run of that grade.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
-signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
+.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice signoff-eco own-checks
+signoff: signoff-fdeq_subfilter signoff-fdeq_slice signoff-eco own-checks
 
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
@@ -53,13 +57,30 @@ signoff-fdeq_slice:
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done
 
+# The ECO starts from the release's top that signoff-fdeq_slice has just rebuilt and signed off, and its
+# layout is signed off at both grades under its own names.
+signoff-eco:
+	$(MAKE) --no-print-directory eco-fdeq_slice
+	for name in $(eco_names); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
+	done
+
 # Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
 # share, scan, reset and layer RC belong to the one layout of each level, and the latency is counted in
 # cycles of the RTL, whatever the period.
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
-	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
+	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum eco-checks
+
+# The ECO'd top's scan chains, clock cells and SLVT share, and the reset and latency checks on the patched RTL,
+# each in a folder of its own. Its flat timing and summed IR drop run with the other levels'.
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory -k check-scan-fdeq_slice check-reset-rtl check-latency \
+	    CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) SCAN_TOP_NETLIST=$(eco_results)/6_final.v \
+	    RESET_RTL=$(eco_source)/rtl LATENCY_RTL=$(eco_source)/rtl
+	$(MAKE) --no-print-directory -k check-clock-cells-fdeq_slice check-slvt-fdeq_slice FLOW_VARIANT=$(ECO_NAME)
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
@@ -81,22 +102,26 @@ release:
 POWER_CORNERS = SS FF
 power_run = $(BUILD)/power/$(1).$(2)
 
-# $(1) top, $(2) corner
+# the tops of one grade, the release's and the ECO's, each of which counts that grade's partition
+tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1)) $(patsubst fdeq_subfilter%,fdeq_slice_$(ECO_NAME)%,$(1))
+power_tops = $(foreach partition,$(call grade_names,fdeq_subfilter),$(call tops_of,$(partition)))
+
+# $(1) partition, $(2) corner
 define power_corner
-	signoff run signoff/$(call partition_of,$(1)).toml --only power,ir,lvs -D power_corner=$(2) \
-	    --out $(call power_run,$(call partition_of,$(1)),$(2)) -j $(THREADS)
-	signoff run signoff/$(1).toml --only power,ir -D power_corner=$(2) \
-	    -D partition_run=$(call power_run,$(call partition_of,$(1)),$(2)) --out $(call power_run,$(1),$(2)) -j $(THREADS)
-	checks/ir_sum.py 2.0 $(call power_run,$(call partition_of,$(1)),$(2))/report.json $(call power_run,$(1),$(2))/report.json \
-	    | tee $(call power_run,$(1),$(2))/ir_sum.txt
+	signoff run signoff/$(1).toml --only power,ir,lvs -D power_corner=$(2) --out $(call power_run,$(1),$(2)) -j $(THREADS)
+	$(foreach top,$(call tops_of,$(1)),
+	signoff run signoff/$(top).toml --only power,ir -D power_corner=$(2) \
+	    -D partition_run=$(call power_run,$(1),$(2)) --out $(call power_run,$(top),$(2)) -j $(THREADS)
+	checks/ir_sum.py 2.0 $(call power_run,$(1),$(2))/report.json $(call power_run,$(top),$(2))/report.json \
+	    | tee $(call power_run,$(top),$(2))/ir_sum.txt)
 
 endef
 
 .PHONY: power-corners
 power-corners:
-	$(foreach top,$(call grade_names,fdeq_slice),$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(top),$(corner))))
+	$(foreach partition,$(call grade_names,fdeq_subfilter),$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(partition),$(corner))))
 	flow/power_corners.py $(BUILD)/power $(BUILD)/signoff --corners $(POWER_CORNERS) \
-	    $(foreach top,$(call grade_names,fdeq_slice),--grade $(call partition_of,$(top)) $(top)) \
+	    $(foreach top,$(power_tops),--grade $(call partition_of,$(top)) $(top)) \
 	    | tee $(BUILD)/power/corners.txt
 
 # layout pictures of the final layouts, for the README and runs/
@@ -122,7 +147,7 @@ check-slvt-fdeq_slice:
 	CHECK_ODB=$(call latest_odb,fdeq_slice) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
 
 # static IR drop of both levels added for each rail, at each grade, against the 2% of the requirements
-IR_SUM_NAMES = $(call grade_names,fdeq_slice)
+IR_SUM_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
 
 .PHONY: check-ir-sum $(addprefix check-ir-sum-,$(IR_SUM_NAMES))
 check-ir-sum: $(addprefix check-ir-sum-,$(IR_SUM_NAMES))

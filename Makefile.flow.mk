@@ -83,7 +83,12 @@ FLOW_GRADE = _1125
 
 # sign-off names of a level at both grades, and the partition of a top's grade
 grade_names = $(1) $(1)_1125
-partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(1))
+partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(subst _$(ECO_NAME),,$(1)))
+
+# the ECO's sign-off names at both grades, and the release's name that gives each its constraints
+ECO_NAME ?= eco_sat
+eco_names = $(call grade_names,fdeq_slice_$(ECO_NAME))
+constraints_of = $(subst _$(ECO_NAME),,$(1))
 
 $(BUILD)/%/flow.sdc: constraints/%$(FLOW_GRADE).func.sdc
 	mkdir -p $(@D)

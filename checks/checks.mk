@@ -88,13 +88,16 @@ check-reset-fdeq_subfilter: $(CELL_MODELS)
 
 # error to tap latency
 # One error word in the RTL of the top, timed to the write of its updated tap into a bank of sub-filter xx.
-# The count is in core cycles and holds at either grade's period.
+# The count is in core cycles and holds at either grade's period. LATENCY_RTL names another folder for a
+# changed copy of the RTL.
 LATENCY_LIMIT ?= 8
+LATENCY_RTL ?= rtl
 
 .PHONY: check-latency
 check-latency:
 	mkdir -p $(CHECKS_DIR)/latency
-	printf '%s\n' $(slice_rtl) $(sim_models) checks/latency_tb.sv > $(CHECKS_DIR)/latency/files.f
+	printf '%s\n' $(patsubst rtl/%,$(LATENCY_RTL)/%,$(slice_rtl)) $(sim_models) checks/latency_tb.sv \
+	    > $(CHECKS_DIR)/latency/files.f
 	$(call run_simulation,$(CHECKS_DIR)/latency/files.f,latency_tb,$(CHECKS_DIR)/latency/run.log,+limit=$(LATENCY_LIMIT))
 	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
 

@@ -10,7 +10,8 @@ fdeq_slice_SOURCES = $(sort $(wildcard rtl/fdeq_*_pkg.sv) rtl/fdeq_pkg.sv) \
 # make views-fdeq_subfilter writes from its final layout.
 partition_views = $(BUILD)/fdeq_subfilter/views
 partition_lib = $(partition_views)/fdeq_subfilter_$(1).lib
-partition_results = $(call results_dir,fdeq_subfilter)
+# The partition has one flow variant, which every variant of the top takes.
+partition_results = $(CURDIR)/$(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/base
 
 $(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner))):
 	@echo "$@ is missing: run make views-fdeq_subfilter first" >&2; exit 1
@@ -101,7 +102,6 @@ $(partition_results)/6_final.gds:
 # copy of rtl/, tb/ and model/. The ECO compares the copy's RTL with the release's, point by point, maps only
 # the cones of the changed registers and outputs, and patches them into the routed top as a flow variant of its
 # own. The release's synthesized netlist gets the same patch, as the reference of the layout's proof.
-ECO_NAME ?= eco_sat
 ECO_PATCH ?= eco/out_sat.patch
 eco_root = $(BUILD)/fdeq_slice_$(ECO_NAME)
 eco_source = $(eco_root)/source
@@ -138,9 +138,8 @@ eco-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
 
 # the routed release's database, patched, placed, repaired and routed again in its own results folder
 # The partition stays as released, so its GDS comes from its own flow variant.
-partition_gds = $(CURDIR)/$(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds
-eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
-	test -f $(partition_gds) || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
+partition_gds = $(partition_results)/6_final.gds
+eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_gds)
 	rm -rf $(eco_results) $(call reports_dir,fdeq_slice)
 	mkdir -p $(eco_results) $(call reports_dir,fdeq_slice)
 	$(ORFS_TOP) ECO_START_ODB=$(base_results)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_cones)/patch.tcl \
@@ -168,21 +167,22 @@ check-floorplan-fdeq_slice:
 flat_dir = $(BUILD)/flat
 flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FLAT_NAMES = $(call grade_names,fdeq_slice)
+FLAT_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
+flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_NAMES))
 flat-timing: $(addprefix flat-timing-,$(FLAT_NAMES))
 
 $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
-	test -f $(top_results)/6_final.v || { echo "run make final-fdeq_slice first" >&2; exit 1; }
+	test -f $(call flat_top_results,$*)/6_final.v || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	test -f $(partition_results)/6_final.v || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
 	rm -rf $(flat_dir)/$*
 	mkdir -p $(flat_dir)/$*
 	for mode in func shift; do for corner in slow fast; do \
-	    FLAT_NAME=$* FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$*.$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
+	    FLAT_NAME=$* FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(call constraints_of,$*).$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
 	    FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
-	    FLAT_NETLISTS="$(partition_results)/6_final.v $(top_results)/6_final.v" \
-	    FLAT_TOP_SPEF=$(top_results)/6_final_$$corner.spef FLAT_PARTITION_SPEF=$(partition_results)/6_final_$$corner.spef \
+	    FLAT_NETLISTS="$(partition_results)/6_final.v $(call flat_top_results,$*)/6_final.v" \
+	    FLAT_TOP_SPEF=$(call flat_top_results,$*)/6_final_$$corner.spef FLAT_PARTITION_SPEF=$(partition_results)/6_final_$$corner.spef \
 	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
 	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done

@@ -48,7 +48,7 @@ def drops(report):
 
 def row(grade, level, corner, values):
     parts = "".join(f"{values[f'{part}_power_mw']:11.2f}" for part in PARTS)
-    return f"{grade:17}{level:11}{corner:8}{parts}{values['power_mw']:10.2f}"
+    return f"{grade:25}{level:11}{corner:8}{parts}{values['power_mw']:10.2f}"
 
 
 def main():
@@ -60,7 +60,7 @@ def main():
                         help="sign-off names of one grade's levels")
     arguments = parser.parse_args()
 
-    print(f"{'grade':17}{'level':11}{'corner':8}" + "".join(f"{part:>11}" for part in PARTS) + f"{'total':>10}   (mW)")
+    print(f"{'grade':25}{'level':11}{'corner':8}" + "".join(f"{part:>11}" for part in PARTS) + f"{'total':>10}   (mW)")
     drop_rows = []
     for partition_name, top_name in arguments.grade:
         reports = {"TT": (arguments.signoff_dir / partition_name / "report.json",
@@ -83,17 +83,17 @@ def main():
             own["power_mw"] -= PARTITIONS * partition["power_mw"]
             print(row(top_name, "partition", corner, partition))
             print(row(top_name, "top own", corner, own))
-            print(f"{top_name:17}{'slice':11}{corner:8}{'':55}{top['power_mw']:10.2f}")
+            print(f"{top_name:25}{'slice':11}{corner:8}{'':55}{top['power_mw']:10.2f}")
             partition_drop = drops(partition_report)
             top_drop = drops(top_report)
             drop_rows.append((top_name, corner, partition_drop, top_drop))
 
     print()
-    print(f"{'grade':17}{'corner':8}{'rail':6}{'partition':>10}{'top':>10}{'added':>10}   (% of the supply)")
+    print(f"{'grade':25}{'corner':8}{'rail':6}{'partition':>10}{'top':>10}{'added':>10}   (% of the supply)")
     for top_name, corner, partition_drop, top_drop in drop_rows:
         for rail in ("VDD", "VSS"):
             added = partition_drop[rail] + top_drop[rail]
-            print(f"{top_name:17}{corner:8}{rail:6}{partition_drop[rail]:10.3f}{top_drop[rail]:10.3f}{added:10.3f}")
+            print(f"{top_name:25}{corner:8}{rail:6}{partition_drop[rail]:10.3f}{top_drop[rail]:10.3f}{added:10.3f}")
 
 
 if __name__ == "__main__":
