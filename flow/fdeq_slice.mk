@@ -152,6 +152,11 @@ eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_gds)
 	klayout -zz -r flow/scripts/gds_unique_shapes.py -rd gds=$(top_results)/6_final.gds
 	$(call top_stage_timing,6_final,slow)
 	$(call top_stage_timing,6_final,fast)
+	$(foreach corner,slow fast,\
+	CORNER_NAME=$(corner) CORNER_LIBS="$(call top_corner_libs,$(corner))" RESULTS_DIR=$(top_results) \
+	FLOW_SDC_FILE=$(top_sdc) ECO_CELLS=$(eco_root)/eco_cells_added.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_paths.tcl > $(eco_root)/eco_paths_$(corner).rpt;)
+	grep -A1 '^worst slack' $(eco_root)/eco_paths_slow.rpt $(eco_root)/eco_paths_fast.rpt
 	cat $(eco_root)/eco_figures.txt
 
 # floorplan check
