@@ -252,3 +252,76 @@ what that reading found.
      - Kept as the fallback, to be added only when a run shows that the update path cannot close without it.
        Run r16 closed the update class at +38 ps without it, so no stage was added and the latency stays 5 cycles.
      - partition placement at 0.888 ns with the 100 worst paths read by class (run r16); ``make check-latency``
+
+Review of the ECO of release 1.2
+--------------------------------
+
+The plan's ECO that adds ``STATUS.OUT_SAT`` to release 1.2's top was read against the requirements, the locked
+limits of ``fdeq_slice_eco_sat`` and ``fdeq_slice_eco_sat_1125`` and the figures of run r18, before the ECO was
+scripted. Rows E1 to E7 hold what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The routed top has every free row site filled with filler and decap cells, so a new cell has no free site
+       until fill is taken out. Counted as start cells, the fill removed and placed again would break the
+       ``[frozen]`` placement item and the 2% cell budget.
+     - serious
+     - The ECO stage takes the fill out, places the new cells with every other cell locked, and fills again.
+       Sign-off counts fill apart from ``cells_added`` and ``cells_removed``. ``placement`` is left out of the
+       frozen keep with its reason, and the goal ``cells_moved`` at most 0 holds that no start cell moves.
+     - sign-off's ``frozen`` and ``goals`` at both ECO levels (run r19)
+   * - E2
+     - 2% of 6,837 placed cells is 136.7, so a budget of 137 cells added and removed is 2.004%.
+     - minor
+     - The goal is at most 136.
+     - sign-off's ``goals`` at both ECO levels (run r19)
+   * - E3
+     - SDFH has only QN, so chain 8 of 805 flops returns ``scan_in[8]`` inverted. With the new flop it has 806
+       flops and returns it as shifted in, so test patterns of release 1.2 for chain 8 fail in every bit.
+     - minor
+     - The claim that no cycle at a port changes holds for the functional mode. The Interface and the
+       Integration notes give chain 8 as 806 flops, not inverting.
+     - ``make eco-checks`` (the scan shift simulation of the ECO's netlist, every flop on a chain)
+   * - E4
+     - The plan names no clock for the new flop. The nearest leaf at the hub may be the gated clock of the
+       request or response copies, which would lose a clamp while the bus is idle.
+     - minor
+     - The new flop takes the leaf net of a register of the ungated ``clk`` tree in the same block of the RTL,
+       found by the clock that the patched RTL gives it. ``clock_tree`` stays in the frozen keep, with the new
+       flop as its only exception.
+     - sign-off's ``frozen``, ``clocks``, ``equiv`` and ``rtl`` at both ECO levels (run r19)
+   * - E5
+     - Only the reached cones are mapped, so no netlist of the whole patched RTL exists for the equivalence check.
+     - minor
+     - Make applies the same patch to release 1.2's synthesized netlist, which the ECO configurations name as
+       ``files.synth``. ``rtl`` compares the layout with the patched RTL itself.
+     - sign-off's ``equiv`` and ``rtl`` at both ECO levels (run r19)
+   * - E6
+     - The east register takes the saturated word, so the clamp terms can only come from the sum registers at
+       the hub. ORed beside the east registers, eight terms would cross the die and one bit come back.
+     - minor
+     - The RTL forms the terms from the hub's sum registers, and the ECO places each new cell near its fan-in, so
+       the OR and the flop stand beside the sum registers and the ``STATUS`` read path.
+     - the ECO's worst paths through the new cells (run r19); top setup at both grades
+   * - E7
+     - A W1C clear meets a clamp at the same edge only on one core edge that the handshake fixes. With a clamp in
+       every group, a read after the clear gives 1 under either precedence, so no bench run tells the rule from
+       its mutant.
+     - minor
+     - An assertion in the patched RTL (``out_sat_set_wins``) holds the bit set after every edge with a clamp,
+       and the bench's run with a clamp in every group clears the bit while clamps arrive.
+     - bench run ``out_sat`` on the patched RTL; mutants at ``fdeq_slice_eco_sat``
+
+The budgets that the reading recomputed and found to hold: the set path at SS takes about 550 ps with 5% OCV in
+its worst arrangement, against 860 ps at 888 ps and 913 ps at 941 ps, and the read-data and clear paths take
+about 335 and 300 ps. Hold has only the sticky loop and the scan input as short paths. About 85 mapped cells
+with up to 20 repeaters fit the 136, and SLVT stays under 9% of the top. Power rises by under 0.05 mW, so the
+drop stays about 0.72% at SS against the top's 1.0% share. Die, ports, block rate and latency do not change.

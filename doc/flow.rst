@@ -116,35 +116,49 @@ ECO of the top
 --------------
 
 A change that is asked for as an ECO leaves the frozen design's RTL and scripts as they are, so that make still
-rebuilds the frozen layout. The change itself is a patch under ``eco/``, and the ECO has a sign-off configuration of
-its own, ``signoff/fdeq_slice_eco_NAME.toml``, which includes the same locked limits, adds a ``[frozen]`` table
-against the start, and names its own files and targets. The steps are these:
+rebuilds the frozen layout. The change itself is a patch under ``eco/``, applied to a copy, and the ECO has
+sign-off configurations of its own, ``signoff/fdeq_slice_eco_NAME.toml`` and ``..._1125.toml``, which include that
+grade's locked limits and the top's common file, add a ``[frozen]`` table against the start, and name their own
+files and goals. Release 1.3's change is ``eco/out_sat.patch`` (``ECO_NAME = eco_sat``). The steps are these:
 
-#. ``make signoff-fdeq_slice`` (or the stage targets up to ``final-fdeq_slice``) builds the frozen layout from the
-   RTL, and ``make start-fdeq_slice`` keeps its final layout and the synthesized netlist of the frozen RTL in
-   ``build/fdeq_slice/start``, where the ``[frozen]`` table compares against it.
-#. ``make eco-fdeq_slice ECO_PATCH=eco/NAME.patch`` copies ``rtl/``, ``tb/`` and ``model/`` to
-   ``build/fdeq_slice/eco/source``, applies the patch there with ``patch -p1`` and synthesizes the copy.
-#. ``flow/eco/eco_patch.py patch`` compares the two netlists endpoint by endpoint (register inputs, clock-gate
-   enables and output ports, with registers matched by name) by random simulation, and proves the endpoints that
-   simulate equal but are built differently with decision diagrams. For each changed endpoint it writes the new
-   netlist's fan-in cone as a Tcl patch: new cells and nets, the endpoint moved onto the new cone, added
-   registers on the clock net of a register of the same clock, and a sweep of the gates that then drive nothing.
-#. ``flow/scripts/eco.tcl`` reads the start, applies the patch, places each new cell at the mean position of the
-   cells that it connects to and legalizes only the new cells, with every other cell locked. Repair then sizes and
-   buffers only the new cells and the nets that reach them, since every cell and net of the start is marked
-   don't-touch. Only the nets whose pins changed or moved lose their wires, incremental global routing and the
-   detailed router route them again, and the rows are filled anew.
-#. The flow's final steps write the DEF, netlist, SPEF and merged GDS, the stage timing runs at SS and FF, and
-   ``eco_patch.py check`` compares the final netlist with the new one at every endpoint in the same way.
+#. ``make signoff-fdeq_slice`` builds the frozen top from its RTL and signs it off. Its final layout in
+   ``build/fdeq_slice/results/asap7/fdeq_slice/base`` is the ECO's start and stays in place.
+#. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/fdeq_slice_eco_sat/source`` and applies
+   the patch there with ``patch -p1``. The ECO configurations' design files read that copy.
+#. ``flow/eco/eco_cones.py reach`` elaborates the release's RTL and the copy flat with Yosys, the partition and the
+   macros as black boxes, and turns every register into an input (its output) and an output (its input). Yosys's
+   equivalence passes then compare every output of the two, each over its whole cone, with no internal signal
+   matched. The outputs that differ are the changed endpoints, and outputs that only the copy has are added
+   registers. For release 1.3 these were ``hub_response_rdata_q[11]`` and the new ``hub_out_sat_q``, of 3,806
+   output bits. The script then keeps only those endpoints' cones and writes them as one module whose inputs are
+   the layout's registers read from their QN pins, since every register of the top is an SDFH flop.
+#. Synthesis maps that module alone at the layout's period (``tools/synth_cones.tcl``). The rest of the top is
+   not synthesized again.
+#. ``flow/eco/eco_cones.py patch`` writes the Tcl patch: the mapped cells and nets, the changed register inputs
+   moved onto them, each added register as a DFFHQN on the clock leaf net of a register of the same clock in the
+   same block, and a sweep of the gates that then drive nothing.
+#. The same patch goes into the release's synthesized netlist (``flow/scripts/eco_netlist.tcl``), which the ECO
+   configurations name as ``files.synth``, so that ``equiv`` proves the layout against the netlist that the ECO
+   intended and ``rtl`` proves it against the patched RTL.
+#. ``flow/scripts/eco.tcl`` runs on the routed start as the flow variant ``eco_sat``. It applies the patch, swaps
+   each added register to the SDFH flop of its drive and Vt, and places each new cell at the mean position of the
+   cells that it reads or drives (clock and scan pins aside). The fill goes, the new cells are legalized with
+   every other cell locked, and each added flop is stitched into chain 8 ahead of the nearest clk flop, whose
+   scan input and scan enable nets it takes. Repair then sizes and buffers only the new cells and the nets that
+   reach them, since every other cell and net is marked don't-touch. Only the nets whose pins changed lose
+   their wires, and incremental global routing and the detailed router route them again. The rows are filled
+   anew.
+#. The flow's final report writes the DEF, netlist and SPEF, the GDS is merged with release 1.2's partition GDS,
+   the stage timing runs at SS and FF, and ``flow/scripts/eco_paths.tcl`` lists the worst setup and hold paths
+   through the new cells.
 
-The ECO's configuration reads the patched copy's RTL and bench and the new netlist as ``files.synth``. Added
-registers go on a scan chain by the patch, or are listed as open.
+``make eco-fdeq_slice`` runs steps 2 to 8 in about a minute, and ``make signoff`` runs it after the release's
+top is signed off, then signs the ECO's layout off at both grades. The partition is not touched. The ECO'd top
+takes release 1.2's partition GDS, LEF and views.
 
 Release 1.1 was made differently. Its change went into the RTL in place, and the start was release 1.0's netlist,
-committed for that purpose, with ``[frozen]`` in the top's own configuration. Release 1.2 lays the top out anew from
-its RTL, so that netlist, the start stage in ``make signoff`` and the ``[frozen]`` table are gone. The ECO steps
-above were not run in release 1.2.
+committed for that purpose, with ``[frozen]`` in the top's own configuration. Release 1.2 laid the top out anew
+from its RTL, so that netlist and its start stage are gone.
 
 Partition floorplan
 -------------------

@@ -804,3 +804,39 @@ timing, make the latency 6 cycles and the head buffer 5 words deep, and it was n
 
 Each grade's power comes from the workload run at its own period, because the bench runs at the period of its
 design file, and the faster top counts the faster partition's power.
+
+ECO of release 1.2: output saturation flag
+-------------------------------------------
+
+Release 1.3 adds ``STATUS`` bit 11 ``OUT_SAT`` (R, W1C, reset 0 with the core reset), set at the edge where the
+combiner's east register takes a valid group of output words of which any was clamped. Release 1.2 is the frozen
+design, so the change is an ECO of its routed top, and the partitions are not touched.
+
+The combiner's east register takes the saturated words, so a clamp can only be seen in the hub's sum registers,
+before saturation. Word p clamps when bits 13 to 9 of ``hub_sum_q[p]`` differ from its sign bit 14. The eight
+terms are ORed with the group's valid, and the sticky bit sits in ``fdeq_ctrl`` beside ``ERR_FRAME``, with its
+clear from the core's copy of the W1C write. The new cells stand beside the sum registers and the ``STATUS`` read
+path, near their fan-in, so no new net crosses the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Changed endpoints (of 3,806 register and output bits compared)
+     - ``hub_response_rdata_q[11]`` and the new ``hub_out_sat_q``
+   * - Mapped cone cells
+     - 75: eight 5-bit compares against the sign, their OR with the valid, the sticky bit's next state and the
+       read-data bit's 4:1 choice of the partitions' tap words beside the ``STATUS`` bit
+   * - Added register
+     - 1 SDFH flop, on chain 8, which grows from 805 to 806 flops
+   * - Removed by the sweep
+     - the old cone of read-data bit 11: 2 gates in the synthesized netlist and their repair buffers in the layout
+   * - Repair
+     - a few buffers on the new nets, if any
+   * - Bound
+     - cells added and removed at most 136, which is 2% of the top's 6,837 placed cells
+
+The new flop takes the clock leaf of a register on the ungated ``clk`` tree in ``fdeq_ctrl``, not a gated clock,
+so that a clamp is seen while the register bus is idle. Chain 8 gains one flop and, since every SDFH stage
+inverts, no longer inverts as a whole. The functional ports keep every cycle.
