@@ -1,7 +1,7 @@
 # Include after Makefile.flow.mk, flow/fdeq_slice.mk and checks/checks.mk, whose macros this uses.
 
 # hand-off
-# Both signed-off levels as chip integration takes them, in build/handoff, which is never committed. The
+# Every signed-off level as chip integration takes them, in build/handoff, which is never committed. The
 # parasitics and the evaluated constraints come from OpenROAD, which extracts and times as sign-off does. The
 # top's timing models and abstract come from the router, as the partition's views do. Each level has one set
 # of physical views and timing models, and constraints for each grade under the grade's sign-off name.
@@ -11,12 +11,23 @@ handoff_logs = $(BUILD)/handoff_logs
 handoff_corners = slow typical fast
 handoff_modes = func shift
 
+# levels
+# The ECO'd top is a level of its own, next to the release's top, with its layout in its own flow variant. It
+# keeps the top's module, ports and constraints, and its sign-off names add the ECO's name to the top's.
+eco_levels = fdeq_slice_$(ECO_NAME)
+top_levels = fdeq_slice $(eco_levels)
+handoff_levels = fdeq_subfilter $(top_levels)
+release_name = $(subst _$(ECO_NAME),,$(1))
+level_results = $(if $(filter $(eco_levels),$(1)),$(eco_results),$(call results_dir,$(1)))
+level_target = $(if $(filter $(eco_levels),$(1)),eco-$(call release_name,$(1)),final-$(1))
+
 # constraints of one grade's level and mode, as its sign-off configuration reads them
 # The partition's shift constraints serve both grades.
 common_constraints = constraints/fdeq_subfilter.shift.sdc
 grade_constraints_fdeq_subfilter_1125.shift = $(common_constraints)
-grade_constraints = $(or $(grade_constraints_$(1).$(2)),constraints/$(1).$(2).sdc)
-handoff_names = $(call grade_names,fdeq_subfilter) $(call grade_names,fdeq_slice)
+grade_constraints = $(or $(grade_constraints_$(call release_name,$(1)).$(2)),constraints/$(call release_name,$(1)).$(2).sdc)
+level_constraints = $(sort $(foreach name,$(call grade_names,$(1)),$(foreach mode,$(handoff_modes),\
+                    $(call grade_constraints,$(name),$(mode)))))
 
 # clock gates
 # The kit's clock gates pass no rising edge in the timer while SE or ENA is held at 1, which leaves their
@@ -34,16 +45,16 @@ cell_libs = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(not
 
 # $(1) level, $(2) corner
 handoff_level = $(HANDOFF_DIR)/$(1)
-handoff_lefs = $(flat_lefs) $(if $(filter fdeq_slice,$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter.lef)
+handoff_lefs = $(flat_lefs) $(if $(filter $(top_levels),$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter.lef)
 handoff_libs = $(call cell_libs,$(2),$(HANDOFF_KIT_DIR)/lib) \
-               $(if $(filter fdeq_slice,$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter_$(2).lib)
+               $(if $(filter $(top_levels),$(1)),$(call handoff_level,fdeq_subfilter)/fdeq_subfilter_$(2).lib)
 
 # $(1) log, the rest a command
 handoff_run = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
 # netlist without fill, decap and tap cells
 define handoff_netlist
-	$(call handoff_run,$(handoff_logs)/$(1)_netlist.log,NETLIST_ODB=$(call results_dir,$(1))/6_final.odb \
+	$(call handoff_run,$(handoff_logs)/$(1)_netlist.log,NETLIST_ODB=$(call level_results,$(1))/6_final.odb \
 	    NETLIST_DROP_PORTS="" NETLIST_FILE=$(CURDIR)/$(handoff_logs)/$(1).v \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/write_netlist.tcl)
 	{ echo "// written by make handoff (flow/scripts/write_netlist.tcl) from the final layout without fill, decap and tap cells"; \
@@ -53,7 +64,7 @@ endef
 # parasitics, one corner a session
 define handoff_parasitics
 	$(foreach corner,$(handoff_corners),$(call handoff_run,$(handoff_logs)/$(1)_spef_$(corner).log,\
-	    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(call results_dir,$(1))/6_final.def \
+	    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(call level_results,$(1))/6_final.def \
 	    LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_extract.tcl);)
@@ -67,40 +78,48 @@ define handoff_constraints
 	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(call handoff_run,$(handoff_logs)/$(2)_sdc_$(mode)_$(corner).log,\
 	    HANDOFF_CORNER=$(corner) HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
-	    HANDOFF_DEF=$(call results_dir,$(1))/6_final.def HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
+	    HANDOFF_DEF=$(call level_results,$(1))/6_final.def HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
 	    HANDOFF_CONSTRAINTS=$(call grade_constraints,$(2),$(mode)) HANDOFF_SDC=$(call handoff_level,$(1))/$(2).$(mode).$(corner).sdc \
 	    openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_sdc.tcl);))
 	{ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	    sed -n 's/^REFERENCE /$(2) $(mode) /p' $(handoff_logs)/$(2)_sdc_$(mode)_$(corner).log;)) } \
 	    | tee $(handoff_logs)/$(2)_reference_pins.txt
+
 endef
 
-# timing models and abstract of the top, one corner a session
+# timing models and abstract of a top, one corner a session
+# They come from the constraints that the layout was closed with, as the partition's views do, and serve both
+# grades. The ECO'd top was routed again under the release top's constraints.
+view_constraints = $(handoff_logs)/$(call release_name,$(1))$(FLOW_GRADE).func.views.sdc
+
 define handoff_models
 	$(foreach corner,$(handoff_corners),$(call handoff_run,$(handoff_logs)/$(1)_model_$(corner).log,\
 	    HANDOFF_CORNER=$(corner) HANDOFF_NAME=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1),$(corner))" \
-	    HANDOFF_ODB=$(call results_dir,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
-	    HANDOFF_VIEW_SDC=$(handoff_logs)/$(1)$(FLOW_GRADE).func.views.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
+	    HANDOFF_ODB=$(call level_results,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_level,$(1))/$(1)_$(corner).spef \
+	    HANDOFF_VIEW_SDC=$(call view_constraints,$(1)) HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_model.tcl);)
 endef
 
 # $(1) level
+# The ECO'd top must be newer than the release's top that it was made from.
 define handoff_start
-	test -f $(call results_dir,$(1))/6_final.odb || { echo "run make final-$(1) first" >&2; exit 1; }
+	test -f $(call level_results,$(1))/6_final.odb || { echo "run make $(call level_target,$(1)) first" >&2; exit 1; }
+	test ! $(call level_results,$(call release_name,$(1)))/6_final.odb -nt $(call level_results,$(1))/6_final.odb || \
+	    { echo "$(1) is older than $(call release_name,$(1)): run make $(call level_target,$(1))" >&2; exit 1; }
 	rm -rf $(call handoff_level,$(1))
 	mkdir -p $(call handoff_level,$(1)) $(handoff_logs)
-	cp $(call results_dir,$(1))/6_final.gds $(call handoff_level,$(1))/$(1).gds
+	cp $(call level_results,$(1))/6_final.gds $(call handoff_level,$(1))/$(1).gds
 endef
 
-.PHONY: handoff handoff-libs handoff-fdeq_subfilter handoff-fdeq_slice
-handoff: handoff-fdeq_subfilter handoff-fdeq_slice
+.PHONY: handoff handoff-libs $(addprefix handoff-,$(handoff_levels))
+handoff: $(addprefix handoff-,$(handoff_levels))
 	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
-	cp $(sort $(foreach name,$(handoff_names),$(foreach mode,$(handoff_modes),$(call grade_constraints,$(name),$(mode))))) \
-	    $(HANDOFF_DIR)/constraints/
+	cp $(sort $(foreach level,$(handoff_levels),$(call level_constraints,$(level)))) $(HANDOFF_DIR)/constraints/
 	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
 	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --common $(common_constraints) \
+	    $(foreach level,$(handoff_levels),--level $(level) $(call level_constraints,$(level))) \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -108,7 +127,7 @@ handoff-libs: $(PLATFORM_STAMP)
 	rm -rf $(HANDOFF_KIT_DIR)/lib
 	$(clock_gate_script) --output $(HANDOFF_KIT_DIR)/lib $(sequential_libs)
 
-# The partition's abstract and models are the views that the top was built and signed off with.
+# The partition's abstract and models are the views that the tops were built and signed off with.
 handoff-fdeq_subfilter: $(PLATFORM_STAMP) handoff-libs
 	test ! $(partition_results)/6_final.odb -nt $(call partition_lib,slow) || \
 	    { echo "the views are older than the final layout: run make views-fdeq_subfilter" >&2; exit 1; }
@@ -117,20 +136,18 @@ handoff-fdeq_subfilter: $(PLATFORM_STAMP) handoff-libs
 	    $(call handoff_level,fdeq_subfilter)/
 	$(call handoff_netlist,fdeq_subfilter)
 	$(call handoff_parasitics,fdeq_subfilter)
-	$(call handoff_constraints,fdeq_subfilter,fdeq_subfilter)
-	$(call handoff_constraints,fdeq_subfilter,fdeq_subfilter_1125)
+	$(foreach name,$(call grade_names,fdeq_subfilter),$(call handoff_constraints,fdeq_subfilter,$(name)))
 
-# The top's GDS is already merged with the partition's. Its timing models come from the constraints that the
-# layout was closed with, as the partition's views do, and serve both grades.
-handoff-fdeq_slice: handoff-fdeq_subfilter $(handoff_logs)/fdeq_slice$(FLOW_GRADE).func.views.sdc
-	$(call handoff_start,fdeq_slice)
-	$(call handoff_netlist,fdeq_slice)
-	$(call handoff_parasitics,fdeq_slice)
-	$(call handoff_models,fdeq_slice)
-	$(call handoff_constraints,fdeq_slice,fdeq_slice)
-	$(call handoff_constraints,fdeq_slice,fdeq_slice_1125)
+# A top's GDS is already merged with the partition's.
+$(addprefix handoff-,$(top_levels)): handoff-%: handoff-fdeq_subfilter \
+                                    $(foreach level,$(top_levels),$(call view_constraints,$(level)))
+	$(call handoff_start,$*)
+	$(call handoff_netlist,$*)
+	$(call handoff_parasitics,$*)
+	$(call handoff_models,$*)
+	$(foreach name,$(call grade_names,$*),$(call handoff_constraints,$*,$(name)))
 
-$(handoff_logs)/fdeq_slice$(FLOW_GRADE).func.views.sdc: constraints/fdeq_slice$(FLOW_GRADE).func.sdc
+$(handoff_logs)/%.func.views.sdc: constraints/%.func.sdc
 	mkdir -p $(@D)
 	{ echo "# generated from $< by make without its set_driving_cell lines and without holding scan_en low"; \
 	  grep -v '^set_driving_cell' $< | $(without_scan_en_case) | cat -s; } > $@

@@ -16,7 +16,6 @@ KINDS = [
     (r"\.sh$", "platform set-up script"),
     (r"\.tcl$", "layer RC for placement and global routing"),
 ]
-LEVELS = ("fdeq_subfilter", "fdeq_slice")
 
 
 # Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
@@ -26,13 +25,21 @@ def grade_of(name, common):
     return "1.125 GHz" if re.search(r"_1125\.", name) else "1.0625 GHz"
 
 
+# A level's own files are in its folder. The project's constraints belong to every level that reads them.
+def level_of(name, readers):
+    folder = pathlib.PurePath(name).parts[0]
+    if folder in readers:
+        return folder
+    levels = [level for level, files in readers.items() if name in files]
+    return ",".join(levels) if levels else "all"
+
+
 def describe(name):
-    level = next((level for level in LEVELS if re.search(rf"(^|/){level}[._/]", name)), "both")
     corners = {"slow": "SS", "typical": "TT", "fast": "FF"}
     corner = next((corner for corner, tag in corners.items() if re.search(rf"[._]{corner}\.|_{tag}_", name)), "-")
     mode = next((mode for mode in ("func", "shift") if f".{mode}." in name), "-")
     kind = next((text for pattern, text in KINDS if re.search(pattern, name)), None)
-    return level, corner, mode, kind
+    return corner, mode, kind
 
 
 def main():
@@ -42,6 +49,8 @@ def main():
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
     parser.add_argument("--common", nargs="*", default=[],
                         help="constraint files that both grades read, as the project names them")
+    parser.add_argument("--level", required=True, nargs="+", action="append",
+                        help="a level's folder, then the constraint files that its sign-off names read")
     parser.add_argument("--kit", required=True, nargs="+", action="append",
                         help="corner tag, then the kit libraries that the views of that corner were made with")
     arguments = parser.parse_args()
@@ -49,24 +58,27 @@ def main():
 
     kit = [(pathlib.Path(lib).name, group[0]) for group in arguments.kit for lib in group[1:]]
     kit_names = {name for name, corner in kit}
+    readers = {group[0]: {f"constraints/{pathlib.PurePath(path).name}" for path in group[1:]}
+               for group in arguments.level}
 
     # hand-off files
     names = sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
     names = [name for name in names if name != "MANIFEST.txt"]
     common = {str(pathlib.PurePath("constraints") / pathlib.PurePath(path).name) for path in arguments.common}
-    rows = [(name, *describe(name), grade_of(name, common)) for name in names]
-    unknown = [name for name, level, corner, mode, kind, grade in rows if kind is None]
+    rows = [(name, level_of(name, readers), grade_of(name, common), *describe(name)) for name in names]
+    unknown = [row[0] for row in rows if row[-1] is None]
     if unknown:
         sys.exit(f"handoff_manifest: not a hand-off file: {' '.join(unknown)}")
     copies = [name for name in names if pathlib.Path(name).name in kit_names]
     if copies:
         sys.exit(f"handoff_manifest: kit libraries in the hand-off: {' '.join(copies)}")
     width = max(len(name) for name in names)
+    level_width = max(len(row[1]) for row in rows)
     lines = ["# written by make handoff (flow/scripts/handoff_manifest.py)",
-             f"{'file':<{width}}  {'level':<14}  {'grade':<10}  {'corner':<7}  {'mode':<5}  content"]
-    for name, level, corner, mode, kind, grade in rows:
-        lines.append(f"{name:<{width}}  {level:<14}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
-    lines.append(f"{'MANIFEST.txt':<{width}}  {'both':<14}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
+             f"{'file':<{width}}  {'level':<{level_width}}  {'grade':<10}  {'corner':<7}  {'mode':<5}  content"]
+    for name, level, grade, corner, mode, kind in rows:
+        lines.append(f"{name:<{width}}  {level:<{level_width}}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
+    lines.append(f"{'MANIFEST.txt':<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
 
     # kit libraries
     edited = {path.name for path in arguments.edited.iterdir()}
