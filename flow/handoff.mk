@@ -155,8 +155,9 @@ $(handoff_logs)/%.func.views.sdc: constraints/%.func.sdc
 # hand-off check
 # Every file of the hand-off is read in fresh sessions of the timer, with only the kit's cells beside it: the
 # netlists link, the parasitics cover every net, the constraints match every object, each level times at each
-# grade as that grade's sign-off run timed it, and the top's timing model agrees with its layout at every
-# interface under each grade's constraints.
+# grade as that grade's sign-off run timed it, and each top's timing model agrees with its layout at every
+# interface under each grade's constraints. The ECO'd top's abstract must equal the release top's, since the ECO
+# changes no pin, outline or obstruction.
 # CHECK_HANDOFF_DIR names another hand-off folder, such as a damaged copy.
 CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -164,9 +165,9 @@ handoff_check = $(CHECKS_DIR)/handoff
 handoff_results = $(handoff_check)/results.txt
 
 # $(1) level, $(2) corner
-check_lefs = $(flat_lefs) $(if $(filter fdeq_slice,$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter.lef)
+check_lefs = $(flat_lefs) $(if $(filter $(top_levels),$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter.lef)
 check_libs = $(call cell_libs,$(2),$(handoff_check)/lib) \
-             $(if $(filter fdeq_slice,$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter_$(2).lib)
+             $(if $(filter $(top_levels),$(1)),$(CHECK_HANDOFF_DIR)/fdeq_subfilter/fdeq_subfilter_$(2).lib)
 
 # $(1) level, $(2) figure; empty when sign-off's report lacks it
 signoff_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
@@ -176,38 +177,51 @@ signoff_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[
 check_run = $(2) > $(1) 2>&1 || echo "FAIL session $(notdir $(1)): status $$?, see $(1)" >> $(handoff_results)
 
 # $(1) level, $(2) the grade's sign-off name
+# The netlist of the ECO'd top keeps the release top's module name.
 define check_level
 	$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
 	$(call check_run,$(handoff_check)/$(2)_$(mode)_$(corner).log,\
-	    CHECK_LEVEL=$(1) CHECK_NAME=$(2) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,$(1))" \
-	    CHECK_LIBS="$(call check_libs,$(1),$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v \
-	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+	    CHECK_LEVEL=$(call release_name,$(1)) CHECK_NAME=$(2) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	    CHECK_LEFS="$(call check_lefs,$(1))" CHECK_LIBS="$(call check_libs,$(1),$(corner))" \
+	    CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
 	    CHECK_SDC=$(CHECK_HANDOFF_DIR)/$(1)/$(2).$(mode).$(corner).sdc \
 	    CHECK_SETUP_NS=$(call signoff_figure,$(2),setup_slack_$(mode)_$(corner_tag_$(corner))_ns) \
 	    CHECK_HOLD_NS=$(call signoff_figure,$(2),hold_slack_$(mode)_$(corner_tag_$(corner))_ns) \
-	    $(if $(filter fdeq_slice.func,$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc) \
+	    $(if $(filter $(top_levels:=.func),$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc) \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_check.tcl);))
 endef
 
-# the top's layout and its timing model under the same boundary constraints of one grade
-# $(1) the grade's sign-off name
+# a top's layout and its timing model under the same boundary constraints of one grade
+# $(1) level, $(2) the grade's sign-off name
 define check_model
 	$(foreach corner,$(handoff_corners),\
-	$(call check_run,$(handoff_check)/$(1)_layout_$(corner).log,\
-	    CHECK_DESIGN=layout CHECK_NAME=$(1) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,fdeq_slice)" \
-	    CHECK_LIBS="$(call check_libs,fdeq_slice,$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v \
-	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).spef \
-	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(1)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(1)_$(corner).txt \
+	$(call check_run,$(handoff_check)/$(2)_layout_$(corner).log,\
+	    CHECK_DESIGN=layout CHECK_NAME=$(2) CHECK_CORNER=$(corner) CHECK_LEFS="$(call check_lefs,$(1))" \
+	    CHECK_LIBS="$(call check_libs,$(1),$(corner))" CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v \
+	    CHECK_SPEF=$(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(2)_$(corner).txt \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);\
-	$(call check_run,$(handoff_check)/$(1)_model_$(corner).log,\
-	    CHECK_DESIGN=model CHECK_NAME=$(1) CHECK_CORNER=$(corner) CHECK_LEFS="$(flat_lefs) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.lef" \
-	    CHECK_LIBS="$(call cell_libs,$(corner),$(handoff_check)/lib) $(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice_$(corner).lib" \
-	    CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/fdeq_slice/fdeq_slice.v CHECK_WORK=$(handoff_check) \
-	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(1)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(1)_$(corner).txt \
+	$(call check_run,$(handoff_check)/$(2)_model_$(corner).log,\
+	    CHECK_DESIGN=model CHECK_NAME=$(2) CHECK_CORNER=$(corner) CHECK_LEFS="$(flat_lefs) $(CHECK_HANDOFF_DIR)/$(1)/$(1).lef" \
+	    CHECK_LIBS="$(call cell_libs,$(corner),$(handoff_check)/lib) $(CHECK_HANDOFF_DIR)/$(1)/$(1)_$(corner).lib" \
+	    CHECK_NETLIST=$(CHECK_HANDOFF_DIR)/$(1)/$(1).v CHECK_WORK=$(handoff_check) \
+	    CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc CHECK_LAYOUT_SLACKS=$(handoff_check)/layout_$(2)_$(corner).txt \
 	    CHECK_RESULTS=$(handoff_results) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_boundary.tcl);)
+endef
+
+# the ECO'd top's abstract against the release top's, byte for byte
+# $(1) ECO level
+define check_abstract
+	release=$(CHECK_HANDOFF_DIR)/$(call release_name,$(1))/$(call release_name,$(1)).lef; \
+	eco=$(CHECK_HANDOFF_DIR)/$(1)/$(1).lef; \
+	if difference=$$(cmp $$release $$eco 2>&1); then \
+	    echo "PASS abstract $(1): $(1).lef equals $(call release_name,$(1)).lef, $$(wc -c < $$eco) bytes"; \
+	else \
+	    echo "FAIL abstract $(1): $(1).lef differs from $(call release_name,$(1)).lef ($$difference)"; \
+	fi >> $(handoff_results)
 endef
 
 # kit libraries
@@ -238,12 +252,9 @@ check-handoff: $(PLATFORM_STAMP)
 	mkdir -p $(handoff_check)
 	touch $(handoff_results)
 	$(check_kit_libs)
-	$(call check_level,fdeq_subfilter,fdeq_subfilter)
-	$(call check_level,fdeq_subfilter,fdeq_subfilter_1125)
-	$(call check_level,fdeq_slice,fdeq_slice)
-	$(call check_level,fdeq_slice,fdeq_slice_1125)
-	$(call check_model,fdeq_slice)
-	$(call check_model,fdeq_slice_1125)
+	$(foreach level,$(handoff_levels),$(foreach name,$(call grade_names,$(level)),$(call check_level,$(level),$(name))))
+	$(foreach level,$(top_levels),$(foreach name,$(call grade_names,$(level)),$(call check_model,$(level),$(name))))
+	$(foreach level,$(eco_levels),$(call check_abstract,$(level));)
 	cat $(handoff_results)
 	passed=$$(grep -c '^PASS' $(handoff_results) || true); failed=$$(grep -c '^FAIL' $(handoff_results) || true); \
 	if [ "$$failed" -gt 0 ] || [ "$$passed" -eq 0 ]; then \
