@@ -118,7 +118,7 @@ handoff: $(addprefix handoff-,$(handoff_levels))
 	cp $(sort $(foreach level,$(handoff_levels),$(call level_constraints,$(level)))) $(HANDOFF_DIR)/constraints/
 	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
-	flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --common $(common_constraints) \
+	flow/scripts/handoff_manifest.py write $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --common $(common_constraints) \
 	    $(foreach level,$(handoff_levels),--level $(level) $(call level_constraints,$(level))) \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
 	cat $(HANDOFF_DIR)/MANIFEST.txt
@@ -156,8 +156,8 @@ $(handoff_logs)/%.func.views.sdc: constraints/%.func.sdc
 # Every file of the hand-off is read in fresh sessions of the timer, with only the kit's cells beside it: the
 # netlists link, the parasitics cover every net, the constraints match every object, each level times at each
 # grade as that grade's sign-off run timed it, and each top's timing model agrees with its layout at every
-# interface under each grade's constraints. The ECO'd top's abstract must equal the release top's, since the ECO
-# changes no pin, outline or obstruction.
+# interface under each grade's constraints. The manifest's checksums must match the folder, and the ECO'd top's
+# abstract must equal the release top's, since the ECO changes no pin, outline or obstruction.
 # CHECK_HANDOFF_DIR names another hand-off folder, such as a damaged copy.
 CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -251,6 +251,8 @@ check-handoff: $(PLATFORM_STAMP)
 	rm -rf $(handoff_check)
 	mkdir -p $(handoff_check)
 	touch $(handoff_results)
+	$(call check_run,$(handoff_check)/manifest.log,\
+	    flow/scripts/handoff_manifest.py check $(CHECK_HANDOFF_DIR) --results $(handoff_results))
 	$(check_kit_libs)
 	$(foreach level,$(handoff_levels),$(foreach name,$(call grade_names,$(level)),$(call check_level,$(level),$(name))))
 	$(foreach level,$(top_levels),$(foreach name,$(call grade_names,$(level)),$(call check_model,$(level),$(name))))

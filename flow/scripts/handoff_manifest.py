@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -16,6 +17,21 @@ KINDS = [
     (r"\.sh$", "platform set-up script"),
     (r"\.tcl$", "layer RC for placement and global routing"),
 ]
+MANIFEST = "MANIFEST.txt"
+SHA256 = re.compile(r"[0-9a-f]{64}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def handoff_files(folder):
+    return sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
+                  if path.is_file() and str(path.relative_to(folder)) != MANIFEST)
 
 
 # Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
@@ -42,43 +58,33 @@ def describe(name):
     return corner, mode, kind
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--edited", required=True, type=pathlib.Path,
-                        help="folder of the libraries that scripts/clock_gate_libs.py made")
-    parser.add_argument("--common", nargs="*", default=[],
-                        help="constraint files that both grades read, as the project names them")
-    parser.add_argument("--level", required=True, nargs="+", action="append",
-                        help="a level's folder, then the constraint files that its sign-off names read")
-    parser.add_argument("--kit", required=True, nargs="+", action="append",
-                        help="corner tag, then the kit libraries that the views of that corner were made with")
-    arguments = parser.parse_args()
+def write(arguments):
     folder = arguments.folder
-
     kit = [(pathlib.Path(lib).name, group[0]) for group in arguments.kit for lib in group[1:]]
     kit_names = {name for name, corner in kit}
     readers = {group[0]: {f"constraints/{pathlib.PurePath(path).name}" for path in group[1:]}
                for group in arguments.level}
 
     # hand-off files
-    names = sorted(str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file())
-    names = [name for name in names if name != "MANIFEST.txt"]
+    names = handoff_files(folder)
     common = {str(pathlib.PurePath("constraints") / pathlib.PurePath(path).name) for path in arguments.common}
-    rows = [(name, level_of(name, readers), grade_of(name, common), *describe(name)) for name in names]
-    unknown = [row[0] for row in rows if row[-1] is None]
+    rows = [(sha256(folder / name), name, level_of(name, readers), grade_of(name, common), *describe(name))
+            for name in names]
+    unknown = [row[1] for row in rows if row[-1] is None]
     if unknown:
         sys.exit(f"handoff_manifest: not a hand-off file: {' '.join(unknown)}")
     copies = [name for name in names if pathlib.Path(name).name in kit_names]
     if copies:
         sys.exit(f"handoff_manifest: kit libraries in the hand-off: {' '.join(copies)}")
-    width = max(len(name) for name in names)
-    level_width = max(len(row[1]) for row in rows)
+    width = max(len(name) for name in names + [MANIFEST])
+    level_width = max(len(row[2]) for row in rows)
     lines = ["# written by make handoff (flow/scripts/handoff_manifest.py)",
-             f"{'file':<{width}}  {'level':<{level_width}}  {'grade':<10}  {'corner':<7}  {'mode':<5}  content"]
-    for name, level, grade, corner, mode, kind in rows:
-        lines.append(f"{name:<{width}}  {level:<{level_width}}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
-    lines.append(f"{'MANIFEST.txt':<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
+             "# sha256 of every file but this list, and no file of the folder is left out",
+             f"{'sha256':<64}  {'file':<{width}}  {'level':<{level_width}}  {'grade':<10}  {'corner':<7}  "
+             f"{'mode':<5}  content"]
+    for digest, name, level, grade, corner, mode, kind in rows:
+        lines.append(f"{digest}  {name:<{width}}  {level:<{level_width}}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
+    lines.append(f"{'-':<64}  {MANIFEST:<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
 
     # kit libraries
     edited = {path.name for path in arguments.edited.iterdir()}
@@ -94,7 +100,90 @@ def main():
     for name, corner in kit:
         use = "edited by scripts/clock_gate_libs.py" if name in edited else "as installed"
         lines.append(f"{name:<{width}}  {corner:<7}  {use}")
-    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    (folder / MANIFEST).write_text("\n".join(lines) + "\n")
+
+
+# The file list ends at the first blank line, where the kit libraries begin.
+def listed_files(manifest):
+    listed = {}
+    faults = []
+    for line in manifest.read_text().splitlines():
+        if not line.strip():
+            break
+        fields = line.split()
+        if line.startswith("#") or fields[0] == "sha256":
+            continue
+        if len(fields) < 2:
+            faults.append(line.strip())
+        elif fields[1] != MANIFEST:
+            if not SHA256.fullmatch(fields[0]) or fields[1] in listed:
+                faults.append(fields[1])
+            listed[fields[1]] = fields[0]
+    return listed, faults
+
+
+def named(names):
+    return f" ({' '.join(names[:5])}{' ...' if len(names) > 5 else ''})" if names else ""
+
+
+def check(arguments):
+    folder = arguments.folder
+    manifest = folder / MANIFEST
+    verdicts = []
+    listed = {}
+    try:
+        listed, faults = listed_files(manifest)
+        if faults:
+            verdicts.append(("FAIL", "checksums", f"{len(faults)} lines of {manifest} unreadable{named(faults)}"))
+        elif not listed:
+            verdicts.append(("FAIL", "checksums", f"no file listed in {manifest}"))
+    except OSError as error:
+        verdicts.append(("FAIL", "checksums", f"cannot read {manifest}: {error.strerror}"))
+    if not verdicts:
+        missing = [name for name in listed if not (folder / name).is_file()]
+        changed = [name for name in listed if name not in missing and sha256(folder / name) != listed[name]]
+        if missing or changed:
+            verdicts.append(("FAIL", "checksums", f"{len(listed)} files listed, {len(missing)} missing{named(missing)},"
+                                                  f" {len(changed)} with another sha256{named(changed)}"))
+        else:
+            verdicts.append(("PASS", "checksums", f"{len(listed)} files listed, every one present with its sha256"))
+
+    present = handoff_files(folder) if folder.is_dir() else []
+    unlisted = [name for name in present if name not in listed]
+    if not present:
+        verdicts.append(("FAIL", "unlisted", f"no file in {folder}"))
+    elif unlisted:
+        verdicts.append(("FAIL", "unlisted", f"{len(present)} files in the folder, {len(unlisted)} not listed{named(unlisted)}"))
+    else:
+        verdicts.append(("PASS", "unlisted", f"{len(present)} files in the folder, every one listed"))
+
+    lines = [f"{verdict} manifest {item}: {text}" for verdict, item, text in verdicts]
+    print("\n".join(lines))
+    with open(arguments.results, "a") as results:
+        results.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    writer = commands.add_parser("write", help="write FOLDER/MANIFEST.txt")
+    writer.add_argument("folder", type=pathlib.Path)
+    writer.add_argument("--edited", required=True, type=pathlib.Path,
+                        help="folder of the libraries that scripts/clock_gate_libs.py made")
+    writer.add_argument("--common", nargs="*", default=[],
+                        help="constraint files that both grades read, as the project names them")
+    writer.add_argument("--level", required=True, nargs="+", action="append",
+                        help="a level's folder, then the constraint files that its sign-off names read")
+    writer.add_argument("--kit", required=True, nargs="+", action="append",
+                        help="corner tag, then the kit libraries that the views of that corner were made with")
+    checker = commands.add_parser("check", help="FOLDER against the checksums of its MANIFEST.txt")
+    checker.add_argument("folder", type=pathlib.Path)
+    checker.add_argument("--results", required=True, type=pathlib.Path, help="file that the verdicts are added to")
+    arguments = parser.parse_args()
+    if arguments.command == "write":
+        write(arguments)
+    else:
+        check(arguments)
 
 
 if __name__ == "__main__":
