@@ -347,10 +347,17 @@ leave their results under ``build/fdeq_slice``.
 Hand-off
 --------
 
-``make handoff`` writes both signed-off levels to ``build/handoff`` as chip integration takes them, from the final
+``make handoff`` writes every signed-off level to ``build/handoff`` as chip integration takes them, from the final
 layouts, and ``make check-handoff`` reads them back and times each level at both grades against that grade's
 sign-off run. The folder is never committed. One set of physical views serves both grades, and only the
-constraints differ. Its ``MANIFEST.txt`` lists every file with its level, corner, mode and grade.
+constraints differ. Its ``MANIFEST.txt`` lists every file with its SHA-256, level, corner, mode and grade. The
+project's constraint files are listed under every level that reads them.
+
+The top after the ECO of release 1.2 is a level of its own, ``fdeq_slice_eco_sat``, written in the same way as the
+top from the final files of its flow variant (``results/asap7/fdeq_slice/eco_sat``). Its constraints are made from
+the top's constraint files, which its sign-off configurations read, and are named after its own sign-off names
+(``fdeq_slice_eco_sat`` at 1.0625 GHz and ``fdeq_slice_eco_sat_1125`` at 1.125 GHz). ``make handoff`` stops when
+its layout is older than the top's layout, from which it was made.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +431,13 @@ of the router's timer for each level, mode and corner, and prints one line for e
    * - ``timing``
      - the worst setup and hold slack are within 1 ps of sign-off's figures of the same mode and corner
    * - ``model``
-     - the top's own model in a wrapper and the top's layout give the same worst setup and hold slack, within
+     - each top's own model in a wrapper and its layout give the same worst setup and hold slack, within
        2 ps, at each interface (spectrum in and out, error in, APB in and out)
+   * - ``abstract``
+     - the ECO'd top's LEF equals the top's byte for byte, because the ECO changes no pin, outline or obstruction
+   * - ``manifest``
+     - every file that the manifest lists is present with its SHA-256, and the folder holds no file that it
+       does not list
 
 A model has no clock pin inside, so for the last item each reference register of the constraints is replaced
 by its clock arrival in the layout, and both the model and the layout are timed with that file. The layout under
@@ -457,4 +469,5 @@ a file that it cannot read. ``CHECK_HANDOFF_DIR`` points it at another hand-off 
      - 9.162 (9.124)
 
 Sign-off times in OpenROAD and the check in the router's timer, which accounts for the differences of up to
-0.33 ps. On the same layouts in run r10, ``make handoff`` took 130 s and ``make check-handoff`` 12 s.
+0.33 ps. On the same layouts in run r10, ``make handoff`` took 130 s and ``make check-handoff`` 12 s. With the
+ECO'd top as a third level, on release 1.2's layouts, they took 710 s and 64 s, and the check passed 172 items.

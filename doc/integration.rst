@@ -718,14 +718,22 @@ The transform block must meet:
 Hand-off set
 ------------
 
-``make handoff`` writes the hand-off set into ``build/handoff/`` from the signed-off layouts of both levels, and
-``make check-handoff`` reads it back in fresh sessions of the timer. The check links the netlists, checks that every
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the signed-off layouts of both levels and of
+the slice after the ECO of release 1.2 (``STATUS.OUT_SAT``), and ``make check-handoff`` reads it back in fresh
+sessions of the timer. The check links the netlists, checks that every
 net is annotated and every constraint matches its objects, times both levels in both modes at every corner and at both grades within 1 ps of that grade's sign-off, and
 compares the slice's timing model with its layout at every interface under each grade's constraints within 2 ps. The set
 holds the slice, and the partition as the slice was built and signed off with it, so that the chip can also time
 the slice flat. It holds no file of the kit. One set of physical views, netlists, parasitics and timing models
 serves both grades, and only the constraints come once for each grade. The manifest names every file of the set
-with its level, grade, corner, mode and content, and every kit library that the views and constraints were made with, by file name and corner.
+with its SHA-256, level, grade, corner, mode and content, and every kit library that the views and constraints were made with, by file name and corner.
+``make check-handoff`` fails when a listed file is missing or has another SHA-256, or when the set holds a file
+that the manifest does not list.
+
+The slice after the ECO is a level of its own, ``fdeq_slice_eco_sat``, with the same kinds of files as the slice.
+It keeps the module name ``fdeq_slice``, its ports and its constraints, and its abstract equals the slice's, which
+the check confirms. Its constraints are named after its sign-off names, ``fdeq_slice_eco_sat`` and
+``fdeq_slice_eco_sat_1125`` (``fdeq_slice_eco_sat.func.slow.sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +762,7 @@ with its level, grade, corner, mode and content, and every kit library that the 
      - ``flow/setup_platform.sh``, which builds the restricted platform from the installed kit, and
        ``flow/asap7_rc.tcl``, the layer values for estimation
    * - Manifest
-     - every file of the set and every kit library used
+     - every file of the set with its SHA-256, and every kit library used
 
 Kit libraries
 ~~~~~~~~~~~~~

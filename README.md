@@ -128,7 +128,7 @@ that names them lives in `tools/`.
 | `start-fdeq_slice`, `eco-fdeq_slice` | the final top kept as an ECO's start; an ECO from a patch under `eco/` (Implementation flow, ECO of the top) |
 | `signoff` | both levels to GDS, their whole sign-off runs at both grades with the release bars, and the own checks |
 | `release` | `signoff`, then `power-corners`, `handoff` and `check-handoff`, for a clean checkout |
-| `handoff`, `check-handoff` | the hand-off views of both levels in `build/handoff`, and their check |
+| `handoff`, `check-handoff` | the hand-off views of both levels and of the ECO'd top in `build/handoff`, and their check |
 | `power-corners` | sign-off's power and IR checks again at SS and FF of both grades, and both levels' drops added |
 | `ci` | the test command |
 | `check-floorplan-*`, `check-setup-*`, `check-clock-cells-*`, `check-slvt-*` | floorplan, constraint, clock-cell and SLVT checks |
