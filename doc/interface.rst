@@ -164,6 +164,11 @@ LSBs and saturated to -2047 to +2047 (the filter tap). Each complex product is e
 products of an output are added, rounded by 9 LSBs and saturated to -512 to +511. Rounding here and at the history
 means round half up: add half an LSB of the result, then shift right arithmetically.
 
+From release 1.3, the sticky bit ``OUT_SAT`` records that the output was clamped. It is set at the edge from which
+an output word is driven with ``spec_out_valid`` high, when any of its eight parts was clamped, that is, when its
+rounded value lay outside -512 to +511. A part that rounds to exactly -512 or +511 is not clamped, and an output
+cycle with ``spec_out_valid`` low never sets the bit.
+
 Error port
 ----------
 
@@ -238,7 +243,7 @@ Each sub-filter has two banks of 512 taps. At any time one bank is active, read 
 idle, written by the update or by software. Where this section speaks of the banks, the four sub-filters act
 together.
 
-The core keeps three flags, readable in ``STATUS``:
+The core keeps four flags, readable in ``STATUS``:
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +260,10 @@ The core keeps three flags, readable in ``STATUS``:
    * - ``CORE_RESET``
      - 1
      - Sticky: a core reset has taken place since software last cleared the bit.
+   * - ``OUT_SAT``
+     - 0
+     - Sticky: an output word has been clamped since software last cleared the bit (from release 1.3, see
+       `Filter`_).
 
 A block is in progress from the edge that samples its word 0 until the edge that writes its last word into the
 banks, 7 edges after the edge that samples its last word. This holds for every mode and for interrupted blocks.
@@ -400,6 +409,12 @@ reads 0 and has no effect.
      - R, W1C
      - 1, 0, 0
      - Sticky: a core reset; an interrupted spectrum block or a stray word; a misaligned error word.
+   * -
+     -
+     - 11 ``OUT_SAT``
+     - R, W1C
+     - 0
+     - Sticky: a clamped output word (from release 1.3).
    * - 0x000C
      - ``STEP``
      - 3:0 ``STEP_XX``, 7:4 ``STEP_XY``, 11:8 ``STEP_YX``, 15:12 ``STEP_YY``
