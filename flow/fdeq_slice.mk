@@ -156,7 +156,7 @@ eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_gds)
 	CORNER_NAME=$(corner) CORNER_LIBS="$(call top_corner_libs,$(corner))" RESULTS_DIR=$(top_results) \
 	FLOW_SDC_FILE=$(top_sdc) ECO_CELLS=$(eco_root)/eco_cells_added.txt \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_paths.tcl > $(eco_root)/eco_paths_$(corner).rpt;)
-	grep -A1 '^worst slack' $(eco_root)/eco_paths_slow.rpt $(eco_root)/eco_paths_fast.rpt
+	grep -m1 'slack (' $(eco_root)/eco_paths_slow.rpt $(eco_root)/eco_paths_fast.rpt
 	cat $(eco_root)/eco_figures.txt
 
 # floorplan check

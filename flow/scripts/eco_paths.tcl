@@ -26,4 +26,3 @@ if {[llength $pins] == 0} {
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 report_checks -path_delay $delay -through $pins -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1
-report_worst_slack -$delay -digits 1
