@@ -316,9 +316,9 @@ scripted. Rows E1 to E7 hold what that reading found.
        every group, a read after the clear gives 1 under either precedence, so no bench run tells the rule from
        its mutant.
      - minor
-     - An assertion in the patched RTL (``out_sat_set_wins``) holds the bit set after every edge with a clamp,
-       and the bench's run with a clamp in every group clears the bit while clamps arrive.
-     - bench run ``out_sat`` on the patched RTL; mutants at ``fdeq_slice_eco_sat``
+     - The bench's run ``out_sat`` finds the core edge that serves a ``STATUS`` access, then clears the bit with
+       the last clamp one edge before, at and one edge after it (test plan, Release 1.3).
+     - bench run ``out_sat`` on the patched RTL, which fails on the mutant in which the clear wins
 
 The budgets that the reading recomputed and found to hold: the set path at SS takes about 550 ps with 5% OCV in
 its worst arrangement, against 860 ps at 888 ps and 913 ps at 941 ps, and the read-data and clear paths take

@@ -81,6 +81,47 @@ register accesses met a core reset, with and without ``apb_pslverr`` (``INFO`` l
 Stimulus is generated in the testbench from ``+seed`` by its own generator, so runs repeat across simulators and
 from any start state. No input files are needed.
 
+Release 1.3 (OUT_SAT)
+---------------------
+
+``eco/out_sat.patch`` changes the RTL, this testbench and the model together, and the ECO's sign-off names read the
+patched copy. The model sets ``OUT_SAT`` for every output group of which a word was clamped before rounding to 10
+bits, and clears it on a W1C write of bit 11 that the core serves at an edge without a clamp. A clear that races a
+clamp leaves the bit unknown until a later clamp or a clean clear settles it. Where a tap is unknown, a clamp may
+come from it, so bit 11 then goes unchecked until the next settled state: about 2,600 to 3,400 output groups of
+each ``dual_reset`` run. Every ``STATUS`` read is compared with the model in every bit, and each read carries the
+bits that the model did not know at its edge, which is slightly looser than the earlier check of bits 8 to 10.
+
+The new run ``out_sat`` holds the same-edge rule (a clamp wins over a clear) with its sweep. A stream that clamps in
+every group cannot show it, because the next group sets the bit again before any read. The sweep rests on one
+property that the Interface does not state: a ``STATUS`` read and a ``STATUS`` write whose setup phases start in the
+same ``pclk`` phase are served at the same core edge. The sweep sees the set edge only relative to that service
+edge, so a bit set one edge late would pass. The other runs never clear ``OUT_SAT`` (their clears write 0x700), so
+for them bit 11 is only checked to stay set and to clear with a core reset.
+
+Each fault below was put into a copy of the patched RTL in turn, and ``out_sat`` failed on every one. The eleven
+earlier runs pass with the fault "clear wins over a clamp at the same edge".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Output of ``out_sat``
+   * - set term removed
+     - ``read 0008: err 0 data 00000003, allowed {err 0 data 00000803}``
+   * - a clear wins over a clamp at the same edge
+     - ``OUT_SAT clear after a clear at the edge of a clamp``
+   * - clamp not gated by the group's valid
+     - read ``00000803``, expected ``00000003``
+   * - +511 and -512 counted as clamped
+     - read ``00000803``, expected ``00000003``
+   * - output word 7 left out of the OR
+     - read ``00000003``, expected ``00000803``
+   * - no core reset of the bit
+     - read ``00000901`` after the core reset, expected ``00000101``
+   * - clear taken from write bit 10
+     - read ``00000803``, expected ``00000003``
+
 Runs
 ----
 
@@ -167,6 +208,16 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
        the model, and a read's data with what the model allows. Prints a ``VIOLATION`` line for each breach and a
        summary per access kind and setup cycle.
      - Core reset alone, Register access
+
+   * - ``out_sat``
+     - In the patched bench of release 1.3 only. Single groups with one word clamped, each of the eight words
+       (real and imaginary of both bins of both polarizations) positive and negative, and parts that round to
+       exactly +511 and -512, which are not clamped. ``OUT_SAT`` read set, cleared by W1C and read clear, a
+       stream that never clamps with the bit staying clear, and a core reset clearing it. A sweep that clears the
+       bit with the last clamp one core edge before, at and one edge after the edge that serves the write. Trials
+       stand a whole number of both clock periods apart (9.41 us at 941 ps), so every access is served at the same
+       offset from its setup edge; reads find that edge first. Every ``STATUS`` read is compared with the model.
+     - ``OUT_SAT``, Filter (release 1.3)
 
 Runs in the design description
 ------------------------------
