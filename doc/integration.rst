@@ -45,6 +45,25 @@ give ``clk`` and in the bounds of the paths that cross between the clocks or sta
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's slice with one register bit added by an ECO of its routed top: ``STATUS`` bit 11
+``OUT_SAT`` (interface document, Registers). The partitions are release 1.2's, unchanged, and both grades are
+signed off as before, under the sign-off names ``fdeq_slice_eco_sat`` (1.0625 GHz) and ``fdeq_slice_eco_sat_1125``
+(1.125 GHz), with the constraints of ``fdeq_slice`` and ``fdeq_slice_1125``. For integration it changes the
+following against release 1.2:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid. The abstract of the slice is
+  release 1.2's, byte for byte, so a chip placed and wired for release 1.2 takes release 1.3 in the same spot.
+* The slice's GDS, netlist, parasitics and timing models changed, because the ECO added 77 cells and removed 9 at
+  the hub, without moving any other cell, and routed 236 nets again (run r19). The partition's files did not
+  change. The hand-off holds the slice after the ECO as the level ``fdeq_slice_eco_sat``.
+* Chain 8 holds 806 flip-flops, the new one included, and no longer inverts (`Scan`_), so scan patterns of release
+  1.2 for chain 8 must be made again. The functional ports keep every cycle.
+* Timing, power and static drop of the slice moved by less than the figures' last digit or two (run r19): setup
+  at SS +73.8 ps at 1.0625 GHz and +20.8 ps at 1.125 GHz, hold +9.5 ps, power at TT 95.22 and 99.05 mW.
+
 Release 1.2
 -----------
 
@@ -487,8 +506,8 @@ clock gate.
    * - 8
      - the top's ``clk`` flip-flops
      - ``clk``
-     - 805
-     - inverted
+     - 805; 806 after the ECO of release 1.3
+     - inverted; true after the ECO
    * - 9
      - the top's ``pclk`` flip-flops
      - ``pclk``
@@ -496,7 +515,9 @@ clock gate.
      - true
 
 The lengths were found by ``make check-scan``, which shifts every chain of the netlists of run r18, and add up to
-the 5,915 flip-flops of the slice, so every flip-flop is on a chain. The stream inverts
+the 5,915 flip-flops of the slice, so every flip-flop is on a chain. After the ECO of release 1.3, ``make
+eco-checks`` finds chain 8 at 806 flip-flops and every one of the slice's 5,916 on a chain (run r19). The new
+flip-flop ``u_ctrl.hub_out_sat_q`` stands just ahead of ``hub_response_rdata_q[13]`` in the chain. The stream inverts
 once per flip-flop, so a chain of odd length inverts. The longest chain takes 805 shift cycles, 8.05 us at 10 ns.
 Outside ``shift`` each ``scan_out`` shows the last flip-flop of its chain, which has no defined value after reset.
 
