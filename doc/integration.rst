@@ -620,6 +620,10 @@ with qualified errors, 3,072 cycles from the first idle-bank write of the first 
 Of these, one partition takes 16.14, 17.00 and 18.83 mW at 1.0625 GHz and 16.79, 17.71 and 19.65 mW at 1.125 GHz.
 At SS each top run counts the partition's SS run, and at FF its FF run.
 
+The slice after the ECO of release 1.3 takes 90.77, 95.22 and 103.97 mW at SS, TT and FF at 1.0625 GHz, and 94.30,
+99.05 and 108.34 mW at 1.125 GHz (run r19), 0.02 to 0.04 mW more than release 1.2's. Its static drop equals release
+1.2's at every corner, grade and rail to the third decimal (run r19), so the IR tables below hold for it too.
+
 At TT and 1.0625 GHz the partition's own cells take 5.99 mW and its two tap banks 11.01 mW, and the top's own cells
 take 5.19 mW with its four history banks at 21.99 mW. At 1.125 GHz these are 6.36, 11.36, 5.50 and 22.68 mW. Each of
 the 12 memories counts about 5.5 mW at 1.0625 GHz and 5.7 mW at 1.125 GHz: its Liberty view, which is typical only,
