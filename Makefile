@@ -12,16 +12,12 @@ ci: tools-present ci-signoff ci-layout
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_CHECKS_1125 = lock,design,bench
 
-# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz. The ECO's levels read a
-# patched copy of the RTL, bench and model, which make applies first.
+# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz.
 ci-signoff:
 	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_1125)
 	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_1125)
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/fdeq_slice_eco_sat.toml --only $(CI_CHECKS)
-	signoff run signoff/fdeq_slice_eco_sat_1125.toml --only $(CI_CHECKS_1125)
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -40,8 +36,8 @@ ci-layout:
 # takes its power from the partition's run of that grade.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice signoff-eco own-checks
-signoff: signoff-fdeq_subfilter signoff-fdeq_slice signoff-eco own-checks
+.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
+signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
@@ -57,30 +53,13 @@ signoff-fdeq_slice:
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done
 
-# The ECO starts from the release's top that signoff-fdeq_slice has just rebuilt and signed off, and its
-# layout is signed off at both grades under its own names.
-signoff-eco:
-	$(MAKE) --no-print-directory eco-fdeq_slice
-	for name in $(eco_names); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
-	done
-
 # Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
 # share, scan, reset and layer RC belong to the one layout of each level, and the latency is counted in
 # cycles of the RTL, whatever the period.
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
-	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum eco-checks
-
-# The ECO'd top's scan chains, clock cells and SLVT share, and the reset and latency checks on the patched RTL,
-# each in a folder of its own. Its flat timing and summed IR drop run with the other levels'.
-.PHONY: eco-checks
-eco-checks:
-	$(MAKE) --no-print-directory -k check-scan-fdeq_slice check-reset-rtl check-latency \
-	    CHECKS_DIR=$(BUILD)/checks/$(ECO_NAME) SCAN_TOP_NETLIST=$(eco_results)/6_final.v \
-	    RESET_RTL=$(eco_source)/rtl LATENCY_RTL=$(eco_source)/rtl
-	$(MAKE) --no-print-directory -k check-clock-cells-fdeq_slice check-slvt-fdeq_slice FLOW_VARIANT=$(ECO_NAME)
+	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
@@ -102,8 +81,8 @@ release:
 POWER_CORNERS = SS FF
 power_run = $(BUILD)/power/$(1).$(2)
 
-# the tops of one grade, the release's and the ECO's, each of which counts that grade's partition
-tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1)) $(patsubst fdeq_subfilter%,fdeq_slice_$(ECO_NAME)%,$(1))
+# the top of one grade, which counts that grade's partition
+tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1))
 power_tops = $(foreach partition,$(call grade_names,fdeq_subfilter),$(call tops_of,$(partition)))
 
 # $(1) partition, $(2) corner
@@ -134,9 +113,6 @@ pictures:
 	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
 	PICTURE_DEF=$(call results_dir,fdeq_slice)/6_final.def PICTURE_RESOLUTION=0.4 \
 	PICTURE_PNG=runs/fdeq_slice.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
-	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
-	PICTURE_DEF=$(eco_results)/6_final.def PICTURE_RESOLUTION=0.4 \
-	PICTURE_PNG=runs/fdeq_slice_$(ECO_NAME).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
 
 # the top's clock cells and SLVT share, by the partition's scripts
 .PHONY: check-clock-cells-fdeq_slice check-slvt-fdeq_slice
@@ -150,7 +126,7 @@ check-slvt-fdeq_slice:
 	CHECK_ODB=$(call latest_odb,fdeq_slice) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
 
 # static IR drop of both levels added for each rail, at each grade, against the 2% of the requirements
-IR_SUM_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
+IR_SUM_NAMES = $(call grade_names,fdeq_slice)
 
 .PHONY: check-ir-sum $(addprefix check-ir-sum-,$(IR_SUM_NAMES))
 check-ir-sum: $(addprefix check-ir-sum-,$(IR_SUM_NAMES))

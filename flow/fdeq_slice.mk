@@ -102,7 +102,7 @@ $(partition_results)/6_final.gds:
 # copy of rtl/, tb/ and model/. The ECO compares the copy's RTL with the release's, point by point, maps only
 # the cones of the changed registers and outputs, and patches them into the routed top as a flow variant of its
 # own. The release's synthesized netlist gets the same patch, as the reference of the layout's proof.
-ECO_PATCH ?= eco/out_sat.patch
+ECO_PATCH ?=
 eco_root = $(BUILD)/fdeq_slice_$(ECO_NAME)
 eco_source = $(eco_root)/source
 eco_cones = $(eco_root)/cones
@@ -114,6 +114,7 @@ fdeq_slice_own_SOURCES = $(filter-out rtl/fdeq_subfilter.sv,$(fdeq_slice_SOURCES
 
 .PHONY: eco-source eco-fdeq_slice eco-layout-fdeq_slice
 eco-source:
+	test -n "$(ECO_PATCH)" || { echo "name the change's patch under eco/ in ECO_PATCH" >&2; exit 1; }
 	rm -rf $(eco_source)
 	mkdir -p $(eco_source)
 	cp -r rtl tb model $(eco_source)/
@@ -172,7 +173,7 @@ check-floorplan-fdeq_slice:
 flat_dir = $(BUILD)/flat
 flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FLAT_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
+FLAT_NAMES = $(call grade_names,fdeq_slice)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_NAMES))

@@ -12,9 +12,10 @@ handoff_corners = slow typical fast
 handoff_modes = func shift
 
 # levels
-# The ECO'd top is a level of its own, next to the release's top, with its layout in its own flow variant. It
-# keeps the top's module, ports and constraints, and its sign-off names add the ECO's name to the top's.
-eco_levels = fdeq_slice_$(ECO_NAME)
+# An ECO'd top, made when ECO_PATCH names a change, is a level of its own, next to the release's top, with its
+# layout in its own flow variant. It keeps the top's module, ports and constraints, and its sign-off names add
+# the ECO's name to the top's.
+eco_levels = $(if $(ECO_PATCH),fdeq_slice_$(ECO_NAME))
 top_levels = fdeq_slice $(eco_levels)
 handoff_levels = fdeq_subfilter $(top_levels)
 release_name = $(subst _$(ECO_NAME),,$(1))

@@ -52,6 +52,12 @@ package fdeq_model_pkg;
     return saturate(round_half_up(sum, 9), -512, 511);
   endfunction
 
+  function automatic bit output_clamped(int sum);
+    int rounded;
+    rounded = round_half_up(sum, 9);
+    return rounded < -512 || rounded > 511;
+  endfunction
+
   function automatic int delta_part(int gradient, int step);
     int magnitude;
     if (step >= 15)
@@ -107,6 +113,7 @@ package fdeq_model_pkg;
     bit core_reset;
     bit spec_frame;
     bit err_frame;
+    bit out_sat;
     logic [15:0] step;
     bit commit_pending;
 
@@ -136,6 +143,7 @@ package fdeq_model_pkg;
     bit swapped;
     bit spec_frame_event;
     bit err_frame_event;
+    bit out_sat_event;
 
     function new();
       active = 0;
@@ -161,6 +169,7 @@ package fdeq_model_pkg;
       core_reset = 1;
       spec_frame = 0;
       err_frame = 0;
+      out_sat = 0;
       step = STEP_RESET;
       step_other = STEP_RESET;
       step_settled = 1;
@@ -197,6 +206,7 @@ package fdeq_model_pkg;
       value[8] = core_reset;
       value[9] = spec_frame;
       value[10] = err_frame;
+      value[11] = out_sat;
       return value;
     endfunction
 
@@ -222,6 +232,8 @@ package fdeq_model_pkg;
         spec_frame = value[9];
       if (status_unknown[10])
         err_frame = value[10];
+      if (status_unknown[11])
+        out_sat = value[11];
       status_unknown = 0;
     endfunction
 
@@ -294,11 +306,15 @@ package fdeq_model_pkg;
       return block;
     endfunction
 
-    // filter one word; also stores its history
+    // filter one word; also stores its history. clamped tells whether a known output part was clamped, and
+    // clamp_unknown whether, failing that, a part that depends on an unknown tap may have been.
     function void filter_word(fdeq_block block, int word, const ref int sample_re[4], const ref int sample_im[4],
-                              ref int out_re[4], ref int out_im[4], ref bit out_known[4]);
+                              ref int out_re[4], ref int out_im[4], ref bit out_known[4], output bit clamped,
+                              output bit clamp_unknown);
       int hist_bank;
       hist_bank = block.index % 4;
+      clamped = 0;
+      clamp_unknown = 0;
       for (int lane = 0; lane < 2; lane++) begin
         int bin;
         bin = 2 * word + lane;
@@ -331,9 +347,28 @@ package fdeq_model_pkg;
           out_re[2 * p + lane] = output_part(int'(sum_re));
           out_im[2 * p + lane] = output_part(int'(sum_im));
           out_known[2 * p + lane] = known;
+          if (!known)
+            clamp_unknown = 1;
+          else if (output_clamped(int'(sum_re)) || output_clamped(int'(sum_im)))
+            clamped = 1;
         end
       end
+      if (clamped)
+        clamp_unknown = 0;
       block.words = word + 1;
+    endfunction
+
+    // a valid group of output words taken by the east register
+    function void output_group(bit clamped, bit clamp_unknown);
+      if (clamped) begin
+        out_sat = 1;
+        status_unknown[11] = 0;
+        out_sat_event = 1;
+      end else if (clamp_unknown) begin
+        if (!out_sat)
+          status_unknown[11] = 1;
+        out_sat_event = 1;
+      end
     endfunction
 
     // update write of one word, from the error at its slot
@@ -520,7 +555,7 @@ package fdeq_model_pkg;
           step_settled = !met;
         end
         ACC_STATUS_WRITE: begin
-          for (int b = 8; b <= 10; b++)
+          for (int b = 8; b <= 11; b++)
             if (access_wdata[b]) begin
               if (raced[b] || b == 8 && met)
                 status_unknown[b] = 1;
@@ -529,7 +564,8 @@ package fdeq_model_pkg;
                 case (b)
                   8: core_reset = 0;
                   9: spec_frame = 0;
-                  default: err_frame = 0;
+                  10: err_frame = 0;
+                  default: out_sat = 0;
                 endcase
               end
             end

@@ -14,7 +14,10 @@ module fdeq_combiner (
 
   output logic spec_out_valid,
   output logic spec_out_first,
-  output logic [79:0] spec_out_data
+  output logic [79:0] spec_out_data,
+
+  // a word of the group that the east register takes at this edge is clamped
+  output logic out_clamp
 );
 
   logic [8:2] hub_frame_valid_q;
@@ -27,9 +30,15 @@ module fdeq_combiner (
   logic [7:0][23:0] sum;
   logic [79:0] rounded;
   logic east_valid;
+  logic [7:0] clamped;
 
   // the half LSB is added with the sum, so the east stage only saturates
   localparam logic [23:0] ROUND_HALF = 24'd256;
+
+  // the rounded value lies outside -512 to 511
+  function automatic logic outside_output(input logic [14:0] value);
+    return value[13:9] != {5{value[14]}};
+  endfunction
 
   function automatic logic [9:0] saturate_output(input logic [14:0] value);
     if (!value[14] && value[13:9] != 5'b00000)
@@ -66,6 +75,7 @@ module fdeq_combiner (
   // east edge register, edge 9, saturated to 10 bits
   for (genvar part = 0; part < 8; part++) begin : g_round
     assign rounded[10*part +: 10] = saturate_output(hub_sum_q[part]);
+    assign clamped[part] = outside_output(hub_sum_q[part]);
   end
 
   always_ff @(posedge clk) begin
@@ -88,5 +98,8 @@ module fdeq_combiner (
   assign spec_out_valid = east_valid_q;
   assign spec_out_first = east_first_q;
   assign spec_out_data = east_data_q;
+
+  // the eight clamp conditions, ORed beside the east registers, for STATUS.OUT_SAT
+  assign out_clamp = east_valid & (|clamped);
 
 endmodule

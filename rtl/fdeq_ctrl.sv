@@ -28,6 +28,9 @@ module fdeq_ctrl
 
   input  logic frame_error,
 
+  // the combiner clamped a word of the group that its east register takes
+  input  logic out_clamp,
+
   // CTRL.FREEZE from the APB clock
   input  logic freeze,
 
@@ -82,6 +85,7 @@ module fdeq_ctrl
   logic hub_core_reset_q;
   logic hub_spec_frame_q;
   logic hub_err_frame_q;
+  logic hub_out_sat_q;
 
   logic block_start;
   logic block_next;
@@ -105,7 +109,7 @@ module fdeq_ctrl
 
   logic [31:0] status;
   logic commit_request;
-  logic [2:0] status_clear;
+  logic [3:0] status_clear;
   logic [15:0] step;
 
   fdeq_sync #(
@@ -258,10 +262,12 @@ module fdeq_ctrl
       hub_core_reset_q <= 1'b1;
       hub_spec_frame_q <= 1'b0;
       hub_err_frame_q <= 1'b0;
+      hub_out_sat_q <= 1'b0;
     end else begin
       hub_core_reset_q <= hub_core_reset_q & ~status_clear[0];
       hub_spec_frame_q <= (hub_spec_frame_q & ~status_clear[1]) | block_stray | block_interrupt;
       hub_err_frame_q <= (hub_err_frame_q & ~status_clear[2]) | frame_error;
+      hub_out_sat_q <= (hub_out_sat_q & ~status_clear[3]) | out_clamp;
     end
   end
 
@@ -272,6 +278,7 @@ module fdeq_ctrl
     status[STATUS_CORE_RESET] = hub_core_reset_q;
     status[STATUS_SPEC_FRAME] = hub_spec_frame_q;
     status[STATUS_ERR_FRAME] = hub_err_frame_q;
+    status[STATUS_OUT_SAT] = hub_out_sat_q;
   end
 
   // an access is refused at the edge where an UPDATE block starts, because that start clears FROZEN.

@@ -21,6 +21,7 @@ package fdeq_reg_pkg;
   localparam int STATUS_CORE_RESET = 8;
   localparam int STATUS_SPEC_FRAME = 9;
   localparam int STATUS_ERR_FRAME = 10;
+  localparam int STATUS_OUT_SAT = 11;
 
   localparam logic [15:0] STEP_RESET = 16'hffff;
 

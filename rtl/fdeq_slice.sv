@@ -52,6 +52,7 @@ module fdeq_slice (
   logic [63:0] hist_data;
 
   logic frame_error;
+  logic out_clamp;
   logic grad_qual;
   logic [27:0] grad_err_x;
   logic [27:0] grad_err_y;
@@ -155,6 +156,7 @@ module fdeq_slice (
     .hist_write(hist_write),
     .hist_read(hist_read),
     .frame_error(frame_error),
+    .out_clamp(out_clamp),
     .freeze(freeze),
     .request(request),
     .request_write(request_write),
@@ -315,7 +317,8 @@ module fdeq_slice (
     .prod_yy(prod_yy),
     .spec_out_valid(spec_out_valid),
     .spec_out_first(spec_out_first),
-    .spec_out_data(spec_out_data)
+    .spec_out_data(spec_out_data),
+    .out_clamp(out_clamp)
   );
 
 endmodule
