@@ -325,3 +325,76 @@ its worst arrangement, against 860 ps at 888 ps and 913 ps at 941 ps, and the re
 about 335 and 300 ps. Hold has only the sticky loop and the scan input as short paths. About 85 mapped cells
 with up to 20 repeaters fit the 136, and SLVT stays under 9% of the top. Power rises by under 0.05 mW, so the
 drop stays about 0.72% at SS against the top's 1.0% share. Die, ports, block rate and latency do not change.
+
+Review of the spare cells and release 1.4
+-----------------------------------------
+
+The plan's section on spare cells and the re-layout of release 1.4 was read against the requirements, the whole plan
+and release 1.3's measured figures, hunting faults at limits, errors and mode changes and against the budgets. Row P0
+comes from a reading of release 1.2's layout. Each row was checked against the plan and the project's scripts and
+figures, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P0
+     - The plan put the partitions' clock pins within about 20 um of the hub. They stand on the spine's edges at
+       the partitions' inner corners, and half of the 50.22 um spine is 25.1 um, so release 1.2 measured 26 um.
+     - minor
+     - The plan gives about 26 um, at the inner corners.
+     - the top's floorplan check, whose clock-pin item bounds the distance
+   * - P1
+     - A re-layout with 1.3's pin scripts fixes only ``clk``. The pin placer orders and places the other pins
+       within their spans after a first placement, which the spares change; release 1.2's re-layout moved every
+       pin but ``clk`` in that way. None of the four configurations would catch it.
+     - serious
+     - The floorplan places every pin at its layer, position and size in 1.3's abstract. Both abstracts are
+       committed as interface views, and sign-off compares each level's new abstract with its view.
+     - sign-off's ``rebuilt`` at all four levels in the release run (run r20)
+   * - P2
+     - About 8 groups at the top leave logic beyond 25 um. A hold buffer in the west bank gap at (30.2, 60) is
+       39.4 um from a group at the ingress, the error fence stands 47 um above the spine's rows and the APB port
+       buffers 51 um below them.
+     - serious
+     - About 8 groups in the hub region, one in each bank gap, one or two at each end of the spine, one by the
+       error registers and one by the APB registers.
+     - the spare check's distance item at both levels, seen to fail with a group removed
+   * - P3
+     - The top's pool is smaller than the fixes that it has needed. ``OUT_SAT`` took 75 cells and a flop and
+       release 1.1's register-access change 280 cells and 4 flops, both at the hub and the control side, while 8
+       groups leave about 40 gates within 25 um of the hub.
+     - serious
+     - About 10 groups within 25 um of ``u_ctrl`` and the combiner's hub registers, about 20 at the top (4% of its
+       standard-cell area). A larger change goes back to the placement ECO.
+     - the spare check's count of gates and flops within 25 um of ``u_ctrl``; release 1.5's ECO
+   * - P4
+     - A refit does not give half of the 10% bar. The fit rounds each value up to 0.005 fF/um (up to +4.3% on M6
+       and +2.6% on M2), and M2 moved from +1.4% on the layout that it was fitted to (run r06) to +8.9% on the
+       888 ps layout (run r18) with the same values.
+     - serious
+     - Fit at 0.001 fF/um, judge on the rebuilt, signed-off partition, and fit and rebuild once more on a miss.
+     - ``make check-rc`` on the release run's partition (run r20)
+   * - P5
+     - The partition's stitch script chains every SDFH and the top's chain 8 takes every flop on ``clk``, so the
+       spare flops would be stitched in. Left out by hand, the floorplan check's scan-swap and chain items would
+       fail.
+     - minor
+     - Both stitch scripts and the scan check leave out ``spare_*``.
+     - the scan check (every other flop on a chain) and the shift simulation through every chain
+   * - P6
+     - The group by the APB registers has ``clk`` flops, but the logic there runs on ``pclk``, so using one would
+       move its clock pin.
+     - minor
+     - That group's spare flops are on ``pclk``.
+     - the spare check's list of each spare flop's clock
+   * - P7
+     - A manifest cannot hold its own SHA-256.
+     - minor
+     - The manifest's checksum stands in a small file beside it, which the hand-off check reads.
+     - ``make check-handoff``, which fails on a one-bit change of the manifest

@@ -840,3 +840,104 @@ path, near their fan-in, so no new net crosses the die.
 The new flop takes the clock leaf of a register on the ungated ``clk`` tree in ``fdeq_ctrl``, not a gated clock,
 so that a clamp is seen while the register bus is idle. Chain 8 gains one flop and, since every SDFH stage
 inverts, no longer inverts as a whole. The functional ports keep every cycle.
+
+Since release 1.4 the change is part of ``rtl/``, ``tb/`` and ``model/``, and both levels are laid out anew from
+that RTL (Spare cells and release 1.4). The ECO's scripts stay for a later change.
+
+Spare cells and release 1.4
+---------------------------
+
+Release 1.4 adds spare cells to both levels, so that a fix found late can be made in the metal and via masks alone,
+and lays both levels out anew. Its function is release 1.3's, with the output saturation flag in the RTL. The levels,
+clocks, modes, port budgets, outlines, macros and their places and the grid design are release 1.3's.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares stand in groups of 13 RVT cells, about 1.8 um2 each. NAND2 with INV alone can map any logic, and the other
+kinds make a fix smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - spare register, a sink of the clock tree
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any logic
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     - smaller muxes, compares and parity
+   * - ``BUFx2``
+     - 1
+     - a repeater or a delay on a hold path
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+Every spare input is tied low through its group's tie cell and every output is left open, so a spare never switches.
+The spare flops' clock pins are sinks of the clock of the logic around them: ``clk``, except in the group by the APB
+registers, whose flops are on ``pclk``. The trees balance them with the other sinks, and their ``D``, ``SI`` and
+``SE`` are tied low, so a fix that uses one changes no clock net. Spares are named ``spare_gNN_KIND_N`` (for example
+``spare_g03_nand2_1``), so that a later frozen table can except ``spare*``.
+
+The flow adds the groups after synthesis, in the floorplan, so the RTL and the bench never see them. They are
+placed as fixed cells and marked don't-touch, so repair, resizing, buffering, the clock tree, detailed placement
+and fill neither use, size, move nor remove them. They are on no scan chain: both stitch scripts and the scan check
+leave out ``spare_*``, and the check holds every other flop to a chain.
+
+Every logic cell of a level lies within 25 um, Manhattan, of a whole group. The partition has 12 groups on a grid of
+three columns and four rows over its logic area, clear of the tap banks and their halos. The top's logic lies in
+separate places, each with its own groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Groups
+   * - hub region, on the spine's centre line and along both its edges
+     - about 8
+   * - each gap between the banks of a pair, where the outer bank's hold buffers stand
+     - 1 each
+   * - each end of the spine
+     - 1 or 2
+   * - by the error registers at the north edge
+     - 1
+   * - by the APB registers at the south edge, flops on ``pclk``
+     - 1
+
+The fixes that this top has needed were at the hub and the control side (75 cells for ``OUT_SAT``, 280 for release
+1.1's register-access change), so about 10 groups lie within 25 um of ``u_ctrl`` and the combiner's hub
+registers, about 20 in all. A change too large for the spares within reach goes back to the placement ECO of
+release 1.3. The spares cost the clock-pin power of their flops, which the power figures count, and the size figures
+count them apart from the function's cells.
+
+Pins
+~~~~
+
+A chip that took release 1.3 takes 1.4 in the same place, so each level keeps 1.3's pins exactly. The pin placer
+alone would not: it orders and places the pins within their spans after a first placement, which the spares change.
+The floorplan therefore places every signal pin at the layer, position and size that it has in 1.3's abstract, and
+the pin placer moves none of them. Both abstracts are committed as the levels' interface views, and sign-off
+compares each level's new abstract with its view.
+
+Scan chains are stitched again by placement, so a tester's patterns of 1.3 must be made again. The chains, their
+ports and their clocks stay as the Scan section gives them.
+
+Findings taken with the re-layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing ends with no overflow at either level. The per-layer R and C are fitted again at 0.001 fF/um and
+judged on the rebuilt, signed-off partition, where no layer may use more than half of the 10% allowed, and M7 is
+correlated on the routed top (see the layer RC document). The stage margins are measured again on the new layouts.
+The hand-off manifest's own checksum stands in a file beside it, which the hand-off check reads, and the check holds
+each level to its full set of views.
+
+Release 1.5 is planned as a functional change made as a metal-only ECO of release 1.4: the change is mapped onto
+the spares nearest its fan-in, only metal and vias change, and a frozen table keeps at least the base layers,
+placement, ports, pins, pin order, outline and clock tree, with ``spare*`` excepted where a used spare's connections
+change.
