@@ -112,17 +112,29 @@ define handoff_start
 	cp $(call level_results,$(1))/6_final.gds $(call handoff_level,$(1))/$(1).gds
 endef
 
+# every file of one level, and of the set as a whole, as make handoff writes them
+# $(1) level
+level_views = $(addprefix $(1)/,$(1).gds $(1).lef $(1).v $(foreach corner,$(handoff_corners),$(1)_$(corner).lib) \
+              $(foreach corner,$(handoff_corners),$(1)_$(corner).spef) \
+              $(foreach name,$(call grade_names,$(1)),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
+              $(name).$(mode).$(corner).sdc)))) \
+              $(addprefix constraints/,$(notdir $(call level_constraints,$(1))))
+set_files = flow/setup_platform.sh flow/asap7_rc.tcl
+set_views = $(notdir $(set_files)) scripts/$(notdir $(clock_gate_script))
+
+# A folder of a level that this hand-off does not write, such as a retired ECO level, is removed, so that the
+# manifest does not list its stale views.
 .PHONY: handoff handoff-libs $(addprefix handoff-,$(handoff_levels))
 handoff: $(addprefix handoff-,$(handoff_levels))
-	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
+	rm -rf $(filter-out $(handoff_levels:%=$(HANDOFF_DIR)/%/),$(wildcard $(HANDOFF_DIR)/*/))
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/scripts
 	cp $(sort $(foreach level,$(handoff_levels),$(call level_constraints,$(level)))) $(HANDOFF_DIR)/constraints/
-	cp flow/setup_platform.sh flow/asap7_rc.tcl $(HANDOFF_DIR)/
+	cp $(set_files) $(HANDOFF_DIR)/
 	cp $(clock_gate_script) $(HANDOFF_DIR)/scripts/
 	flow/scripts/handoff_manifest.py write $(HANDOFF_DIR) --edited $(HANDOFF_KIT_DIR)/lib --common $(common_constraints) \
 	    $(foreach level,$(handoff_levels),--level $(level) $(call level_constraints,$(level))) \
 	    $(foreach corner,$(handoff_corners),--kit $(corner_tag_$(corner)) $(call corner_libs,$(corner)))
-	cat $(HANDOFF_DIR)/MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.sha256
 
 handoff-libs: $(PLATFORM_STAMP)
 	rm -rf $(HANDOFF_KIT_DIR)/lib
@@ -157,8 +169,9 @@ $(handoff_logs)/%.func.views.sdc: constraints/%.func.sdc
 # Every file of the hand-off is read in fresh sessions of the timer, with only the kit's cells beside it: the
 # netlists link, the parasitics cover every net, the constraints match every object, each level times at each
 # grade as that grade's sign-off run timed it, and each top's timing model agrees with its layout at every
-# interface under each grade's constraints. The manifest's checksums must match the folder, and the ECO'd top's
-# abstract must equal the release top's, since the ECO changes no pin, outline or obstruction.
+# interface under each grade's constraints. The manifest must match its own checksum and its checksums the
+# folder, each level must have every view, and the ECO'd top's abstract must equal the release top's, since the
+# ECO changes no pin, outline or obstruction.
 # CHECK_HANDOFF_DIR names another hand-off folder, such as a damaged copy.
 CHECK_HANDOFF_DIR ?= $(HANDOFF_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -254,6 +267,9 @@ check-handoff: $(PLATFORM_STAMP)
 	touch $(handoff_results)
 	$(call check_run,$(handoff_check)/manifest.log,\
 	    flow/scripts/handoff_manifest.py check $(CHECK_HANDOFF_DIR) --results $(handoff_results))
+	$(call check_run,$(handoff_check)/views.log,\
+	    flow/scripts/handoff_manifest.py views $(CHECK_HANDOFF_DIR) --results $(handoff_results) \
+	    $(foreach level,$(handoff_levels),--views $(level) $(call level_views,$(level))) --views set $(set_views))
 	$(check_kit_libs)
 	$(foreach level,$(handoff_levels),$(foreach name,$(call grade_names,$(level)),$(call check_level,$(level),$(name))))
 	$(foreach level,$(top_levels),$(foreach name,$(call grade_names,$(level)),$(call check_model,$(level),$(name))))

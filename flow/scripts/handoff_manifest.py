@@ -6,18 +6,20 @@ import re
 import sys
 
 KINDS = [
-    (r"\.gds$", "layout (GDS)"),
-    (r"\.lef$", "abstract (LEF)"),
-    (r"\.lib$", "timing model (Liberty)"),
-    (r"\.v$", "netlist (Verilog)"),
-    (r"\.spef$", "parasitics (SPEF)"),
-    (r"^constraints/", "constraints as written, sourcing sign-off's procedure file"),
-    (r"\.sdc$", "constraints, every value literal"),
-    (r"^scripts/clock_gate_libs\.py$", "makes the clock gates' libraries from the kit (see below)"),
-    (r"\.sh$", "platform set-up script"),
-    (r"\.tcl$", "layer RC for placement and global routing"),
+    (r"\.gds$", "GDS", "layout (GDS)"),
+    (r"\.lef$", "LEF", "abstract (LEF)"),
+    (r"\.lib$", "Liberty", "timing model (Liberty)"),
+    (r"\.v$", "netlist", "netlist (Verilog)"),
+    (r"\.spef$", "SPEF", "parasitics (SPEF)"),
+    (r"^constraints/", "constraints by mode", "constraints as written, sourcing sign-off's procedure file"),
+    (r"\.sdc$", "SDC", "constraints, every value literal"),
+    (r"^scripts/clock_gate_libs\.py$", "clock gate script",
+     "makes the clock gates' libraries from the kit (see below)"),
+    (r"\.sh$", "set-up script", "platform set-up script"),
+    (r"\.tcl$", "layer RC", "layer RC for placement and global routing"),
 ]
 MANIFEST = "MANIFEST.txt"
+CHECKSUM = "MANIFEST.sha256"
 SHA256 = re.compile(r"[0-9a-f]{64}")
 
 
@@ -31,7 +33,7 @@ def sha256(path):
 
 def handoff_files(folder):
     return sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
-                  if path.is_file() and str(path.relative_to(folder)) != MANIFEST)
+                  if path.is_file() and str(path.relative_to(folder)) not in (MANIFEST, CHECKSUM))
 
 
 # Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
@@ -50,12 +52,15 @@ def level_of(name, readers):
     return ",".join(levels) if levels else "all"
 
 
+def kind_of(name):
+    return next(((short, text) for pattern, short, text in KINDS if re.search(pattern, name)), (None, None))
+
+
 def describe(name):
     corners = {"slow": "SS", "typical": "TT", "fast": "FF"}
     corner = next((corner for corner, tag in corners.items() if re.search(rf"[._]{corner}\.|_{tag}_", name)), "-")
     mode = next((mode for mode in ("func", "shift") if f".{mode}." in name), "-")
-    kind = next((text for pattern, text in KINDS if re.search(pattern, name)), None)
-    return corner, mode, kind
+    return corner, mode, kind_of(name)[1]
 
 
 def write(arguments):
@@ -76,15 +81,17 @@ def write(arguments):
     copies = [name for name in names if pathlib.Path(name).name in kit_names]
     if copies:
         sys.exit(f"handoff_manifest: kit libraries in the hand-off: {' '.join(copies)}")
-    width = max(len(name) for name in names + [MANIFEST])
+    width = max(len(name) for name in names + [MANIFEST, CHECKSUM])
     level_width = max(len(row[2]) for row in rows)
     lines = ["# written by make handoff (flow/scripts/handoff_manifest.py)",
-             "# sha256 of every file but this list, and no file of the folder is left out",
+             f"# sha256 of every file but this list, whose own sha256 is in {CHECKSUM}, and no file is left out",
              f"{'sha256':<64}  {'file':<{width}}  {'level':<{level_width}}  {'grade':<10}  {'corner':<7}  "
              f"{'mode':<5}  content"]
     for digest, name, level, grade, corner, mode, kind in rows:
         lines.append(f"{digest}  {name:<{width}}  {level:<{level_width}}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
     lines.append(f"{'-':<64}  {MANIFEST:<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
+    lines.append(f"{'-':<64}  {CHECKSUM:<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  "
+                 f"sha256 of this list, for sha256sum -c")
 
     # kit libraries
     edited = {path.name for path in arguments.edited.iterdir()}
@@ -101,6 +108,7 @@ def write(arguments):
         use = "edited by scripts/clock_gate_libs.py" if name in edited else "as installed"
         lines.append(f"{name:<{width}}  {corner:<7}  {use}")
     (folder / MANIFEST).write_text("\n".join(lines) + "\n")
+    (folder / CHECKSUM).write_text(f"{sha256(folder / MANIFEST)}  {MANIFEST}\n")
 
 
 # The file list ends at the first blank line, where the kit libraries begin.
@@ -115,7 +123,7 @@ def listed_files(manifest):
             continue
         if len(fields) < 2:
             faults.append(line.strip())
-        elif fields[1] != MANIFEST:
+        elif fields[1] not in (MANIFEST, CHECKSUM):
             if not SHA256.fullmatch(fields[0]) or fields[1] in listed:
                 faults.append(fields[1])
             listed[fields[1]] = fields[0]
@@ -124,6 +132,24 @@ def listed_files(manifest):
 
 def named(names):
     return f" ({' '.join(names[:5])}{' ...' if len(names) > 5 else ''})" if names else ""
+
+
+# The manifest cannot hold its own sha256, so it stands in a file of sha256sum's format beside it.
+def own_checksum(folder):
+    manifest = folder / MANIFEST
+    try:
+        fields = [line.split() for line in (folder / CHECKSUM).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        return "FAIL", "list", f"cannot read {folder / CHECKSUM}: {error.strerror}"
+    if len(fields) != 1 or len(fields[0]) != 2 or fields[0][1] != MANIFEST or not SHA256.fullmatch(fields[0][0]):
+        return "FAIL", "list", f"{folder / CHECKSUM} holds no single line with the sha256 of {MANIFEST}"
+    try:
+        digest = sha256(manifest)
+    except OSError as error:
+        return "FAIL", "list", f"cannot read {manifest}: {error.strerror}"
+    if digest != fields[0][0]:
+        return "FAIL", "list", f"{MANIFEST} has sha256 {digest}, {CHECKSUM} gives {fields[0][0]}"
+    return "PASS", "list", f"{MANIFEST} has the sha256 that {CHECKSUM} gives, {digest}"
 
 
 def check(arguments):
@@ -157,16 +183,52 @@ def check(arguments):
     else:
         verdicts.append(("PASS", "unlisted", f"{len(present)} files in the folder, every one listed"))
 
-    lines = [f"{verdict} manifest {item}: {text}" for verdict, item, text in verdicts]
+    verdicts.insert(0, own_checksum(folder))
+    report([f"{verdict} manifest {item}: {text}" for verdict, item, text in verdicts], arguments.results)
+
+
+# Each level and the set as a whole must hold every file that make handoff writes for it, and nothing else.
+def views(arguments):
+    folder = arguments.folder
+    lines = []
+    expected = set()
+    for group, *names in arguments.views:
+        expected.update(names)
+        counts = {}
+        missing = {}
+        for name in names:
+            kind = kind_of(name)[0]
+            if kind is None:
+                sys.exit(f"handoff_manifest: not a hand-off file: {name}")
+            counts[kind] = counts.get(kind, 0) + 1
+            path = folder / name
+            if not path.is_file() or path.stat().st_size == 0:
+                missing.setdefault(kind, []).append(pathlib.PurePath(name).name)
+        for kind, files in missing.items():
+            lines.append(f"FAIL views {group}: {kind} missing or empty, {len(files)} of {counts[kind]}{named(files)}")
+        if not missing:
+            lines.append(f"PASS views {group}: {len(names)} files, "
+                         + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
+
+    present = handoff_files(folder) if folder.is_dir() else []
+    extra = [name for name in present if name not in expected]
+    if extra:
+        lines.append(f"FAIL views extra: {len(extra)} files of no level and not of the set{named(extra)}")
+    else:
+        lines.append(f"PASS views extra: {len(present)} files in the folder, every one a view of a level or the set")
+    report(lines, arguments.results)
+
+
+def report(lines, results):
     print("\n".join(lines))
-    with open(arguments.results, "a") as results:
-        results.write("\n".join(lines) + "\n")
+    with open(results, "a") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    writer = commands.add_parser("write", help="write FOLDER/MANIFEST.txt")
+    writer = commands.add_parser("write", help="write FOLDER/MANIFEST.txt and its MANIFEST.sha256")
     writer.add_argument("folder", type=pathlib.Path)
     writer.add_argument("--edited", required=True, type=pathlib.Path,
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
@@ -176,14 +238,16 @@ def main():
                         help="a level's folder, then the constraint files that its sign-off names read")
     writer.add_argument("--kit", required=True, nargs="+", action="append",
                         help="corner tag, then the kit libraries that the views of that corner were made with")
-    checker = commands.add_parser("check", help="FOLDER against the checksums of its MANIFEST.txt")
+    checker = commands.add_parser("check", help="FOLDER against its MANIFEST.txt, and that against MANIFEST.sha256")
     checker.add_argument("folder", type=pathlib.Path)
     checker.add_argument("--results", required=True, type=pathlib.Path, help="file that the verdicts are added to")
+    viewer = commands.add_parser("views", help="FOLDER against the files that each level and the set must hold")
+    viewer.add_argument("folder", type=pathlib.Path)
+    viewer.add_argument("--views", required=True, nargs="+", action="append",
+                        help="a level, or set for the files of the whole set, then its files under FOLDER")
+    viewer.add_argument("--results", required=True, type=pathlib.Path, help="file that the verdicts are added to")
     arguments = parser.parse_args()
-    if arguments.command == "write":
-        write(arguments)
-    else:
-        check(arguments)
+    {"write": write, "check": check, "views": views}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
