@@ -351,7 +351,10 @@ Hand-off
 layouts, and ``make check-handoff`` reads them back and times each level at both grades against that grade's
 sign-off run. The folder is never committed. One set of physical views serves both grades, and only the
 constraints differ. Its ``MANIFEST.txt`` lists every file with its SHA-256, level, corner, mode and grade. The
-project's constraint files are listed under every level that reads them.
+project's constraint files are listed under every level that reads them. The manifest cannot hold its own
+SHA-256, which stands in ``MANIFEST.sha256`` beside it, in the format that ``sha256sum -c`` reads. ``make handoff``
+removes the folder of any level that it does not write, such as a retired ECO level, so that no stale view is
+handed off.
 
 The top after the ECO of release 1.2 is a level of its own, ``fdeq_slice_eco_sat``, written in the same way as the
 top from the final files of its flow variant (``results/asap7/fdeq_slice/eco_sat``). Its constraints are made from
@@ -390,6 +393,9 @@ its layout is older than the top's layout, from which it was made.
      - ``handoff``
    * - ``constraints/``, ``setup_platform.sh``, ``asap7_rc.tcl``
      - the constraints by mode as written, the platform set-up script and the layer RC values
+     - ``handoff``
+   * - ``MANIFEST.txt``, ``MANIFEST.sha256``
+     - the manifest, and the manifest's own SHA-256
      - ``handoff``
 
 The partition's abstract and models are copies of its views (``make views-fdeq_subfilter``), with which the top
@@ -436,8 +442,12 @@ of the router's timer for each level, mode and corner, and prints one line for e
    * - ``abstract``
      - the ECO'd top's LEF equals the top's byte for byte, because the ECO changes no pin, outline or obstruction
    * - ``manifest``
-     - every file that the manifest lists is present with its SHA-256, and the folder holds no file that it
-       does not list
+     - the manifest has the SHA-256 that ``MANIFEST.sha256`` gives, every file that it lists is present with its
+       SHA-256, and the folder holds no file that it does not list
+   * - ``views``
+     - each level has its GDS, LEF and netlist, its Liberty and SPEF at each corner, its SDC for each grade, mode
+       and corner, and the constraints by mode that its sign-off names read, none of them empty. The set has its
+       set-up script, layer RC values and clock gate script, and the folder holds no other file
 
 A model has no clock pin inside, so for the last item each reference register of the constraints is replaced
 by its clock arrival in the layout, and both the model and the layout are timed with that file. The layout under
@@ -448,6 +458,19 @@ slice by its model sees the outputs that much later than the slice's own sign-of
 
 The check ends with ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL`` and a nonzero status on any failure or on
 a file that it cannot read. ``CHECK_HANDOFF_DIR`` points it at another hand-off folder, such as a damaged copy.
+The ``views`` item fails once for each kind of file that a level lacks, and names the kind and the files.
+
+The manifest's own checksum and the ``views`` item were seen to fail on copies of release 1.3's hand-off without
+its ECO level, with the manifest written again by the rule above. The whole check passed the copy (110 items).
+With one bit of the manifest changed, so that ``fdeq_slice.func.slow.sdc`` was listed at 1.0624 GHz, and in a copy
+whose manifest was written without the slice's GDS, it failed one item each:
+
+.. code-block:: text
+
+   FAIL manifest list: MANIFEST.txt has sha256 c33a3256..., MANIFEST.sha256 gives 4de13ce8...
+   FAIL views fdeq_slice: GDS missing or empty, 1 of 1 (fdeq_slice.gds)
+
+No other item reads the grade column or the GDS, and release 1.3's manifest items passed the copy without it.
 
 .. list-table:: ``make check-handoff`` in run r11 (release 1.0), slack in ps against sign-off's
    :header-rows: 1

@@ -752,8 +752,10 @@ holds the slice, and the partition as the slice was built and signed off with it
 the slice flat. It holds no file of the kit. One set of physical views, netlists, parasitics and timing models
 serves both grades, and only the constraints come once for each grade. The manifest names every file of the set
 with its SHA-256, level, grade, corner, mode and content, and every kit library that the views and constraints were made with, by file name and corner.
-``make check-handoff`` fails when a listed file is missing or has another SHA-256, or when the set holds a file
-that the manifest does not list.
+The manifest's own SHA-256 is in ``MANIFEST.sha256``, which ``sha256sum -c MANIFEST.sha256`` reads in the set's
+folder. ``make check-handoff`` fails when the manifest does not match that file, when a listed file is missing or
+has another SHA-256, when the set holds a file that the manifest does not list, or when a level lacks one of the
+views below.
 
 The slice after the ECO is a level of its own, ``fdeq_slice_eco_sat``, with the same kinds of files as the slice.
 It keeps the module name ``fdeq_slice``, its ports and its constraints, and its abstract equals the slice's, which
@@ -787,7 +789,7 @@ the check confirms. Its constraints are named after its sign-off names, ``fdeq_s
      - ``flow/setup_platform.sh``, which builds the restricted platform from the installed kit, and
        ``flow/asap7_rc.tcl``, the layer values for estimation
    * - Manifest
-     - every file of the set with its SHA-256, and every kit library used
+     - every file of the set with its SHA-256, and every kit library used, with the manifest's own SHA-256 beside it
 
 Kit libraries
 ~~~~~~~~~~~~~
