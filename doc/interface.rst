@@ -440,6 +440,45 @@ on a request only after it has seen the request low once, so a request that was 
 answered with an error and not carried out. The APB side waits for the
 acknowledge to return low before it raises a new request, also after an APB reset.
 
+A core access is served at one rising edge of ``clk``. The APB side raises the request at the ``pclk`` edge that
+samples the setup phase (``apb_psel`` high, ``apb_penable`` low), or, when it still sees the acknowledge of the
+previous core access there, at the first later ``pclk`` edge that sees it low. The synchronizer takes the request
+at the first ``clk`` edge after it arrives, the core copies it at the second edge after that and serves it at the
+third. In the RTL the access is therefore served at the fourth ``clk`` edge after the ``pclk`` edge that raised the
+request. A ``STATUS`` read returns the flags as they stood before the edge that serves it, and a ``STATUS`` write
+clears its bits at that edge.
+
+Reads and writes of every core register pass the same request flip-flop, synchronizer and copy. Two accesses whose
+requests rise in the same phase of ``pclk`` against ``clk``, such as a ``STATUS`` read and a ``STATUS`` write, are
+therefore served at the same edge counted from the edge that raised each request. In the layout, the delay from
+the request flip-flop to the synchronizer and the insertion delays of both clocks move the phase at which that
+count steps by one edge, by the same amount for every access. A request that reaches the synchronizer within the
+setup and hold window of its first stage is taken at either of two adjacent edges, each access on its own, and two
+accesses set up in that phase can be served one edge apart in either order. In RTL simulation the window is the
+instant of a ``clk`` edge, and a ``pclk`` edge at that instant is ordered by the simulator.
+
+The table gives a sticky bit of ``STATUS`` that is 0 before an event, with a read and a write of 1 to the bit
+both served at edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - The read returns
+     - The bit after the write
+   * - at edge n-1 or earlier
+     - 1
+     - 0, until the next event
+   * - at edge n
+     - 0
+     - 1
+   * - at edge n+1 or later
+     - 0
+     - 1 from the event on
+
+Where a clear meets an event at its edge, a read served at that edge does not yet show the event, and the bit,
+which stays set, is read as 1 from edge n+1 on.
+
 Scan ports
 ----------
 

@@ -93,10 +93,11 @@ each ``dual_reset`` run. Every ``STATUS`` read is compared with the model in eve
 bits that the model did not know at its edge, which is slightly looser than the earlier check of bits 8 to 10.
 
 The new run ``out_sat`` holds the same-edge rule (a clamp wins over a clear) with its sweep. A stream that clamps in
-every group cannot show it, because the next group sets the bit again before any read. The sweep rests on one
-property that the Interface does not state: a ``STATUS`` read and a ``STATUS`` write whose setup phases start in the
-same ``pclk`` phase are served at the same core edge. The sweep sees the set edge only relative to that service
-edge, so a bit set one edge late would pass. The other runs never clear ``OUT_SAT`` (their clears write 0x700), so
+every group cannot show it, because the next group sets the bit again before any read. The sweep rests on the
+rule of the interface specification (Register access) that a ``STATUS`` read and a ``STATUS`` write whose requests
+rise in the same phase of ``pclk`` against ``clk`` are served at the same core edge, and keeps its ``pclk`` edges
+at least 50 ps from the ``clk`` edges. The sweep sees the set edge only relative to that service edge, so a bit set
+one edge late would pass. The other runs never clear ``OUT_SAT`` (their clears write 0x700), so
 for them bit 11 is only checked to stay set and to clear with a core reset.
 
 Each fault below was put into a copy of the patched RTL in turn, and ``out_sat`` failed on every one. The eleven
