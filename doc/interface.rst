@@ -457,8 +457,8 @@ setup and hold window of its first stage is taken at either of two adjacent edge
 accesses set up in that phase can be served one edge apart in either order. In RTL simulation the window is the
 instant of a ``clk`` edge, and a ``pclk`` edge at that instant is ordered by the simulator.
 
-The table gives a sticky bit of ``STATUS`` that is 0 before an event, with a read and a write of 1 to the bit
-both served at edge n.
+The table gives a sticky bit of ``STATUS`` that is 0 before an event, for a read served at edge n, or for a write
+of 1 to the bit served at edge n.
 
 .. list-table::
    :header-rows: 1
