@@ -41,14 +41,15 @@ signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
-	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter
+	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter \
+	    interface-view-fdeq_subfilter
 	for name in $(call grade_names,fdeq_subfilter); do \
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done
 
 signoff-fdeq_slice:
 	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
-	    route-fdeq_slice final-fdeq_slice
+	    route-fdeq_slice final-fdeq_slice views-fdeq_slice interface-view-fdeq_slice
 	for name in $(call grade_names,fdeq_slice); do \
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done

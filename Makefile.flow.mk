@@ -187,6 +187,29 @@ $(addprefix views-,$(DESIGNS)): views-%: $(PLATFORM_STAMP) constraints/%$(FLOW_G
 	        2>&1 | tee $(call views_dir,$*)/$$corner.log; \
 	done
 
+# interface views
+# Each level's abstract with its first line, the router's comment, replaced by one of the project's, so that
+# the views of two layouts with the same pins, outline, supply pins and blocked layers are equal byte for byte.
+# views/ holds release 1.3's, made by this rule from that release's abstracts, and sign-off compares the views
+# of the new layouts with them. INTERFACE_ABSTRACT gives the abstract of a level, with % for its name.
+INTERFACE_LEVELS = fdeq_subfilter fdeq_slice
+INTERFACE_ABSTRACT ?= $(BUILD)/%/views/%.lef
+INTERFACE_DIR ?= $(BUILD)/interface
+
+.PHONY: interface-views $(addprefix interface-view-,$(INTERFACE_LEVELS))
+interface-views: $(addprefix interface-view-,$(INTERFACE_LEVELS))
+
+$(addprefix interface-view-,$(INTERFACE_LEVELS)): interface-view-%:
+	test -f $(subst %,$*,$(INTERFACE_ABSTRACT)) || \
+	    { echo "$(subst %,$*,$(INTERFACE_ABSTRACT)) is missing: run make views-$* first" >&2; exit 1; }
+	head -1 $(subst %,$*,$(INTERFACE_ABSTRACT)) | grep -q '^#' || \
+	    { echo "$(subst %,$*,$(INTERFACE_ABSTRACT)) does not begin with a comment line" >&2; exit 1; }
+	awk 'NR > 1 && /#/ { found = 1 } END { exit found }' $(subst %,$*,$(INTERFACE_ABSTRACT)) || \
+	    { echo "$(subst %,$*,$(INTERFACE_ABSTRACT)) has a comment after its first line" >&2; exit 1; }
+	mkdir -p $(INTERFACE_DIR)
+	{ echo "# interface view of $*, written by make interface-views from the routed layout"; \
+	  tail -n +2 $(subst %,$*,$(INTERFACE_ABSTRACT)); } > $(INTERFACE_DIR)/$*.lef
+
 # floorplan check
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(DESIGNS))
 check-floorplan: check-floorplan-$(DESIGN)

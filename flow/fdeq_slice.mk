@@ -97,6 +97,15 @@ final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gd
 $(partition_results)/6_final.gds:
 	@echo "$@ is missing: run make final-fdeq_subfilter first" >&2; exit 1
 
+# abstract
+# The partition's comes with its timing views. The top's is written alone, since its timing models are
+# made only for the hand-off.
+.PHONY: views-fdeq_slice
+views-fdeq_slice:
+	test -f $(top_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
+	ABSTRACT_ODB=$(top_results)/6_final.odb ABSTRACT_LEF=$(call views_dir,fdeq_slice)/fdeq_slice.lef \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_abstract.tcl
+
 # functional ECO
 # The release's RTL and scripts rebuild the start, and the change is a patch under eco/ that make applies to a
 # copy of rtl/, tb/ and model/. The ECO compares the copy's RTL with the release's, point by point, maps only
