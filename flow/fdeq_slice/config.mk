@@ -52,10 +52,16 @@ export EDGE_REGISTER_DEPTH = 6.0
 export FEED_PITCH = 40.0
 
 # placement
-# The floorplan constrains the pins to their edges and spans, and they are placed after a first
-# placement of the cells. The south channel's pins need two layers in each direction.
+# Every signal pin keeps its place in release 1.3's interface view. clk goes in with the floorplan and
+# the others after the grid and the first placement, where the pin placer put them in that release,
+# because the grid cuts back the ends of straps beside pins that are placed before it. The pin placer
+# then finds nothing to place, and the same script after it shows that it moved none of them. The
+# south channel's pins take two layers in each direction.
+export INTERFACE_VIEW = $(PROJECT_ROOT)/views/fdeq_slice.lef
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/interface_pins.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/interface_pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -34,8 +34,13 @@ export PIN_EDGE = bottom
 export PIN_SPAN = right
 
 # placement
+# Every signal pin keeps its place in release 1.3's interface view. The pins go in after the grid and
+# the first placement, where the pin placer put them in that release, and the pin placer then finds
+# nothing to place. The same script after it shows that it moved none of them.
 export PLACE_DENSITY = 0.60
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
+export INTERFACE_VIEW = $(PROJECT_ROOT)/views/fdeq_subfilter.lef
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/interface_pins.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/interface_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
