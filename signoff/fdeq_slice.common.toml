@@ -15,6 +15,11 @@ to_ns = "power_to_ns"
 sources.VDD = [["M9", 34.000, 10.410], ["M9", 34.000, 14.410], ["M9", 34.000, 18.410], ["M9", 34.000, 22.410], ["M9", 28.000, 10.410], ["M9", 28.000, 14.410], ["M9", 28.000, 18.410], ["M9", 28.000, 22.410], ["M9", 22.000, 10.410], ["M9", 22.000, 14.410], ["M9", 22.000, 18.410], ["M9", 22.000, 22.410], ["M9", 112.000, 10.410], ["M9", 112.000, 14.410], ["M9", 112.000, 18.410], ["M9", 112.000, 22.410], ["M9", 106.000, 10.410], ["M9", 106.000, 14.410], ["M9", 106.000, 18.410], ["M9", 106.000, 22.410], ["M9", 100.000, 10.410], ["M9", 100.000, 14.410], ["M9", 100.000, 18.410], ["M9", 100.000, 22.410], ["M9", 190.000, 10.410], ["M9", 190.000, 14.410], ["M9", 190.000, 18.410], ["M9", 190.000, 22.410], ["M9", 184.000, 10.410], ["M9", 184.000, 14.410], ["M9", 184.000, 18.410], ["M9", 184.000, 22.410], ["M9", 70.000, 50.410], ["M9", 70.000, 54.410], ["M9", 70.000, 58.410], ["M9", 70.000, 62.410], ["M9", 64.000, 50.410], ["M9", 64.000, 54.410], ["M9", 64.000, 58.410], ["M9", 64.000, 62.410], ["M9", 154.000, 50.410], ["M9", 154.000, 54.410], ["M9", 154.000, 58.410], ["M9", 154.000, 62.410], ["M9", 148.000, 50.410], ["M9", 148.000, 54.410], ["M9", 148.000, 58.410], ["M9", 148.000, 62.410], ["M9", 142.000, 50.410], ["M9", 142.000, 54.410], ["M9", 142.000, 58.410], ["M9", 142.000, 62.410], ["M9", 34.000, 90.410], ["M9", 34.000, 94.410], ["M9", 34.000, 98.410], ["M9", 34.000, 102.410], ["M9", 28.000, 90.410], ["M9", 28.000, 94.410], ["M9", 28.000, 98.410], ["M9", 28.000, 102.410], ["M9", 22.000, 90.410], ["M9", 22.000, 94.410], ["M9", 22.000, 98.410], ["M9", 22.000, 102.410], ["M9", 112.000, 90.410], ["M9", 112.000, 94.410], ["M9", 112.000, 98.410], ["M9", 112.000, 102.410], ["M9", 106.000, 90.410], ["M9", 106.000, 94.410], ["M9", 106.000, 98.410], ["M9", 106.000, 102.410], ["M9", 100.000, 90.410], ["M9", 100.000, 94.410], ["M9", 100.000, 98.410], ["M9", 100.000, 102.410], ["M9", 190.000, 90.410], ["M9", 190.000, 94.410], ["M9", 190.000, 98.410], ["M9", 190.000, 102.410], ["M9", 184.000, 90.410], ["M9", 184.000, 94.410], ["M9", 184.000, 98.410], ["M9", 184.000, 102.410], ["M9", 70.000, 130.410], ["M9", 70.000, 134.410], ["M9", 70.000, 138.410], ["M9", 70.000, 142.410], ["M9", 64.000, 130.410], ["M9", 64.000, 134.410], ["M9", 64.000, 138.410], ["M9", 64.000, 142.410], ["M9", 154.000, 130.410], ["M9", 154.000, 134.410], ["M9", 154.000, 138.410], ["M9", 154.000, 142.410], ["M9", 148.000, 130.410], ["M9", 148.000, 134.410], ["M9", 148.000, 138.410], ["M9", 148.000, 142.410], ["M9", 142.000, 130.410], ["M9", 142.000, 134.410], ["M9", 142.000, 138.410], ["M9", 142.000, 142.410]]
 sources.VSS = [["M9", 73.000, 10.410], ["M9", 73.000, 14.410], ["M9", 73.000, 18.410], ["M9", 73.000, 22.410], ["M9", 67.000, 10.410], ["M9", 67.000, 14.410], ["M9", 67.000, 18.410], ["M9", 67.000, 22.410], ["M9", 61.000, 10.410], ["M9", 61.000, 14.410], ["M9", 61.000, 18.410], ["M9", 61.000, 22.410], ["M9", 151.000, 10.410], ["M9", 151.000, 14.410], ["M9", 151.000, 18.410], ["M9", 151.000, 22.410], ["M9", 145.000, 10.410], ["M9", 145.000, 14.410], ["M9", 145.000, 18.410], ["M9", 145.000, 22.410], ["M9", 139.000, 10.410], ["M9", 139.000, 14.410], ["M9", 139.000, 18.410], ["M9", 139.000, 22.410], ["M9", 31.000, 50.410], ["M9", 31.000, 54.410], ["M9", 31.000, 58.410], ["M9", 31.000, 62.410], ["M9", 25.000, 50.410], ["M9", 25.000, 54.410], ["M9", 25.000, 58.410], ["M9", 25.000, 62.410], ["M9", 19.000, 50.410], ["M9", 19.000, 54.410], ["M9", 19.000, 58.410], ["M9", 19.000, 62.410], ["M9", 109.000, 50.410], ["M9", 109.000, 54.410], ["M9", 109.000, 58.410], ["M9", 109.000, 62.410], ["M9", 103.000, 50.410], ["M9", 103.000, 54.410], ["M9", 103.000, 58.410], ["M9", 103.000, 62.410], ["M9", 193.000, 50.410], ["M9", 193.000, 54.410], ["M9", 193.000, 58.410], ["M9", 193.000, 62.410], ["M9", 187.000, 50.410], ["M9", 187.000, 54.410], ["M9", 187.000, 58.410], ["M9", 187.000, 62.410], ["M9", 181.000, 50.410], ["M9", 181.000, 54.410], ["M9", 181.000, 58.410], ["M9", 181.000, 62.410], ["M9", 73.000, 90.410], ["M9", 73.000, 94.410], ["M9", 73.000, 98.410], ["M9", 73.000, 102.410], ["M9", 67.000, 90.410], ["M9", 67.000, 94.410], ["M9", 67.000, 98.410], ["M9", 67.000, 102.410], ["M9", 61.000, 90.410], ["M9", 61.000, 94.410], ["M9", 61.000, 98.410], ["M9", 61.000, 102.410], ["M9", 151.000, 90.410], ["M9", 151.000, 94.410], ["M9", 151.000, 98.410], ["M9", 151.000, 102.410], ["M9", 145.000, 90.410], ["M9", 145.000, 94.410], ["M9", 145.000, 98.410], ["M9", 145.000, 102.410], ["M9", 139.000, 90.410], ["M9", 139.000, 94.410], ["M9", 139.000, 98.410], ["M9", 139.000, 102.410], ["M9", 31.000, 130.410], ["M9", 31.000, 134.410], ["M9", 31.000, 138.410], ["M9", 31.000, 142.410], ["M9", 25.000, 130.410], ["M9", 25.000, 134.410], ["M9", 25.000, 138.410], ["M9", 25.000, 142.410], ["M9", 19.000, 130.410], ["M9", 19.000, 134.410], ["M9", 19.000, 138.410], ["M9", 19.000, 142.410], ["M9", 109.000, 130.410], ["M9", 109.000, 134.410], ["M9", 109.000, 138.410], ["M9", 109.000, 142.410], ["M9", 103.000, 130.410], ["M9", 103.000, 134.410], ["M9", 103.000, 138.410], ["M9", 103.000, 142.410], ["M9", 193.000, 130.410], ["M9", 193.000, 134.410], ["M9", 193.000, 138.410], ["M9", 193.000, 142.410], ["M9", 187.000, 130.410], ["M9", 187.000, 134.410], ["M9", 187.000, 138.410], ["M9", 187.000, 142.410], ["M9", 181.000, 130.410], ["M9", 181.000, 134.410], ["M9", 181.000, 138.410], ["M9", 181.000, 142.410]]
 
+# interface view of release 1.3
+[[rebuilt]]
+committed = "views/fdeq_slice.lef"
+built = "$build/interface/fdeq_slice.lef"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.v"]

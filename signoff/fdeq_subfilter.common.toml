@@ -26,6 +26,11 @@ load_ff = 5
 input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
+# interface view of release 1.3
+[[rebuilt]]
+committed = "views/fdeq_subfilter.lef"
+built = "$build/interface/fdeq_subfilter.lef"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.v"]
