@@ -123,7 +123,8 @@ set hub_y [expr { ($north_bottom + $south_top) / 2 }]
 
 # partition pins
 # Every signal pin of a partition lies on its spine-facing edge in the half nearer the hub, and its
-# clk at the inner corner.
+# clk at the inner corner, about 26 um from the hub, since half the spine is 25.1 um.
+set clock_reach 26.0
 set misplaced {}
 set clock_distances {}
 foreach name [dict keys $expected] {
@@ -147,12 +148,16 @@ foreach name [dict keys $expected] {
       if { abs($x - $corner_x) > 1.0 } {
         lappend misplaced "$name/clk [format %.2f [expr { abs($x - $corner_x) }]] um from the inner corner"
       }
-      lappend clock_distances [format %.1f [expr { hypot($x - $hub_x, $y - $hub_y) }]]
+      set distance [expr { hypot($x - $hub_x, $y - $hub_y) }]
+      if { $distance > $clock_reach } {
+        set misplaced [linsert $misplaced 0 [format "%s/clk %.2f um from the hub, over %.1f" $name $distance $clock_reach]]
+      }
+      lappend clock_distances [format %.2f $distance]
     }
   }
 }
 verdict partition_pins [expr { [llength $misplaced] == 0 && [llength $clock_distances] == 4 }] \
-  [expr { [llength $misplaced] ? [lrange $misplaced 0 9] : "on the spine-facing edges, hub half, clk at the inner corners, [join $clock_distances {, }] um from the hub" }]
+  [expr { [llength $misplaced] ? [lrange $misplaced 0 9] : "on the spine-facing edges, hub half, clk at the inner corners, [join $clock_distances {, }] um from the hub, at most $clock_reach" }]
 
 # history banks
 # Two banks stand upright in the spine on each side of the hub, mirrored on the west, so that every
