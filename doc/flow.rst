@@ -112,6 +112,10 @@ The views are written from ``6_final.odb`` in one session a corner, each with it
 session with several corners gives every view the slow clock-to-output. The LEF has every layer that the
 partition uses blocked except at its pins.
 
+``make interface-views`` writes the interface view of each level, ``build/interface/LEVEL.lef``, from the abstract
+of its final layout, with the router's first line replaced by one of the project's. Sign-off compares it with
+release 1.3's view in ``views/`` byte for byte, and the folder's README says how those were made.
+
 ECO of the top
 --------------
 
@@ -174,7 +178,8 @@ the current RTL, 1,041 um2). The plan's outline of 132 x 66 um assumed 22,000 ce
    * - Item
      - Placement
    * - Pin edge
-     - bottom (the spine-facing edge of the R0 master), right half (toward the hub), M3 and M5 pins
+     - bottom (the spine-facing edge of the R0 master), right half (toward the hub), M3 and M5 pins, each at its
+       layer, position and size in release 1.3's interface view (``views/fdeq_subfilter.lef``)
    * - ``clk``
      - bottom-right corner
    * - Tap banks
@@ -332,6 +337,11 @@ leave their results under ``build/fdeq_slice``.
 * The die holds the four partitions in a 2x2 array around the spine, which holds the four history banks
   (``flow/scripts/top_floorplan.tcl``). The outline follows from the partition's LEF, the channel width of at most
   12 um and the spine height (``flow/scripts/top_outline.tcl``).
+* Every signal pin is placed at its layer, position and size in release 1.3's interface view
+  (``views/fdeq_slice.lef``), ``clk`` with the floorplan and the others after the grid and a first placement,
+  where release 1.3's pin placer put them, so that the grid stays as it was. The pin placer then has nothing to
+  place. The same script runs after it and stops the flow if a pin has moved (``flow/scripts/interface_pins.tcl``).
+* ``make views-fdeq_slice`` writes the top's abstract from its final layout, for its interface view.
 * The mirrored partitions (``u_sf_xy`` MY and ``u_sf_yy`` R180) keep their M3 pins half a pitch off the top's M3
   tracks, since no die width keeps both M3 and M5 on the grid. Before global routing,
   ``flow/scripts/top_route_tracks.tcl`` adds a second set of M3 tracks through those pins at the same pitch.
