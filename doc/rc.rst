@@ -15,10 +15,12 @@ rules give, for each layer and width, a resistance table and capacitance tables 
 below) and by the spacing to the neighbouring wire on the same layer.
 
 * Resistance is the rules' sheet value for a wire of minimum width (their ``RESOVER`` table), in ohm per micron.
+  It is not rounded, and the file gives it to six significant figures.
 * Capacitance of M2 to M6, the partition's routing layers, is fitted to the routed partition. The value of a
   layer is the capacitance that OpenRCX extracts on that layer divided by the length of the global routes on it,
-  rounded up to the next 0.005 fF/um. The estimate prices the global routes, so this makes each layer's estimate
-  equal the extraction on the measured layout, and the rounding keeps it on the slow side by up to 4%.
+  rounded up to the next 0.001 fF/um. The estimate prices the global routes, so this makes each layer's estimate
+  equal the extraction on the measured layout, and the rounding keeps it on the slow side by less than 1%. A
+  coarser step of 0.005 fF/um put up to 4% of the 10% allowed into the rounding alone.
 * Capacitance of M1 and M7 to M9, which the partition does not route, comes from the rules. It is that of a
   minimum-width wire between the layer below and the layer above (context ``OVER n-1 UNDER n+1``), with each
   neighbouring track taken as occupied with a probability of 0.5, and the next one out with the same probability

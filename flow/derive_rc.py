@@ -5,7 +5,8 @@ Reads the kit's technology LEF (width, pitch, direction of each routing layer) a
 extraction rules (resistance and capacitance tables by context and spacing), and writes
 the set_layer_rc / set_wire_rc lines that the flow sources in place of the kit's setRC.tcl.
 With --routed, the capacitance of each layer listed there is the extracted capacitance of
-the routed partition per micron of its global routes, rounded up.
+the routed partition per micron of its global routes, rounded up to --step. Resistance is the
+rules' value as it stands, unrounded.
 
     flow/derive_rc.py TECH.lef RULES [--routed FIGURES] [--occupancy 0.5] [--table] > flow/asap7_rc.tcl
 """
@@ -153,7 +154,7 @@ def main():
     parser.add_argument("rules")
     parser.add_argument("--occupancy", type=float, default=0.5)
     parser.add_argument("--routed", help="per-layer figures of the routed partition")
-    parser.add_argument("--step", type=float, default=0.005, help="fF/um to which a routed value is rounded up")
+    parser.add_argument("--step", type=float, default=0.001, help="fF/um to which a routed value is rounded up")
     parser.add_argument("--clock-layer", default="M5")
     parser.add_argument("--table", action="store_true", help="print an RST table in place of the Tcl")
     arguments = parser.parse_args()
