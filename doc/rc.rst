@@ -66,35 +66,35 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - M2
      - 29.7
      - 0.168
-     - 0.1921
-     - 0.195
+     - 0.1791
+     - 0.180
      - 46.2
      - 0.185
    * - M3
      - 31.3
      - 0.196
-     - 0.1322
-     - 0.135
+     - 0.1298
+     - 0.130
      - 36.3
      - 0.154
    * - M4
      - 18.0
      - 0.215
-     - 0.1423
-     - 0.145
+     - 0.1476
+     - 0.148
      - 20.3
      - 0.189
    * - M5
      - 19.0
      - 0.212
-     - 0.1419
-     - 0.145
+     - 0.1463
+     - 0.147
      - 19.3
      - 0.172
    * - M6
      - 11.9
      - 0.202
-     - 0.1159
+     - 0.1191
      - 0.120
      - 11.9
      - 0.176
@@ -122,8 +122,8 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - Signal
      - 22.0
      - 0.198
-     - 0.1434
-     - 0.145
+     - 0.1425
+     - 0.143
      -
      -
 
@@ -146,5 +146,5 @@ A change to the floorplan, the router's settings or the layer use of the partiti
 #. ``make rc-figures`` on that layout, then ``make rc``;
 #. the flow again from synthesis, and ``make check-rc`` on the new layout, which must pass.
 
-The committed figures were measured on the layout that the current values gave. Fitted again, they give the same
-values after rounding, so the fit is settled for this design.
+The committed figures were measured on the partition of release 1.3, which was laid out with the earlier values
+in steps of 0.005 fF/um, and the current values are fitted to them.
