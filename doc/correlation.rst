@@ -3,8 +3,12 @@ RC correlation
 
 Placement, repair and global routing time the partition with the layer values of ``flow/asap7_rc.tcl`` (see the
 layer RC document). The specification holds these estimates to OpenRCX on the routed partition: the total net
-capacitance of each layer within 10%, and the delay of the 100 worst setup paths within 5%. ``make check-rc``
-measures both and fails when either is missed.
+capacitance of each layer within 10%, and the delay of the 100 worst setup paths within 5%. A fit of the values
+must leave every layer within 5%, half of that limit, because a new layout of the same partition moves a layer by
+a few points on its own (M2 moved from +1.4% to +8.9% between the layouts of runs r06 and r18). ``make check-rc``
+prints each layer against both bars and fails when the specification's limit is missed. A layer that is only beyond
+5% is reported as ``RC LAYER GOAL MISSED``, and the values are then fitted again to that layout and the partition
+is laid out once more. The check does not fail on it, since the specification's limit still holds.
 
 Method
 ------
@@ -16,9 +20,83 @@ found in both by doubling that layer's values alone (its rows of the rules, or i
 rise of the total. The rise on every layer adds up to the total within 0.1%. The global-route length of a layer is
 its estimated capacitance over its set value, and the detailed-route length is summed from the wires of the DEF.
 
-The paths are the 100 worst setup endpoints, one path each, of the ``func`` constraints at SS with 5% OCV and
-extracted parasitics. The delay of a path runs from its launching clock pin, or its input port, to the endpoint. The
-same pins are then timed with the estimate.
+The paths are the 100 worst setup endpoints over all path groups, one path each, of the ``func`` constraints at SS
+with 5% OCV and extracted parasitics. The delay of a path runs from its launching clock pin, or its input port, to
+the endpoint. The same pins are then timed with the estimate, and both delays of every path are written to
+``build/checks/rc/paths_compared.txt``.
+
+Release 1.4
+-----------
+
+Release 1.4 fits the values in steps of 0.001 fF/um, where 0.005 fF/um alone could take up to 4.3% of a layer's
+10%. They were fitted by ``make rc-figures`` and ``make rc`` to the partition of release 1.3, rebuilt from tree
+``5d3239b``. Its final DEF equals run r18's byte for byte, so the figures are r18's. The partition was then laid out anew with them (tree
+``e54e598``, ``make THREADS=4`` from ``synth-fdeq_subfilter`` to ``views-fdeq_subfilter``) and measured by ``make
+check-rc``. This layout has no spare cells, and the release run judges the values again on its signed-off
+partition.
+
+.. list-table:: Capacitance by layer, before and after the fit
+   :header-rows: 1
+
+   * - Layer
+     - Set before fF/um
+     - Error on r18's layout
+     - Set now fF/um
+     - Error on the new layout
+     - Global route um
+     - Detailed route um
+   * - M2
+     - 0.195
+     - +8.9%
+     - 0.180
+     - -2.6%
+     - 8,012
+     - 8,560
+   * - M3
+     - 0.135
+     - +4.0%
+     - 0.130
+     - -0.2%
+     - 16,340
+     - 15,536
+   * - M4
+     - 0.145
+     - -1.7%
+     - 0.148
+     - +2.8%
+     - 11,824
+     - 11,405
+   * - M5
+     - 0.145
+     - -0.9%
+     - 0.147
+     - +3.6%
+     - 10,052
+     - 10,490
+   * - M6
+     - 0.120
+     - +0.7%
+     - 0.120
+     - -0.8%
+     - 8,523
+     - 7,326
+   * - Total
+     - 0.145 (signal)
+     - +2.4%
+     - 0.143 (signal)
+     - +0.7%
+     -
+     -
+
+Every layer of the new layout is within 5%, the worst being M5 at +3.6%. Of the 100 paths, the estimate gives a
+mean delay error of 0.87% and a worst of +3.52% (``rst_n`` to ``u_banks.g_head[2].u_head_gate.u_icg/SE``, 63.0 ps
+against 60.9 ps), against 1.69% and +3.23% before, and the largest change of slack is 18.7 ps. Fitted again to the
+new layout, the values would move by up to 3.4% (M5 to 0.142, M4 to 0.144 and M2 to 0.185 fF/um), which is about
+what a new layout does to a layer, so no second fit was made.
+
+M2 no longer carries 8.9% of pessimism, so the repairs did less, and the flow's own report of the routed partition
+at 888 ps fell from +36.7 ps to +27.3 ps of setup (SS, flow constraints). The margin of 25 ps that every repair
+aims for still covers what the worst endpoints lose from global route to routing (see the stage margins document).
 
 Release 1.2
 -----------

@@ -1,4 +1,4 @@
-# layer rc against extraction on the routed partition
+# layer rc against extraction on a routed level
 # Run three times, by RC_STEP:
 #   extract   extraction of the routed DEF with the kit's rules, once as they are and once for each layer
 #             with that layer's capacitance doubled, and the routed length of each layer
@@ -6,7 +6,8 @@
 #   estimate  the flow's estimate from the global routes, the same paths timed with it, the per-layer
 #             figures that the layer values are fitted to, and the verdict
 # The capacitance of a layer is the rise of the total when that layer's capacitance alone is doubled, in
-# the extraction and in the estimate alike.
+# the extraction and in the estimate alike. RC_JUDGED names the layers, "total" and "paths" that are held
+# to their limits; the rest are printed only.
 set step $::env(RC_STEP)
 set work $::env(RC_DIR)
 set layers $::env(RC_LAYERS)
@@ -135,8 +136,10 @@ if {$step eq "paths"} {
     read_sdc $::env(RC_SDC)
     set_propagated_clock [all_clocks]
 
+    # the worst endpoints over every path group, since the top has one for each clock and for its ports
+    set worst_paths [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) -endpoint_path_count 1 -sort_by_slack]
     set lines {}
-    foreach path [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [lrange $worst_paths 0 [expr {$::env(RC_PATHS) - 1}]] {
         set points [get_property $path points]
         set pins {}
         foreach point $points {
@@ -187,38 +190,74 @@ estimate_parasitics -global_routing
 
 # capacitance table
 # The global-route length of a layer is its estimated capacitance over its set value. The figures file
-# holds, for each layer with routed wire, what flow/derive_rc.py fits the layer values to.
+# holds, for each layer with routed wire, what flow/derive_rc.py fits the layer values to. A judged layer
+# fails beyond the limit, and one without extracted wire fails too, since there is nothing to judge. The
+# goal is the closer bar that a fit aims for: a layer beyond it is reported but does not fail the check.
 set extracted [read_pairs $work/extracted.txt]
 set limit $::env(RC_CAPACITANCE_LIMIT)
+set goal $::env(RC_CAPACITANCE_GOAL)
+set judged $::env(RC_JUDGED)
 set failures 0
+set goal_misses {}
+set worst_layer {}
 set figures [list "# layer extracted_fF global_route_um detailed_route_um"]
-puts [format "%-6s %12s %12s %9s %12s %12s %14s %14s" layer estimated_fF extracted_fF error_pct global_um detailed_um set_fF_per_um fitted_fF_per_um]
+puts [format "%-6s %12s %12s %9s %-12s %12s %12s %14s %14s" layer estimated_fF extracted_fF error_pct \
+          "bar $goal/$limit%" global_um detailed_um set_fF_per_um fitted_fF_per_um]
 foreach layer [concat $layers total] {
     set estimate [dict get $estimated $layer]
     set extraction [dict get $extracted $layer]
     if {$extraction <= 0.0} {
-        puts [format "%-6s %12.1f %12.1f %9s" $layer $estimate $extraction "none"]
+        if {$layer in $judged} {
+            incr failures
+            puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "no wire"]
+        } else {
+            puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "not judged"]
+        }
         continue
     }
     set error [expr {100.0 * ($estimate - $extraction) / $extraction}]
-    if {abs($error) > $limit} {
+    if {$layer ni $judged} {
+        set verdict "not judged"
+    } elseif {abs($error) > $limit} {
+        set verdict "limit FAIL"
         incr failures
+    } elseif {abs($error) > $goal} {
+        set verdict "goal missed"
+    } else {
+        set verdict "met"
+    }
+    if {$layer in $judged && $layer ne "total"} {
+        if {abs($error) > $goal} {
+            lappend goal_misses [format "%s %+.1f%%" $layer $error]
+        }
+        if {$worst_layer eq {} || abs($error) > abs([lindex $worst_layer 1])} {
+            set worst_layer [list $layer $error]
+        }
     }
     if {$layer eq "total"} {
-        puts [format "%-6s %12.1f %12.1f %9.1f" $layer $estimate $extraction $error]
+        puts [format "%-6s %12.1f %12.1f %9.1f %-12s" $layer $estimate $extraction $error $verdict]
     } else {
         set length [dict get $extracted length_$layer]
         set value [lindex [dict get $layer_capacitance $layer] 1]
         set global_length [expr {$estimate / $value}]
         set fitted [expr {$global_length > 0 ? $extraction / $global_length : 0.0}]
-        puts [format "%-6s %12.1f %12.1f %9.1f %12.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error \
-                  $global_length $length $value $fitted]
+        puts [format "%-6s %12.1f %12.1f %9.1f %-12s %12.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error \
+                  $verdict $global_length $length $value $fitted]
         lappend figures [format "%s %.1f %.1f %.1f" $layer $extraction $global_length $length]
     }
 }
 write_lines $work/routed_figures.txt $figures
 set total_error [expr {100.0 * ([dict get $estimated total] - [dict get $extracted total]) / [dict get $extracted total]}]
 puts [format "FIGURE rc_total_capacitance_error_pct %.1f" $total_error]
+if {$worst_layer ne {}} {
+    puts [format "worst judged layer %s, %+.1f%%" {*}$worst_layer]
+    puts [format "FIGURE rc_worst_layer_error_pct %.1f" [lindex $worst_layer 1]]
+}
+if {[llength $goal_misses]} {
+    puts "RC LAYER GOAL MISSED: [join $goal_misses {, }], goal $goal%"
+} else {
+    puts "RC LAYER GOAL MET: every judged layer within $goal%"
+}
 
 # the same paths with the estimate
 set channel [open $work/paths.txt]
@@ -229,6 +268,7 @@ set worst_path {}
 set sum 0.0
 set slack_shift 0.0
 set beyond 0
+set compared [list "# from to estimated_ps extracted_ps error_pct extracted_slack_ps"]
 foreach path $paths {
     lassign $path pins extracted_delay extracted_slack
     set through {}
@@ -243,6 +283,7 @@ foreach path $paths {
     set points [get_property $estimate_path points]
     set estimated_delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
     set error [expr {100.0 * ($estimated_delay - $extracted_delay) / $extracted_delay}]
+    lappend compared [format "%s %s %.1f %.1f %.2f %.1f" $from $to $estimated_delay $extracted_delay $error $extracted_slack]
     set sum [expr {$sum + $error}]
     if {abs($error) > $::env(RC_DELAY_LIMIT)} {
         incr beyond
@@ -256,11 +297,14 @@ foreach path $paths {
         set worst_path [list $from $to $estimated_delay $extracted_delay]
     }
 }
+write_lines $work/paths_compared.txt $compared
 puts [format "paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
           [llength $paths] [expr {$sum / [llength $paths]}] $worst {*}$worst_path]
 puts [format "paths beyond %s%%: %d, largest slack change %.1f ps" $::env(RC_DELAY_LIMIT) $beyond $slack_shift]
 puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
-if {abs($worst) > $::env(RC_DELAY_LIMIT)} {
+if {"paths" ni $judged} {
+    puts "paths not judged"
+} elseif {abs($worst) > $::env(RC_DELAY_LIMIT)} {
     incr failures
 }
 
