@@ -142,6 +142,24 @@ endef
 check-rc: $(PLATFORM_STAMP)
 	$(call rc_measure,-x 'RC CORRELATION PASS')
 
+# M7 on the routed top
+# Only the top routes M7, so its value is judged there, with the partitions as their abstracts. The other
+# layers and the paths are printed beside it, since their values are fitted to the partition and judged there.
+RC_TOP_RESULTS ?= $(checked_top)
+RC_TOP_VIEWS ?= $(partition_views)
+
+.PHONY: check-rc-top
+check-rc-top: RC_RESULTS = $(RC_TOP_RESULTS)
+check-rc-top: RC_LAYERS = M2 M3 M4 M5 M6 M7
+check-rc-top: RC_JUDGED = M7
+check-rc-top: RC_FOLDER = $(CHECKS_DIR)/rc_top
+check-rc-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
+check-rc-top: RC_LIBS = $(call corner_libs,slow) $(RC_TOP_VIEWS)/fdeq_subfilter_slow.lib
+check-rc-top: RC_LEFS += $(RC_TOP_VIEWS)/fdeq_subfilter.lef
+check-rc-top: $(PLATFORM_STAMP)
+	test -f $(RC_TOP_VIEWS)/fdeq_subfilter.lef || { echo "no partition views in $(RC_TOP_VIEWS)" >&2; exit 1; }
+	$(call rc_measure,-x 'RC CORRELATION PASS')
+
 # layer rc figures
 # The routed partition's capacitance and lengths by layer, measured as check-rc measures them, which
 # make rc fits the layer values to. A run whose correlation fails still gives its figures.

@@ -98,6 +98,72 @@ M2 no longer carries 8.9% of pessimism, so the repairs did less, and the flow's 
 at 888 ps fell from +36.7 ps to +27.3 ps of setup (SS, flow constraints). The margin of 25 ps that every repair
 aims for still covers what the worst endpoints lose from global route to routing (see the stage margins document).
 
+M7 on the routed top
+--------------------
+
+M7 is routed only at the top, so the partition cannot judge its value. ``make check-rc-top`` measures the routed
+top in the same way as the partition, with the partitions as their abstract and slow timing view and the top's
+1.125 GHz ``func`` constraints, and judges M7 alone against the same limit of 10% and goal of 5%. The other layers
+and the 100 worst paths of the top are printed beside it but not judged, since their values are fitted to the
+partition.
+
+.. list-table:: The top's estimate against extraction
+   :header-rows: 1
+
+   * - Figure
+     - Run r19's top
+     - Top of tree ``e54e598``
+   * - M2
+     - +5.2%
+     - +7.7%
+   * - M3
+     - +16.4%
+     - +16.5%
+   * - M4
+     - -4.7%
+     - -6.0%
+   * - M5
+     - -15.9%
+     - -14.0%
+   * - M6
+     - -11.4%
+     - -11.6%
+   * - M7
+     - -1.3%
+     - -26.0%
+   * - Total
+     - -1.6%
+     - -1.6%
+   * - M7 extracted
+     - 288.5 fF
+     - 354.4 fF
+   * - M7 global route
+     - 1,335 um
+     - 1,230 um
+   * - M7 detailed route
+     - 2,077 um
+     - 2,475 um
+   * - Path delay, mean and worst
+     - 1.11%, +6.77%
+     - 0.87%, +3.44%
+
+Run r19's top is release 1.2's layout, laid out with the earlier values of M2 to M6, and was measured in that
+run's build folder. The second top was laid out in its own build folder from the partition of the new fit (``make
+THREADS=4`` from ``synth-fdeq_slice`` to ``final-fdeq_slice``). Both used the same value of M7, 0.213 fF/um, and
+``make check-rc-top`` passes on the first and fails on the second.
+
+The value of M7 comes from the rules and is about 50% above what OpenRCX extracts per micron of routed M7 (0.139
+and 0.143 fF/um). The global routes, on the other hand, put only 50 to 64% of the routed length on M7. About two
+thirds of the routed M7 lies on nets whose global routes have no M7 at all, because the detailed router lifts
+vertical runs in the channels from M3 and M5 onto M7 (63 um of one ``err_in`` net in the north channel, for
+example). The two effects cancelled on the first top and not on the second. A value fitted to either top (0.216 and
+0.288 fF/um) would therefore not hold on the other, so the value of the rules was kept. The same layer moves
+explain M3, M5 and M6, in both directions, while the total stays within 1.6%. M7 holds about 2% of the top's
+capacitance, and the 26% on the second top is 92 fF of its 17,336 fF.
+
+With the top's global routing choosing layers without timing, as the partition's does, M7 came to +4.7% on the
+second top, but M2 went to +12.2%, M5 to -18.3% and the worst path to +8.95%, so that setting was not taken.
+
 Release 1.2
 -----------
 
@@ -277,5 +343,5 @@ With the first fitted values, the routed partition met setup by 4.6 ps with the 
 Not checked
 -----------
 
-The top is not measured in this way. Its M7 keeps the value of the rules, which is pessimistic by the partition's
-measure, and its global routing still chooses layers with timing.
+The top's layers other than M7 and its paths are measured but not held to a bar, and its global routing still
+chooses layers with timing.

@@ -24,8 +24,9 @@ below) and by the spacing to the neighbouring wire on the same layer.
 * Capacitance of M1 and M7 to M9, which the partition does not route, comes from the rules. It is that of a
   minimum-width wire between the layer below and the layer above (context ``OVER n-1 UNDER n+1``), with each
   neighbouring track taken as occupied with a probability of 0.5, and the next one out with the same probability
-  if the first is free. This is 40 to 60% above what the routed partition extracts on M3 to M6, so M7 at the top
-  is priced pessimistically until a routed top is measured in the same way.
+  if the first is free. On M7 this is about 50% above what the routed top extracts per micron of wire, but the
+  global routes of the top are only 50 to 64% as long on M7 as its routed wire, so the estimate of M7 as a whole
+  can fall on either side of the extraction (see the RC correlation document, M7 on the routed top).
 * The signal wire value (``set_wire_rc -signal``), which placement uses, has the capacitance of all the
   partition's routed layers over their total global-route length, rounded up in the same way, and the mean
   resistance of M2 to M6.
@@ -34,8 +35,8 @@ below) and by the spacing to the neighbouring wire on the same layer.
 * Neither file gives via resistances, so the kit's values for V1 to V8 stand.
 
 The fitted values are not the extracted capacitance per micron of routed wire, which is 0.174, 0.137, 0.149, 0.134
-and 0.136 fF/um on M2 to M6 and varies by less than 6% between layouts. On both layouts routed with the setting
-below, the global router laid 9% less wire than the detailed router on M2 and 14 to 18% more on M6. The fit folds
+and 0.136 fF/um on M2 to M6 and varies by less than 6% between layouts. On the layouts routed with the setting
+below, the global router laid 3 to 9% less wire than the detailed router on M2 and 12 to 18% more on M6. The fit folds
 this into the values, so M2 is priced above its extraction per micron and M6 below it, and the estimate of each
 layer as a whole matches.
 
@@ -129,8 +130,8 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
 
 The derived resistances equal the kit's from M4 up. On M2 and M3 the kit's fitted values are 10 to 55% higher,
 which a via count per micron of short wires would explain. The correlation keeps the derived resistance, since the
-path delays come within 2.1% of extraction with it. The kit gives M8 and M9 no values, and these are needed by the
-power analysis of a grid that reaches them.
+path delays come within 3.6% of extraction with it on the layouts of runs r06 and r18 and of the 0.001 fF/um fit.
+The kit gives M8 and M9 no values, and these are needed by the power analysis of a grid that reaches them.
 
 Routed figures
 --------------
@@ -144,7 +145,9 @@ A change to the floorplan, the router's settings or the layer use of the partiti
 
 #. ``make route-fdeq_subfilter`` (and the stages before it) with the current values;
 #. ``make rc-figures`` on that layout, then ``make rc``;
-#. the flow again from synthesis, and ``make check-rc`` on the new layout, which must pass.
+#. the flow again from synthesis, and ``make check-rc`` on the new layout, which must pass and should report
+   every layer within 5%. On a miss of 5%, the values are fitted to that layout and the partition is laid out once
+   more.
 
 The committed figures were measured on the partition of release 1.3, which was laid out with the earlier values
 in steps of 0.005 fF/um, and the current values are fitted to them.

@@ -150,6 +150,7 @@ that names them lives in `tools/`.
 | `check-floorplan-*`, `check-setup-*`, `check-clock-cells-*`, `check-slvt-*` | floorplan, constraint, clock-cell and SLVT checks |
 | `check-scan`, `check-reset`, `check-latency` | scan shift through every chain, four-state reset, error-to-tap latency |
 | `check-rc`, `rc-figures`, `rc`, `stage-margins` | RC correlation, its measured figures, the layer file, stage margins |
+| `check-rc-top` | the estimate of M7 against extraction on the routed top |
 | `flat-timing`, `check-ir-sum` | flat timing of both levels and IR drop of both levels added, at both grades |
 | `path-classes-LEVEL` | the worst setup paths of a stage by class |
 | `pictures` | the layout pictures in `runs/` |
