@@ -20,11 +20,11 @@ $(CELL_MODELS): $(PLATFORM_STAMP)
 
 # scan shift
 # Every chain of a netlist is shifted with scan_en high at 10 ns. Each chain must return the stream after
-# exactly its length, and the lengths must add up to all flip-flops of the netlist, scan or not, so that a
-# flop off the chains fails.
+# exactly its length, and the lengths must add up to all flip-flops of the netlist but the spares, scan or
+# not, so that a flop off the chains fails.
 SCAN_PARTITION_NETLIST ?= $(checked_partition)/6_final.v
 SCAN_TOP_NETLIST ?= $(checked_top)/6_final.v
-scan_count = $$(grep -cE '^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1))
+scan_count = $$(grep -E '^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1) | grep -cv '_ASAP7_75t_[A-Z]* spare_')
 SCAN_VERILATOR = verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
                  --x-initial unique --x-assign unique --top-module scan_shift_tb
 

@@ -216,11 +216,17 @@ foreach region [$block getRegions] {
 verdict boundary_registers [expr {$members > 0 && $outside == 0}] "$members registers fenced along the pin edge, $outside outside the strip"
 
 # scan
+# Every flop but the spares is a scan flop on scan_en and on a chain, and no spare is on a chain.
 set plain 0
 set scan {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match "DFF*" $master]} {
+    if {[string match "spare_*" [$inst getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+    } elseif {[string match "DFF*" $master]} {
         incr plain
     } elseif {[string match "SDFH*" $master]} {
         dict set scan [$inst getName] $inst
@@ -254,7 +260,8 @@ dict for {name inst} $scan {
         incr unenabled
     }
 }
-verdict scan_swap [expr {$plain == 0 && $unenabled == 0}] "[dict size $scan] scan flops, $plain plain flops, $unenabled without scan_en"
+verdict scan_swap [expr {$plain == 0 && $unenabled == 0}] \
+    "[dict size $scan] scan flops, $plain plain flops, $unenabled without scan_en, $spare_flops spare flops left out"
 
 proc next_stage {net} {
     set loads {}
@@ -309,6 +316,9 @@ for {set chain 0} {$chain < [dict get $settings SCAN_CHAINS]} {incr chain} {
     set last ""
     while {[llength $stages] == 1 && $length <= [dict size $scan]} {
         set last [lindex $stages 0]
+        if {[string match "spare_*" [$last getName]]} {
+            lappend broken "spare flop [$last getName] on chain $chain"
+        }
         incr length
         set stages [next_stage [[$last findITerm QN] getNet]]
     }

@@ -1,12 +1,12 @@
 # scan chains
 # The scan flops are split into SCAN_CHAINS groups side by side, and each group is chained from the flop
 # nearest its scan_in pin to the nearest flop not yet taken, so that the scan wire on each QN net stays
-# short. SDFH has only QN, so every stage inverts.
+# short. SDFH has only QN, so every stage inverts. The spare flops stay off the chains.
 set block [ord::get_db_block]
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
     }

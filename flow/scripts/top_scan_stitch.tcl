@@ -1,7 +1,7 @@
 # scan chains
 # Chain 8 takes the top's clk flops and chain 9 its pclk flops, so no chain mixes clocks. Each runs
 # from its scan_in pin to the nearest flop not yet taken, and SDFH has only QN, so every stage
-# inverts. No chain ends on the first stage of a synchronizer.
+# inverts. No chain ends on the first stage of a synchronizer, and no spare flop is on a chain.
 set block [ord::get_db_block]
 
 # flops of a clock, found by following its net through clock gates and buffers
@@ -17,7 +17,9 @@ proc clock_flops { block port } {
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if { [string match SDFH* $master] && [[$term getMTerm] getName] eq "CLK" } {
-        lappend flops $inst
+        if { ![string match spare_* [$inst getName]] } {
+          lappend flops $inst
+        }
       } elseif { [regexp {^(ICG|BUF|INV|CKINV)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
