@@ -28,20 +28,24 @@ def read_areas(folder):
 
 def read_instances(path):
     counts = collections.Counter()
+    spares = collections.Counter()
     instance = re.compile(r"^\s*([A-Za-z][\w]*)\s+(\\\S+|[\w$\[\].]+)\s*\(")
     with open(path) as netlist:
         for line in netlist:
             match = instance.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                counts[match.group(1)] += 1
-    return counts
+                if match.group(2).startswith("spare_"):
+                    spares[match.group(1)] += 1
+                else:
+                    counts[match.group(1)] += 1
+    return counts, spares
 
 
 def main():
-    counts = read_instances(sys.argv[1])
+    counts, spares = read_instances(sys.argv[1])
     areas = read_areas(sys.argv[2])
     total = sum(counts.values())
-    missing = sorted(cell for cell in counts if cell not in areas)
+    missing = sorted(cell for cell in counts + spares if cell not in areas)
     if missing:
         sys.exit(f"count_cells: no area for {' '.join(missing)}")
     macros = {cell: number for cell, number in counts.items() if cell.startswith("fakeram")}
@@ -60,6 +64,8 @@ def main():
     print(f"lvt_share {lvt / max(cells, 1):.3f}")
     print(f"cell_area_um2 {cell_area:.1f}")
     print(f"macro_area_um2 {macro_area:.1f}")
+    print(f"spare_cells {sum(spares.values())}")
+    print(f"spare_area_um2 {sum(areas[cell] * number for cell, number in spares.items()):.1f}")
     for cell, number in counts.most_common(15):
         print(f"  {cell} {number}")
 

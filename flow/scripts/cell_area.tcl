@@ -8,6 +8,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$master getName]
     if {$type eq "BLOCK"} {
         set class macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        set class spare
     } elseif {[string match TAPCELL* $name]} {
         set class tap
     } elseif {[string match FILLER* $name] || [string match DECAP* $name] || $type eq "CORE_SPACER"} {
@@ -20,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach class {standard tap fill macro} {
+foreach class {standard spare tap fill macro} {
     set count 0
     set area 0.0
     if {[dict exists $counts $class]} {

@@ -32,8 +32,10 @@ if {$stage_number >= 4} {
 }
 
 # summary
+# Spare cells are counted apart from the function's cells.
 set block [ord::get_db_block]
 set cells 0
+set spares 0
 set slvt 0
 set lvt 0
 set scan 0
@@ -42,6 +44,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set name [$master getName]
+    if {[string match "spare_*" [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr cells
     if {[string match "*_SL" $name]} { incr slvt }
     if {[string match "*_L" $name]} { incr lvt }
@@ -51,6 +57,7 @@ foreach inst [$block getInsts] {
 puts "stage $stage"
 puts "corner $corner"
 puts "cells $cells"
+puts "spare_cells $spares"
 puts "scan_flops $scan"
 puts "clock_gates $gates"
 puts [format "slvt_share %.3f" [expr {double($slvt) / $cells}]]

@@ -64,19 +64,25 @@ foreach side [lsort [dict keys $edges]] {
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 
-# the top's own cells
-set counts {register 0 logic 0 tap 0}
-set areas {register 0.0 logic 0.0 tap 0.0}
+# the top's own cells, with the spares apart
+set counts {register 0 logic 0 tap 0 spare 0}
+set areas {register 0.0 logic 0.0 tap 0.0 spare 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     continue
   }
-  set kind [expr { [string match TAPCELL* [$master getName]] ? "tap" : [$master isSequential] ? "register" : "logic" }]
+  if { [string match spare_* [$inst getName]] } {
+    set kind spare
+  } elseif { [string match TAPCELL* [$master getName]] } {
+    set kind tap
+  } else {
+    set kind [expr { [$master isSequential] ? "register" : "logic" }]
+  }
   dict incr counts $kind
   dict set areas $kind [expr { [dict get $areas $kind] + [$master getWidth] * [$master getHeight] / $units / $units }]
 }
-foreach kind {register logic tap} {
+foreach kind {register logic tap spare} {
   puts $report [format "%-8s cells %6d, %8.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
 set own [expr { [dict get $counts register] + [dict get $counts logic] + [dict get $counts tap] }]
@@ -86,7 +92,7 @@ foreach flavour {R L SL} {
   set count 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if { [string match *_ASAP7_75t_$flavour $name] && ![string match TAPCELL* $name] } {
+    if { [string match *_ASAP7_75t_$flavour $name] && ![string match TAPCELL* $name] && ![string match spare_* [$inst getName]] } {
       incr count
     }
   }
