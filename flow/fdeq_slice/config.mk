@@ -42,6 +42,7 @@ ifneq ($(words $(DIE_AREA) $(CORE_AREA)),8)
 endif
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_swap.tcl
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_spares.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_feed_points.tcl

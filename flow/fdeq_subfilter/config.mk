@@ -25,6 +25,7 @@ export CORE_AREA = 1.08 1.08 99.36 50.22
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/spares.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pin_pieces.tcl

@@ -1,5 +1,32 @@
 set block [ord::get_db_block]
 
+# spare flops
+# Each spare flop's clock pin must hang on a leaf of the tree, a net that a clock buffer or inverter
+# drives and that feeds no further repeater, like the flops around it, so that a fix that uses one
+# changes no clock net.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match "spare_g*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    set repeaters 0
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach term [$net getITerms] {
+            set master [[[$term getInst] getMaster] getName]
+            if {[$term isOutputSignal]} {
+                set driver $master
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                incr repeaters
+            }
+        }
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $driver] || $repeaters > 0} {
+        utl::error FLW 933 "spare flop [$inst getName] is not on a leaf of the clock tree"
+    }
+    incr spare_flops
+}
+utl::info FLW 934 "$spare_flops spare flops on leaves of the clock tree"
+
 # register tree
 # Leaf buffers are those of the tree that drive register clock pins, reached through buffers alone.
 proc leaf_buffers {root} {
