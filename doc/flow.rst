@@ -196,7 +196,14 @@ the current RTL, 1,041 um2). The plan's outline of 132 x 66 um assumed 22,000 ce
      - after the floorplan every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive and Vt, with ``SE`` on
        ``scan_en``; after global placement two chains of equal length are stitched nearest first from
        ``scan_in[i]`` to ``scan_out[i]``, each ending on a port buffer of its own, since the RTL ties
-       ``scan_out`` low and placement buffers no constant port
+       ``scan_out`` low and placement buffers no constant port. The spare flops are on no chain
+   * - Spare cells
+     - after the tap cells, 12 groups of 13 RVT cells (``flow/scripts/spares.tcl``) in three columns and four
+       rows: the middle column on the core's centre line, the outer ones against the banks' halos, the first row
+       in the strip below the banks and the others at an even pitch up the core. Each group's ``TIELOx1`` ties
+       every input but the flops' ``CLK``, which is on ``clk``, and every other output is open. The cells are
+       placed ``FIXED`` and marked dont_touch with their tie nets, so that repair, the tree, detailed placement
+       and fill leave them as they are, and the tree still takes the flops' clock pins as sinks
    * - Clock gates
      - after the floorplan the nine RVT ``ICGx1`` gates of the RTL become the SLVT ``ICGx1``, whose setup at ``SE``
        is about 20 ps shorter at SS. A gate is clocked about 145 ps ahead of the registers from whose mean
@@ -349,6 +356,11 @@ leave their results under ``build/fdeq_slice``.
   into two chains (``clk`` and ``pclk``). ``scan_en`` then gets a buffer tree of its own
   (``flow/scripts/top_scan_enable.tcl``). Its 903 loads over the whole die are grouped under 49 leaf buffers, and
   these under 10 branch buffers, which later repairs keep.
+* After the tap cells, 25 spare groups are placed in the same way as the partition's
+  (``flow/scripts/top_spares.tcl``): two at each end of the spine and two in each bank gap, four on the hub's
+  centre line and three along each edge of the spine, three on the control side around the south channel's
+  mouth, and two in each channel. The group by the APB registers, two thirds of the way up the south channel,
+  has its flops on ``pclk``, the others on ``clk``.
 * The history banks leave the clock net before the tree is built (``flow/scripts/top_cts_banks_off.tcl``) and are
   hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
   partition clock pins against the insertion delay that their views carry.
