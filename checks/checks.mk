@@ -206,3 +206,41 @@ stage-margins: $(PLATFORM_STAMP)
 	    tail -1 $(CHECKS_DIR)/margins/$$stage.log; \
 	done
 	$(margin_environment) STAGE_NAME=summary tclsh flow/scripts/stage_slack.tcl | tee $(CHECKS_DIR)/margins/summary.txt
+
+# spare cells
+# The groups of a level, their cells, reach, clocks and ties, on the final database or, as in CI, on
+# SPARE_STAGE=3_place. The reach at the top is counted from the control unit and the combiner's hub registers.
+SPARE_STAGE ?= 6_final
+spare_groups_fdeq_subfilter = 12
+spare_groups_fdeq_slice = 20
+spare_clocks_fdeq_subfilter = clk
+spare_clocks_fdeq_slice = clk pclk
+spare_reach_fdeq_slice = u_ctrl* u_combiner.hub_*
+
+# $(1) level, $(2) database
+spare_check = CHECK_ODB=$(2) SPARE_GROUPS=$(spare_groups_$(1)) SPARE_CLOCKS="$(spare_clocks_$(1))" \
+    SPARE_REACH="$(spare_reach_$(1))" $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_check.tcl
+
+.PHONY: check-spares check-spares-fdeq_subfilter check-spares-fdeq_slice check-spares-fault
+check-spares: check-spares-fdeq_subfilter check-spares-fdeq_slice
+
+check-spares-fdeq_subfilter check-spares-fdeq_slice: check-spares-%:
+	mkdir -p $(CHECKS_DIR)/spares
+	$(call spare_check,$*,$(call results_dir,$*)/$(SPARE_STAGE).odb) | tee $(CHECKS_DIR)/spares/$*.log
+
+# one group taken out of a copy of the top's database, which the check must fail on its count or distance
+SPARE_FAULT_LEVEL ?= fdeq_slice
+SPARE_FAULT_GROUP ?= 01
+spare_fault_dir = $(CHECKS_DIR)/spares/fault
+
+check-spares-fault:
+	rm -rf $(spare_fault_dir)
+	mkdir -p $(spare_fault_dir)
+	CHECK_ODB=$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb FAULT_ODB=$(spare_fault_dir)/$(SPARE_STAGE).odb \
+	FAULT_GROUP=$(SPARE_FAULT_GROUP) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_drop_group.tcl
+	$(call spare_check,$(SPARE_FAULT_LEVEL),$(spare_fault_dir)/$(SPARE_STAGE).odb) > $(spare_fault_dir)/check.log \
+	    && status=0 || status=$$?; \
+	cat $(spare_fault_dir)/check.log; \
+	test $$status -ne 0 && tail -1 $(spare_fault_dir)/check.log | grep -qx 'SPARE CHECK FAIL' && \
+	    grep -qE '^FAIL (group_count|distance):' $(spare_fault_dir)/check.log
+	@echo "the check fails without group $(SPARE_FAULT_GROUP), as it must"

@@ -1,0 +1,393 @@
+set failed 0
+
+proc verdict {name ok detail} {
+    global failed
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc finish {} {
+    global failed
+    puts [expr {$failed ? "SPARE CHECK FAIL" : "SPARE CHECK PASS"}]
+    exit [expr {$failed ? 1 : 0}]
+}
+
+proc centre {inst} {
+    global units
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The walk goes back from a clock pin through single-input cells and the clock input of a gate to a port.
+proc clock_source {net} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list [$port getName] $gates]
+            }
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [list "undriven [$net getName]" $gates]
+        }
+        set master [[$driver getMaster] getName]
+        set inputs {}
+        foreach term [$driver getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            if {[string match ICG* $master] && [[$term getMTerm] getName] ne "CLK"} continue
+            lappend inputs $term
+        }
+        if {[llength $inputs] != 1} {
+            return [list "[$driver getName] ($master)" $gates]
+        }
+        if {[string match ICG* $master]} {
+            lappend gates [$driver getName]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return [list "no port within 64 cells" $gates]
+}
+
+set sources {}
+
+proc source_of {term} {
+    global sources
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return [list unconnected {}]
+    }
+    if {![dict exists $sources [$net getId]]} {
+        dict set sources [$net getId] [clock_source $net]
+    }
+    return [dict get $sources [$net getId]]
+}
+
+if {[catch {
+    if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+        verdict setup 0 "CHECK_ODB is not set or names no file"
+        finish
+    }
+    foreach name {SPARE_GROUPS SPARE_CLOCKS} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            verdict setup 0 "$name is not set"
+            finish
+        }
+    }
+    set expected_groups $::env(SPARE_GROUPS)
+    lassign $::env(SPARE_CLOCKS) main_clock local_clock
+    set reach_patterns [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : ""}]
+    set reach 25.0
+
+    read_db $::env(CHECK_ODB)
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDefUnits])}]
+    puts "spares of [$block getName] in $::env(CHECK_ODB)"
+
+    # spares by group
+    set group_set {sdfh {SDFHx1 2} inv {INVx2 2} nand2 {NAND2x1 2} nor2 {NOR2x1 2} aoi22 {AOI22x1 1}
+                   oai22 {OAI22x1 1} xor2 {XOR2x1 1} buf {BUFx2 1} tielo {TIELOx1 1}}
+    set groups {}
+    set unparsed {}
+    set logic {}
+    set registers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[string match spare* $name]} {
+            if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group kind]} {
+                dict lappend groups $group [list $kind $inst]
+            } else {
+                lappend unparsed $name
+            }
+            continue
+        }
+        if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
+        lappend logic $inst
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+            lappend registers $inst
+        }
+    }
+    verdict spare_names [expr {[llength $unparsed] == 0}] \
+        [expr {[llength $unparsed] ? "[llength $unparsed] not named spare_gNN_KIND_N: [lrange $unparsed 0 9]" : "every spare is named spare_gNN_KIND_N"}]
+    verdict group_count [expr {[dict size $groups] == $expected_groups}] \
+        "[dict size $groups] groups, [expr {[dict size $groups] ? [join [lsort [dict keys $groups]] { }] : {none}}], expected $expected_groups"
+    if {[dict size $groups] == 0} {
+        finish
+    }
+    if {![llength $logic]} {
+        verdict logic 0 "no logic cells in the database"
+        finish
+    }
+
+    # cells of each group
+    set whole {}
+    set wrong {}
+    set group_centre {}
+    foreach group [lsort [dict keys $groups]] {
+        set counts {}
+        set faults {}
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            set master [[$inst getMaster] getName]
+            dict incr counts $kind
+            if {![dict exists $group_set $kind]} {
+                lappend faults "[$inst getName] is no kind of the set"
+                continue
+            }
+            set cell [lindex [dict get $group_set $kind] 0]
+            if {![string match ${cell}_ASAP7_75t_* $master]} {
+                lappend faults "[$inst getName] is $master, not $cell"
+            } elseif {$master ne "${cell}_ASAP7_75t_R"} {
+                lappend faults "[$inst getName] is $master, not RVT"
+            }
+            if {[$inst getPlacementStatus] eq "NONE"} {
+                lappend faults "[$inst getName] is not placed"
+            }
+        }
+        dict for {kind figures} $group_set {
+            set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            set wanted [lindex $figures 1]
+            if {$count < $wanted} {
+                lappend faults "lacks [expr {$wanted - $count}] $kind"
+            } elseif {$count > $wanted} {
+                lappend faults "has [expr {$count - $wanted}] $kind too many"
+            }
+        }
+        set xs {}
+        set ys {}
+        foreach member [dict get $groups $group] {
+            lassign [centre [lindex $member 1]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        dict set group_centre $group $middle
+        puts [format "  g%s at %.1f %.1f: %s" $group {*}$middle [join [lmap {kind count} $counts { list $kind $count }] ", "]]
+        if {[llength $faults]} {
+            lappend wrong "g$group [join $faults {, }]"
+        } else {
+            lappend whole $group
+        }
+    }
+    verdict group_cells [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "every group holds the 13 RVT cells of the set"}]
+
+    # distance to a whole group
+    # The farthest cell of a group sets its distance, and the farthest of four corner sums gives it exactly.
+    set bounds {}
+    foreach group $whole {
+        set sums {}
+        set differences {}
+        foreach member [dict get $groups $group] {
+            lassign [centre [lindex $member 1]] x y
+            lappend sums [expr {$x + $y}]
+            lappend differences [expr {$x - $y}]
+        }
+        lappend bounds [list $group [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+                            [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+    set worst -1.0
+    set worst_cell ""
+    set beyond 0
+    foreach inst $logic {
+        lassign [centre $inst] x y
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        set nearest 1e9
+        set nearest_group none
+        foreach bound $bounds {
+            lassign $bound group low_sum high_sum low_difference high_difference
+            set distance [tcl::mathfunc::max [expr {$sum - $low_sum}] [expr {$high_sum - $sum}] \
+                              [expr {$difference - $low_difference}] [expr {$high_difference - $difference}]]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        if {$nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [format "%s (%s) at %.1f %.1f, %s from g%s" [$inst getName] \
+                [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""] $x $y \
+                [expr {$nearest_group eq "none" ? "no whole group" : [format "%.1f um" $nearest]}] $nearest_group]
+        }
+    }
+    verdict distance [expr {$beyond == 0 && [llength $bounds] > 0}] \
+        [format "%d logic cells, %d beyond %.0f um of a whole group, worst %s" [llength $logic] $beyond $reach $worst_cell]
+
+    # spares within reach
+    # Without SPARE_REACH the reference is the whole logic of the level.
+    if {$reach_patterns eq ""} {
+        set reference $logic
+        set reference_name "the logic"
+    } else {
+        set reference {}
+        foreach inst $logic {
+            foreach pattern $reach_patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend reference $inst
+                    break
+                }
+            }
+        }
+        set reference_name [join $reach_patterns " and "]
+    }
+    set reference_centres [lmap inst $reference { centre $inst }]
+    set gates 0
+    set flops 0
+    set near_groups 0
+    foreach group $whole {
+        set all_near 1
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            if {$kind eq "tielo"} continue
+            set spot [centre $inst]
+            set near 0
+            foreach point $reference_centres {
+                if {[manhattan $spot $point] <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                set all_near 0
+            } elseif {$kind eq "sdfh"} {
+                incr flops
+            } else {
+                incr gates
+            }
+        }
+        incr near_groups $all_near
+    }
+    verdict reach [expr {[llength $reference] > 0}] \
+        [format "%d spare gates and %d spare flops (%d whole groups) within %.0f um of %s (%d cells)" \
+            $gates $flops $near_groups $reach $reference_name [llength $reference]]
+
+    # spare flop clocks
+    # Every group is on the main clock but the one nearest the registers of the local clock.
+    set local_group ""
+    if {$local_clock ne ""} {
+        set xs {}
+        set ys {}
+        foreach inst $registers {
+            if {[lindex [source_of [$inst findITerm CLK]] 0] eq $local_clock} {
+                lassign [centre $inst] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $xs]} {
+            verdict clocks 0 "no register of the level is on $local_clock"
+            finish
+        }
+        set local_centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set nearest 1e9
+        dict for {group middle} $group_centre {
+            if {[manhattan $middle $local_centre] < $nearest} {
+                set nearest [manhattan $middle $local_centre]
+                set local_group $group
+            }
+        }
+        puts [format "  %d %s registers centred at %.1f %.1f, nearest group g%s at %.1f um" \
+            [llength $xs] $local_clock {*}$local_centre $local_group $nearest]
+    }
+    set wrong {}
+    set flop_count 0
+    foreach group [lsort [dict keys $groups]] {
+        set wanted [expr {$group eq $local_group ? $local_clock : $main_clock}]
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            if {$kind ne "sdfh"} continue
+            incr flop_count
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} {
+                lappend wrong "[$inst getName] has no CLK pin"
+                continue
+            }
+            lassign [source_of $clock_pin] source gates
+            set net [expr {[$clock_pin getNet] eq "NULL" ? "none" : [[$clock_pin getNet] getName]}]
+            puts "  [$inst getName] net $net from $source[expr {[llength $gates] ? " through [join $gates {, }]" : ""}]"
+            if {$source ne $wanted} {
+                lappend wrong "[$inst getName] on $source, not $wanted"
+            }
+        }
+    }
+    verdict clocks [expr {[llength $wrong] == 0 && $flop_count > 0}] \
+        [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "$flop_count spare flops, [expr {$local_group eq "" ? "all on $main_clock" : "g$local_group on $local_clock, the rest on $main_clock"}]"}]
+
+    # tied inputs and open outputs
+    set floating {}
+    set driving {}
+    set tied 0
+    foreach group [lsort [dict keys $groups]] {
+        set members [lmap member [dict get $groups $group] { lindex $member 1 }]
+        set tie_net NULL
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            if {$kind eq "tielo"} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set tie_net [$term getNet]
+                    }
+                }
+            }
+        }
+        if {$tie_net eq "NULL"} {
+            lappend floating "g$group has no tie net"
+        } else {
+            foreach port [$tie_net getBTerms] {
+                lappend driving "g$group tie net reaches port [$port getName]"
+            }
+            foreach term [$tie_net getITerms] {
+                if {[$term getInst] ni $members} {
+                    lappend driving "g$group tie net reaches [[$term getInst] getName]"
+                }
+            }
+        }
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            if {$kind eq "tielo"} continue
+            foreach term [$inst getITerms] {
+                set pin [[$term getMTerm] getName]
+                if {[$term isInputSignal] && !($kind eq "sdfh" && $pin eq "CLK")} {
+                    if {$tie_net eq "NULL" || [$term getNet] ne $tie_net} {
+                        lappend floating "[$inst getName]/$pin"
+                    } else {
+                        incr tied
+                    }
+                } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    set net [$term getNet]
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                        lappend driving "[$inst getName]/$pin drives [$net getName]"
+                    }
+                }
+            }
+        }
+    }
+    verdict tied_inputs [expr {[llength $floating] == 0}] \
+        [expr {[llength $floating] ? "[llength $floating] inputs off their group's tie net: [lrange $floating 0 9]" : "$tied inputs on their group's TIELO"}]
+    verdict open_outputs [expr {[llength $driving] == 0}] \
+        [expr {[llength $driving] ? [join [lrange $driving 0 9] "; "] : "no spare output drives a load, and each TIELO drives its own group alone"}]
+
+    finish
+} message]} {
+    puts "FAIL run: $message"
+    puts "SPARE CHECK FAIL"
+    exit 1
+}
