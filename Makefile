@@ -28,6 +28,7 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-scan-fdeq_subfilter check-reset check-latency
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice \
 	    check-floorplan-fdeq_slice
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) SPARE_STAGE=3_place check-spares
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
 
 # every level from RTL to GDS, its whole sign-off at both grades, and the project's own checks
@@ -55,12 +56,12 @@ signoff-fdeq_slice:
 	done
 
 # Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
-# share, scan, reset and layer RC belong to the one layout of each level, and the latency is counted in
-# cycles of the RTL, whatever the period.
+# share, spares, scan, reset and layer RC belong to the one layout of each level, and the latency is counted
+# in cycles of the RTL, whatever the period.
 own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
-	    check-slvt-fdeq_slice check-scan check-reset check-latency check-rc flat-timing check-ir-sum
+	    check-slvt-fdeq_slice check-spares check-scan check-reset check-latency check-rc flat-timing check-ir-sum
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
