@@ -228,6 +228,13 @@ Checks
        the manufacturing grid and apart; legal placement; every supply pin on a supply net of its kind
    * - ``make check-floorplan-fdeq_subfilter``
      - the floorplan and scan targets
+   * - ``make check-spares-fdeq_subfilter``, ``make check-spares-fdeq_slice``
+     - the spare groups of a level's final layout (``SPARE_STAGE=3_place`` for the placed one): 12 groups in the
+       partition and 20 at the top, each of exactly the 13 RVT cells of the set; every logic cell within 25 um,
+       Manhattan, of all 13 cells of one group; the spare gates and flops within 25 um of ``u_ctrl`` and the
+       combiner's hub registers, or of any logic cell in the partition; each spare flop's clock net and the clock
+       port that it traces to, ``pclk`` for the group nearest the ``pclk`` registers and ``clk`` for every other;
+       every spare input on its group's TIELO, and every spare output open
    * - ``make check-clock-cells-fdeq_subfilter``
      - every cell on a clock net, from the clock port to the register and macro clock pins, is an ICG or a BUF,
        INV or CKINVDC cell of x4 and up
@@ -237,14 +244,22 @@ Checks
 The last two read the latest database of the partition. Each check prints a line for each item and ends with a
 nonzero status on a miss, or when a file that it needs is missing.
 
+A logic cell, for the spare check, is any standard cell but a spare, tap, filler, decap or tie cell, so buffers,
+hold buffers and clock cells count. Tie cells are left out because they sit beside the inputs that they hold, which
+are counted themselves. Distances run from cell centre to cell centre. ``make check-spares-fault`` removes one
+group (``SPARE_FAULT_GROUP``, 01 unless set) from a copy of the top's database, and passes only when the check fails
+on that copy with the group count or the distance item.
+
 Continuous integration
 ----------------------
 
-``make ci-flow`` runs the partition from RTL through placement in ``build/ci``, then the four checks above. It took
+``make ci-flow`` runs the partition from RTL through placement in ``build/ci``, then the setup, floorplan, clock-cell
+and SLVT checks. It took
 35 s. ``make ci-equiv`` then proves the placed netlist, with the scan flops swapped in and stitched, equal to the
 RTL, with ``scan_en`` held at 0 and the scan outputs taken off both designs. It took 4 s, and only a status of 0
 passes. ``make early-fdeq_subfilter`` runs the early sign-off on the placed DEF of ``build/fdeq_subfilter``
-(``BUILD=build/ci`` for the CI copy), and ``make early-fdeq_slice`` on the top's netlist.
+(``BUILD=build/ci`` for the CI copy), and ``make early-fdeq_slice`` on the top's netlist. Once the top is placed,
+the test command runs the spare check of both levels on their placed layouts.
 
 Results by stage
 ----------------

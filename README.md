@@ -148,6 +148,7 @@ that names them lives in `tools/`.
 | `power-corners` | sign-off's power and IR checks again at SS and FF of both grades, and both levels' drops added |
 | `ci` | the test command |
 | `check-floorplan-*`, `check-setup-*`, `check-clock-cells-*`, `check-slvt-*` | floorplan, constraint, clock-cell and SLVT checks |
+| `check-spares-*`, `check-spares-fault` | spare groups, their reach, clocks and ties; the same check on a copy of the top without one group |
 | `check-scan`, `check-reset`, `check-latency` | scan shift through every chain, four-state reset, error-to-tap latency |
 | `check-rc`, `rc-figures`, `rc`, `stage-margins` | RC correlation, its measured figures, the layer file, stage margins |
 | `check-rc-top` | the estimate of M7 against extraction on the routed top |
