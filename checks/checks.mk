@@ -229,18 +229,32 @@ check-spares-fdeq_subfilter check-spares-fdeq_slice: check-spares-%:
 	$(call spare_check,$*,$(call results_dir,$*)/$(SPARE_STAGE).odb) | tee $(CHECKS_DIR)/spares/$*.log
 
 # one group taken out of a copy of the top's database, which the check must fail on its count or distance
+# SPARE_FAULT_ODB names the damaged copy, and may name the level's own database in a copy of the build.
 SPARE_FAULT_LEVEL ?= fdeq_slice
 SPARE_FAULT_GROUP ?= 01
 spare_fault_dir = $(CHECKS_DIR)/spares/fault
+SPARE_FAULT_ODB ?= $(spare_fault_dir)/$(SPARE_STAGE).odb
 
+.PHONY: drop-spare-group
+drop-spare-group:
+	mkdir -p $(dir $(SPARE_FAULT_ODB))
+	CHECK_ODB=$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb FAULT_ODB=$(SPARE_FAULT_ODB) \
+	FAULT_GROUP=$(SPARE_FAULT_GROUP) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_drop_group.tcl
+
+# An item counts as caught only where it passes on the level's own database.
 check-spares-fault:
 	rm -rf $(spare_fault_dir)
-	mkdir -p $(spare_fault_dir)
-	CHECK_ODB=$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb FAULT_ODB=$(spare_fault_dir)/$(SPARE_STAGE).odb \
-	FAULT_GROUP=$(SPARE_FAULT_GROUP) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_drop_group.tcl
+	$(MAKE) --no-print-directory drop-spare-group SPARE_FAULT_ODB=$(spare_fault_dir)/$(SPARE_STAGE).odb
+	$(call spare_check,$(SPARE_FAULT_LEVEL),$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb) \
+	    > $(spare_fault_dir)/clean.log || true
 	$(call spare_check,$(SPARE_FAULT_LEVEL),$(spare_fault_dir)/$(SPARE_STAGE).odb) > $(spare_fault_dir)/check.log \
 	    && status=0 || status=$$?; \
-	cat $(spare_fault_dir)/check.log; \
-	test $$status -ne 0 && tail -1 $(spare_fault_dir)/check.log | grep -qx 'SPARE CHECK FAIL' && \
-	    grep -qE '^FAIL (group_count|distance):' $(spare_fault_dir)/check.log
-	@echo "the check fails without group $(SPARE_FAULT_GROUP), as it must"
+	grep -E '^(PASS|FAIL|SPARE)' $(spare_fault_dir)/check.log; \
+	test $$status -ne 0 && tail -1 $(spare_fault_dir)/check.log | grep -qx 'SPARE CHECK FAIL'
+	caught=""; \
+	for item in group_count distance; do \
+	    grep -q "^PASS $$item:" $(spare_fault_dir)/clean.log && grep -q "^FAIL $$item:" $(spare_fault_dir)/check.log \
+	        && caught="$$caught $$item"; \
+	done; \
+	test -n "$$caught" || { echo "no group count or distance item that passed failed without group $(SPARE_FAULT_GROUP)"; exit 1; }; \
+	echo "without group $(SPARE_FAULT_GROUP) the check fails on:$$caught"
