@@ -176,7 +176,13 @@ if {[catch {
         }
         set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
         dict set group_centre $group $middle
-        puts [format "  g%s at %.1f %.1f: %s" $group {*}$middle [join [lmap {kind count} $counts { list $kind $count }] ", "]]
+        set listed {}
+        foreach kind [concat [dict keys $group_set] [dict keys [dict remove $counts {*}[dict keys $group_set]]]] {
+            if {[dict exists $counts $kind]} {
+                lappend listed "$kind [dict get $counts $kind]"
+            }
+        }
+        puts [format "  g%s at %.1f %.1f: %s" $group {*}$middle [join $listed ", "]]
         if {[llength $faults]} {
             lappend wrong "g$group [join $faults {, }]"
         } else {
@@ -251,7 +257,7 @@ if {[catch {
     set reference_centres [lmap inst $reference { centre $inst }]
     set gates 0
     set flops 0
-    set near_groups 0
+    set near_groups {}
     foreach group $whole {
         set all_near 1
         foreach member [dict get $groups $group] {
@@ -273,11 +279,14 @@ if {[catch {
                 incr gates
             }
         }
-        incr near_groups $all_near
+        if {$all_near} {
+            lappend near_groups g$group
+        }
     }
     verdict reach [expr {[llength $reference] > 0}] \
-        [format "%d spare gates and %d spare flops (%d whole groups) within %.0f um of %s (%d cells)" \
-            $gates $flops $near_groups $reach $reference_name [llength $reference]]
+        [format "%d spare gates and %d spare flops within %.0f um of %s (%d cells), whole groups %s" \
+            $gates $flops $reach $reference_name [llength $reference] \
+            [expr {[llength $near_groups] ? "[llength $near_groups] ([join $near_groups { }])" : "none"}]]
 
     # spare flop clocks
     # Every group is on the main clock but the one nearest the registers of the local clock.

@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 set dropped 0
 foreach inst [$block getInsts] {
     if {[string match "spare_g$::env(FAULT_GROUP)_*" [$inst getName]]} {
+        $inst setDoNotTouch false
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL"} {
+                [$term getNet] setDoNotTouch false
+            }
+        }
         odb::dbInst_destroy $inst
         incr dropped
     }
