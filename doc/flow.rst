@@ -248,7 +248,8 @@ A logic cell, for the spare check, is any standard cell but a spare, tap, filler
 hold buffers and clock cells count. Tie cells are left out because they sit beside the inputs that they hold, which
 are counted themselves. Distances run from cell centre to cell centre. ``make check-spares-fault`` removes one
 group (``SPARE_FAULT_GROUP``, 01 unless set) from a copy of the top's database, and passes only when the check fails
-on that copy with the group count or the distance item.
+on that copy with the group count or the distance item. Sign-off plants the same fault in its copy of the build as
+the ``[[fault]]`` ``spare_group_removed`` of ``fdeq_slice``, so every sign-off run of the top shows the check failing.
 
 Continuous integration
 ----------------------

@@ -25,3 +25,11 @@ lef = "$build/fdeq_subfilter/views/fdeq_subfilter.lef"
 gds = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
 report = "$partition_run/report.json"
 lib = { slow = "$build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "$build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "$build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
+
+# the spare check on the final top with its first group taken out
+[[fault]]
+name = "spare_group_removed"
+build = "make drop-spare-group SPARE_FAULT_ODB=build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.odb"
+command = "make check-spares-fdeq_slice"
+says = "FAIL group_count"
+needs = ["build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.odb"]
