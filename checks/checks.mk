@@ -212,7 +212,7 @@ stage-margins: $(PLATFORM_STAMP)
 # SPARE_STAGE=3_place. The reach at the top is counted from the control unit and the combiner's hub registers.
 SPARE_STAGE ?= 6_final
 spare_groups_fdeq_subfilter = 12
-spare_groups_fdeq_slice = 22
+spare_groups_fdeq_slice = 25
 spare_clocks_fdeq_subfilter = clk
 spare_clocks_fdeq_slice = clk pclk
 spare_reach_fdeq_slice = u_ctrl* u_combiner.hub_*

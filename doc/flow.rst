@@ -230,7 +230,7 @@ Checks
      - the floorplan and scan targets
    * - ``make check-spares-fdeq_subfilter``, ``make check-spares-fdeq_slice``
      - the spare groups of a level's final layout (``SPARE_STAGE=3_place`` for the placed one): 12 groups in the
-       partition and 22 at the top, each of exactly the 13 RVT cells of the set; every logic cell within 25 um,
+       partition and 25 at the top, each of exactly the 13 RVT cells of the set; every logic cell within 25 um,
        Manhattan, of all 13 cells of one group; the spare gates and flops within 25 um of ``u_ctrl`` and the
        combiner's hub registers, or of any logic cell in the partition; each spare flop's clock net and the clock
        port that it traces to, ``pclk`` for the group nearest the ``pclk`` registers and ``clk`` for every other;
