@@ -289,8 +289,10 @@ if {[catch {
             [expr {[llength $near_groups] ? "[llength $near_groups] ([join $near_groups { }])" : "none"}]]
 
     # spare flop clocks
-    # Every group is on the main clock but the one nearest the registers of the local clock.
+    # One group, within reach of the centre of the local clock's registers, is on the local clock, and
+    # every other group on the main clock.
     set local_group ""
+    set clock_problems {}
     if {$local_clock ne ""} {
         set xs {}
         set ys {}
@@ -306,15 +308,29 @@ if {[catch {
             finish
         }
         set local_centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set nearest 1e9
-        dict for {group middle} $group_centre {
-            if {[manhattan $middle $local_centre] < $nearest} {
-                set nearest [manhattan $middle $local_centre]
-                set local_group $group
+        set local_groups {}
+        foreach group [lsort [dict keys $groups]] {
+            foreach member [dict get $groups $group] {
+                lassign $member kind inst
+                if {$kind eq "sdfh" && [$inst findITerm CLK] ne "NULL" &&
+                    [lindex [source_of [$inst findITerm CLK]] 0] eq $local_clock} {
+                    lappend local_groups $group
+                    break
+                }
             }
         }
-        puts [format "  %d %s registers centred at %.1f %.1f, nearest group g%s at %.1f um" \
-            [llength $xs] $local_clock {*}$local_centre $local_group $nearest]
+        if {[llength $local_groups] != 1} {
+            lappend clock_problems "[llength $local_groups] groups on $local_clock, expected 1"
+        } else {
+            set local_group [lindex $local_groups 0]
+            set distance [manhattan [dict get $group_centre $local_group] $local_centre]
+            puts [format "  %d %s registers centred at %.1f %.1f, group g%s on %s at %.1f um" \
+                [llength $xs] $local_clock {*}$local_centre $local_group $local_clock $distance]
+            if {$distance > $reach} {
+                lappend clock_problems [format "g%s on %s is %.1f um from the %s registers' centre" \
+                    $local_group $local_clock $distance $local_clock]
+            }
+        }
     }
     set wrong {}
     set flop_count 0
@@ -337,6 +353,7 @@ if {[catch {
             }
         }
     }
+    set wrong [concat $clock_problems $wrong]
     verdict clocks [expr {[llength $wrong] == 0 && $flop_count > 0}] \
         [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "$flop_count spare flops, [expr {$local_group eq "" ? "all on $main_clock" : "g$local_group on $local_clock, the rest on $main_clock"}]"}]
 
