@@ -82,14 +82,19 @@ export BANK_HOLD_UNCERTAINTY = 20
 
 # routing
 # M7 is the only signal layer over the partitions. M8 and M9 carry power only. PRE_GLOBAL_ROUTE_TCL
-# adds tracks through the mirrored partitions' M3 pins.
+# adds tracks through the mirrored partitions' M3 pins and takes the double spacing off the nets to
+# the partitions' clock pins. Global routing chooses layers and detours without timing, as in the
+# partition: with the slack of each net in view it packed the error bus and the partitions' outputs
+# into the spine's lowest rows at the south channel's corners, past the adjusted capacity.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_route_tracks.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 
 # timing repair
+# Repairs aim 20 ps above zero for what routing without timing then takes from the worst paths.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # ECO
 # The patched cones are repaired to this setup margin at placement, for the routing that follows.

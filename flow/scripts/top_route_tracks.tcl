@@ -40,3 +40,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 961 "tracks added for partition pins: [expr { [llength $added] ? [join $added {, }] : {none} }]"
+
+# partition clock pins
+# A partition's clock pin lies in a gcell inside the partition, which only M7 reaches, between its
+# straps, with four tracks. The tree's double spacing takes more than one there, so the nets that end
+# on these pins keep the default rule.
+set cleared {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64" } {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+  lappend cleared "[$inst getName] on [$net getName]"
+}
+utl::info FLW 962 "clock nets to partition pins at default spacing: [join $cleared {, }]"
