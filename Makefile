@@ -65,13 +65,19 @@ own-checks:
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
-# with the release bars, the own checks, power at every corner, and the hand-off with its check.
+# with the release bars, the own checks, power at every corner, the hand-off with its check, and the stage
+# margins and M7's correlation on the new layouts. M7's estimated capacitance at the top lay between -26% and
+# +17% of extraction on the tops laid out for release 1.4, and at -1.3% on release 1.3's, because the detailed
+# router moves runs between M3, M5 and M7 that global routing gave other layers. A miss is reported, and the
+# release goes on.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory power-corners
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory stage-margins
+	-$(MAKE) --no-print-directory check-rc-top
 
 # workload power and static IR drop at the slow and fast corners
 # Sign-off gives power and IR drop at TT. Its power and IR checks run again here at SS and FF on the same layouts,
