@@ -54,7 +54,8 @@
       "+test=dual_reset +seed=1",
       "+test=dual_reset +seed=2",
       "+test=dual_reset +seed=3",
-      "+test=core_reset_access"
+      "+test=core_reset_access",
+      "+test=out_sat"
     ]
   },
   "spec": "doc/interface.rst",

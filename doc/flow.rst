@@ -123,7 +123,10 @@ A change that is asked for as an ECO leaves the frozen design's RTL and scripts 
 rebuilds the frozen layout. The change itself is a patch under ``eco/``, applied to a copy, and the ECO has
 sign-off configurations of its own, ``signoff/fdeq_slice_eco_NAME.toml`` and ``..._1125.toml``, which include that
 grade's locked limits and the top's common file, add a ``[frozen]`` table against the start, and name their own
-files and goals. Release 1.3's change is ``eco/out_sat.patch`` (``ECO_NAME = eco_sat``). The steps are these:
+files and goals. ``ECO_PATCH`` names the patch and ``ECO_NAME`` the flow variant and the suffix of the sign-off
+names. Release 1.3's change was ``eco/out_sat.patch`` (``ECO_NAME = eco_sat``); since release 1.4 that change is
+part of ``rtl/``, ``tb/`` and ``model/``, ``eco/`` holds no patch and ``make signoff`` runs no ECO. The scripts stay
+for the next change. The steps are these, with release 1.3's names:
 
 #. ``make signoff-fdeq_slice`` builds the frozen top from its RTL and signs it off. Its final layout in
    ``build/fdeq_slice/results/asap7/fdeq_slice/base`` is the ECO's start and stays in place.
@@ -156,9 +159,10 @@ files and goals. Release 1.3's change is ``eco/out_sat.patch`` (``ECO_NAME = eco
    the stage timing runs at SS and FF, and ``flow/scripts/eco_paths.tcl`` lists the worst setup and hold paths
    through the new cells.
 
-``make eco-fdeq_slice`` runs steps 2 to 8 in about a minute, and ``make signoff`` runs it after the release's
-top is signed off, then signs the ECO's layout off at both grades. The partition is not touched. The ECO'd top
-takes release 1.2's partition GDS, LEF and views.
+``make eco-fdeq_slice`` runs steps 2 to 8 in about a minute. In release 1.3, ``make signoff`` ran it after the
+release's top was signed off, then signed the ECO's layout off at both grades. The partition is not touched, and
+the ECO'd top takes the release's partition GDS, LEF and views. A later change that fits the spare cells is made
+in metal alone instead (Plan, Spare cells and release 1.4); these scripts then serve a change that does not.
 
 Release 1.1 was made differently. Its change went into the RTL in place, and the start was release 1.0's netlist,
 committed for that purpose, with ``[frozen]`` in the top's own configuration. Release 1.2 laid the top out anew
@@ -394,11 +398,11 @@ SHA-256, which stands in ``MANIFEST.sha256`` beside it, in the format that ``sha
 removes the folder of any level that it does not write, such as a retired ECO level, so that no stale view is
 handed off.
 
-The top after the ECO of release 1.2 is a level of its own, ``fdeq_slice_eco_sat``, written in the same way as the
-top from the final files of its flow variant (``results/asap7/fdeq_slice/eco_sat``). Its constraints are made from
-the top's constraint files, which its sign-off configurations read, and are named after its own sign-off names
-(``fdeq_slice_eco_sat`` at 1.0625 GHz and ``fdeq_slice_eco_sat_1125`` at 1.125 GHz). ``make handoff`` stops when
-its layout is older than the top's layout, from which it was made.
+When ``ECO_PATCH`` names a change, the ECO'd top is a level of its own, ``fdeq_slice_ECO_NAME``, written in the
+same way as the top from the final files of its flow variant (``results/asap7/fdeq_slice/ECO_NAME``). Its
+constraints are made from the top's constraint files, which its sign-off configurations read, and are named after
+its own sign-off names. ``make handoff`` stops when its layout is older than the top's layout, from which it was
+made. Release 1.3 handed off ``fdeq_slice_eco_sat`` in this way; release 1.4 has the two levels alone.
 
 .. list-table::
    :header-rows: 1

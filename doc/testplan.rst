@@ -84,8 +84,8 @@ from any start state. No input files are needed.
 Release 1.3 (OUT_SAT)
 ---------------------
 
-``eco/out_sat.patch`` changes the RTL, this testbench and the model together, and the ECO's sign-off names read the
-patched copy. The model sets ``OUT_SAT`` for every output group of which a word was clamped before rounding to 10
+Release 1.3 made ``OUT_SAT`` as an ECO, with a patch that changed the RTL, this testbench and the model together.
+Since release 1.4 the change stands in ``rtl/``, ``tb/`` and ``model/``, and every level runs the twelve runs. The model sets ``OUT_SAT`` for every output group of which a word was clamped before rounding to 10
 bits, and clears it on a W1C write of bit 11 that the core serves at an edge without a clamp. A clear that races a
 clamp leaves the bit unknown until a later clamp or a clean clear settles it. Where a tap is unknown, a clamp may
 come from it, so bit 11 then goes unchecked until the next settled state: about 2,600 to 3,400 output groups of
