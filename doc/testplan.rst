@@ -85,9 +85,10 @@ Release 1.3 (OUT_SAT)
 ---------------------
 
 Release 1.3 made ``OUT_SAT`` as an ECO, with a patch that changed the RTL, this testbench and the model together.
-Since release 1.4 the change stands in ``rtl/``, ``tb/`` and ``model/``, and every level runs the twelve runs. The model sets ``OUT_SAT`` for every output group of which a word was clamped before rounding to 10
-bits, and clears it on a W1C write of bit 11 that the core serves at an edge without a clamp. A clear that races a
-clamp leaves the bit unknown until a later clamp or a clean clear settles it. Where a tap is unknown, a clamp may
+Since release 1.4 the change stands in ``rtl/``, ``tb/`` and ``model/``, and every level runs the twelve runs.
+The model sets ``OUT_SAT`` for every output group of which a word was clamped before rounding to 10 bits, and
+clears it on a W1C write of bit 11 that the core serves at an edge without a clamp. A clear that races a clamp
+leaves the bit unknown until a later clamp or a clean clear settles it. Where a tap is unknown, a clamp may
 come from it, so bit 11 then goes unchecked until the next settled state: about 2,600 to 3,400 output groups of
 each ``dual_reset`` run. Every ``STATUS`` read is compared with the model in every bit, and each read carries the
 bits that the model did not know at its edge, which is slightly looser than the earlier check of bits 8 to 10.
@@ -223,12 +224,12 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
 Runs in the design description
 ------------------------------
 
-The bench is run with these argument sets, eleven runs that take about 7.7 s together in Verilator. Sign-off's
-bench check takes about 30 s with its build.
+The bench is run with these argument sets, twelve runs at every level since release 1.4. The first eleven take
+about 7.7 s together in Verilator. Sign-off's bench check takes about 30 s with its build.
 
 ``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes``, ``+test=resets``,
 ``+test=apb_reset``, ``+test=dual_reset +seed=1``, ``+test=dual_reset +seed=2``, ``+test=dual_reset +seed=3``,
-``+test=core_reset_access``.
+``+test=core_reset_access``, ``+test=out_sat``.
 
 Results
 -------
