@@ -743,8 +743,8 @@ The transform block must meet:
 Hand-off set
 ------------
 
-``make handoff`` writes the hand-off set into ``build/handoff/`` from the signed-off layouts of both levels and of
-the slice after the ECO of release 1.2 (``STATUS.OUT_SAT``), and ``make check-handoff`` reads it back in fresh
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the signed-off layouts of both levels, and
+``make check-handoff`` reads it back in fresh
 sessions of the timer. The check links the netlists, checks that every
 net is annotated and every constraint matches its objects, times both levels in both modes at every corner and at both grades within 1 ps of that grade's sign-off, and
 compares the slice's timing model with its layout at every interface under each grade's constraints within 2 ps. The set
@@ -757,10 +757,9 @@ folder. ``make check-handoff`` fails when the manifest does not match that file,
 has another SHA-256, when the set holds a file that the manifest does not list, or when a level lacks one of the
 views below.
 
-The slice after the ECO is a level of its own, ``fdeq_slice_eco_sat``, with the same kinds of files as the slice.
-It keeps the module name ``fdeq_slice``, its ports and its constraints, and its abstract equals the slice's, which
-the check confirms. Its constraints are named after its sign-off names, ``fdeq_slice_eco_sat`` and
-``fdeq_slice_eco_sat_1125`` (``fdeq_slice_eco_sat.func.slow.sdc``).
+Release 1.3 also held the slice after its ECO as a level of its own, ``fdeq_slice_eco_sat``. Since release 1.4 the
+change is part of the slice's RTL, and the set holds the two levels alone. The abstracts of both levels equal
+release 1.3's, byte for byte, which sign-off checks against the interface views in ``views/``.
 
 .. list-table::
    :header-rows: 1
