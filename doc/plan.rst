@@ -891,30 +891,36 @@ and fill neither use, size, move nor remove them. They are on no scan chain: bot
 leave out ``spare_*``, and the check holds every other flop to a chain.
 
 Every logic cell of a level lies within 25 um, Manhattan, of a whole group. The partition has 12 groups on a grid of
-three columns and four rows over its logic area, clear of the tap banks and their halos. The top's logic lies in
-separate places, each with its own groups:
+three columns and four rows over its logic area, clear of the tap banks and their halos: the middle column on the
+core's centre line, the outer two against the banks' halos, and the lowest row in the strip below the banks. The
+top's logic lies in separate places, each with its own groups, 25 in all:
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Groups
-   * - hub region, on the spine's centre line and along both its edges
-     - about 8
-   * - each gap between the banks of a pair, where the outer bank's hold buffers stand
-     - 1 each
-   * - each end of the spine
-     - 1 or 2
-   * - by the error registers at the north edge
-     - 1
-   * - by the APB registers at the south edge, flops on ``pclk``
-     - 1
+   * - hub region: four on the spine's centre line and three along each of its edges
+     - 10
+   * - the control side, by ``u_ctrl``: the middle of the hub and either side of the south channel's mouth
+     - 3
+   * - each gap between the banks of a pair, where the outer bank's hold buffers stand, a quarter of the rows
+       from either end
+     - 2 each
+   * - each end of the spine, by the edge registers
+     - 2 each
+   * - the north channel: under the error registers and halfway down
+     - 2
+   * - the south channel: near its pins, and by the APB registers with its flops on ``pclk``
+     - 2
 
-The fixes that this top has needed were at the hub and the control side (75 cells for ``OUT_SAT``, 280 for release
-1.1's register-access change), so about 10 groups lie within 25 um of ``u_ctrl`` and the combiner's hub
-registers, about 20 in all. A change too large for the spares within reach goes back to the placement ECO of
-release 1.3. The spares cost the clock-pin power of their flops, which the power figures count, and the size figures
-count them apart from the function's cells.
+A single group in the middle of a bank gap leaves the gap's hold buffers up to 24 um away, and 36 um with that
+group gone, so each gap has two. The fixes that this top has needed were at the hub and the control side (75 cells
+for ``OUT_SAT``, 280 for release 1.1's register-access change), so 11 groups lie within 25 um of ``u_ctrl`` and the
+combiner's hub registers. The top's spares take about 44 um2, 5% of its 857 um2 of standard cells, and the
+partition's about 21 um2 (1.7%). A change too large for the spares within reach goes back to the placement ECO of
+release 1.3. The spares cost the clock-pin power of their flops (50 at the top, 24 in each partition), which the
+power figures count, and the size figures count them apart from the function's cells.
 
 Pins
 ~~~~
