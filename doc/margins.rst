@@ -51,6 +51,60 @@ stage needs is the largest loss among the 100 endpoints, or zero where every end
 with at least this slack leaves every one of these endpoints met after routing. The per-endpoint slacks are written
 to ``build/checks/margins/endpoints.csv``.
 
+Release 1.4
+-----------
+
+Release 1.4 lays the partition out anew with its spare groups, the pins of release 1.3 and the layer values fitted
+again at 0.001 fF/um, again at 888 ps with every repair aiming for 25 ps of setup. The margins were measured on the
+routed partition of run r20 with the 1.125 GHz ``func`` constraints at SS and 5% OCV.
+
+.. list-table:: Slack of the 100 endpoints at 888 ps, in ps (run r20)
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Mean
+     - Mean loss
+     - Margin needed
+   * - Synthesis
+     - 75.3
+     - 117.1
+     - 56.5
+     - 142
+   * - Floorplan
+     - 2.9
+     - 46.9
+     - -13.7
+     - 141
+   * - Placement
+     - 12.7
+     - 68.6
+     - 8.0
+     - 115
+   * - Clock tree
+     - 41.1
+     - 55.6
+     - -5.0
+     - 48
+   * - Global route
+     - 35.4
+     - 51.6
+     - -9.0
+     - 6
+   * - Signed-off routing
+     - 44.3
+     - 60.6
+     - 0
+     -
+
+Against release 1.2 (below), the clock tree needs 48 ps where it needed 32, and global routing 6 ps where it needed
+none. With the refit, M2's estimate fell from 8.9% above extraction to within 4% of it, so the estimates after the
+tree and after global routing are no longer pessimistic enough to hide every loss. The repair margin of 25 ps
+covers the mean loss at every stage from placement on and the largest loss at global routing, but not the largest
+loss at the clock tree: an endpoint that the tree step leaves just met can lose up to 48 ps by routing, and the
+repair at global route, which sees most of that loss, is what keeps it met. The routed partition kept
++44.3 ps on these endpoints in the flow's own timing.
+
 Release 1.2
 -----------
 

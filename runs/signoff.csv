@@ -80,32 +80,32 @@ fdeq_subfilter,bench_power_from_ns,124311
 fdeq_subfilter,bench_power_to_ns,127202
 fdeq_subfilter,bench_stream_end_ns,127447
 fdeq_subfilter,bench_stream_start_ns,123581
-fdeq_subfilter,cell_area_um2,1288.62
+fdeq_subfilter,cell_area_um2,1334.65
 fdeq_subfilter,core_area_um2,4829.48
 fdeq_subfilter,die_area_um2,5152.57
 fdeq_subfilter,excepted_endpoints,0
 fdeq_subfilter,exceptions,2
-fdeq_subfilter,hold_slack_ns,0.008131
+fdeq_subfilter,hold_slack_ns,0.009147
 fdeq_subfilter,period_ns,0.941
-fdeq_subfilter,power_mw,17.0005
-fdeq_subfilter,setup_slack_ns,0.061227
-fdeq_subfilter,synth_cells,7513
+fdeq_subfilter,power_mw,17.1164
+fdeq_subfilter,setup_slack_ns,0.059761
+fdeq_subfilter,synth_cells,7590
 fdeq_subfilter,timed_endpoints,5597
-fdeq_subfilter,wire_length_um,53025.1
+fdeq_subfilter,wire_length_um,53952.9
 fdeq_subfilter_1125,bench_cycles_per_block,256
 fdeq_subfilter_1125,bench_power_from_ns,124270
 fdeq_subfilter_1125,bench_power_to_ns,126998
 fdeq_subfilter_1125,bench_stream_end_ns,127229
 fdeq_subfilter_1125,bench_stream_start_ns,123581
-fdeq_subfilter_1125,cell_area_um2,1288.62
+fdeq_subfilter_1125,cell_area_um2,1334.65
 fdeq_subfilter_1125,core_area_um2,4829.48
 fdeq_subfilter_1125,die_area_um2,5152.57
 fdeq_subfilter_1125,excepted_endpoints,0
 fdeq_subfilter_1125,exceptions,2
-fdeq_subfilter_1125,hold_slack_ns,0.008131
+fdeq_subfilter_1125,hold_slack_ns,0.009147
 fdeq_subfilter_1125,period_ns,0.888
-fdeq_subfilter_1125,power_mw,17.7111
-fdeq_subfilter_1125,setup_slack_ns,0.042677
-fdeq_subfilter_1125,synth_cells,7513
+fdeq_subfilter_1125,power_mw,17.8351
+fdeq_subfilter_1125,setup_slack_ns,0.041211
+fdeq_subfilter_1125,synth_cells,7590
 fdeq_subfilter_1125,timed_endpoints,5597
-fdeq_subfilter_1125,wire_length_um,53025.1
+fdeq_subfilter_1125,wire_length_um,53952.9
