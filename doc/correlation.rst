@@ -30,10 +30,9 @@ Release 1.4
 
 Release 1.4 fits the values in steps of 0.001 fF/um, where 0.005 fF/um alone could take up to 4.3% of a layer's
 10%. They were fitted by ``make rc-figures`` and ``make rc`` to the partition of release 1.3, rebuilt from tree
-``5d3239b``. Its final DEF equals run r18's byte for byte, so the figures are r18's. The partition was then laid out anew with them (tree
-``e54e598``, ``make THREADS=4`` from ``synth-fdeq_subfilter`` to ``views-fdeq_subfilter``) and measured by ``make
-check-rc``. This layout has no spare cells, and the release run judges the values again on its signed-off
-partition.
+``5d3239b``, whose final DEF equals run r18's byte for byte, so the figures before are r18's. Release 1.4's
+partition, with its spare groups, was then laid out with the new values and judged by ``make check-rc`` on the
+signed-off layout of run r20.
 
 .. list-table:: Capacitance by layer, before and after the fit
    :header-rows: 1
@@ -42,61 +41,57 @@ partition.
      - Set before fF/um
      - Error on r18's layout
      - Set now fF/um
-     - Error on the new layout
+     - Error on r20's layout
      - Global route um
      - Detailed route um
    * - M2
      - 0.195
      - +8.9%
      - 0.180
-     - -2.6%
+     - -3.9%
      - 8,012
-     - 8,560
+     - 8,663
    * - M3
      - 0.135
      - +4.0%
      - 0.130
-     - -0.2%
-     - 16,340
-     - 15,536
+     - -1.0%
+     - 16,998
+     - 16,025
    * - M4
      - 0.145
      - -1.7%
      - 0.148
-     - +2.8%
-     - 11,824
-     - 11,405
+     - +1.2%
+     - 11,716
+     - 11,486
    * - M5
      - 0.145
      - -0.9%
      - 0.147
-     - +3.6%
-     - 10,052
-     - 10,490
+     - +3.7%
+     - 10,376
+     - 10,572
    * - M6
      - 0.120
      - +0.7%
      - 0.120
-     - -0.8%
-     - 8,523
-     - 7,326
+     - -3.4%
+     - 8,536
+     - 7,207
    * - Total
      - 0.145 (signal)
      - +2.4%
      - 0.143 (signal)
-     - +0.7%
+     - -0.5%
      -
      -
 
-Every layer of the new layout is within 5%, the worst being M5 at +3.6%. Of the 100 paths, the estimate gives a
-mean delay error of 0.87% and a worst of +3.52% (``rst_n`` to ``u_banks.g_head[2].u_head_gate.u_icg/SE``, 63.0 ps
-against 60.9 ps), against 1.69% and +3.23% before, and the largest change of slack is 18.7 ps. Fitted again to the
-new layout, the values would move by up to 3.4% (M5 to 0.142, M4 to 0.144 and M2 to 0.185 fF/um), which is about
-what a new layout does to a layer, so no second fit was made.
-
-M2 no longer carries 8.9% of pessimism, so the repairs did less, and the flow's own report of the routed partition
-at 888 ps fell from +36.7 ps to +27.3 ps of setup (SS, flow constraints). The margin of 25 ps that every repair
-aims for still covers what the worst endpoints lose from global route to routing (see the stage margins document).
+Every layer of r20's partition is within 5%, the worst being M2 at -3.9%, so no second fit was needed. Of the 100
+paths, the estimate gives a mean delay error of 1.25% and a worst of +3.19%
+(``u_filter.sample_tap_q[23]`` to ``u_filter.g_lane[1].product_rr_q[16]``, 709.0 ps against 687.1 ps), against
+1.69% and +3.23% before, and the largest change of slack is 14.9 ps. Fitted again to r20's layout, M2 would rise to
+0.187 fF/um and M5 fall to 0.142, moves of about 4%, which is what a new layout does to a layer.
 
 M7 on the routed top
 --------------------

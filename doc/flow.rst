@@ -385,6 +385,19 @@ leave their results under ``build/fdeq_slice``.
   hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
   partition clock pins against the insertion delay that their views carry.
 * The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.
+  Global routing chooses layers and detours without timing, as in the partition, and the top's repairs aim for
+  20 ps of setup. With the slack of each net in view it had packed the error bus to both south partitions and
+  ``u_sf_yx``'s outputs into the spine's lowest rows at the corners of the south channel's mouth, three gcell edges
+  past the adjusted capacity. The nets to the partitions' clock pins lose the tree's double spacing before global
+  routing (``flow/scripts/top_route_tracks.tcl``): a clock pin's gcell lies inside its partition, where only M7
+  reaches it between the straps, with four tracks, and a double-spaced leaf took more than its track there. Run
+  r20 ends global routing with one gcell edge one track over its adjusted capacity, at the west corner of the south
+  channel's mouth, where the raw tracks are still free, and the detailed router ends with no violation.
+
+Sign-off needs no entry for the spares. ``structure`` finds nothing to list, since every spare input is driven by
+its tie cell and an open output has no net, and ``equiv`` and ``rtl`` compare the registers of synthesis and the
+RTL, which the spare flops, driving nothing, do not touch. An ``[[allow]]`` entry for them fails, because it would
+match no finding.
 
 Hand-off
 --------

@@ -4,19 +4,19 @@ fdeq_slice,bench_power_from_ns,124311
 fdeq_slice,bench_power_to_ns,127202
 fdeq_slice,bench_stream_end_ns,127447
 fdeq_slice,bench_stream_start_ns,123581
-fdeq_slice,cell_area_um2,850.51
+fdeq_slice,cell_area_um2,925.509
 fdeq_slice,core_area_um2,32399.1
 fdeq_slice,die_area_um2,32514
 fdeq_slice,excepted_endpoints,340
 fdeq_slice,exceptions,14
-fdeq_slice,hold_slack_ns,0.009545
+fdeq_slice,hold_slack_ns,0.008976
 fdeq_slice,max_delays_ns,0.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,95.1878
-fdeq_slice,setup_slack_ns,0.073642
-fdeq_slice,synth_cells,3021
-fdeq_slice,timed_endpoints,5745
-fdeq_slice,wire_length_um,114508
+fdeq_slice,power_mw,95.9396
+fdeq_slice,setup_slack_ns,0.072049
+fdeq_slice,synth_cells,3077
+fdeq_slice,timed_endpoints,5749
+fdeq_slice,wire_length_um,117658
 fdeq_slice_1125,bench_cycles_per_block,256
 fdeq_slice_1125,bench_power_from_ns,124270
 fdeq_slice_1125,bench_power_to_ns,126998
