@@ -22,19 +22,19 @@ fdeq_slice_1125,bench_power_from_ns,124270
 fdeq_slice_1125,bench_power_to_ns,126998
 fdeq_slice_1125,bench_stream_end_ns,127229
 fdeq_slice_1125,bench_stream_start_ns,123581
-fdeq_slice_1125,cell_area_um2,850.51
+fdeq_slice_1125,cell_area_um2,925.509
 fdeq_slice_1125,core_area_um2,32399.1
 fdeq_slice_1125,die_area_um2,32514
 fdeq_slice_1125,excepted_endpoints,340
 fdeq_slice_1125,exceptions,14
-fdeq_slice_1125,hold_slack_ns,0.009545
+fdeq_slice_1125,hold_slack_ns,0.008976
 fdeq_slice_1125,max_delays_ns,0.888
 fdeq_slice_1125,period_ns,0.888
-fdeq_slice_1125,power_mw,99.0178
-fdeq_slice_1125,setup_slack_ns,0.020642
-fdeq_slice_1125,synth_cells,3021
-fdeq_slice_1125,timed_endpoints,5745
-fdeq_slice_1125,wire_length_um,114508
+fdeq_slice_1125,power_mw,99.8188
+fdeq_slice_1125,setup_slack_ns,0.019049
+fdeq_slice_1125,synth_cells,3077
+fdeq_slice_1125,timed_endpoints,5749
+fdeq_slice_1125,wire_length_um,117658
 fdeq_slice_eco_sat,bench_cycles_per_block,256
 fdeq_slice_eco_sat,bench_power_from_ns,124311
 fdeq_slice_eco_sat,bench_power_to_ns,127202
