@@ -17,6 +17,17 @@ proc stop {item text} {
     exit 1
 }
 
+# a command's output, with the command run in the caller's scope
+proc capture {name body} {
+    upvar 1 $name text
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $body} result]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        return -code error $result
+    }
+}
+
 # STA warnings in a command's output
 proc warnings {text} {
     lsearch -all -inline -regexp [split $text \n] {WARNING STA-}
@@ -29,7 +40,7 @@ foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS) $::env(CHECK_NETLIST)
 }
 
 # netlist against the LEF and Liberty views
-with_output_to_variable link_messages {
+capture link_messages {
     set link_failed [catch {
         foreach lef $::env(CHECK_LEFS) {
             read_lef $lef
@@ -59,8 +70,8 @@ if {$mode eq "func"} {
 
 # parasitics
 # A port net without a load has nothing to annotate, and the extractor writes no section for it.
-with_output_to_variable spef_messages { read_spef $::env(CHECK_SPEF) }
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+capture spef_messages { read_spef $::env(CHECK_SPEF) }
+capture annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> drivers partial]} {
     stop parasitics "cannot read report_parasitic_annotation"
 }
@@ -69,8 +80,12 @@ set unloaded 0
 foreach line [split $annotation \n] {
     set driver [string trim $line]
     if {$driver eq "" || [string match Found* $driver]} continue
-    set object [expr {[llength [get_ports -quiet $driver]] ? [get_ports $driver] : [get_pins $driver]}]
-    set net [get_nets -of_objects $object]
+    # a port's net has the port's name in these netlists
+    if {[llength [get_ports -quiet $driver]]} {
+        set net [get_nets $driver]
+    } else {
+        set net [get_nets -of_objects [get_pins $driver]]
+    }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {[llength $loads]} {
@@ -87,7 +102,7 @@ if {$mode eq "func"} {
 }
 
 # constraints
-with_output_to_variable sdc_messages { read_sdc $::env(CHECK_SDC) }
+capture sdc_messages { read_sdc $::env(CHECK_SDC) }
 set sdc_warnings [warnings $sdc_messages]
 verdict [expr {![llength $sdc_warnings]}] constraints \
     [string trim "[llength $sdc_warnings] warnings while reading [file tail $::env(CHECK_SDC)] [join [lrange $sdc_warnings 0 2] {; }]"]

@@ -190,6 +190,11 @@ signoff_figure = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[
 # $(1) log, the rest a command; a session that ends badly leaves a failure
 check_run = $(2) > $(1) 2>&1 || echo "FAIL session $(notdir $(1)): status $$?, see $(1)" >> $(handoff_results)
 
+# Each level's timing against sign-off's is read in OpenROAD, the timer that sign-off runs. The router's own timer
+# computed 1.6 ps more on one AO32x1 driving a 4.5 fF RC net at FF than sign-off did, on the same parasitics, and
+# OpenROAD agreed with sign-off there to 0.03 ps (the partition of release 1.4, shift, FF).
+HANDOFF_TIMER ?= openroad
+
 # $(1) level, $(2) the grade's sign-off name
 # The netlist of the ECO'd top keeps the release top's module name.
 define check_level
@@ -203,7 +208,7 @@ define check_level
 	    CHECK_HOLD_NS=$(call signoff_figure,$(2),hold_slack_$(mode)_$(corner_tag_$(corner))_ns) \
 	    $(if $(filter $(top_levels:=.func),$(1).$(mode)),CHECK_BOUNDARY_SDC=$(handoff_check)/boundary_$(2)_$(corner).sdc) \
 	    CHECK_RESULTS=$(handoff_results) \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_check.tcl);))
+	    $(HANDOFF_TIMER) -exit -no_init -threads $(HANDOFF_THREADS) checks/handoff_check.tcl);))
 endef
 
 # a top's layout and its timing model under the same boundary constraints of one grade
