@@ -7,8 +7,9 @@ equalized spectrum on its east edge, takes the error spectrum on its north edge,
 slave and ten scan chains on its south edge. What is seen at the ports is specified in the interface document. This
 document gives what the chip needs to place, connect, clock, power and test the block.
 
-Every figure names its run. Figures marked run r18 were measured on the layouts of release 1.2, which run r18
-rebuilds exactly. Slack at the ports and clock arrival at single pins were measured on those layouts in the timer,
+Every figure names its run. Figures marked run r20 were measured on the layouts of release 1.4. Figures marked run
+r18 were measured on the layouts of release 1.2 and were not measured again on release 1.4's, whose pins, outline,
+macros, grid and constraints are the same but whose cells, wires and clock tree are new. Slack at the ports and clock arrival at single pins were measured on those layouts in the timer,
 with sign-off's extraction, libraries and constraints, 5% OCV and the uncertainties of the constraints included.
 
 Speed grades
@@ -44,6 +45,37 @@ either grade in the same spot and with the same wiring. The grades differ only i
 give ``clk`` and in the bounds of the paths that cross between the clocks or start at the resets. ``pclk``, the port
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
+
+Release 1.4
+-----------
+
+Release 1.4 lays both levels out anew from RTL that holds release 1.3's function, with ``OUT_SAT`` now in the RTL,
+and adds spare cells for fixes in metal alone (Plan, Spare cells and release 1.4). Both grades are signed off under
+the names of release 1.2, ``fdeq_slice`` and ``fdeq_slice_1125``, and the ECO level ``fdeq_slice_eco_sat`` is gone.
+For integration it changes the following against release 1.3:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid. Every pin of both levels is
+  placed at its layer, position and size in release 1.3's abstract, and the abstracts of both levels equal release
+  1.3's byte for byte, which sign-off checks (run r20). A chip placed and wired for release 1.3 takes release 1.4 in
+  the same spot.
+* The GDS, netlists, parasitics and timing models of both levels changed, since both were laid out anew.
+* Each partition holds 12 spare groups and the slice 25 of its own, 949 cells in all (`Spare cells`_). They draw
+  no current but the clock-pin power of their 146 flip-flops, which the power figures count.
+* The scan chains were stitched again by placement, so every chain's order changed and tester patterns of release
+  1.3 must be made again. The chains, their ports, clocks and lengths are those of release 1.3 (`Scan`_); chain 8
+  keeps 806 flip-flops and does not invert.
+* Setup at SS is +72.0 ps at 1.0625 GHz and +19.0 ps at 1.125 GHz, hold +9.0 ps, and power at TT 95.94 and 99.82 mW
+  (run r20), against +73.8 ps, +20.8 ps, +9.5 ps, 95.22 and 99.05 mW for release 1.3.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is two ``SDFHx1`` flip-flops, two each of ``INVx2``, ``NAND2x1`` and ``NOR2x1``, one each of
+``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``BUFx2``, and the ``TIELOx1`` that holds every input low. The outputs
+are open, and the flip-flops' clock pins are sinks of the clock tree, on ``clk`` except in the group by the APB
+registers, whose flip-flops are on ``pclk``. The cells are named ``spare_gNN_KIND_N`` (``spare_g03_nand2_1``) and
+are fixed in place. Spare flip-flops are on no scan chain. A later fix that uses them changes only metal and via
+masks, and the GDS, netlist and timing views of that release then replace these.
 
 Release 1.3
 -----------
@@ -485,7 +517,7 @@ The slice has ten chains of SDFH mux-D flip-flops, which have only an inverting 
 there are no lockup latches. In ``shift`` both clocks run at 10 ns with ``scan_en`` high, which also opens every
 clock gate.
 
-.. list-table:: Chains of run r18
+.. list-table:: Chains of run r20
    :header-rows: 1
 
    * - Chain
@@ -506,19 +538,18 @@ clock gate.
    * - 8
      - the top's ``clk`` flip-flops
      - ``clk``
-     - 805; 806 after the ECO of release 1.3
-     - inverted; true after the ECO
+     - 806
+     - true
    * - 9
      - the top's ``pclk`` flip-flops
      - ``pclk``
      - 90
      - true
 
-The lengths were found by ``make check-scan``, which shifts every chain of the netlists of run r18, and add up to
-the 5,915 flip-flops of the slice, so every flip-flop is on a chain. After the ECO of release 1.3, ``make
-eco-checks`` finds chain 8 at 806 flip-flops and every one of the slice's 5,916 on a chain (run r19). The new
-flip-flop ``u_ctrl.hub_out_sat_q`` stands just ahead of ``hub_response_rdata_q[13]`` in the chain. The stream inverts
-once per flip-flop, so a chain of odd length inverts. The longest chain takes 805 shift cycles, 8.05 us at 10 ns.
+The lengths were found by ``make check-scan``, which shifts every chain of the netlists of run r20, and add up to
+the 5,916 flip-flops of the slice, so every flip-flop but the spares is on a chain. The chains were stitched anew by
+placement in release 1.4, so their order differs from release 1.3's. The stream inverts
+once per flip-flop, so a chain of odd length inverts. The longest chain takes 806 shift cycles, 8.06 us at 10 ns.
 Outside ``shift`` each ``scan_out`` shows the last flip-flop of its chain, which has no defined value after reset.
 
 ``scan_en`` reaches 903 loads through a buffer tree of its own: the top's 895 scan flip-flops, its three clock gates
