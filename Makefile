@@ -66,10 +66,9 @@ own-checks:
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
 # with the release bars, the own checks, power at every corner, the hand-off with its check, and the stage
-# margins and M7's correlation on the new layouts. M7's estimated capacitance at the top lay between -26% and
-# +17% of extraction on the tops laid out for release 1.4, and at -1.3% on release 1.3's, because the detailed
-# router moves runs between M3, M5 and M7 that global routing gave other layers. A miss is reported, and the
-# release goes on.
+# margins and M7's correlation on the new layouts. M7's estimated capacitance at the top was -1.3% of extraction on
+# release 1.3's top and +17.3% on release 1.4's (runs r19 and r20), because the detailed router moves runs between
+# M3, M5 and M7 that global routing gave other layers. A miss is reported, and the release goes on.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff

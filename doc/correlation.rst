@@ -107,57 +107,56 @@ partition.
 
    * - Figure
      - Run r19's top
-     - Top of tree ``e54e598``
+     - Run r20's top
    * - M2
      - +5.2%
-     - +7.7%
+     - +10.4%
    * - M3
      - +16.4%
-     - +16.5%
+     - +19.3%
    * - M4
      - -4.7%
-     - -6.0%
+     - -6.5%
    * - M5
      - -15.9%
-     - -14.0%
+     - -20.3%
    * - M6
      - -11.4%
-     - -11.6%
+     - -15.9%
    * - M7
      - -1.3%
-     - -26.0%
+     - +17.3%
    * - Total
      - -1.6%
-     - -1.6%
+     - -1.7%
    * - M7 extracted
      - 288.5 fF
-     - 354.4 fF
+     - 367.0 fF
    * - M7 global route
      - 1,335 um
-     - 1,230 um
+     - 2,020 um
    * - M7 detailed route
      - 2,077 um
-     - 2,475 um
+     - 2,606 um
    * - Path delay, mean and worst
      - 1.11%, +6.77%
-     - 0.87%, +3.44%
+     - 1.19%, +7.89%
 
-Run r19's top is release 1.2's layout, laid out with the earlier values of M2 to M6, and was measured in that
-run's build folder. The second top was laid out in its own build folder from the partition of the new fit (``make
-THREADS=4`` from ``synth-fdeq_slice`` to ``final-fdeq_slice``). Both used the same value of M7, 0.213 fF/um, and
-``make check-rc-top`` passes on the first and fails on the second.
+Run r19's top is release 1.2's layout, laid out with the earlier values of M2 to M6, with global routing driven by
+timing. Run r20's top is release 1.4's, whose global routing chooses layers without timing. Both used the same value
+of M7, 0.213 fF/um. ``make check-rc-top`` passes on the first and fails on the second, and the release run reports
+the failure and goes on.
 
 The value of M7 comes from the rules and is about 50% above what OpenRCX extracts per micron of routed M7 (0.139
-and 0.143 fF/um). The global routes, on the other hand, put only 50 to 64% of the routed length on M7. About two
-thirds of the routed M7 lies on nets whose global routes have no M7 at all, because the detailed router lifts
-vertical runs in the channels from M3 and M5 onto M7 (63 um of one ``err_in`` net in the north channel, for
-example). The two effects cancelled on the first top and not on the second. A value fitted to either top (0.216 and
-0.288 fF/um) would therefore not hold on the other, so the value of the rules was kept. The same layer moves
-explain M3, M5 and M6, in both directions, while the total stays within 1.6%. M7 holds about 2% of the top's
-capacitance, and the 26% on the second top is 92 fF of its 17,336 fF.
-
-With the top's global routing choosing layers without timing, as the partition's does, M7 came to +4.7% on the
-second top, but M2 went to +12.2%, M5 to -18.3% and the worst path to +8.95%, so that setting was not taken.
+fF/um on r19's top, 0.141 on r20's). The global routes, on the other hand, put only 64% (r19) and 78% (r20) of the
+routed length on M7, because the detailed router lifts vertical runs in the channels from M3 and M5 onto M7 (63 um
+of one ``err_in`` net in the north channel of a top laid out while release 1.4 was prepared, for example). The two
+effects cancelled on r19's top. On r20's, global routing without timing put more of M7's length into the guides, and
+the rules' value then over-estimates it. A value fitted to either top (0.216 and 0.182 fF/um) would not hold on
+the other, so the value of the rules was kept. The same layer moves explain M3, M5 and M6, in both directions,
+while the total stays within 1.7%. M7 holds about 2% of the top's capacitance, and the 17.3% of r20 is 64 fF of
+its 17,765 fF. The requirements hold the per-layer values to the routed partition, where every layer is within 5%
+(run r20); M7's miss at the top is listed as open in the README.
 
 Release 1.2
 -----------
