@@ -680,8 +680,9 @@ The supplies are VDD and VSS. The static IR-drop limit of 2% per rail is shared 
 each partition instance draws its own workload power, its two tap banks included, which sign-off takes from the
 partition's own run.
 
-``clk`` enters at the south channel and rises to the hub. The top's tree serves the four partition clock pins, the
-four history banks and the top's flip-flops, and is balanced to the partitions' insertion delay as their timing
+``clk`` enters at the south channel and rises to the hub. The top's tree serves the four partition clock pins, which
+sit at the partitions' inner corners on the spine's edges, about 26 um from the hub since half of the 50.22 um spine
+is 25.1 um, the four history banks and the top's flip-flops, and is balanced to the partitions' insertion delay as their timing
 views give it. Clock nets carry only the kit's ICG cells and BUF and INV cells of x4 and up. Clock gates sit on the
 update path (closed in HOLD), the tap access datapath, the head buffer, the APB request copy, the core's copies of
 the request and response, and the history write data. RVT gives the flip-flops and clock buffers; LVT and SLVT

@@ -234,6 +234,11 @@ about 7.7 s together in Verilator. Sign-off's bench check takes about 30 s with 
 Results
 -------
 
+In run r20 (release 1.4), sign-off's bench check ran all twelve runs at the four levels and both periods, and its
+gate-level runs passed on the synthesized and final netlists of both levels. Coverage reached 100% of lines and
+branches in the partition and 99.43% of lines at the top, and the mutants were caught at 86.7% (control 70.0%) in
+the partition and 96.7% (control 95.0%) at the top. The figures below are those of the first eleven runs.
+
 Each run was built from the RTL of release 1.1 with the sign-off options of Verilator (``--x-initial unique``)
 and run at 0.941 ns, and each was also run in the four-state simulator. All eleven also pass in the partition's
 bench check, which runs them with ``u_sf_xx`` as the design under test. The workload measures 256 cycles per block,
