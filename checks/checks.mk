@@ -20,38 +20,64 @@ $(CELL_MODELS): $(PLATFORM_STAMP)
 
 # scan shift
 # Every chain of a netlist is shifted with scan_en high at 10 ns. Each chain must return the stream after
-# exactly its length, and the lengths must add up to all flip-flops of the netlist but the spares, scan or
-# not, so that a flop off the chains fails.
+# exactly its length, and the lengths must add up to all flip-flops of the netlist but the free spares, scan or
+# not, so that a flop off the chains fails. checks/scan_count.tcl counts them, and tells a used spare from a
+# free one in the netlist itself, so that one count serves the released top and the top after a metal-only ECO.
 SCAN_PARTITION_NETLIST ?= $(checked_partition)/6_final.v
 SCAN_TOP_NETLIST ?= $(checked_top)/6_final.v
-scan_count = $$(grep -E '^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1) | grep -cv '_ASAP7_75t_[A-Z]* spare_')
 SCAN_VERILATOR = verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
                  --x-initial unique --x-assign unique --top-module scan_shift_tb
 
-# $(1) folder, $(2) defines, $(3) netlists, $(4) scan flops
+# $(1) folder, $(2) defines, $(3) netlists, $(4) netlists counted, each as often as it is instantiated
 define scan_shift
 	rm -rf $(1)
 	mkdir -p $(1)
+	tclsh checks/scan_count.tcl $(4) > $(1)/count.log
+	cat $(1)/count.log
+	grep -qxE '[0-9]+' <(tail -1 $(1)/count.log)
 	$(SCAN_VERILATOR) $(2) -Mdir $(1)/obj $(CELL_MODELS) $(sim_models) $(3) checks/scan_shift_tb.sv \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +scan_flops=$(4) 2>&1 | tee $(1)/run.log
+	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +scan_flops=$$(tail -1 $(1)/count.log) 2>&1 | tee $(1)/run.log
 	grep -qx 'SCAN PASS' $(1)/run.log
 endef
 
-.PHONY: check-scan check-scan-fdeq_subfilter check-scan-fdeq_slice
+# chains 0 to 7 run through the partition netlist, once in each of the four instances
+# $(1) folder, $(2) top netlist
+define scan_shift_top
+	test -f $(SCAN_PARTITION_NETLIST) || { echo "no partition netlist $(SCAN_PARTITION_NETLIST)" >&2; exit 1; }
+	test -f $(2) || { echo "no top netlist $(2)" >&2; exit 1; }
+	$(call scan_shift,$(1),+define+SCAN_DUT=fdeq_slice +define+SCAN_CHAINS=10 +define+SCAN_TOP_LEVEL,$\
+	    $(SCAN_PARTITION_NETLIST) $(2),$(2) $(foreach copy,xx xy yx yy,$(SCAN_PARTITION_NETLIST)))
+endef
+
+.PHONY: check-scan check-scan-fdeq_subfilter check-scan-fdeq_slice check-scan-fdeq_slice-eco
 check-scan: check-scan-fdeq_subfilter check-scan-fdeq_slice
 
 check-scan-fdeq_subfilter: $(CELL_MODELS)
 	test -f $(SCAN_PARTITION_NETLIST) || { echo "no partition netlist $(SCAN_PARTITION_NETLIST)" >&2; exit 1; }
 	$(call scan_shift,$(CHECKS_DIR)/scan_fdeq_subfilter,+define+SCAN_DUT=fdeq_subfilter +define+SCAN_CHAINS=2,$\
-	    $(SCAN_PARTITION_NETLIST),$(call scan_count,$(SCAN_PARTITION_NETLIST)))
+	    $(SCAN_PARTITION_NETLIST),$(SCAN_PARTITION_NETLIST))
 
-# chains 0 to 7 run through the partition netlist, once in each of the four instances
 check-scan-fdeq_slice: $(CELL_MODELS)
-	test -f $(SCAN_PARTITION_NETLIST) || { echo "no partition netlist $(SCAN_PARTITION_NETLIST)" >&2; exit 1; }
-	test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist $(SCAN_TOP_NETLIST)" >&2; exit 1; }
-	$(call scan_shift,$(CHECKS_DIR)/scan_fdeq_slice,+define+SCAN_DUT=fdeq_slice +define+SCAN_CHAINS=10 +define+SCAN_TOP_LEVEL,$\
-	    $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST),$$(( $(call scan_count,$(SCAN_TOP_NETLIST)) + 4 * $(call scan_count,$(SCAN_PARTITION_NETLIST)) )))
+	$(call scan_shift_top,$(CHECKS_DIR)/scan_fdeq_slice,$(SCAN_TOP_NETLIST))
+
+# the top after the ECO, whose chain 8 must be longer than the released top's by the flops that the ECO adds,
+# with every other chain as long as before
+ECO_VARIANT ?= eco_polsat
+checked_eco_top = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(ECO_VARIANT)
+SCAN_ECO_NETLIST ?= $(checked_eco_top)/6_final.v
+SCAN_ECO_CHAIN ?= 8
+SCAN_ECO_FLOPS ?= 2
+
+check-scan-fdeq_slice-eco: check-scan-fdeq_slice
+	$(call scan_shift_top,$(CHECKS_DIR)/scan_fdeq_slice_eco,$(SCAN_ECO_NETLIST))
+	for chain in $$(seq 0 9); do \
+	    before=$$(sed -n "s/^chain $$chain: \([0-9]*\) flops$$/\1/p" $(CHECKS_DIR)/scan_fdeq_slice/run.log); \
+	    after=$$(sed -n "s/^chain $$chain: \([0-9]*\) flops$$/\1/p" $(CHECKS_DIR)/scan_fdeq_slice_eco/run.log); \
+	    added=$$([ $$chain -eq $(SCAN_ECO_CHAIN) ] && echo $(SCAN_ECO_FLOPS) || echo 0); \
+	    echo "chain $$chain: $${before:-none} before the ECO, $${after:-none} after, $$added expected added"; \
+	    test -n "$$before" && test -n "$$after" && test $$after -eq $$(( before + added )) || exit 1; \
+	done
 
 # a netlist of the placed top, for the scan and reset checks before the top is routed
 .PHONY: placed-netlist-fdeq_slice
