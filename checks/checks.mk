@@ -234,25 +234,36 @@ stage-margins: $(PLATFORM_STAMP)
 	$(margin_environment) STAGE_NAME=summary tclsh flow/scripts/stage_slack.tcl | tee $(CHECKS_DIR)/margins/summary.txt
 
 # spare cells
-# The groups of a level, their cells, reach, clocks and ties, on the final database or, as in CI, on
-# SPARE_STAGE=3_place. The reach at the top is counted from the control unit and the combiner's hub registers.
+# The groups of a level, their cells, reach, clocks, ties and marks, on the final database or, as in CI, on
+# SPARE_STAGE=3_place. A spare is free while its inputs are on its group's tie net, and a group is whole while
+# all its cells are free. The pool at the top is counted from the hub (the control unit and the combiner's hub
+# registers) and from the east end (the combiner's east registers).
 SPARE_STAGE ?= 6_final
 spare_groups_fdeq_subfilter = 12
 spare_groups_fdeq_slice = 25
 spare_clocks_fdeq_subfilter = clk
 spare_clocks_fdeq_slice = clk pclk
-spare_reach_fdeq_slice = u_ctrl* u_combiner.hub_*
+spare_reach_fdeq_slice = hub=u_ctrl* hub=u_combiner.hub_* east=u_combiner.east_*
 
-# $(1) level, $(2) database
+# $(1) level, $(2) database, $(3) 1 where spares may be used
 spare_check = CHECK_ODB=$(2) SPARE_GROUPS=$(spare_groups_$(1)) SPARE_CLOCKS="$(spare_clocks_$(1))" \
-    SPARE_REACH="$(spare_reach_$(1))" $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_check.tcl
+    SPARE_REACH="$(spare_reach_$(1))" SPARE_USED_ALLOWED=$(or $(3),0) \
+    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_check.tcl
 
-.PHONY: check-spares check-spares-fdeq_subfilter check-spares-fdeq_slice check-spares-fault
+.PHONY: check-spares check-spares-fdeq_subfilter check-spares-fdeq_slice check-spares-fdeq_slice-eco check-spares-fault
 check-spares: check-spares-fdeq_subfilter check-spares-fdeq_slice
 
 check-spares-fdeq_subfilter check-spares-fdeq_slice: check-spares-%:
 	mkdir -p $(CHECKS_DIR)/spares
 	$(call spare_check,$*,$(call results_dir,$*)/$(SPARE_STAGE).odb) | tee $(CHECKS_DIR)/spares/$*.log
+
+# the top after the metal-only ECO, whose used spares are held to their connections
+SPARE_ECO_ODB ?= $(checked_eco_top)/6_final.odb
+
+check-spares-fdeq_slice-eco:
+	test -f $(SPARE_ECO_ODB) || { echo "no database $(SPARE_ECO_ODB)" >&2; exit 1; }
+	mkdir -p $(CHECKS_DIR)/spares
+	$(call spare_check,fdeq_slice,$(SPARE_ECO_ODB),1) | tee $(CHECKS_DIR)/spares/fdeq_slice_eco.log
 
 # one group taken out of a copy of the top's database, which the check must fail on its count or distance
 # SPARE_FAULT_ODB names the damaged copy, and may name the level's own database in a copy of the build.

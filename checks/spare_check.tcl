@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_use.tcl]
+
 set failed 0
 
 proc verdict {name ok detail} {
@@ -62,6 +64,53 @@ proc clock_source {net} {
     return [list "no port within 64 cells" $gates]
 }
 
+# logic cells beyond reach of the given groups, and the worst of them
+# The farthest cell of a group sets its distance, and the farthest of four corner sums gives it exactly.
+proc coverage {chosen} {
+    global groups logic reach
+    set bounds {}
+    foreach group $chosen {
+        set sums {}
+        set differences {}
+        foreach member [dict get $groups $group] {
+            lassign [centre [lindex $member 1]] x y
+            lappend sums [expr {$x + $y}]
+            lappend differences [expr {$x - $y}]
+        }
+        lappend bounds [list $group [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+                            [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+    set worst -1.0
+    set worst_cell ""
+    set beyond 0
+    foreach inst $logic {
+        lassign [centre $inst] x y
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        set nearest 1e9
+        set nearest_group none
+        foreach bound $bounds {
+            lassign $bound group low_sum high_sum low_difference high_difference
+            set distance [tcl::mathfunc::max [expr {$sum - $low_sum}] [expr {$high_sum - $sum}] \
+                              [expr {$difference - $low_difference}] [expr {$high_difference - $difference}]]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        if {$nearest > $reach} {
+            incr beyond
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [format "%s (%s) at %.1f %.1f, %s from g%s" [$inst getName] \
+                [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""] $x $y \
+                [expr {$nearest_group eq "none" ? "no group" : [format "%.1f um" $nearest]}] $nearest_group]
+        }
+    }
+    return [list $beyond $worst_cell]
+}
+
 set sources {}
 
 proc source_of {term} {
@@ -90,6 +139,7 @@ if {[catch {
     set expected_groups $::env(SPARE_GROUPS)
     lassign $::env(SPARE_CLOCKS) main_clock local_clock
     set reach_patterns [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : ""}]
+    set used_allowed [expr {[info exists ::env(SPARE_USED_ALLOWED)] && $::env(SPARE_USED_ALLOWED) eq "1"}]
     set reach 25.0
 
     read_db $::env(CHECK_ODB)
@@ -108,7 +158,9 @@ if {[catch {
         set name [$inst getName]
         set master [$inst getMaster]
         if {[string match spare* $name]} {
-            if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group kind]} {
+            set parsed [spare_name $name]
+            if {[llength $parsed]} {
+                lassign $parsed group kind
                 dict lappend groups $group [list $kind $inst]
             } else {
                 lappend unparsed $name
@@ -123,17 +175,56 @@ if {[catch {
     }
     verdict spare_names [expr {[llength $unparsed] == 0}] \
         [expr {[llength $unparsed] ? "[llength $unparsed] not named spare_gNN_KIND_N: [lrange $unparsed 0 9]" : "every spare is named spare_gNN_KIND_N"}]
-    verdict group_count [expr {[dict size $groups] == $expected_groups}] \
-        "[dict size $groups] groups, [expr {[dict size $groups] ? [join [lsort [dict keys $groups]] { }] : {none}}], expected $expected_groups"
+    set placed {}
+    dict for {group members} $groups {
+        set unplaced 0
+        foreach member $members {
+            if {[[lindex $member 1] getPlacementStatus] eq "NONE"} {
+                incr unplaced
+            }
+        }
+        if {!$unplaced} {
+            lappend placed $group
+        }
+    }
+    verdict group_count [expr {[llength $placed] == $expected_groups}] \
+        "[llength $placed] groups placed, [expr {[llength $placed] ? [join [lsort $placed] { }] : {none}}], expected $expected_groups"
     if {[dict size $groups] == 0} {
         finish
     }
+
+    # free and used spares
+    set spares {}
+    set tie_loads {}
+    dict for {group members} $groups {
+        foreach member $members {
+            lassign $member kind inst
+            set pins {}
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && ([$term isInputSignal] || [$term isOutputSignal])} {
+                    dict set pins [[$term getMTerm] getName] [[$term getNet] getName]
+                }
+            }
+            dict set spares [$inst getName] [list $group $kind $pins]
+            if {$kind eq "tielo" && [dict size $pins] == 1} {
+                set net [$block findNet [lindex [dict values $pins] 0]]
+                set loads [lmap term [$net getITerms] { [$term getInst] getName }]
+                foreach port [$net getBTerms] {
+                    lappend loads "port [$port getName]"
+                }
+                dict set tie_loads [$net getName] $loads
+            }
+        }
+    }
+    set use [spare_use $spares $tie_loads]
+    set free_count [llength [lsearch -all [dict values $use] free]]
     if {![llength $logic]} {
         verdict logic 0 "no logic cells in the database"
         finish
     }
 
     # cells of each group
+    set complete {}
     set whole {}
     set wrong {}
     set group_centre {}
@@ -182,111 +273,153 @@ if {[catch {
                 lappend listed "$kind [dict get $counts $kind]"
             }
         }
-        puts [format "  g%s at %.1f %.1f: %s" $group {*}$middle [join $listed ", "]]
+        set used_members [lmap member [dict get $groups $group] {
+            expr {[dict get $use [[lindex $member 1] getName]] eq "used" ? [[lindex $member 1] getName] : [continue]} }]
+        puts [format "  g%s at %.1f %.1f: %s%s" $group {*}$middle [join $listed ", "] \
+            [expr {[llength $used_members] ? ", [llength $used_members] used" : ", all free"}]]
         if {[llength $faults]} {
             lappend wrong "g$group [join $faults {, }]"
-        } else {
+            continue
+        }
+        lappend complete $group
+        if {![llength $used_members]} {
             lappend whole $group
         }
     }
     verdict group_cells [expr {[llength $wrong] == 0}] \
         [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "every group holds the 13 RVT cells of the set"}]
 
-    # distance to a whole group
-    # The farthest cell of a group sets its distance, and the farthest of four corner sums gives it exactly.
-    set bounds {}
-    foreach group $whole {
-        set sums {}
-        set differences {}
-        foreach member [dict get $groups $group] {
-            lassign [centre [lindex $member 1]] x y
-            lappend sums [expr {$x + $y}]
-            lappend differences [expr {$x - $y}]
-        }
-        lappend bounds [list $group [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
-                            [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
-    }
-    set worst -1.0
-    set worst_cell ""
-    set beyond 0
-    foreach inst $logic {
-        lassign [centre $inst] x y
-        set sum [expr {$x + $y}]
-        set difference [expr {$x - $y}]
-        set nearest 1e9
-        set nearest_group none
-        foreach bound $bounds {
-            lassign $bound group low_sum high_sum low_difference high_difference
-            set distance [tcl::mathfunc::max [expr {$sum - $low_sum}] [expr {$high_sum - $sum}] \
-                              [expr {$difference - $low_difference}] [expr {$high_difference - $difference}]]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set nearest_group $group
-            }
-        }
-        if {$nearest > $reach} {
-            incr beyond
-        }
-        if {$nearest > $worst} {
-            set worst $nearest
-            set worst_cell [format "%s (%s) at %.1f %.1f, %s from g%s" [$inst getName] \
-                [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""] $x $y \
-                [expr {$nearest_group eq "none" ? "no whole group" : [format "%.1f um" $nearest]}] $nearest_group]
-        }
-    }
-    verdict distance [expr {$beyond == 0 && [llength $bounds] > 0}] \
-        [format "%d logic cells, %d beyond %.0f um of a whole group, worst %s" [llength $logic] $beyond $reach $worst_cell]
-
-    # spares within reach
-    # Without SPARE_REACH the reference is the whole logic of the level.
-    if {$reach_patterns eq ""} {
-        set reference $logic
-        set reference_name "the logic"
-    } else {
-        set reference {}
-        foreach inst $logic {
-            foreach pattern $reach_patterns {
-                if {[string match $pattern [$inst getName]]} {
-                    lappend reference $inst
-                    break
-                }
-            }
-        }
-        set reference_name [join $reach_patterns " and "]
-    }
-    set reference_centres [lmap inst $reference { centre $inst }]
-    set gates 0
-    set flops 0
-    set near_groups {}
-    foreach group $whole {
-        set all_near 1
-        foreach member [dict get $groups $group] {
-            lassign $member kind inst
-            if {$kind eq "tielo"} continue
-            set spot [centre $inst]
-            set near 0
-            foreach point $reference_centres {
-                if {[manhattan $spot $point] <= $reach} {
-                    set near 1
-                    break
-                }
-            }
-            if {!$near} {
-                set all_near 0
-            } elseif {$kind eq "sdfh"} {
-                incr flops
+    # used spares
+    # The released layouts have none. After an ECO each used spare must have every input on a net and its
+    # output loaded.
+    set used_faults {}
+    set used_names [lsort [lmap {name state} $use { expr {$state eq "used" ? $name : [continue]} }]]
+    foreach name $used_names {
+        lassign [dict get $spares $name] group kind pins
+        set inst [$block findInst $name]
+        set described {}
+        set loaded 0
+        foreach term [$inst getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {[$term getNet] eq "NULL" || !([$term isInputSignal] || [$term isOutputSignal])} continue
+            set net [$term getNet]
+            if {[$term isOutputSignal]} {
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                set loaded [expr {$loads > 0}]
+                lappend described "$pin [$net getName] ($loads loads)"
             } else {
-                incr gates
+                lappend described "$pin [$net getName]"
             }
         }
-        if {$all_near} {
-            lappend near_groups g$group
+        set missing [expr {[dict exists $spare_inputs $kind] ?
+            [lmap pin [dict get $spare_inputs $kind] { expr {[dict exists $pins $pin] ? [continue] : $pin} }] : {}}]
+        puts "  used $name: [join $described {, }], dont_touch [expr {[$inst isDoNotTouch] ? {set} : {clear}}]"
+        if {[llength $missing]} {
+            lappend used_faults "$name has [join $missing { and }] open"
+        }
+        if {!$loaded} {
+            lappend used_faults "$name drives no load"
         }
     }
-    verdict reach [expr {[llength $reference] > 0}] \
-        [format "%d spare gates and %d spare flops within %.0f um of %s (%d cells), whole groups %s" \
-            $gates $flops $reach $reference_name [llength $reference] \
+    if {!$used_allowed} {
+        verdict used_spares [expr {[llength $used_names] == 0}] \
+            [expr {[llength $used_names] ? "[llength $used_names] used on a released layout: [lrange $used_names 0 9]" : "no spare is used"}]
+    } else {
+        verdict used_spares [expr {[llength $used_faults] == 0}] \
+            [expr {[llength $used_faults] ? [join [lrange $used_faults 0 9] "; "] : \
+                "[llength $used_names] used, each with its inputs on nets and its output loaded"}]
+    }
+
+    # distance to a group
+    # Placement is judged against every group that holds its set, which a metal-only ECO cannot change, and the
+    # pool below counts the same distance to the whole groups alone.
+    lassign [coverage $complete] beyond worst_cell
+    verdict distance [expr {$beyond == 0 && [llength $complete] > 0}] \
+        [format "%d logic cells, %d beyond %.0f um of a group, worst %s" [llength $logic] $beyond $reach $worst_cell]
+
+    # pool left
+    # The free cells by kind, and for each named set of references the free cells within reach and the whole
+    # groups that lie within reach with every cell. SPARE_REACH pairs a set's name with an instance pattern
+    # (hub=u_ctrl*), and without it the reference is the whole logic of the level.
+    set by_kind {}
+    dict for {name state} $use {
+        if {$state eq "free"} {
+            dict incr by_kind [lindex [dict get $spares $name] 1]
+        }
+    }
+    set kinds_left [lmap kind [dict keys $group_set] {
+        format "%s %d" $kind [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}] }]
+    lassign [coverage $whole] beyond_whole
+    verdict pool [expr {[llength $whole] > 0}] \
+        [format "%d free of %d spares (%s), %d whole groups, %d logic cells beyond %.0f um of a whole group" \
+            $free_count [dict size $use] [join $kinds_left {, }] [llength $whole] $beyond_whole $reach]
+
+    set references {}
+    if {$reach_patterns eq ""} {
+        dict set references logic {}
+    }
+    foreach entry $reach_patterns {
+        if {![regexp {^([a-z]+)=(.+)$} $entry -> set_name pattern]} {
+            error "SPARE_REACH entry $entry is not NAME=PATTERN"
+        }
+        dict lappend references $set_name $pattern
+    }
+    set reach_faults {}
+    set reach_summary {}
+    dict for {set_name patterns} $references {
+        if {![llength $patterns]} {
+            set reference $logic
+            set reference_name "the logic"
+        } else {
+            set reference {}
+            foreach inst $logic {
+                foreach pattern $patterns {
+                    if {[string match $pattern [$inst getName]]} {
+                        lappend reference $inst
+                        break
+                    }
+                }
+            }
+            set reference_name "$set_name, [join $patterns { and }]"
+        }
+        if {![llength $reference]} {
+            lappend reach_faults "no cell of $reference_name"
+            continue
+        }
+        set reference_centres [lmap inst $reference { centre $inst }]
+        set gates 0
+        set flops 0
+        set near_groups {}
+        foreach group [lsort [dict keys $groups]] {
+            set all_near 1
+            foreach member [dict get $groups $group] {
+                lassign $member kind inst
+                if {$kind eq "tielo"} continue
+                set spot [centre $inst]
+                set near 0
+                foreach point $reference_centres {
+                    if {[manhattan $spot $point] <= $reach} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
+                    set all_near 0
+                } elseif {[dict get $use [$inst getName]] eq "free"} {
+                    incr [expr {$kind eq "sdfh" ? "flops" : "gates"}]
+                }
+            }
+            if {$all_near && $group in $whole} {
+                lappend near_groups g$group
+            }
+        }
+        puts [format "  within %.0f um of %s (%d cells): %d free gates and %d free flops, whole groups %s" \
+            $reach $reference_name [llength $reference] $gates $flops \
             [expr {[llength $near_groups] ? "[llength $near_groups] ([join $near_groups { }])" : "none"}]]
+        lappend reach_summary [format "%s %d whole groups, %d gates, %d flops" $set_name [llength $near_groups] $gates $flops]
+    }
+    verdict reach [expr {[llength $reach_faults] == 0}] \
+        [expr {[llength $reach_faults] ? [join $reach_faults "; "] : [join $reach_summary "; "]}]
 
     # spare flop clocks
     # One group, within reach of the centre of the local clock's registers, is on the local clock, and
@@ -357,47 +490,19 @@ if {[catch {
     verdict clocks [expr {[llength $wrong] == 0 && $flop_count > 0}] \
         [expr {[llength $wrong] ? [join [lrange $wrong 0 9] "; "] : "$flop_count spare flops, [expr {$local_group eq "" ? "all on $main_clock" : "g$local_group on $local_clock, the rest on $main_clock"}]"}]
 
-    # tied inputs and open outputs
-    set floating {}
+    # tied inputs and open outputs of the free spares
+    # A free spare has its inputs on its group's tie net by definition, so the count shows what the rule found.
     set driving {}
     set tied 0
     foreach group [lsort [dict keys $groups]] {
-        set members [lmap member [dict get $groups $group] { lindex $member 1 }]
-        set tie_net NULL
         foreach member [dict get $groups $group] {
             lassign $member kind inst
-            if {$kind eq "tielo"} {
-                foreach term [$inst getITerms] {
-                    if {[$term isOutputSignal]} {
-                        set tie_net [$term getNet]
-                    }
-                }
-            }
-        }
-        if {$tie_net eq "NULL"} {
-            lappend floating "g$group has no tie net"
-        } else {
-            foreach port [$tie_net getBTerms] {
-                lappend driving "g$group tie net reaches port [$port getName]"
-            }
-            foreach term [$tie_net getITerms] {
-                if {[$term getInst] ni $members} {
-                    lappend driving "g$group tie net reaches [[$term getInst] getName]"
-                }
-            }
-        }
-        foreach member [dict get $groups $group] {
-            lassign $member kind inst
-            if {$kind eq "tielo"} continue
+            if {[dict get $use [$inst getName]] ne "free"} continue
             foreach term [$inst getITerms] {
                 set pin [[$term getMTerm] getName]
                 if {[$term isInputSignal] && !($kind eq "sdfh" && $pin eq "CLK")} {
-                    if {$tie_net eq "NULL" || [$term getNet] ne $tie_net} {
-                        lappend floating "[$inst getName]/$pin"
-                    } else {
-                        incr tied
-                    }
-                } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    incr tied
+                } elseif {$kind ne "tielo" && [$term isOutputSignal] && [$term getNet] ne "NULL"} {
                     set net [$term getNet]
                     if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
                         lappend driving "[$inst getName]/$pin drives [$net getName]"
@@ -406,10 +511,43 @@ if {[catch {
             }
         }
     }
-    verdict tied_inputs [expr {[llength $floating] == 0}] \
-        [expr {[llength $floating] ? "[llength $floating] inputs off their group's tie net: [lrange $floating 0 9]" : "$tied inputs on their group's TIELO"}]
+    verdict tied_inputs [expr {$free_count > 0}] \
+        "$tied inputs of $free_count free spares on their group's TIELO"
     verdict open_outputs [expr {[llength $driving] == 0}] \
-        [expr {[llength $driving] ? [join [lrange $driving 0 9] "; "] : "no spare output drives a load, and each TIELO drives its own group alone"}]
+        [expr {[llength $driving] ? [join [lrange $driving 0 9] "; "] : "no free spare output drives a load, and each free TIELO drives free cells of its own group alone"}]
+
+    # dont_touch on the free spares
+    # The mark keeps repair, resizing and buffering off a free spare and its tie net. An ECO clears it only on the
+    # spares that it uses and the tie nets that they leave.
+    set unmarked {}
+    set marked 0
+    foreach group [lsort [dict keys $groups]] {
+        set any_free 0
+        foreach member [dict get $groups $group] {
+            lassign $member kind inst
+            if {[dict get $use [$inst getName]] ne "free"} continue
+            set any_free 1
+            if {[$inst isDoNotTouch]} {
+                incr marked
+            } else {
+                lappend unmarked [$inst getName]
+            }
+        }
+        if {$any_free} {
+            set tie_nets [lsort -unique [lmap member [dict get $groups $group] {
+                set pins [lindex [dict get $spares [[lindex $member 1] getName]] 2]
+                expr {[lindex $member 0] eq "tielo" && [dict size $pins] ? [lindex [dict values $pins] 0] : [continue]} }]]
+            foreach name $tie_nets {
+                if {[[$block findNet $name] isDoNotTouch]} {
+                    incr marked
+                } else {
+                    lappend unmarked "net $name"
+                }
+            }
+        }
+    }
+    verdict dont_touch [expr {[llength $unmarked] == 0 && $marked > 0}] \
+        [expr {[llength $unmarked] ? "[llength $unmarked] without the mark: [lrange $unmarked 0 9]" : "$marked free spares and tie nets marked"}]
 
     finish
 } message]} {
