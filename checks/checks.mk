@@ -295,3 +295,27 @@ check-spares-fault:
 	done; \
 	test -n "$$caught" || { echo "no group count or distance item that passed failed without group $(SPARE_FAULT_GROUP)"; exit 1; }; \
 	echo "without group $(SPARE_FAULT_GROUP) the check fails on:$$caught"
+
+# one free spare's dont_touch mark cleared in a copy of the top's database, which the check must fail on
+SPARE_MARK_CELL ?= spare_g01_nand2_1
+spare_mark_dir = $(CHECKS_DIR)/spares/mark_fault
+
+.PHONY: clear-spare-mark check-spares-mark-fault
+clear-spare-mark:
+	mkdir -p $(spare_mark_dir)
+	CHECK_ODB=$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb FAULT_ODB=$(spare_mark_dir)/$(SPARE_STAGE).odb \
+	FAULT_CELL=$(SPARE_MARK_CELL) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) checks/spare_clear_mark.tcl
+
+check-spares-mark-fault:
+	rm -rf $(spare_mark_dir)
+	$(MAKE) --no-print-directory clear-spare-mark
+	$(call spare_check,$(SPARE_FAULT_LEVEL),$(call results_dir,$(SPARE_FAULT_LEVEL))/$(SPARE_STAGE).odb) \
+	    > $(spare_mark_dir)/clean.log || true
+	$(call spare_check,$(SPARE_FAULT_LEVEL),$(spare_mark_dir)/$(SPARE_STAGE).odb) > $(spare_mark_dir)/check.log \
+	    && status=0 || status=$$?; \
+	grep -E '^(PASS|FAIL|SPARE)' $(spare_mark_dir)/check.log; \
+	test $$status -ne 0 && tail -1 $(spare_mark_dir)/check.log | grep -qx 'SPARE CHECK FAIL'
+	grep -q '^PASS dont_touch:' $(spare_mark_dir)/clean.log && grep -q '^FAIL dont_touch:.*$(SPARE_MARK_CELL)' $(spare_mark_dir)/check.log \
+	    || { echo "the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
+	echo "without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
+
