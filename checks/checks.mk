@@ -319,3 +319,42 @@ check-spares-mark-fault:
 	    || { echo "the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
 	echo "without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
 
+# masks changed by a metal-only ECO
+# Both GDS files are flattened and compared layer by layer, and every layer with a difference is listed. The
+# check fails when a layer outside metal and via changed, by the names of the kit's layer properties.
+MASK_OLD_GDS ?= $(base_results)/6_final.gds
+MASK_NEW_GDS ?= $(checked_eco_top)/6_final.gds
+mask_layers = $(KIT_DIR)/KLayout/asap7.lyp
+mask_dir = $(CHECKS_DIR)/masks
+
+# $(1) old GDS, $(2) new GDS, $(3) log
+mask_diff = klayout -zz -r checks/mask_diff.py -rd old=$(1) -rd new=$(2) -rd layer_properties=$(mask_layers) \
+    -rd threads=$(CHECK_THREADS) > $(3) 2>&1
+
+.PHONY: check-masks check-masks-fault
+check-masks:
+	test -f $(MASK_OLD_GDS) || { echo "no GDS $(MASK_OLD_GDS)" >&2; exit 1; }
+	test -f $(MASK_NEW_GDS) || { echo "no GDS $(MASK_NEW_GDS)" >&2; exit 1; }
+	mkdir -p $(mask_dir)
+	$(call mask_diff,$(MASK_OLD_GDS),$(MASK_NEW_GDS),$(mask_dir)/masks.log) && status=0 || status=$$?; \
+	cat $(mask_dir)/masks.log; test $$status -eq 0 && tail -1 $(mask_dir)/masks.log | grep -q '^MASK CHECK PASS'
+
+# one standard cell moved by one site in a copy of the released top's GDS, which must fail where the GDS
+# against itself passes
+mask_site_width = $(shell sed -n '/^SITE asap7sc7p5t/,/^END/s/^ *SIZE \([0-9.]*\) BY.*/\1/p' \
+                      $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef)
+
+check-masks-fault:
+	test -f $(MASK_OLD_GDS) || { echo "no GDS $(MASK_OLD_GDS)" >&2; exit 1; }
+	test -n "$(mask_site_width)" || { echo "no site width in the kit's LEF" >&2; exit 1; }
+	rm -rf $(mask_dir)/fault
+	mkdir -p $(mask_dir)/fault
+	klayout -zz -r checks/mask_move_cell.py -rd old=$(MASK_OLD_GDS) -rd moved=$(mask_dir)/fault/moved.gds \
+	    -rd site_width=$(mask_site_width)
+	$(call mask_diff,$(MASK_OLD_GDS),$(MASK_OLD_GDS),$(mask_dir)/fault/same.log) || { cat $(mask_dir)/fault/same.log; exit 1; }
+	tail -1 $(mask_dir)/fault/same.log
+	tail -1 $(mask_dir)/fault/same.log | grep -q '^MASK CHECK PASS'
+	$(call mask_diff,$(MASK_OLD_GDS),$(mask_dir)/fault/moved.gds,$(mask_dir)/fault/moved.log) && status=0 || status=$$?; \
+	cat $(mask_dir)/fault/moved.log; \
+	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed'
+	echo "one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
