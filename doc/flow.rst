@@ -233,12 +233,23 @@ Checks
    * - ``make check-floorplan-fdeq_subfilter``
      - the floorplan and scan targets
    * - ``make check-spares-fdeq_subfilter``, ``make check-spares-fdeq_slice``
-     - the spare groups of a level's final layout (``SPARE_STAGE=3_place`` for the placed one): 12 groups in the
-       partition and 25 at the top, each of exactly the 13 RVT cells of the set; every logic cell within 25 um,
-       Manhattan, of all 13 cells of one group; the spare gates and flops within 25 um of ``u_ctrl`` and the
-       combiner's hub registers, or of any logic cell in the partition; each spare flop's clock net and the clock
-       port that it traces to, ``pclk`` for the group nearest the ``pclk`` registers and ``clk`` for every other;
-       every spare input on its group's TIELO, and every spare output open
+     - the spare groups of a level's final layout (``SPARE_STAGE=3_place`` for the placed one): 12 groups placed in
+       the partition and 25 at the top, each of exactly the 13 RVT cells of the set; no spare used; every logic
+       cell within 25 um, Manhattan, of all 13 cells of one group; the pool of free cells by kind, and the free
+       cells and whole groups within 25 um of the hub (``u_ctrl`` and the combiner's hub registers) and of the
+       east end (the combiner's east registers), or of any logic cell in the partition; each spare flop's clock
+       net and the clock port that it traces to, ``pclk`` for the group nearest the ``pclk`` registers and
+       ``clk`` for every other; every free spare's output open, and the ``dont_touch`` mark on every free spare
+       and on the tie nets of groups with a free cell
+   * - ``make check-spares-fdeq_slice-eco``
+     - the same on the top after a metal-only ECO (``ECO_VARIANT``, ``eco_polsat`` unless set), where spares may be
+       used, each with its inputs on nets and its output loaded
+   * - ``make check-scan-fdeq_slice-eco``
+     - the scan shift through every chain of the ECO'd top's netlist, with chain 8 longer than the released top's
+       by ``SCAN_ECO_FLOPS`` (2) and every other chain as long
+   * - ``make check-masks``
+     - the released top's GDS against the ECO'd top's, flattened and compared layer by layer: every layer that
+       changed, with its polygon count, and a miss when one is neither metal nor via by the kit's layer names
    * - ``make check-clock-cells-fdeq_subfilter``
      - every cell on a clock net, from the clock port to the register and macro clock pins, is an ICG or a BUF,
        INV or CKINVDC cell of x4 and up
@@ -254,6 +265,18 @@ are counted themselves. Distances run from cell centre to cell centre. ``make ch
 group (``SPARE_FAULT_GROUP``, 01 unless set) from a copy of the top's database, and passes only when the check fails
 on that copy with the group count or the distance item. Sign-off plants the same fault in its copy of the build as
 the ``[[fault]]`` ``spare_group_removed`` of ``fdeq_slice``, so every sign-off run of the top shows the check failing.
+
+A spare is free while every input but the clock is on its group's tie net, and its group's TIELO while that net
+reaches free cells of the group alone. Every other spare is used, and a group is whole only while all its cells
+are free. ``checks/spare_use.tcl`` holds this rule once for the spare check, which reads the database, and for the
+scan check's count, which reads the netlist, so that both serve the released top and the ECO'd top. The count is
+every flop of the netlist but the free spares. The distance item judges placement against every group that holds
+its set, because a metal-only ECO cannot move a cell, and the pool item gives the logic cells beyond 25 um of a
+whole group beside it. ``make check-spares-mark-fault`` clears the mark of one free spare (``SPARE_MARK_CELL``,
+``spare_g01_nand2_1`` unless set) in a copy of the top's database and passes only when the ``dont_touch`` item
+passes on the top and fails on the copy. ``make check-masks-fault`` moves one standard cell of a copy of the
+released top's GDS by one site and passes only when the mask check passes on the GDS against itself and fails on
+the copy.
 
 Continuous integration
 ----------------------

@@ -157,8 +157,10 @@ that names them lives in `tools/`.
 | `power-corners` | sign-off's power and IR checks again at SS and FF of both grades, and both levels' drops added |
 | `ci` | the test command |
 | `check-floorplan-*`, `check-setup-*`, `check-clock-cells-*`, `check-slvt-*` | floorplan, constraint, clock-cell and SLVT checks |
-| `check-spares-*`, `check-spares-fault` | spare groups, their reach, clocks and ties; the same check on a copy of the top without one group |
+| `check-spares-*`, `check-spares-fault`, `check-spares-mark-fault` | spare groups, their reach, clocks, ties and marks, and the pool of free spares; the same check on a copy of the top without one group, and on one with a free spare's mark cleared |
 | `check-scan`, `check-reset`, `check-latency` | scan shift through every chain, four-state reset, error-to-tap latency |
+| `check-spares-fdeq_slice-eco`, `check-scan-fdeq_slice-eco` | the spare and scan checks on the top after a metal-only ECO, with chain 8 two flops longer |
+| `check-masks`, `check-masks-fault` | the layers that differ between the released and the ECO'd top's GDS, only metal and via allowed; the same check on a copy with one cell moved |
 | `check-rc`, `rc-figures`, `rc`, `stage-margins` | RC correlation, its measured figures, the layer file, stage margins |
 | `check-rc-top` | the estimate of M7 against extraction on the routed top |
 | `flat-timing`, `check-ir-sum` | flat timing of both levels and IR drop of both levels added, at both grades |
