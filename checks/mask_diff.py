@@ -87,7 +87,7 @@ for key in sorted(keys):
         name = names.get(key, "not named by the kit")
         area = difference.area() * old_layout.dbu * old_layout.dbu
         kind = "metal or via" if is_metal_or_via(key) else "base"
-        print(f"CHANGED {key[0]}/{key[1]} {name}: {polygons} polygons, {area:.3f} um2, {labels} labels, {kind}")
+        print(f"CHANGED {key[0]}/{key[1]} {name}: {polygons} polygons, {area:.4f} um2, {labels} labels, {kind}")
         changed.append(key)
 print(f"{len(keys)} layers compared in {time.time() - start:.0f} s")
 

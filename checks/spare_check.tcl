@@ -389,6 +389,7 @@ if {[catch {
         set reference_centres [lmap inst $reference { centre $inst }]
         set gates 0
         set flops 0
+        set main_flops 0
         set near_groups {}
         foreach group [lsort [dict keys $groups]] {
             set all_near 1
@@ -405,18 +406,27 @@ if {[catch {
                 }
                 if {!$near} {
                     set all_near 0
-                } elseif {[dict get $use [$inst getName]] eq "free"} {
-                    incr [expr {$kind eq "sdfh" ? "flops" : "gates"}]
+                    continue
+                }
+                if {[dict get $use [$inst getName]] ne "free"} continue
+                if {$kind ne "sdfh"} {
+                    incr gates
+                    continue
+                }
+                incr flops
+                if {[lindex [source_of [$inst findITerm CLK]] 0] eq $main_clock} {
+                    incr main_flops
                 }
             }
             if {$all_near && $group in $whole} {
                 lappend near_groups g$group
             }
         }
-        puts [format "  within %.0f um of %s (%d cells): %d free gates and %d free flops, whole groups %s" \
-            $reach $reference_name [llength $reference] $gates $flops \
+        puts [format "  within %.0f um of %s (%d cells): %d free gates and %d free flops (%d on %s), whole groups %s" \
+            $reach $reference_name [llength $reference] $gates $flops $main_flops $main_clock \
             [expr {[llength $near_groups] ? "[llength $near_groups] ([join $near_groups { }])" : "none"}]]
-        lappend reach_summary [format "%s %d whole groups, %d gates, %d flops" $set_name [llength $near_groups] $gates $flops]
+        lappend reach_summary [format "%s %d whole groups, %d gates, %d flops (%d on %s)" \
+            $set_name [llength $near_groups] $gates $flops $main_flops $main_clock]
     }
     verdict reach [expr {[llength $reach_faults] == 0}] \
         [expr {[llength $reach_faults] ? [join $reach_faults "; "] : [join $reach_summary "; "]}]
