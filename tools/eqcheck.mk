@@ -22,3 +22,27 @@ ci-equiv: platform
 	    $(realpath $(call corner_libs,slow)) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK_EXE) --config job.yaml 2>&1 | tee run.log; \
 	status=$${PIPESTATUS[0]}; echo "equivalence exit $$status"; test $$status -eq 0
+
+# points where a patched top differs from the release's
+# eqcheck compares the two synthesized netlists register by register and names the registers without a partner
+# and the differing points that it reaches. It ends with no answer (exit 2) where registers are added, and names
+# only the first differing point, so the full list comes from the Yosys comparison of the two RTL versions in
+# flow/eco/eco_cones.py, which the ECO's plan holds to this one.
+# $(1) release netlist, $(2) patched netlist, $(3) folder
+define eco_points
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/release.v
+	cp $(2) $(3)/in/patched.v
+	cd "$$(realpath $(3))" && status=0 && $(EQCHECK_EXE) in/release.v in/patched.v --top fdeq_slice \
+	    $(foreach lib,$(realpath $(SYNTH_LIB_FILES) $(call partition_lib,slow)),--lib $(lib)) --paired --clock clk --clock pclk \
+	    --wall 600 --report report.json --log eqcheck.log > run.log 2>&1 || status=$$?; \
+	echo "eqcheck exit $$status" >> run.log; test $$status -le 2 || { tail -20 run.log; false; }
+	sed -n 's/.*diagnosis[^:]*: \(points that differ\|registers without partner\)[^:]*: \(.*\)/\1: \2/p' $(3)/run.log \
+	    | sed 's/\$$_[A-Z0-9_]*_//g' | tee $(3)/eqcheck_points.txt
+	test -s $(3)/eqcheck_points.txt || { echo "eqcheck named no point" >&2; false; }
+	flow/eco/eco_cones.py reach --old . --new $(eco_source) --sources $(fdeq_slice_own_SOURCES) \
+	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R \
+	    --models model/asap7_icg.v model/fakeram_256x64.v --top fdeq_slice \
+	    --registers $(1) --work $(3) | tee $(3)/reach.log
+endef

@@ -32,3 +32,12 @@ define run_cone_mapping
 	TMPDIR=/tmp $(SYNTH_EXE) --run-record $(3)/cones_record.json tools/synth_cones.tcl 2>&1 | tee $(3)/cones.log; \
 	test $${PIPESTATUS[0]} -eq 0
 endef
+
+# the new logic of a metal-only ECO, mapped onto the spare cells' kinds alone
+# $(1) module, $(2) netlist, $(3) report folder, $(4) cells not to use
+define run_spare_mapping
+	SYNTH_THREADS=$(THREADS) SYNTH_SOURCES=$(1) SYNTH_PERIOD=$(ECO_PERIOD_PS) SYNTH_LIBS="$(SYNTH_LIB_FILES)" \
+	SYNTH_DONT_USE="$(4)" SYNTH_RC=$(CURDIR)/flow/asap7_rc.tcl SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3) \
+	TMPDIR=/tmp $(SYNTH_EXE) --run-record $(3)/$(notdir $(basename $(1)))_record.json tools/synth_cones.tcl \
+	    > $(3)/$(notdir $(basename $(1))).log 2>&1 || { tail -20 $(3)/$(notdir $(basename $(1))).log; false; }
+endef
