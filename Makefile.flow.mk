@@ -86,7 +86,7 @@ grade_names = $(1) $(1)_1125
 partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(subst _$(ECO_NAME),,$(1)))
 
 # the ECO's sign-off names at both grades, and the release's name that gives each its constraints
-ECO_NAME ?= eco
+ECO_NAME ?= eco_polsat
 eco_names = $(call grade_names,fdeq_slice_$(ECO_NAME))
 constraints_of = $(subst _$(ECO_NAME),,$(1))
 

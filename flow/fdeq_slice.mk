@@ -108,28 +108,101 @@ views-fdeq_slice:
 
 # functional ECO
 # The release's RTL and scripts rebuild the start, and the change is a patch under eco/ that make applies to a
-# copy of rtl/, tb/ and model/. The ECO compares the copy's RTL with the release's, point by point, maps only
-# the cones of the changed registers and outputs, and patches them into the routed top as a flow variant of its
-# own. The release's synthesized netlist gets the same patch, as the reference of the layout's proof.
-ECO_PATCH ?=
+# copy of rtl/, tb/, model/ and doc/. The change's description (ECO_CHANGE) names the signals that the new logic
+# reads, as functions of the release's registers, and the new logic itself. The ECO finds those signals among the
+# nets of the routed top, maps the new logic onto the spare cells' kinds, connects each mapped cell to a free spare
+# near the pins that it joins, and routes the changed nets again, as a flow variant of its own. No cell is added,
+# removed, sized or moved.
+ECO_PATCH ?= eco/polsat.patch
+ECO_CHANGE ?= eco/polsat.json
 eco_root = $(BUILD)/fdeq_slice_$(ECO_NAME)
 eco_source = $(eco_root)/source
-eco_cones = $(eco_root)/cones
+eco_work = $(eco_root)/spares
 base_results = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/base
 eco_results = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(ECO_NAME)
-eco_libs = $(call top_corner_libs,typical)
-eco_lefs = $(flat_lefs) $(partition_views)/fdeq_subfilter.lef
-fdeq_slice_own_SOURCES = $(filter-out rtl/fdeq_subfilter.sv,$(fdeq_slice_SOURCES))
+eco_libs_slow = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_FOLDER)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))
+SPARE_KINDS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+              XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# every cell of the libraries but the spare kinds, for the mapping of the new logic
+spare_dont_use = $$(for lib in $(SYNTH_LIB_FILES); do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac; done \
+    | sed -n 's/^\s*cell\s*(\s*"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\}\s*).*/\1/p' | sort -u \
+    | grep -vxF $(foreach kind,$(SPARE_KINDS),-e $(kind)) | tr '\n' ' ')
 
-.PHONY: eco-source eco-fdeq_slice eco-layout-fdeq_slice
+.PHONY: eco-source eco-synth-fdeq_slice eco-cones-fdeq_slice eco-fdeq_slice eco-timing-fdeq_slice
 eco-source:
 	test -n "$(ECO_PATCH)" || { echo "name the change's patch under eco/ in ECO_PATCH" >&2; exit 1; }
 	rm -rf $(eco_source)
 	mkdir -p $(eco_source)
-	cp -r rtl tb model $(eco_source)/
+	cp -r rtl tb model doc $(eco_source)/
 	patch -d $(eco_source) -p1 --batch --quiet < $(ECO_PATCH)
 
-eco-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
+# the patched RTL, synthesized as the release's top is: the reference of the ECO'd top's proofs
+eco-synth-fdeq_slice: SYNTH_LIB_FILES += $(call partition_lib,slow)
+eco-synth-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views) $(top_sdc)
+	$(call run_synthesis,fdeq_slice,$(addprefix $(eco_source)/,$(fdeq_slice_SOURCES)),$(top_sdc),$(eco_root)/synth/fdeq_slice.v,$(eco_root)/synth)
+
+# the points where the patched RTL differs from the release's, by the equivalence checker on the two netlists
+eco-cones-fdeq_slice: eco-synth-fdeq_slice
+	$(call eco_points,$(call synth_dir,fdeq_slice)/fdeq_slice.v,$(eco_root)/synth/fdeq_slice.v,$(eco_root)/points)
+
+# the new logic on the spares of the routed release top
+eco-fdeq_slice: eco-cones-fdeq_slice
+	test -f $(base_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
+	rm -rf $(eco_work) $(eco_results)
+	mkdir -p $(eco_work) $(eco_results)
+	flow/eco/spare_eco.py find --change $(ECO_CHANGE) --netlist $(base_results)/6_final.v --def $(base_results)/6_final.def \
+	    --liberty $(eco_libs_slow) --output $(eco_work)/found.json | tee $(eco_work)/find.log
+	flow/eco/spare_eco.py cones --change $(ECO_CHANGE) --found $(eco_work)/found.json --work $(eco_work)
+	dont_use="$(spare_dont_use)"; \
+	for module in $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))))' $(eco_work)/ports.json); do \
+	    $(call run_spare_mapping,$(eco_work)/$$module.v,$(eco_work)/$${module}_mapped.v,$(eco_work),$$dont_use) || exit 1; \
+	done
+	flow/eco/spare_eco.py plan --change $(ECO_CHANGE) --found $(eco_work)/found.json --work $(eco_work) \
+	    --netlist $(base_results)/6_final.v --def $(base_results)/6_final.def --liberty $(eco_libs_slow) \
+	    --points $(eco_root)/points --tcl $(eco_work)/patch.tcl --report $(eco_work)/assignment.txt
+	$(ORFS_TOP) FLOW_VARIANT=$(ECO_NAME) ECO_START_ODB=$(base_results)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_work)/patch.tcl \
+	    ECO_REPORTS=$(CURDIR)/$(eco_work) ECO_CONNECTED_ODB=$(CURDIR)/$(eco_work)/connected.odb \
+	    ECO_RESULT_ODB=$(eco_results)/6_1_fill.odb RUN_LOG_NAME_STEM=eco \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_metal.tcl
+	test -f $(eco_results)/6_1_fill.odb || { echo "the ECO stage wrote no layout" >&2; exit 1; }
+	$(MAKE) --no-print-directory eco-timing-fdeq_slice
+	cp $(base_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(base_results)/6_final.sdc $(eco_results)/6_final.sdc
+	$(ORFS_TOP) FLOW_VARIANT=$(ECO_NAME) ADDITIONAL_GDS=$(partition_results)/6_final.gds do-6_report do-gds
+	klayout -zz -r flow/scripts/gds_unique_shapes.py -rd gds=$(eco_results)/6_final.gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_NAME) eco-final-timing-fdeq_slice
+	cat $(eco_work)/eco_figures.txt
+
+# Slack before and after the change at every endpoint that a tapped net feeds, on the release's database and on
+# the connected one before routing, both with placement parasitics: setup at SS and hold at FF in each mode, at
+# the faster grade's period.
+eco_slack = ECO_ODB=$(1) ECO_TAPPED=$(eco_work)/tapped.txt ECO_NEW_CELLS=$(eco_work)/used.txt ECO_MODE=$(2) \
+    ECO_CORNER=$(3) ECO_LIBS="$(call top_corner_libs,$(3))" ECO_SDC=constraints/fdeq_slice_1125.$(2).sdc \
+    LAYER_PARASITICS_FILE=flow/asap7_rc.tcl $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_slack.tcl \
+    > $(eco_work)/slack_$(4)_$(2)_$(3).txt
+eco-timing-fdeq_slice:
+	$(foreach check,func:slow shift:fast func:fast,$(foreach state,before:$(base_results)/6_final.odb after:$(eco_work)/connected.odb,\
+	$(call eco_slack,$(lastword $(subst :, ,$(state))),$(firstword $(subst :, ,$(check))),$(lastword $(subst :, ,$(check))),$(firstword $(subst :, ,$(state))));))
+	flow/eco/slack_table.py $(eco_work) | tee $(eco_work)/slack_table.txt
+
+# the routed ECO'd top timed as the flow times each stage
+.PHONY: eco-final-timing-fdeq_slice
+eco-final-timing-fdeq_slice:
+	$(call top_stage_timing,6_final,slow)
+	$(call top_stage_timing,6_final,fast)
+
+# placement ECO
+# A change too large for the spares is patched in as new cells: the changed cones, found by comparing the two RTL
+# versions point by point, are mapped and placed in free sites near their fan-in, and the layout is repaired and
+# routed again in its own results folder. The release's synthesized netlist gets the same patch, as the reference
+# of the layout's proof.
+eco_cones = $(eco_root)/cones
+eco_libs = $(call top_corner_libs,typical)
+eco_lefs = $(flat_lefs) $(partition_views)/fdeq_subfilter.lef
+fdeq_slice_own_SOURCES = $(filter-out rtl/fdeq_subfilter.sv,$(fdeq_slice_SOURCES))
+
+.PHONY: eco-place-fdeq_slice eco-place-layout-fdeq_slice
+eco-place-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
 	test -f $(base_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	rm -rf $(eco_cones) $(eco_root)/synth
 	mkdir -p $(eco_cones) $(eco_root)/synth
@@ -144,12 +217,12 @@ eco-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
 	ECO_LEFS="$(eco_lefs)" ECO_LIBS="$(eco_libs)" ECO_NETLIST=$(call synth_dir,fdeq_slice)/fdeq_slice.v \
 	ECO_TOP=fdeq_slice ECO_PATCH=$(eco_cones)/patch.tcl ECO_RESULT=$(eco_root)/synth/fdeq_slice.v \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_netlist.tcl 2>&1 | tee $(eco_root)/synth/patch.log
-	$(MAKE) --no-print-directory eco-layout-fdeq_slice FLOW_VARIANT=$(ECO_NAME)
+	$(MAKE) --no-print-directory eco-place-layout-fdeq_slice FLOW_VARIANT=$(ECO_NAME)
 
 # the routed release's database, patched, placed, repaired and routed again in its own results folder
 # The partition stays as released, so its GDS comes from its own flow variant.
 partition_gds = $(partition_results)/6_final.gds
-eco-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_gds)
+eco-place-layout-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_gds)
 	rm -rf $(eco_results) $(call reports_dir,fdeq_slice)
 	mkdir -p $(eco_results) $(call reports_dir,fdeq_slice)
 	$(ORFS_TOP) ECO_START_ODB=$(base_results)/6_final.odb ECO_PATCH=$(CURDIR)/$(eco_cones)/patch.tcl \
