@@ -63,7 +63,7 @@ check-scan-fdeq_slice: $(CELL_MODELS)
 
 # the top after the ECO, whose chain 8 must be longer than the released top's by the flops that the ECO adds,
 # with every other chain as long as before
-ECO_VARIANT ?= eco_polsat
+ECO_VARIANT ?= $(ECO_NAME)
 checked_eco_top = $(CURDIR)/$(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(ECO_VARIANT)
 SCAN_ECO_NETLIST ?= $(checked_eco_top)/6_final.v
 SCAN_ECO_CHAIN ?= 8
@@ -358,3 +358,22 @@ check-masks-fault:
 	cat $(mask_dir)/fault/moved.log; \
 	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed'
 	echo "one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
+
+# the ECO'd top
+# The scan, spare and mask checks above, the reset and latency checks on the patched RTL, and the floorplan
+# check on the ECO'd layout. Flat timing and the summed IR drop take the ECO'd top among their names.
+.PHONY: eco-checks check-reset-eco check-latency-eco check-floorplan-fdeq_slice-eco
+eco-checks:
+	$(MAKE) --no-print-directory -k check-scan-fdeq_slice-eco check-spares-fdeq_slice-eco check-masks check-reset-eco \
+	    check-latency-eco check-floorplan-fdeq_slice-eco
+
+check-reset-eco:
+	$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(eco_source)/rtl CHECKS_DIR=$(CHECKS_DIR)/eco
+
+check-latency-eco:
+	$(MAKE) --no-print-directory check-latency LATENCY_RTL=$(eco_source)/rtl CHECKS_DIR=$(CHECKS_DIR)/eco
+
+check-floorplan-fdeq_slice-eco:
+	test -f $(checked_eco_top)/6_final.odb || { echo "no database $(checked_eco_top)/6_final.odb" >&2; exit 1; }
+	CHECK_ODB=$(checked_eco_top)/6_final.odb CONFIG=$(CURDIR)/flow/fdeq_slice/config.mk \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl

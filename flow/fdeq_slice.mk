@@ -255,7 +255,7 @@ check-floorplan-fdeq_slice:
 flat_dir = $(BUILD)/flat
 flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FLAT_NAMES = $(call grade_names,fdeq_slice)
+FLAT_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_NAMES))
