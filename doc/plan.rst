@@ -944,7 +944,164 @@ correlated on the routed top (see the layer RC document). The stage margins are 
 The hand-off manifest's own checksum stands in a file beside it, which the hand-off check reads, and the check holds
 each level to its full set of views.
 
-Release 1.5 is planned as a functional change made as a metal-only ECO of release 1.4: the change is mapped onto
-the spares nearest its fan-in, only metal and vias change, and a frozen table keeps at least the base layers,
-placement, ports, pins, pin order, outline and clock tree, with ``spare*`` excepted where a used spare's connections
-change.
+Release 1.5 makes a functional change as a metal-only ECO of release 1.4 (next section).
+
+Metal-only ECO of release 1.4: polarization saturation flags
+------------------------------------------------------------
+
+``OUT_SAT`` tells software that an output word was clamped, but not which output polarization. Release 1.5 adds two
+sticky bits to ``STATUS``, one for each output of the combiner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Set at the edge where
+   * - 12
+     - ``OUT_SAT_X``
+     - R, W1C
+     - 0, with the core reset
+     - ``OUT_SAT`` would be set by a clamp of one of the four parts of out_x (two bins, real and imaginary)
+   * - 13
+     - ``OUT_SAT_Y``
+     - R, W1C
+     - 0, with the core reset
+     - ``OUT_SAT`` would be set by a clamp of one of the four parts of out_y
+
+Only words driven with ``spec_out_valid`` high count. Writing 1 clears a bit, and a clamp at the same edge keeps it
+set, as for the other sticky bits. ``OUT_SAT`` keeps its meaning, so once the three bits have been cleared together,
+``OUT_SAT`` equals ``OUT_SAT_X | OUT_SAT_Y`` at every later edge, across a core reset too. The bits name the outputs
+and not the inputs. With crossed taps a hot Y input clamps out_x and sets ``OUT_SAT_X`` alone, so software finds
+the input gain to lower through the taps that it has committed. The interface document states this under Filter.
+No port, no cycle at any port in functional mode and no other register changes, and the partitions are not
+touched.
+
+Method
+~~~~~~
+
+The change is made on release 1.4's routed top in metal and vias alone. The RTL, bench, model and interface
+document of release 1.4 stay as released, and the change is the patch ``eco/polsat.patch``, which make applies to
+a copy. ``make signoff`` rebuilds release 1.4's layouts from the unchanged files and scripts, stitch scripts
+included, to the DEFs of run r20, and the ECO then works on the top's routed database. Every mapped gate and both
+new flip-flops are spares that release 1.4 placed. A used spare keeps its instance name, master and place, and no
+fill, placement or repair step runs, so the base layers and the clock tree do not change.
+
+The change's description, ``eco/polsat.json``, gives each signal that the new logic reads as a function of release
+1.4's registers, the new logic itself in three modules, the two new registers, the two read-data flops whose input
+moves, and the order in which the modules are placed. The ECO checks that description against the two RTL versions
+before it connects anything. The registers that it adds and rewires must be exactly those at which the two RTL
+versions differ, and must include every point at which the equivalence checker finds the two synthesized tops
+different.
+
+Clamp conditions in the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design intent was to tap each part's clamp condition, which the netlist computes for the east register's
+saturation. Release 1.4's netlist has no single net for it. Synthesis split each part's compare into a term for
+bits 9 to 12 and a term for bit 13, and mixed parts of both outputs in the OR tree that feeds ``OUT_SAT``. The ECO
+therefore looks for each output's condition "all four parts in range" as an AND of existing nets, each taken true
+or inverted. It evaluates every net whose cone reads only the 24 register bits of that output (bits 9 to 14 of
+four parts of ``u_combiner.hub_sum_q``) over all 2^24 values, and builds the AND step by step, each time taking
+the net that rules out the most values still wrong, until it equals the condition exactly. This gives 4 nets for
+out_x and 7 for out_y, and each result is proved by that exhaustive evaluation. The clamp of an output is the
+inverse of its AND.
+
+The signals on the control side are the core reset, the east register's valid, the ``STATUS`` write and read
+decodes and write-data bits 12 and 13. Each equals some single existing net, and of all nets that equal it the one
+whose driver lies nearest ``u_ctrl.hub_out_sat_q`` is taken, so that the new flops sit where the ``OUT_SAT`` logic
+already is.
+
+New logic
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Mapped gates
+   * - ``hub_x``
+     - clamp of out_x, the inverse of the AND of its 4 nets
+     - 2 NAND2, 1 NOR2
+   * - ``hub_y``
+     - clamp of out_y, the inverse of the AND of its 7 nets
+     - 3 NAND2, 3 NOR2, 2 INV
+   * - ``ctrl``
+     - each flop's next state, ``rst & (valid & clamp | q & ~(write & wdata))``, and ``STATUS`` read-data bits 12
+       and 13 ORed into the existing inputs of ``hub_response_rdata_q[12]`` and ``[13]``
+     - 2 NAND2, 6 NOR2, 5 INV, 2 AOI22
+
+Synthesis maps each module with every library cell barred except the seven spare gate kinds (NAND2x1, NOR2x1,
+INVx2, AOI22x1, OAI22x1, XOR2x1 and BUFx2), and the mapping gives the 26 gates of the table. ``make
+eco-fdeq_slice`` prints them by spare in its assignment list, with the legs' buffers, the two ``SDFHx1`` flops and
+the pool left. The SDFH has no reset pin, so the core reset is part of each flop's D logic, and the next state keeps
+a set against a clear at the same edge. The new flops are ``u_ctrl.hub_out_sat_x_q`` and
+``u_ctrl.hub_out_sat_y_q`` of the patched RTL.
+
+Placement on the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The modules are placed in the order ``hub_x``, ``hub_y``, the two flops, ``ctrl``. Each cell starts at the mean
+place of the existing drivers and loads and of the new cells that it connects to, and takes the nearest free spare
+of its kind. The flops take spare flops on ``clk``, which are already leaves of its tree. The clamp gates therefore
+stand near the drivers of the tapped nets as far as the free spares allow, and the flops and the control gates
+near ``u_ctrl``.
+
+An x1 spare into 100 um of wire costs about 140 ps at SS and gives a 230 ps slew, against about 98 ps and 113 ps
+for a spare BUFx2. Where a new load lies more than 30 um, Manhattan, from the driver of its net, the far loads are
+therefore driven by the free spare BUFx2 nearest that driver. This holds for new nets and for tapped nets alike.
+
+A tapped net gains its stub's load on a driver that a metal-only change cannot size. The plan was to take a tap
+that slows the paths into ``east_data_q`` or ``hub_out_sat_q`` through a spare buffer beside its driver. The groups
+near those drivers hold one BUFx2 each, and the legs already take them, so no tap is isolated. The cost shows in
+the before-and-after slack table below, and sign-off's timing judges it.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-timing-fdeq_slice`` finds every endpoint fed through a tapped net or a used spare, by walking the loads
+through combinational cells, and times it on release 1.4's database and on the connected database before routing,
+both with placement parasitics and at the faster grade's period of 888 ps: setup at SS in ``func``, and hold at FF
+in ``func`` and in ``shift``. It prints each endpoint's slack before and after and fails when one is negative after
+the change. The read-data OR is estimated to add about 50 to 70 ps to the paths into
+``hub_response_rdata_q[12]`` and ``[13]``. The routed top is then timed at SS and FF as every stage is.
+
+Scan
+~~~~
+
+Each new flop takes ``SE`` from the ``scan_en`` net of its chain neighbour, and both are stitched in metal into
+chain 8, ahead of the chain flop nearest them. That neighbour is found by walking chain 8 from ``scan_in[8]``
+through buffers and inverters, flop to flop by ``SI``, never through a spare. Chain 8 grows by two flops, and since
+every SDFH stage inverts, its polarity does not change. The ECO adds no hold buffer on the scan path into the new
+flops, and the ``shift`` column of the slack table shows that path's hold. The released stitch scripts do not
+change. The scan check and the spare check tell a free spare from a used one in the netlist itself, so one script
+serves both tops.
+
+Don't-touch marks
+~~~~~~~~~~~~~~~~~
+
+OpenROAD refuses to connect or disconnect a pin of a don't-touch instance or net. The ECO clears the mark only on
+the spares that it uses and on the tie nets that they leave, and sets it again once they are connected. It stops on
+any pin that would leave a don't-touch net, and on any cell added, removed, resized, moved or turned. The spare
+check holds the mark on every free spare afterwards.
+
+Spare pool
+~~~~~~~~~~
+
+Release 1.4's top has 11 whole groups within 25 um of ``u_ctrl`` and the combiner's hub registers, but one of them
+is g25, whose flops are on ``pclk``. For this change the pool within reach is therefore 10 groups, with 100 gates and
+20 ``clk`` flops, which holds the change with room left. After the ECO the spare check reports the pool left by kind,
+and the whole groups within 25 um of the hub and of the east end.
+
+Sign-off
+~~~~~~~~
+
+The ECO'd top is signed off at both grades by ``fdeq_slice_eco_polsat`` (941 ps) and ``fdeq_slice_eco_polsat_1125``
+(888 ps), each with the top's limits of its grade. Each has a frozen table against the rebuilt release 1.4 top that
+keeps the base layers, placement, ports, pins, pin order, outline and clock tree, with no exception, and its own
+goals of no cell added, removed, resized or moved. The nets routed again are reported. The mask check compares the
+two GDS files layer by layer, and only metal and via layers may differ. The partition's levels and the base top's
+levels are rebuilt to release 1.4's DEFs and signed off again, so release 1.5 is signed off at six levels.
