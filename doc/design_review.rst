@@ -398,3 +398,80 @@ figures, and the plan carries each fix.
      - minor
      - The manifest's checksum stands in a small file beside it, which the hand-off check reads.
      - ``make check-handoff``, which fails on a one-bit change of the manifest
+
+Review of the metal-only ECO of release 1.4
+-------------------------------------------
+
+The plan's metal-only ECO that adds ``OUT_SAT_X`` and ``OUT_SAT_Y`` to release 1.4's routed top was read against
+the requirements, the whole plan, the tables above, release 1.4's RTL, spare, scan and ECO scripts, runs r19 and r20
+and the kit's RVT timing tables at SS, hunting faults in ordinary operation, at resets, scan and clears, and against
+the spare pool and the timing budgets. Each row was checked against the plan and the project, and the plan carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan put each output's OR at the spine's east end, but the clamp conditions come from the combiner's hub
+       registers, so the set path would cross about 99 um twice. An x1 spare into 15 fF costs about 140 ps a leg at
+       SS over a local hop, about 296 ps with OCV, against the +267.9 ps that release 1.3's compare path kept at
+       888 ps. A tapped net also loads a driver that a metal-only change cannot size, on paths into
+       ``east_data_q`` where the top keeps +19.0 ps.
+     - serious
+     - The ECO finds the condition nets and their drivers first and places each output's gates by those drivers.
+       A leg longer than 30 um is driven from a spare BUFx2. The slack before and after is reported at every
+       endpoint fed through a tapped net or a used spare. No tap is isolated through a buffer, because the groups
+       near the drivers hold one BUFx2 each and the legs take them, so the table shows the load's cost.
+     - sign-off timing of ``fdeq_slice_eco_polsat_1125``; ``make eco-timing-fdeq_slice`` (setup at SS and hold
+       at FF in both modes, at 888 ps, on the connected database before routing)
+   * - M2
+     - The scan check leaves out every ``spare_*`` flop, so the ECO'd chain 8 holds two flops more than it counts
+       and the shift simulation fails. Taking the free spares from the ECO's list would break the rebuilt base top,
+       since the frozen stitch scripts would chain the two used spares and its DEF would no longer equal run r20's.
+       Release 1.3's stitch rule would pick the used spare's group neighbour, a free spare on no chain, as the scan
+       neighbour.
+     - minor
+     - The stitch scripts stay as released. The ECO finds its neighbour by walking chain 8 from ``scan_in[8]``,
+       never through a spare. The checks tell a free spare from a used one in the netlist, since a free spare's
+       inputs are on its tie net.
+     - ``make check-scan-fdeq_slice-eco`` (chain 8 at L on the released top and L + 2 on the ECO'd top, every
+       other chain unchanged) and its shift simulation through every chain; the SHA-256 of the rebuilt release
+       1.4 DEFs against those that run r20 records
+   * - M3
+     - The spares and tie nets carry don't-touch marks, on which OpenROAD refuses to connect or disconnect a pin,
+       so the first move of a spare input off its tie net stops with an error. Clearing every mark, as release
+       1.3's script did at its end, would ship release 1.5 with no free spare protected.
+     - minor
+     - The mark is cleared only on the used spares and the tie nets that they leave, and set again. The spare
+       check holds the mark on every free spare and counts a group as whole only when all its cells are free.
+     - the ECO's log with no database error (``flow/scripts/eco_metal.tcl`` stops on a pin of a don't-touch
+       net); ``make check-spares-mark-fault``, which must fail on a copy with one free spare's mark cleared
+   * - M4
+     - The flags name output polarizations, not the gains ahead of the slice. With crossed taps (h_xy = h_yx =
+       8192, h_xx = h_yy = 0) a hot Y input would clamp out_x and set ``OUT_SAT_X``.
+     - minor
+     - The interface document states that bits 12 and 13 refer to the combiner's outputs, and that software maps
+       them to input gains through the active taps. The case as written cannot clamp, since a real tap of 8192
+       is a gain of exactly 1. The bench uses crossed taps of 8192 + 8192j (a gain of sqrt 2), and also checks
+       that real crossed taps of 8192 with a full-scale Y input set nothing.
+     - bench run ``out_sat+pol_sat`` at both ECO levels
+
+The reading recomputed these budgets and found them to hold. If each part's condition were one net, each output's
+OR would take 4 NOR2 and 4 NAND2, which two groups hold and one does not. The control side takes 6 or 7 gates a
+bit, so the change takes 20 to 36 gates. The read-data OR adds about 50 to 70 ps against the +149.9 ps that bit 11
+keeps. The next state ``rst & (set | q & ~clr)`` keeps a set against a clear at the same edge, and ``OUT_SAT``
+equals ``OUT_SAT_X | OUT_SAT_Y`` after a joint clear and across a core reset. ``scan_en`` gains one load against
++61 ps. One spare BUFx2 a group covers the shift hold, where release 1.3's flop needed one buffer to reach
++19.1 ps, and two more inverting stages keep chain 8's polarity. With spares used in place and no fill, placement
+or repair step, the frozen table needs no exception. An x1 spare into up to about 120 um of wire stays under the
+kit's 320 ps slew limit.
+
+The reading counted 110 gates and 22 ``clk`` flops in 11 whole groups within reach of the hub, with the ``pclk``
+group g25 left out. The spare check finds that those 11 groups include g25, so the ``clk`` pool within reach is 10
+groups, 100 gates and 20 flops, which still holds the change.
