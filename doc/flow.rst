@@ -121,17 +121,119 @@ ECO of the top
 
 A change that is asked for as an ECO leaves the frozen design's RTL and scripts as they are, so that make still
 rebuilds the frozen layout. The change itself is a patch under ``eco/``, applied to a copy, and the ECO has
-sign-off configurations of its own, ``signoff/fdeq_slice_eco_NAME.toml`` and ``..._1125.toml``, which include that
+sign-off configurations of its own, ``signoff/fdeq_slice_ECO_NAME.toml`` and ``..._1125.toml``, which include that
 grade's locked limits and the top's common file, add a ``[frozen]`` table against the start, and name their own
-files and goals. ``ECO_PATCH`` names the patch and ``ECO_NAME`` the flow variant and the suffix of the sign-off
-names. Release 1.3's change was ``eco/out_sat.patch`` (``ECO_NAME = eco_sat``); since release 1.4 that change is
-part of ``rtl/``, ``tb/`` and ``model/``, ``eco/`` holds no patch and ``make signoff`` runs no ECO. The scripts stay
-for the next change. The steps are these, with release 1.3's names:
+files and goals. Three variables name the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Release 1.5
+     - Use
+   * - ``ECO_PATCH``
+     - ``eco/polsat.patch``
+     - the patch of ``rtl/``, ``tb/``, ``model/`` and ``doc/``
+   * - ``ECO_CHANGE``
+     - ``eco/polsat.json``
+     - the change's description, which the metal-only ECO reads
+   * - ``ECO_NAME``
+     - ``eco_polsat``
+     - the flow variant, the build folder ``build/fdeq_slice_ECO_NAME`` and the suffix of the sign-off names
+
+A change that fits the spare cells is made in metal alone (``make eco-fdeq_slice``), and a larger one as a
+placement ECO (``make eco-place-fdeq_slice``), which adds cells. Release 1.5's change is made in metal alone, and
+release 1.3's was a placement ECO.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change's description gives each signal that the new logic reads as an expression over the release's registers,
+the new logic as expressions in named modules, the new registers with their clock, the register inputs that move to
+new logic, the chain port that the new flops join, the spare kinds, the leg length (30 um) and the order in which
+the modules are placed. ``make eco-fdeq_slice`` runs these steps on the routed release top, which ``make
+final-fdeq_slice`` or ``make signoff-fdeq_slice`` leaves in ``build/fdeq_slice/results/asap7/fdeq_slice/base``:
+
+#. ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``doc/`` to ``build/fdeq_slice_eco_polsat/source``
+   and applies ``ECO_PATCH`` there. The ECO configurations' design files read the copy's RTL, bench, model and
+   interface document.
+#. ``make eco-synth-fdeq_slice`` synthesizes the patched RTL as the release's top is synthesized. That netlist is
+   ``files.synth`` of both ECO configurations, the reference of sign-off's equivalence check.
+#. ``make eco-cones-fdeq_slice`` lists the points where the two versions differ, in ``build/fdeq_slice_eco_polsat/points``.
+   The equivalence checker compares the release's synthesized top with the patched one, and names only the first
+   point that differs (see the tools README). ``flow/eco/eco_cones.py reach`` compares the two RTL versions with
+   Yosys and lists every changed and added register, two of each for release 1.5.
+#. ``flow/eco/spare_eco.py find`` reads the routed top's netlist and DEF and, for each signal of the description,
+   evaluates every net whose cone reads only that signal's registers over all their values, at most 24 bits. It
+   takes the AND of existing nets, each true or inverted, that equals the signal, one net at a time, each time the
+   one that rules out the most wrong values, and among equal choices the one whose driver lies nearest the place
+   that the description names. ``find.log`` gives each signal's nets, their drivers, places and loads.
+#. ``flow/eco/spare_eco.py cones`` writes each module of the new logic as Verilog over those nets, and synthesis
+   maps each with every cell barred but the seven spare gate kinds (``tools/synth_cones.tcl``).
+#. ``flow/eco/spare_eco.py plan`` fails unless the description's new and rewired registers equal the points of
+   step 3. It takes the free spares of the netlist (every input on the group's tie net), places each mapped cell and
+   each new flop on the nearest free spare of its kind, module by module, flops only on spare flops of their
+   clock, and drives every new load beyond 30 um of its net's driver from the free spare BUFx2 nearest that
+   driver. It walks the new flops' chain from its port, flop to flop by ``SI`` and never through a spare, and
+   stitches the new flops ahead of the chain flop nearest them, with that flop's ``SE`` net. It writes the
+   connections as ``patch.tcl`` and the assignment list ``assignment.txt``.
+#. ``flow/scripts/eco_metal.tcl`` runs on the routed start as the flow variant ``eco_polsat``, through the flow's
+   ``run`` target. It records every cell's master, place and orientation and every net's pins, clears the
+   don't-touch mark of the used spares and the tie nets that they leave, connects the pins, and sets the marks
+   again. A pin that would leave a don't-touch net stops it. Every net whose pins changed loses its wires, the
+   connected database is written for the slack report, and incremental global routing and the detailed router
+   route those nets again.
+#. The script then compares every cell with its record, writes ``eco_figures.txt`` and stops when a cell was
+   added, removed, resized, moved or turned, or a spare lost its mark.
+#. ``make eco-timing-fdeq_slice`` times every endpoint fed through a tapped net or a used spare on the release's
+   database and on the connected one (step 7), with placement parasitics at 888 ps: setup at SS in ``func``, and
+   hold at FF in ``func`` and ``shift``. ``flow/eco/slack_table.py`` writes ``slack_table.txt`` with the 25
+   worst endpoints of each check, before and after, and fails when an endpoint's slack after the change is
+   negative.
+#. The flow's final report writes the DEF, netlist and SPEF, the GDS is merged with the partition's GDS, and the
+   routed top is timed at SS and FF as every stage is (``make eco-final-timing-fdeq_slice``).
+
+Everything but the layout stands in ``build/fdeq_slice_eco_polsat/spares``, and the layout in
+``build/fdeq_slice/results/asap7/fdeq_slice/eco_polsat``. The start's folder is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``find.log``, ``found.json``
+     - each signal's nets, with polarity, driver, master, place and load count, and the count of values proved
+   * - ``assignment.txt``
+     - each new flop and mapped cell on its spare, each leg and its buffer, the taps, the chain neighbour, the
+       spares used by kind and the pool left by kind
+   * - ``eco_figures.txt``
+     - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``, ``nets_rerouted``,
+       ``pins_connected``, ``spares_used``, ``spares_without_mark``
+   * - ``eco_nets_rerouted.txt``, ``eco_route_drc.rpt``
+     - the nets routed again, and the detailed router's violations
+   * - ``slack_table.txt``
+     - the slack before and after of step 9
+
+Every cell keeps its master and place and the clock tree is not touched, so the base layers, the placement, the
+pins and the tree of the release top stay. The partition is not touched, and the ECO'd top takes the release's
+partition GDS, LEF and views. The stitch scripts do not change, so a rebuild of the release top still gives its
+own DEF. ``make signoff`` runs the ECO after the release's top is signed off, signs the ECO'd top off at both grades
+(``signoff-fdeq_slice_eco``), and its own checks then include ``make eco-checks``: the scan check and shift
+simulation of the ECO'd top, the spare check of the ECO'd top, the mask check, the reset and latency checks on the
+patched RTL and the floorplan check of the ECO'd layout. Power at every corner, flat timing and the summed IR drop
+include the ECO'd top. ``make check-spares-mark-fault`` and ``make check-masks-fault`` show those checks failing and
+are run by hand. CI applies the patch and runs lock, design and bench at both ECO levels.
+
+Placement ECO
+~~~~~~~~~~~~~
+
+A change too large for the spares within reach is patched in as new cells, in metal and base layers. The steps are
+these, with release 1.3's names (``ECO_NAME = eco_sat``, ``eco/out_sat.patch``, since merged into ``rtl/``):
 
 #. ``make signoff-fdeq_slice`` builds the frozen top from its RTL and signs it off. Its final layout in
    ``build/fdeq_slice/results/asap7/fdeq_slice/base`` is the ECO's start and stays in place.
-#. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/fdeq_slice_eco_sat/source`` and applies
-   the patch there with ``patch -p1``. The ECO configurations' design files read that copy.
+#. ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``doc/`` to ``build/fdeq_slice_ECO_NAME/source``
+   and applies the patch there with ``patch -p1``. The ECO configurations' design files read that copy.
 #. ``flow/eco/eco_cones.py reach`` elaborates the release's RTL and the copy flat with Yosys, the partition and the
    macros as black boxes, and turns every register into an input (its output) and an output (its input). Yosys's
    equivalence passes then compare every output of the two, each over its whole cone, with no internal signal
@@ -159,10 +261,8 @@ for the next change. The steps are these, with release 1.3's names:
    the stage timing runs at SS and FF, and ``flow/scripts/eco_paths.tcl`` lists the worst setup and hold paths
    through the new cells.
 
-``make eco-fdeq_slice`` runs steps 2 to 8 in about a minute. In release 1.3, ``make signoff`` ran it after the
-release's top was signed off, then signed the ECO's layout off at both grades. The partition is not touched, and
-the ECO'd top takes the release's partition GDS, LEF and views. A later change that fits the spare cells is made
-in metal alone instead (Plan, Spare cells and release 1.4); these scripts then serve a change that does not.
+``make eco-place-fdeq_slice`` runs steps 2 to 8 in about a minute, and ``make eco-place-layout-fdeq_slice`` steps 7
+and 8 alone. Both share the variables above, so a placement ECO names its own ``ECO_PATCH`` and ``ECO_NAME``.
 
 Release 1.1 was made differently. Its change went into the RTL in place, and the start was release 1.0's netlist,
 committed for that purpose, with ``[frozen]`` in the top's own configuration. Release 1.2 laid the top out anew
@@ -434,11 +534,13 @@ SHA-256, which stands in ``MANIFEST.sha256`` beside it, in the format that ``sha
 removes the folder of any level that it does not write, such as a retired ECO level, so that no stale view is
 handed off.
 
-When ``ECO_PATCH`` names a change, the ECO'd top is a level of its own, ``fdeq_slice_ECO_NAME``, written in the
-same way as the top from the final files of its flow variant (``results/asap7/fdeq_slice/ECO_NAME``). Its
+When ``ECO_PATCH`` names a change, as it does by default, the ECO'd top is a level of its own,
+``fdeq_slice_ECO_NAME``, written in the same way as the top from the final files of its flow variant
+(``results/asap7/fdeq_slice/ECO_NAME``). Its
 constraints are made from the top's constraint files, which its sign-off configurations read, and are named after
 its own sign-off names. ``make handoff`` stops when its layout is older than the top's layout, from which it was
-made. Release 1.3 handed off ``fdeq_slice_eco_sat`` in this way; release 1.4 has the two levels alone.
+made. Release 1.3 handed off ``fdeq_slice_eco_sat`` in this way, and release 1.5 hands off
+``fdeq_slice_eco_polsat`` beside the partition and release 1.4's top. Release 1.4 had the two levels alone.
 
 .. list-table::
    :header-rows: 1
