@@ -124,6 +124,29 @@ earlier runs pass with the fault "clear wins over a clamp at the same edge".
    * - clear taken from write bit 10
      - read ``00000803``, expected ``00000003``
 
+Release 1.5 (OUT_SAT_X and OUT_SAT_Y)
+-------------------------------------
+
+Release 1.5 adds ``STATUS`` bits 12 ``OUT_SAT_X`` and 13 ``OUT_SAT_Y`` as a metal-only ECO of release 1.4, and the
+change's patch changes the RTL, this testbench, the model and the interface document together. The bench and model
+in ``tb/`` and ``model/`` stay those of release 1.4, and the ECO levels ``fdeq_slice_eco_polsat`` and
+``fdeq_slice_eco_polsat_1125`` read the patched copy.
+
+The model keeps the two bits beside ``OUT_SAT`` and sets each from a clamp of its own output's four parts, by the
+rule of ``OUT_SAT``. Where a part depends on an unknown tap, only that output's bit goes unchecked until the next
+settled state, and a clamp known in the other output still sets that output's bit. A W1C write clears bits 8 to 13,
+with the same rule for a clear that races a set. Two further checks hold the rule that ``OUT_SAT`` equals
+``OUT_SAT_X | OUT_SAT_Y`` once all three have been cleared together. A ``STATUS`` write of 1 to bits 11 to 13 arms
+them, and a write that clears one or two of the three disarms them. While armed, every ``STATUS`` read must show
+the rule in its data, and the model must hold it at every edge where it knows all three bits. The run prints how
+many reads it checked.
+
+The new run ``pol_sat`` follows ``out_sat`` in one bench run (``+test=out_sat+pol_sat``), because sign-off's
+design check allows at most twelve bench runs at a level. Tests joined by ``+`` run in turn, each from its own
+power-up, and ``pol_sat`` takes the service edge that ``out_sat``'s sweep found rather than searching again. The
+other runs never clear bits 12 and 13 by a write, so there the two bits are only checked against the model and to
+clear with a core reset.
+
 Runs
 ----
 
@@ -212,7 +235,7 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
      - Core reset alone, Register access
 
    * - ``out_sat``
-     - In the patched bench of release 1.3 only. Single groups with one word clamped, each of the eight words
+     - Single groups with one word clamped, each of the eight words
        (real and imaginary of both bins of both polarizations) positive and negative, and parts that round to
        exactly +511 and -512, which are not clamped. ``OUT_SAT`` read set, cleared by W1C and read clear, a
        stream that never clamps with the bit staying clear, and a core reset clearing it. A sweep that clears the
@@ -220,6 +243,20 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
        stand a whole number of both clock periods apart (9.41 us at 941 ps), so every access is served at the same
        offset from its setup edge; reads find that edge first. Every ``STATUS`` read is compared with the model.
      - ``OUT_SAT``, Filter (release 1.3)
+   * - ``pol_sat``
+     - Release 1.5's patched bench only, run after ``out_sat``. The clamp taps in both banks, committed and then
+       copied by an UPDATE block at step 15. A W1C of one bit leaving the other two, and a joint clear. Full-scale
+       idle data and stray words with ``spec_out_valid`` low, which set nothing. Each of the eight parts alone,
+       clamped (high, low, a tie that rounds past +511, a value just below -512) and just inside the range (+511,
+       a tie that rounds to -512), setting ``OUT_SAT_X``
+       for parts 0 to 3 and ``OUT_SAT_Y`` for parts 4 to 7. Clamps of both outputs in two words of a block, in one
+       word, in every word of three blocks while the bits are cleared and read, and a hot X or Y input on
+       diagonal taps. A clear of each bit with its clamp one core edge before, at and one edge after the edge that
+       serves the write. ``STATUS`` polled and cleared under sparse clamps, then a core reset in the last block, an
+       access in the first cycle after it and the sparse stream running on. Crossed taps of 8192 + 8192j
+       (a gain of sqrt 2, h_xx = h_yy = 0): a hot Y input sets ``OUT_SAT_X`` alone and a hot X input
+       ``OUT_SAT_Y`` alone. Real crossed taps of 8192 (a gain of 1) with a full-scale Y input: nothing set.
+     - ``OUT_SAT_X``, ``OUT_SAT_Y``, M4, Filter and Registers (release 1.5)
 
 Runs in the design description
 ------------------------------
@@ -230,6 +267,10 @@ about 7.7 s together in Verilator. Sign-off's bench check takes about 30 s with 
 ``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes``, ``+test=resets``,
 ``+test=apb_reset``, ``+test=dual_reset +seed=1``, ``+test=dual_reset +seed=2``, ``+test=dual_reset +seed=3``,
 ``+test=core_reset_access``, ``+test=out_sat``.
+
+The ECO levels of release 1.5 run the same list with ``+test=out_sat+pol_sat`` in place of ``+test=out_sat``, on
+the patched copy of the RTL, bench and model. Sign-off's gate-level runs at those levels take the patched RTL's
+synthesized netlist and the ECO'd top's final netlist. Release 1.5's runs are recorded with its release run.
 
 Results
 -------
