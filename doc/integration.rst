@@ -46,6 +46,36 @@ give ``clk`` and in the bounds of the paths that cross between the clocks or sta
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's slice with two ``STATUS`` bits added by a metal-only ECO of its routed top: bit 12
+``OUT_SAT_X`` and bit 13 ``OUT_SAT_Y``, which tell in which output polarization a word was clamped (interface
+document of release 1.5, Filter and Registers). The partition is release 1.4's, rebuilt to the same
+layout and signed off again. The slice after the ECO is signed off at both grades under the names
+``fdeq_slice_eco_polsat`` (1.0625 GHz) and ``fdeq_slice_eco_polsat_1125`` (1.125 GHz), with the constraints of
+``fdeq_slice`` and ``fdeq_slice_1125``. For integration it changes the following against release 1.4:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid. The slice's abstract equals
+  release 1.4's byte for byte, so a chip placed and wired for release 1.4 takes release 1.5 in the same spot. No
+  port is added and no cycle at any port changes in functional mode.
+* Only metal and via masks change. The change is made on spare cells that release 1.4 placed, and no cell is added,
+  removed, resized or moved, so the base layers are release 1.4's. The mask check compares the two GDS files layer
+  by layer and lists every layer that changed. In the development build these were M2 to M7 and V1 to V6, and the
+  release run's list stands in its run record.
+* The slice's GDS, netlist, parasitics and timing models changed. The partition's files did not.
+* Chain 8 holds two flip-flops more, 808, and still does not invert, so a tester's patterns of release 1.4 for
+  chain 8 must be made again. The other chains, their ports and clocks are unchanged, and the longest chain takes
+  808 shift cycles.
+* The spares that the change used are no longer free. The spare check of the ECO'd top reports the pool left by
+  kind and the whole groups within 25 um of the hub and of the east end.
+* The hand-off set holds the partition as release 1.4 signed it off, release 1.4's slice from which the change was
+  made, and the slice after the ECO as the level ``fdeq_slice_eco_polsat`` with its constraints at both grades
+  (`Hand-off set`_). The chip takes the slice after the ECO.
+
+Timing, power and static drop of release 1.5 come from its release run and are not yet given here. The figures of
+this document that name run r20 were measured on release 1.4's layouts.
+
 Release 1.4
 -----------
 
@@ -788,9 +818,12 @@ folder. ``make check-handoff`` fails when the manifest does not match that file,
 has another SHA-256, when the set holds a file that the manifest does not list, or when a level lacks one of the
 views below.
 
-Release 1.3 also held the slice after its ECO as a level of its own, ``fdeq_slice_eco_sat``. Since release 1.4 the
-change is part of the slice's RTL, and the set holds the two levels alone. The abstracts of both levels equal
-release 1.3's, byte for byte, which sign-off checks against the interface views in ``views/``.
+Release 1.3 also held the slice after its ECO as a level of its own, ``fdeq_slice_eco_sat``, and release 1.4 held
+the two levels alone. Release 1.5 again holds the slice after its ECO as a level of its own,
+``fdeq_slice_eco_polsat``, beside release 1.4's slice and partition, with constraints for each grade named after its
+sign-off names (``fdeq_slice_eco_polsat.func.slow.sdc``, ``fdeq_slice_eco_polsat_1125.func.slow.sdc``). The
+abstracts of both levels equal release 1.3's, byte for byte, which sign-off checks against the interface views in
+``views/``, and ``make check-handoff`` holds the ECO'd slice's abstract equal to release 1.4's.
 
 .. list-table::
    :header-rows: 1
