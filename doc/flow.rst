@@ -193,7 +193,8 @@ final-fdeq_slice`` or ``make signoff-fdeq_slice`` leaves in ``build/fdeq_slice/r
 #. The flow's final report writes the DEF, netlist and SPEF, the GDS is merged with the partition's GDS, and the
    routed top is timed at SS and FF as every stage is (``make eco-final-timing-fdeq_slice``).
 
-Everything but the layout stands in ``build/fdeq_slice_eco_polsat/spares``, and the layout in
+The patched copy, its netlist and the points stand in ``source``, ``synth`` and ``points`` under
+``build/fdeq_slice_eco_polsat``, the files below in its ``spares`` folder, and the layout in
 ``build/fdeq_slice/results/asap7/fdeq_slice/eco_polsat``. The start's folder is not written.
 
 .. list-table::
