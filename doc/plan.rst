@@ -1054,10 +1054,10 @@ An x1 spare into 100 um of wire costs about 140 ps at SS and gives a 230 ps slew
 for a spare BUFx2. Where a new load lies more than 30 um, Manhattan, from the driver of its net, the far loads are
 therefore driven by the free spare BUFx2 nearest that driver. This holds for new nets and for tapped nets alike.
 
-A tapped net gains its stub's load on a driver that a metal-only change cannot size. The plan was to take a tap
-that slows the paths into ``east_data_q`` or ``hub_out_sat_q`` through a spare buffer beside its driver. The groups
-near those drivers hold one BUFx2 each, and the legs already take them, so no tap is isolated. The cost shows in
-the before-and-after slack table below, and sign-off's timing judges it.
+A tapped net gains its stub's load on a driver that a metal-only change cannot size. A tap that slows the paths
+into ``east_data_q`` or ``hub_out_sat_q`` would best be taken through a spare buffer beside its driver, but the
+groups near those drivers hold one BUFx2 each and the legs already take them, so no tap is isolated. The cost
+shows in the before-and-after slack table below, and sign-off's timing judges it.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
