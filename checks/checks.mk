@@ -361,11 +361,11 @@ check-masks-fault:
 
 # the ECO'd top
 # The scan, spare and mask checks above, the reset and latency checks on the patched RTL, and the floorplan
-# check on the ECO'd layout. Flat timing and the summed IR drop take the ECO'd top among their names.
+# check on the ECO'd layout, with the spare check's mark item and the mask check each seen to fail on a copy. Flat timing and the summed IR drop take the ECO'd top among their names.
 .PHONY: eco-checks check-reset-eco check-latency-eco check-floorplan-fdeq_slice-eco
 eco-checks:
 	$(MAKE) --no-print-directory -k check-scan-fdeq_slice-eco check-spares-fdeq_slice-eco check-masks check-reset-eco \
-	    check-latency-eco check-floorplan-fdeq_slice-eco
+	    check-latency-eco check-floorplan-fdeq_slice-eco check-spares-mark-fault check-masks-fault
 
 check-reset-eco:
 	$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(eco_source)/rtl CHECKS_DIR=$(CHECKS_DIR)/eco
