@@ -131,6 +131,10 @@ pictures:
 	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
 	PICTURE_DEF=$(call results_dir,fdeq_slice)/6_final.def PICTURE_RESOLUTION=0.4 \
 	PICTURE_PNG=runs/fdeq_slice.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
+	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
+	PICTURE_DEF=$(eco_results)/6_final.def PICTURE_NETS=$(eco_work)/eco_nets_rerouted.txt PICTURE_AREA="88 40 165 110" \
+	PICTURE_RESOLUTION=0.08 PICTURE_PNG=runs/fdeq_slice_$(ECO_NAME).png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/picture.tcl
 
 # the top's clock cells and SLVT share, by the partition's scripts
 .PHONY: check-clock-cells-fdeq_slice check-slvt-fdeq_slice

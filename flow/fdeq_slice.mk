@@ -185,6 +185,17 @@ eco-timing-fdeq_slice:
 	$(call eco_slack,$(lastword $(subst :, ,$(state))),$(firstword $(subst :, ,$(check))),$(lastword $(subst :, ,$(check))),$(firstword $(subst :, ,$(state))));))
 	flow/eco/slack_table.py $(eco_work) | tee $(eco_work)/slack_table.txt
 
+# worst paths through the used spares of the routed ECO'd top, at the faster grade: setup at SS in func, hold at
+# FF in func and in shift
+.PHONY: eco-paths-fdeq_slice
+eco-paths-fdeq_slice:
+	$(foreach check,func:slow func:fast shift:fast,\
+	CORNER_NAME=$(lastword $(subst :, ,$(check))) CORNER_LIBS="$(call top_corner_libs,$(lastword $(subst :, ,$(check))))" \
+	RESULTS_DIR=$(eco_results) FLOW_SDC_FILE=constraints/fdeq_slice_1125.$(firstword $(subst :, ,$(check))).sdc \
+	ECO_CELLS=$(eco_work)/used.txt $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/eco_paths.tcl \
+	    > $(eco_work)/paths_$(subst :,_,$(check)).rpt;)
+	grep -H -m1 'slack (' $(eco_work)/paths_*.rpt
+
 # the routed ECO'd top timed as the flow times each stage
 .PHONY: eco-final-timing-fdeq_slice
 eco-final-timing-fdeq_slice:

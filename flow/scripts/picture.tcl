@@ -19,4 +19,18 @@ foreach net [$block getNets] {
         }
     }
 }
+# a picture of a change shows only the wires of the nets that it routed again, within the area given
+if {[info exists ::env(PICTURE_NETS)]} {
+    set handle [open $::env(PICTURE_NETS)]
+    set kept [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [lsearch -exact $kept [$net getName]] < 0 && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area $::env(PICTURE_AREA)
+}
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
