@@ -61,8 +61,7 @@ layout and signed off again. The slice after the ECO is signed off at both grade
   port is added and no cycle at any port changes in functional mode.
 * Only metal and via masks change. The change is made on spare cells that release 1.4 placed, and no cell is added,
   removed, resized or moved, so the base layers are release 1.4's. The mask check compares the two GDS files layer
-  by layer and lists every layer that changed. In the development build these were M2 to M7 and V1 to V6, and the
-  release run's list stands in its run record.
+  by layer and lists every layer that changed: M2 to M7 and V1 to V6 in run r21, with every base layer equal.
 * The slice's GDS, netlist, parasitics and timing models changed. The partition's files did not.
 * Chain 8 holds two flip-flops more, 808, and still does not invert, so a tester's patterns of release 1.4 for
   chain 8 must be made again. The other chains, their ports and clocks are unchanged, and the longest chain takes
