@@ -21,15 +21,12 @@ Sign-off, with the release bars::
     SIGNOFF PASS fdeq_slice_1125: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS fdeq_slice_eco_polsat: 32 passed; not applicable: antenna, faults
     SIGNOFF PASS fdeq_slice_eco_polsat_1125: 32 passed; not applicable: antenna, faults
-    SIGNOFF PARTIAL fdeq_subfilter (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-    SIGNOFF PARTIAL fdeq_slice (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-    SIGNOFF PARTIAL fdeq_slice_eco_polsat (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 At both ECO levels ``frozen`` passed all seven kept items against the rebuilt 1.4 top (base layers, placement,
 ports, pins, pin order, outline and clock tree) with no ``except``, and the goals ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` were 0. Sign-off counts 64 nets changed;
-the ECO stage routed 60 again, the difference being nets whose connections sign-off compares and
-whose wires the stage left (the tie nets that lost a pin keep their wiring to the free cells). ``equiv`` and
+``cells_removed``, ``cells_resized`` and ``cells_moved`` were 0. Sign-off counts 64 nets changed; the
+ECO stage took the wires off 60 nets whose pins changed and routed them again. The other four were not traced by
+name; the detailed router also moves wires beside the nets that it routes. ``equiv`` and
 ``rtl`` proved the ECO'd top against the patched RTL's netlist and the patched RTL, with the used spares as the
 new registers and gates.
 
@@ -267,3 +264,4 @@ What was not run
 - The stage margins (142 / 141 / 115 / 48 / 6 ps) belong to the partition, which the change leaves as it was.
 - The taps were chosen and the new logic placed by the rules in the ECO's description; no other assignment was
   tried.
+
