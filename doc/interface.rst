@@ -169,6 +169,19 @@ an output word is driven with ``spec_out_valid`` high, when any of its eight par
 rounded value lay outside -512 to +511. A part that rounds to exactly -512 or +511 is not clamped, and an output
 cycle with ``spec_out_valid`` low never sets the bit.
 
+From release 1.5, the sticky bits ``OUT_SAT_X`` and ``OUT_SAT_Y`` tell which output polarization was clamped. They
+are set at the same edge and by the same rule as ``OUT_SAT``, ``OUT_SAT_X`` when one of the four parts of out_x
+(samples 0 and 1, real and imaginary) was clamped, and ``OUT_SAT_Y`` when one of the four parts of out_y (samples
+2 and 3) was. A word that clamps both outputs sets both bits, and a cycle with ``spec_out_valid`` low sets neither.
+After a ``STATUS`` write that clears all three bits together, ``OUT_SAT`` equals ``OUT_SAT_X`` OR ``OUT_SAT_Y`` at
+every later edge, also across core resets, until a write clears one or two of the three but not all of them.
+Release 1.5 adds no port and changes no cycle at any port and no other register.
+
+The two bits name the outputs, not the inputs. Each output adds both input polarizations through the active taps,
+so with crossed taps (h_xy and h_yx large, h_xx and h_yy zero) a hot Y input clamps out_x and sets ``OUT_SAT_X``
+alone. Software that sets the gains ahead of the slice maps the bits to the inputs through the taps that it has
+committed. Note that a real tap of 8192 (1.0) passes a 10-bit input unchanged, so it never clamps one alone.
+
 Error port
 ----------
 
@@ -243,7 +256,7 @@ Each sub-filter has two banks of 512 taps. At any time one bank is active, read 
 idle, written by the update or by software. Where this section speaks of the banks, the four sub-filters act
 together.
 
-The core keeps four flags, readable in ``STATUS``:
+The core keeps these flags, readable in ``STATUS``:
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +277,12 @@ The core keeps four flags, readable in ``STATUS``:
      - 0
      - Sticky: an output word has been clamped since software last cleared the bit (from release 1.3, see
        `Filter`_).
+   * - ``OUT_SAT_X``
+     - 0
+     - Sticky: out_x has been clamped since software last cleared the bit (from release 1.5, see `Filter`_).
+   * - ``OUT_SAT_Y``
+     - 0
+     - Sticky: out_y has been clamped since software last cleared the bit (from release 1.5, see `Filter`_).
 
 A block is in progress from the edge that samples its word 0 until the edge that writes its last word into the
 banks, 7 edges after the edge that samples its last word. This holds for every mode and for interrupted blocks.
@@ -415,6 +434,12 @@ reads 0 and has no effect.
      - R, W1C
      - 0
      - Sticky: a clamped output word (from release 1.3).
+   * -
+     -
+     - 12 ``OUT_SAT_X``, 13 ``OUT_SAT_Y``
+     - R, W1C
+     - 0, 0
+     - Sticky: a clamped part of out_x; a clamped part of out_y (from release 1.5). Reset by the core reset only.
    * - 0x000C
      - ``STEP``
      - 3:0 ``STEP_XX``, 7:4 ``STEP_XY``, 11:8 ``STEP_YX``, 15:12 ``STEP_YY``

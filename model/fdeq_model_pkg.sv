@@ -114,6 +114,8 @@ package fdeq_model_pkg;
     bit spec_frame;
     bit err_frame;
     bit out_sat;
+    bit out_sat_x;
+    bit out_sat_y;
     logic [15:0] step;
     bit commit_pending;
 
@@ -144,6 +146,8 @@ package fdeq_model_pkg;
     bit spec_frame_event;
     bit err_frame_event;
     bit out_sat_event;
+    bit out_sat_x_event;
+    bit out_sat_y_event;
 
     function new();
       active = 0;
@@ -170,6 +174,8 @@ package fdeq_model_pkg;
       spec_frame = 0;
       err_frame = 0;
       out_sat = 0;
+      out_sat_x = 0;
+      out_sat_y = 0;
       step = STEP_RESET;
       step_other = STEP_RESET;
       step_settled = 1;
@@ -207,6 +213,8 @@ package fdeq_model_pkg;
       value[9] = spec_frame;
       value[10] = err_frame;
       value[11] = out_sat;
+      value[12] = out_sat_x;
+      value[13] = out_sat_y;
       return value;
     endfunction
 
@@ -234,6 +242,10 @@ package fdeq_model_pkg;
         err_frame = value[10];
       if (status_unknown[11])
         out_sat = value[11];
+      if (status_unknown[12])
+        out_sat_x = value[12];
+      if (status_unknown[13])
+        out_sat_y = value[13];
       status_unknown = 0;
     endfunction
 
@@ -307,14 +319,18 @@ package fdeq_model_pkg;
     endfunction
 
     // filter one word; also stores its history. clamped tells whether a known output part was clamped, and
-    // clamp_unknown whether, failing that, a part that depends on an unknown tap may have been.
+    // clamp_unknown whether, failing that, a part that depends on an unknown tap may have been. pol_clamped and
+    // pol_unknown tell the same for each output polarization (0 x, 1 y).
     function void filter_word(fdeq_block block, int word, const ref int sample_re[4], const ref int sample_im[4],
                               ref int out_re[4], ref int out_im[4], ref bit out_known[4], output bit clamped,
-                              output bit clamp_unknown);
+                              output bit clamp_unknown, output bit [1:0] pol_clamped,
+                              output bit [1:0] pol_unknown);
       int hist_bank;
       hist_bank = block.index % 4;
       clamped = 0;
       clamp_unknown = 0;
+      pol_clamped = 0;
+      pol_unknown = 0;
       for (int lane = 0; lane < 2; lane++) begin
         int bin;
         bin = 2 * word + lane;
@@ -348,18 +364,19 @@ package fdeq_model_pkg;
           out_im[2 * p + lane] = output_part(int'(sum_im));
           out_known[2 * p + lane] = known;
           if (!known)
-            clamp_unknown = 1;
+            pol_unknown[p] = 1;
           else if (output_clamped(int'(sum_re)) || output_clamped(int'(sum_im)))
-            clamped = 1;
+            pol_clamped[p] = 1;
         end
       end
-      if (clamped)
-        clamp_unknown = 0;
+      pol_unknown &= ~pol_clamped;
+      clamped = |pol_clamped;
+      clamp_unknown = !clamped && |pol_unknown;
       block.words = word + 1;
     endfunction
 
     // a valid group of output words taken by the east register
-    function void output_group(bit clamped, bit clamp_unknown);
+    function void output_group(bit clamped, bit clamp_unknown, bit [1:0] pol_clamped, bit [1:0] pol_unknown);
       if (clamped) begin
         out_sat = 1;
         status_unknown[11] = 0;
@@ -369,6 +386,29 @@ package fdeq_model_pkg;
           status_unknown[11] = 1;
         out_sat_event = 1;
       end
+      if (pol_clamped[0]) begin
+        out_sat_x = 1;
+        status_unknown[12] = 0;
+        out_sat_x_event = 1;
+      end else if (pol_unknown[0]) begin
+        if (!out_sat_x)
+          status_unknown[12] = 1;
+        out_sat_x_event = 1;
+      end
+      if (pol_clamped[1]) begin
+        out_sat_y = 1;
+        status_unknown[13] = 0;
+        out_sat_y_event = 1;
+      end else if (pol_unknown[1]) begin
+        if (!out_sat_y)
+          status_unknown[13] = 1;
+        out_sat_y_event = 1;
+      end
+    endfunction
+
+    // OUT_SAT against OUT_SAT_X | OUT_SAT_Y, where the model knows all three
+    function bit saturation_consistent();
+      return status_unknown[13:11] != 0 || out_sat == (out_sat_x | out_sat_y);
     endfunction
 
     // update write of one word, from the error at its slot
@@ -555,7 +595,7 @@ package fdeq_model_pkg;
           step_settled = !met;
         end
         ACC_STATUS_WRITE: begin
-          for (int b = 8; b <= 11; b++)
+          for (int b = 8; b <= 13; b++)
             if (access_wdata[b]) begin
               if (raced[b] || b == 8 && met)
                 status_unknown[b] = 1;
@@ -565,7 +605,9 @@ package fdeq_model_pkg;
                   8: core_reset = 0;
                   9: spec_frame = 0;
                   10: err_frame = 0;
-                  default: out_sat = 0;
+                  11: out_sat = 0;
+                  12: out_sat_x = 0;
+                  default: out_sat_y = 0;
                 endcase
               end
             end

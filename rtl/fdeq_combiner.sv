@@ -16,8 +16,10 @@ module fdeq_combiner (
   output logic spec_out_first,
   output logic [79:0] spec_out_data,
 
-  // a word of the group that the east register takes at this edge is clamped
-  output logic out_clamp
+  // a word of the group that the east register takes at this edge is clamped, in either output and in each
+  output logic out_clamp,
+  output logic out_clamp_x,
+  output logic out_clamp_y
 );
 
   logic [8:2] hub_frame_valid_q;
@@ -101,5 +103,9 @@ module fdeq_combiner (
 
   // the eight clamp conditions, ORed beside the east registers, for STATUS.OUT_SAT
   assign out_clamp = east_valid & (|clamped);
+
+  // parts 0 to 3 make out_x and parts 4 to 7 out_y
+  assign out_clamp_x = east_valid & (|clamped[3:0]);
+  assign out_clamp_y = east_valid & (|clamped[7:4]);
 
 endmodule

@@ -25,7 +25,7 @@ module fdeq_core_access
   input  logic idle_bank,
   input  logic commit_done,
   output logic commit_request,
-  output logic [3:0] status_clear,
+  output logic [5:0] status_clear,
   output logic [15:0] step,
 
   // tap access router
@@ -123,10 +123,12 @@ module fdeq_core_access
         end else begin
           case (hub_target_q)
             TARGET_STATUS: begin
-              status_clear = hub_write_q ? {hub_wdata_q[STATUS_OUT_SAT],
+              status_clear = hub_write_q ? {hub_wdata_q[STATUS_OUT_SAT_Y],
+                                            hub_wdata_q[STATUS_OUT_SAT_X],
+                                            hub_wdata_q[STATUS_OUT_SAT],
                                             hub_wdata_q[STATUS_ERR_FRAME],
                                             hub_wdata_q[STATUS_SPEC_FRAME],
-                                            hub_wdata_q[STATUS_CORE_RESET]} : 4'd0;
+                                            hub_wdata_q[STATUS_CORE_RESET]} : 6'd0;
               respond_rdata = hub_write_q ? '0 : status;
             end
             TARGET_STEP: begin

@@ -30,6 +30,8 @@ module fdeq_ctrl
 
   // the combiner clamped a word of the group that its east register takes
   input  logic out_clamp,
+  input  logic out_clamp_x,
+  input  logic out_clamp_y,
 
   // CTRL.FREEZE from the APB clock
   input  logic freeze,
@@ -86,6 +88,8 @@ module fdeq_ctrl
   logic hub_spec_frame_q;
   logic hub_err_frame_q;
   logic hub_out_sat_q;
+  logic hub_out_sat_x_q;
+  logic hub_out_sat_y_q;
 
   logic block_start;
   logic block_next;
@@ -109,7 +113,7 @@ module fdeq_ctrl
 
   logic [31:0] status;
   logic commit_request;
-  logic [3:0] status_clear;
+  logic [5:0] status_clear;
   logic [15:0] step;
 
   fdeq_sync #(
@@ -263,11 +267,15 @@ module fdeq_ctrl
       hub_spec_frame_q <= 1'b0;
       hub_err_frame_q <= 1'b0;
       hub_out_sat_q <= 1'b0;
+      hub_out_sat_x_q <= 1'b0;
+      hub_out_sat_y_q <= 1'b0;
     end else begin
       hub_core_reset_q <= hub_core_reset_q & ~status_clear[0];
       hub_spec_frame_q <= (hub_spec_frame_q & ~status_clear[1]) | block_stray | block_interrupt;
       hub_err_frame_q <= (hub_err_frame_q & ~status_clear[2]) | frame_error;
       hub_out_sat_q <= (hub_out_sat_q & ~status_clear[3]) | out_clamp;
+      hub_out_sat_x_q <= (hub_out_sat_x_q & ~status_clear[4]) | out_clamp_x;
+      hub_out_sat_y_q <= (hub_out_sat_y_q & ~status_clear[5]) | out_clamp_y;
     end
   end
 
@@ -279,6 +287,8 @@ module fdeq_ctrl
     status[STATUS_SPEC_FRAME] = hub_spec_frame_q;
     status[STATUS_ERR_FRAME] = hub_err_frame_q;
     status[STATUS_OUT_SAT] = hub_out_sat_q;
+    status[STATUS_OUT_SAT_X] = hub_out_sat_x_q;
+    status[STATUS_OUT_SAT_Y] = hub_out_sat_y_q;
   end
 
   // an access is refused at the edge where an UPDATE block starts, because that start clears FROZEN.

@@ -22,6 +22,8 @@ package fdeq_reg_pkg;
   localparam int STATUS_SPEC_FRAME = 9;
   localparam int STATUS_ERR_FRAME = 10;
   localparam int STATUS_OUT_SAT = 11;
+  localparam int STATUS_OUT_SAT_X = 12;
+  localparam int STATUS_OUT_SAT_Y = 13;
 
   localparam logic [15:0] STEP_RESET = 16'hffff;
 

@@ -53,6 +53,8 @@ module fdeq_slice (
 
   logic frame_error;
   logic out_clamp;
+  logic out_clamp_x;
+  logic out_clamp_y;
   logic grad_qual;
   logic [27:0] grad_err_x;
   logic [27:0] grad_err_y;
@@ -157,6 +159,8 @@ module fdeq_slice (
     .hist_read(hist_read),
     .frame_error(frame_error),
     .out_clamp(out_clamp),
+    .out_clamp_x(out_clamp_x),
+    .out_clamp_y(out_clamp_y),
     .freeze(freeze),
     .request(request),
     .request_write(request_write),
@@ -318,7 +322,9 @@ module fdeq_slice (
     .spec_out_valid(spec_out_valid),
     .spec_out_first(spec_out_first),
     .spec_out_data(spec_out_data),
-    .out_clamp(out_clamp)
+    .out_clamp(out_clamp),
+    .out_clamp_x(out_clamp_x),
+    .out_clamp_y(out_clamp_y)
   );
 
 endmodule
