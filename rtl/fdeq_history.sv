@@ -48,6 +48,7 @@ module fdeq_history (
   // banks sample at edge 2
   fdeq_sram_256x64 u_hist0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_select[0] | read_select[0]),
     .write_enable(write_select[0]),
     .address(address),
@@ -57,6 +58,7 @@ module fdeq_history (
 
   fdeq_sram_256x64 u_hist1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_select[1] | read_select[1]),
     .write_enable(write_select[1]),
     .address(address),
@@ -66,6 +68,7 @@ module fdeq_history (
 
   fdeq_sram_256x64 u_hist2 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_select[2] | read_select[2]),
     .write_enable(write_select[2]),
     .address(address),
@@ -75,6 +78,7 @@ module fdeq_history (
 
   fdeq_sram_256x64 u_hist3 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(write_select[3] | read_select[3]),
     .write_enable(write_select[3]),
     .address(address),

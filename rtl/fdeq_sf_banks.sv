@@ -73,6 +73,7 @@ module fdeq_sf_banks
 
     fdeq_sram_256x64 u_bank (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(bank_enable[bank]),
       .write_enable(bank_write[bank]),
       .address(bank_address[bank]),
