@@ -42,7 +42,7 @@ define eco_points
 	    | sed 's/\$$_[A-Z0-9_]*_//g' | tee $(3)/eqcheck_points.txt
 	test -s $(3)/eqcheck_points.txt || { echo "eqcheck named no point" >&2; false; }
 	flow/eco/eco_cones.py reach --old . --new $(eco_source) --sources $(fdeq_slice_own_SOURCES) \
-	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R \
+	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_R \
 	    --models model/asap7_icg.v model/fakeram_256x64.v --top fdeq_slice \
 	    --registers $(1) --work $(3) | tee $(3)/reach.log
 endef
