@@ -73,7 +73,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_sti
 # carry. The history banks leave the clock net before the tree is built and are hung on the register
 # tree after it, as in the partition. The tree step repairs nothing itself: POST_CTS_TCL reads the
 # constraints again for the port budgets, repairs and legalizes.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_banks_off.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_gates_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -50,7 +50,7 @@ export SCAN_CHAINS = 2
 # clock tree
 # The tree step repairs nothing itself. POST_CTS_TCL joins the tap banks to the register tree, reads the
 # constraints again for the port budgets, repairs and legalizes.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_banks_off.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_gates_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -53,15 +53,16 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-# tap bank clocks
-# Each bank gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer on the same
-# input net, so it is clocked like the registers around it. Hung straight on a leaf net, the banks'
-# pins and wires slowed that net's edges past the clock slew limit.
-set index 0
-foreach detached $::detached_clock_pins {
-    lassign $detached inst_name pin_name net_name
-    set term [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$term getBBox]
+# memory clock gates
+# Each memory stays on its own clock gate, which drives the memory's clock pin with no buffer. The gate's
+# clock pin goes on the input net of the leaf buffer nearest the memory's clock pin, and the gate moves
+# beside that pin, so the memory is clocked a gate's delay after the leaf buffers' inputs, as the registers
+# around it are clocked a leaf buffer's delay after them.
+foreach detached $::detached_clock_pins gated $::memory_gates {
+    lassign $detached gate_name gate_pin net_name
+    lassign $gated memory_name memory_pin
+    set gate [$block findInst $gate_name]
+    set box [[[$block findInst $memory_name] findITerm $memory_pin] getBBox]
     set best ""
     set best_distance {}
     foreach leaf [leaf_buffers [$block findNet $net_name]] {
@@ -73,18 +74,12 @@ foreach detached $::detached_clock_pins {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 931 "no register tree under $net_name for $inst_name/$pin_name"
+        utl::error FLW 931 "no register tree under $net_name for $gate_name/$gate_pin"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] clock_buffer_bank$index]
-    set clock_net [odb::dbNet_create $block clock_net_bank$index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $clock_net
-    $term connect $clock_net
-    $buffer setLocation [$box xCenter] [$box yCenter]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 932 "$inst_name/$pin_name on [$buffer getName], a twin of [$best getName] [expr {$best_distance / double([$block getDefUnits])}] um away"
-    incr index
+    [$gate findITerm $gate_pin] connect [[$best findITerm A] getNet]
+    $gate setLocation [$box xCenter] [$box yCenter]
+    $gate setPlacementStatus PLACED
+    utl::info FLW 932 "$memory_name/$memory_pin on $gate_name, beside leaf buffer [$best getName], [expr {$best_distance / double([$block getDefUnits])}] um away"
 }
 global_connect
 
@@ -94,10 +89,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# bank hold margin
-# The banks have a typical view only, so hold into them gets more room than the general margin.
-foreach detached $::detached_clock_pins {
-    lassign $detached inst_name pin_name
+# memory hold margin
+# The memories have a typical view only, so hold into them gets more room than the general margin.
+foreach gated $::memory_gates {
+    lassign $gated inst_name pin_name
     set pin [sta::db_to_sta_pin [[$block findInst $inst_name] findITerm $pin_name]]
     set_clock_uncertainty -hold $::env(BANK_HOLD_UNCERTAINTY) $pin
 }

@@ -34,11 +34,13 @@ utl::info FLW 911 "$swapped flops swapped to scan flops"
 # clock gates
 # A gate is clocked about 145 ps ahead of the registers that the port budgets count from, and rst_n reaches
 # its SE pin within the partition with little logic, so the gate's own setup sets the slack. The SLVT gate
-# needs about 20 ps less setup at SS than the RVT one that the RTL names.
+# needs about 20 ps less setup at SS than the RVT one that the RTL names. The memories' x8 gates take SLVT
+# too, for the sharper edge at the memory's clock pin.
 set gates 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-        $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx1|ICGx8DC)_ASAP7_75t_R$} $name -> kind]} {
+        $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_SL]
         incr gates
     }
 }

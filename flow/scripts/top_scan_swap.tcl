@@ -34,3 +34,14 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 952 "$swapped flops swapped to scan flops"
+
+# memory clock gates
+# The history banks' x8 gates take SLVT, as in the partition, for the sharper edge at the memory's clock pin.
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx8DC_ASAP7_75t_R" } {
+    $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+    incr gates
+  }
+}
+utl::info FLW 953 "$gates memory clock gates swapped to SLVT"
