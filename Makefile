@@ -11,7 +11,6 @@ ci: tools-present ci-signoff ci-layout
 
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_CHECKS_1125 = lock,design,bench
-CI_CHECKS_ECO = lock,design,bench
 
 # The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz.
 ci-signoff:
@@ -19,8 +18,6 @@ ci-signoff:
 	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_1125)
 	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_1125)
-	$(MAKE) --no-print-directory eco-source
-	for name in $(eco_names); do signoff run signoff/$$name.toml --only $(CI_CHECKS_ECO); done
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -40,8 +37,8 @@ ci-layout:
 # takes its power from the partition's run of that grade.
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice signoff-fdeq_slice_eco own-checks
-signoff: signoff-fdeq_subfilter signoff-fdeq_slice signoff-fdeq_slice_eco own-checks
+.PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
+signoff: signoff-fdeq_subfilter signoff-fdeq_slice own-checks
 
 signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
@@ -58,13 +55,6 @@ signoff-fdeq_slice:
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done
 
-# the ECO'd top, made on the rebuilt release top
-signoff-fdeq_slice_eco:
-	$(MAKE) --no-print-directory eco-fdeq_slice
-	for name in $(eco_names); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
-	done
-
 # Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
 # share, spares, scan, reset and layer RC belong to the one layout of each level, and the latency is counted
 # in cycles of the RTL, whatever the period.
@@ -72,7 +62,7 @@ own-checks:
 	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
 	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
 	    check-slvt-fdeq_slice check-spares check-scan check-reset check-latency check-rc flat-timing check-ir-sum \
-	    eco-checks
+	    check-spares-mark-fault check-masks-fault
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
@@ -100,7 +90,7 @@ POWER_CORNERS = SS FF
 power_run = $(BUILD)/power/$(1).$(2)
 
 # the top of one grade, which counts that grade's partition
-tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1)) $(patsubst fdeq_subfilter%,fdeq_slice_$(ECO_NAME)%,$(1))
+tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1))
 power_tops = $(foreach partition,$(call grade_names,fdeq_subfilter),$(call tops_of,$(partition)))
 
 # $(1) partition, $(2) corner
@@ -131,10 +121,6 @@ pictures:
 	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
 	PICTURE_DEF=$(call results_dir,fdeq_slice)/6_final.def PICTURE_RESOLUTION=0.4 \
 	PICTURE_PNG=runs/fdeq_slice.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
-	PICTURE_LEFS="$(picture_lefs) $(BUILD)/fdeq_subfilter/views/fdeq_subfilter.lef" \
-	PICTURE_DEF=$(eco_results)/6_final.def PICTURE_NETS=$(eco_work)/eco_nets_rerouted.txt PICTURE_AREA="88 40 165 110" \
-	PICTURE_RESOLUTION=0.08 PICTURE_PNG=runs/fdeq_slice_$(ECO_NAME).png QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit flow/scripts/picture.tcl
 
 # the top's clock cells and SLVT share, by the partition's scripts
 .PHONY: check-clock-cells-fdeq_slice check-slvt-fdeq_slice
@@ -148,7 +134,7 @@ check-slvt-fdeq_slice:
 	CHECK_ODB=$(call latest_odb,fdeq_slice) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
 
 # static IR drop of both levels added for each rail, at each grade, against the 2% of the requirements
-IR_SUM_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
+IR_SUM_NAMES = $(call grade_names,fdeq_slice)
 
 .PHONY: check-ir-sum $(addprefix check-ir-sum-,$(IR_SUM_NAMES))
 check-ir-sum: $(addprefix check-ir-sum-,$(IR_SUM_NAMES))

@@ -85,8 +85,9 @@ FLOW_GRADE = _1125
 grade_names = $(1) $(1)_1125
 partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(subst _$(ECO_NAME),,$(1)))
 
-# the ECO's sign-off names at both grades, and the release's name that gives each its constraints
-ECO_NAME ?= eco_polsat
+# the sign-off names of a metal-only ECO of the top at both grades, and the release's name that gives each its
+# constraints
+ECO_NAME ?= eco
 eco_names = $(call grade_names,fdeq_slice_$(ECO_NAME))
 constraints_of = $(subst _$(ECO_NAME),,$(1))
 

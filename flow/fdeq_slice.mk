@@ -113,8 +113,8 @@ views-fdeq_slice:
 # nets of the routed top, maps the new logic onto the spare cells' kinds, connects each mapped cell to a free spare
 # near the pins that it joins, and routes the changed nets again, as a flow variant of its own. No cell is added,
 # removed, sized or moved.
-ECO_PATCH ?= eco/polsat.patch
-ECO_CHANGE ?= eco/polsat.json
+ECO_PATCH ?=
+ECO_CHANGE ?=
 eco_root = $(BUILD)/fdeq_slice_$(ECO_NAME)
 eco_source = $(eco_root)/source
 eco_work = $(eco_root)/spares
@@ -147,6 +147,7 @@ eco-cones-fdeq_slice: eco-synth-fdeq_slice
 
 # the new logic on the spares of the routed release top
 eco-fdeq_slice: eco-cones-fdeq_slice
+	test -n "$(ECO_CHANGE)" || { echo "name the change's description under eco/ in ECO_CHANGE" >&2; exit 1; }
 	test -f $(base_results)/6_final.odb || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	rm -rf $(eco_work) $(eco_results)
 	mkdir -p $(eco_work) $(eco_results)
@@ -218,7 +219,7 @@ eco-place-fdeq_slice: eco-source $(PLATFORM_STAMP) $(top_views)
 	rm -rf $(eco_cones) $(eco_root)/synth
 	mkdir -p $(eco_cones) $(eco_root)/synth
 	flow/eco/eco_cones.py reach --old . --new $(eco_source) --sources $(fdeq_slice_own_SOURCES) \
-	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R \
+	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_R \
 	    --models model/asap7_icg.v model/fakeram_256x64.v --top fdeq_slice \
 	    --registers $(call synth_dir,fdeq_slice)/fdeq_slice.v --work $(eco_cones) | tee $(eco_cones)/reach.log
 	$(call run_cone_mapping,$(eco_cones)/cones.v,$(eco_cones)/cones_mapped.v,$(eco_cones))
@@ -266,7 +267,7 @@ check-floorplan-fdeq_slice:
 flat_dir = $(BUILD)/flat
 flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-FLAT_NAMES = $(call grade_names,fdeq_slice) $(eco_names)
+FLAT_NAMES = $(call grade_names,fdeq_slice)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_NAMES))
