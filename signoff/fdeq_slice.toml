@@ -33,3 +33,8 @@ build = "make drop-spare-group SPARE_FAULT_ODB=build/fdeq_slice/results/asap7/fd
 command = "make check-spares-fdeq_slice"
 says = "FAIL group_count"
 needs = ["build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.odb"]
+
+# stream power at TT, 5% below release 1.5's 95.95 mW (run r21), from gating each memory's clock by its access
+[[goal]]
+figure = "power_mw"
+max = 91.1
