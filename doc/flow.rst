@@ -83,15 +83,18 @@ the view.
 Clock tree
 ----------
 
-The tree is built from the kit's BUFx4, BUFx8, BUFx12f and BUFx16f in RVT, and only the nine clock gates of the RTL
-stand between them. Clock wires are estimated on M5.
+The tree is built from the kit's BUFx4, BUFx8, BUFx12f and BUFx16f in RVT, and only the RTL's clock gates (nine for registers and
+two for the tap banks) stand between them. Clock wires are estimated on M5.
 
-The tree builder would put the two tap banks on a macro tree of their own, clocked well before the registers that
-feed them. Their clock pins are therefore taken off the clock net before the tree is built
-(``flow/scripts/cts_banks_off.tcl``). Afterwards each bank gets a buffer of its own beside its clock pin, a twin
-of the nearest leaf buffer on the same input net (``flow/scripts/cts_repair.tcl``). A first layout hung the banks
-straight on that leaf net, and the banks' pins and wires slowed its edges to 88 ps at the typical corner, against
-the limit of 60 ps.
+Each tap bank's clock pin is driven by its own clock gate in the memory wrapper, an SLVT ICGx8DC enabled by the
+bank's chip enable. The tree builder skips the one-sink net behind a gate and would clock the gate as one more
+sink, so the bank would land a gate's delay behind the registers that feed it. The gates' clock pins are therefore
+taken off the clock net before the tree is built (``flow/scripts/cts_gates_off.tcl``). Afterwards each gate's
+clock pin goes on the input net of the leaf buffer nearest its bank, and the gate moves beside the bank's clock
+pin (``flow/scripts/cts_repair.tcl``), so the bank is clocked a gate's delay after the leaf buffers' inputs, as
+the registers are clocked a leaf buffer's delay after them. Release 1.5 hung each bank on a twin of that leaf
+buffer in the same way. A first layout of release 1.0 hung the banks straight on the leaf net, and the banks'
+pins and wires slowed its edges to 88 ps at the typical corner, against the limit of 60 ps.
 
 The tree step repairs nothing itself (``SKIP_CTS_REPAIR_TIMING``). The same hook then reads the constraints again
 with the tree built, so that the port budgets count from the mean clock arrival of the registers, repairs setup
@@ -505,8 +508,8 @@ leave their results under ``build/fdeq_slice``.
   centre line and three along each edge of the spine, three on the control side around the south channel's
   mouth, and two in each channel. The group by the APB registers, two thirds of the way up the south channel,
   has its flops on ``pclk``, the others on ``clk``.
-* The history banks leave the clock net before the tree is built (``flow/scripts/top_cts_banks_off.tcl``) and are
-  hung on the register tree after it, each on a buffer of its own, as in the partition. The tree balances the four
+* The history banks' clock gates leave the clock net before the tree is built (``flow/scripts/cts_gates_off.tcl``)
+  and are hung on the register tree after it, ahead of the leaf buffers, as in the partition. The tree balances the four
   partition clock pins against the insertion delay that their views carry.
 * The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.
   Global routing chooses layers and detours without timing, as in the partition, and the top's repairs aim for

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
             }
         }
         if {$gate eq "" || [llength [$net getITerms]] != 2} {
-            utl::error FLW 930 "[$inst getName]/[[$term getMTerm] getName] is not alone behind a clock gate"
+            utl::error FLW 935 "[$inst getName]/[[$term getMTerm] getName] is not alone behind a clock gate"
         }
         set gate_clock [$gate findITerm CLK]
         lappend ::detached_clock_pins [list [$gate getName] CLK [[$gate_clock getNet] getName]]
@@ -28,4 +28,4 @@ foreach inst [$block getInsts] {
         $gate_clock disconnect
     }
 }
-utl::info FLW 931 "[llength $::memory_gates] memory clock gates taken off the clock net"
+utl::info FLW 936 "[llength $::memory_gates] memory clock gates taken off the clock net"

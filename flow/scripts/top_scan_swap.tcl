@@ -44,4 +44,4 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-utl::info FLW 953 "$gates memory clock gates swapped to SLVT"
+utl::info FLW 956 "$gates memory clock gates swapped to SLVT"
