@@ -167,6 +167,50 @@ $(addprefix final-,$(DESIGNS)): final-%: $(PLATFORM_STAMP)
 	$(call stage_report,$*,6_final,slow)
 	$(call stage_report,$*,6_final,fast)
 
+# memory clocks
+# Each memory's clock arrival against the registers that feed it (in) and take its output (out), with the
+# register of the worst hold path into it, its gate's output slew and delay, hold into it and setup out of it,
+# one corner a session: late arrivals at the slow corner, early ones at the fast. A routed stage is read with
+# the SPEF that its stage report extracted. Hold counts the flow's uncertainty at the memory clock pins.
+MEMORY_CLOCK_STAGE ?= 6_final
+bank_hold_uncertainty = $(shell sed -n 's/^export BANK_HOLD_UNCERTAINTY *= *//p' flow/$(1)/config.mk)
+
+# $(1) level, $(2) corner, $(3) libraries, $(4) results folder, $(5) reports folder, $(6) constraints
+define memory_clock_report
+	rm -f $(5)/memory_clock_$(2).txt
+	STAGE=$(MEMORY_CLOCK_STAGE) CORNER_NAME=$(2) CORNER_LIBS="$(3)" RESULTS_DIR=$(4) FLOW_SDC_FILE=$(6) \
+	LAYER_PARASITICS_FILE=flow/asap7_rc.tcl BANK_HOLD_UNCERTAINTY=$(call bank_hold_uncertainty,$(1)) \
+	MEMORY_CLOCK_REPORT=$(5)/memory_clock_$(2).txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/memory_clock_report.tcl \
+	    2>&1 | tee $(5)/memory_clock_$(2).log
+endef
+
+.PHONY: $(addprefix memory-clock-report-,$(DESIGNS))
+$(addprefix memory-clock-report-,$(DESIGNS)): memory-clock-report-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
+	test -f $(call results_dir,$*)/$(MEMORY_CLOCK_STAGE).odb || \
+	    { echo "no $(MEMORY_CLOCK_STAGE).odb for $*" >&2; exit 1; }
+	mkdir -p $(call reports_dir,$*)
+	$(call memory_clock_report,$*,slow,$(call corner_libs,slow),$(call results_dir,$*),$(call reports_dir,$*),$(call flow_sdc,$*))
+	$(call memory_clock_report,$*,fast,$(call corner_libs,fast),$(call results_dir,$*),$(call reports_dir,$*),$(call flow_sdc,$*))
+
+# The report on a copy of the partition with the first memory's clock pin disconnected must fail on that pin.
+memory_clock_fault_dir = $(call reports_dir,fdeq_subfilter)/memory_clock_fault
+memory_clock_spefs = $(wildcard $(call results_dir,fdeq_subfilter)/$(MEMORY_CLOCK_STAGE)_*.spef)
+
+.PHONY: memory-clock-report-fault
+memory-clock-report-fault: $(PLATFORM_STAMP) $(BUILD)/fdeq_subfilter/flow.sdc
+	rm -rf $(memory_clock_fault_dir)
+	mkdir -p $(memory_clock_fault_dir)
+	$(if $(memory_clock_spefs),cp $(memory_clock_spefs) $(memory_clock_fault_dir)/)
+	CHECK_ODB=$(call results_dir,fdeq_subfilter)/$(MEMORY_CLOCK_STAGE).odb \
+	FAULT_ODB=$(memory_clock_fault_dir)/$(MEMORY_CLOCK_STAGE).odb \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/memory_clock_disconnect.tcl
+	$(call memory_clock_report,fdeq_subfilter,slow,$(call corner_libs,slow),$(memory_clock_fault_dir),$(memory_clock_fault_dir),$(call flow_sdc,fdeq_subfilter)) \
+	    > /dev/null && status=0 || status=$$?; \
+	test $$status -ne 0 && grep 'FLW-0941.*has no connected clock pin' $(memory_clock_fault_dir)/memory_clock_slow.log \
+	    && test ! -f $(memory_clock_fault_dir)/memory_clock_slow.txt \
+	    || { echo "the report did not fail on the disconnected memory clock pin" >&2; exit 1; }
+
 # partition views
 # LEF and a Liberty view for each corner, each written in a session of its own from the final layout, so
 # that no view takes another corner's delays.

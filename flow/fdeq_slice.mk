@@ -97,6 +97,14 @@ final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gd
 $(partition_results)/6_final.gds:
 	@echo "$@ is missing: run make final-fdeq_subfilter first" >&2; exit 1
 
+# memory clocks, with the partition timed by its view of each corner
+.PHONY: memory-clock-report-fdeq_slice
+memory-clock-report-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
+	test -f $(top_results)/$(MEMORY_CLOCK_STAGE).odb || { echo "no $(MEMORY_CLOCK_STAGE).odb for fdeq_slice" >&2; exit 1; }
+	mkdir -p $(top_reports)
+	$(call memory_clock_report,fdeq_slice,slow,$(call top_corner_libs,slow),$(top_results),$(top_reports),$(top_sdc))
+	$(call memory_clock_report,fdeq_slice,fast,$(call top_corner_libs,fast),$(top_results),$(top_reports),$(top_sdc))
+
 # abstract
 # The partition's comes with its timing views. The top's is written alone, since its timing models are
 # made only for the hand-off.
