@@ -60,6 +60,7 @@ puts "cells $cells"
 puts "spare_cells $spares"
 puts "scan_flops $scan"
 puts "clock_gates $gates"
+puts "hold_buffers [llength [get_cells -quiet -regexp {hold[0-9]+}]]"
 puts [format "slvt_share %.3f" [expr {double($slvt) / $cells}]]
 puts [format "lvt_share %.3f" [expr {double($lvt) / $cells}]]
 report_design_area
