@@ -6,17 +6,18 @@ fdeq_slice_SOURCES = $(sort $(wildcard rtl/fdeq_*_pkg.sv) rtl/fdeq_pkg.sv) \
                      $(filter-out %_pkg.sv $(fdeq_subfilter_ONLY),$(sort $(wildcard rtl/fdeq_*.sv)))
 
 # partition views
-# The top takes the hardened partition by the LEF and the Liberty views of each corner that
-# make views-fdeq_subfilter writes from its final layout.
+# The top takes the hardened partition by the LEF, the Liberty views of each corner and the table of its
+# registers' mean clock arrival that make views-fdeq_subfilter writes from its final layout.
 partition_views = $(BUILD)/fdeq_subfilter/views
 partition_lib = $(partition_views)/fdeq_subfilter_$(1).lib
+partition_arrival = $(foreach corner,slow fast,$(partition_views)/fdeq_subfilter_$(corner)_arrival.txt)
 # The partition has one flow variant, which every variant of the top takes.
 partition_results = $(CURDIR)/$(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/base
 
-$(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner))):
+$(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner))) $(partition_arrival):
 	@echo "$@ is missing: run make views-fdeq_subfilter first" >&2; exit 1
 
-top_views = $(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner)))
+top_views = $(partition_views)/fdeq_subfilter.lef $(foreach corner,slow typical fast,$(call partition_lib,$(corner))) $(partition_arrival)
 
 top_results = $(call results_dir,fdeq_slice)
 top_reports = $(call reports_dir,fdeq_slice)

@@ -21,6 +21,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+
+# mean register arrival
+# The model's clock tree paths give only the earliest and the latest register, while port budgets count from
+# the mean arrival of the registers. The top's clock step sets each partition's clock pin by this mean, which
+# is written for clock pin slews up to 80 ps.
+set arrival_file [open $::env(VIEW_DIR)/${name}_${corner}_arrival.txt w]
+foreach slew {0 5 10 20 40 80} {
+    set_input_transition $slew [get_ports clk]
+    puts $arrival_file [format "%s clk %g %.2f" $name $slew [mean_clock_arrival clk]]
+}
+close $arrival_file
+
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
