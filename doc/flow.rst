@@ -509,8 +509,14 @@ leave their results under ``build/fdeq_slice``.
   mouth, and two in each channel. The group by the APB registers, two thirds of the way up the south channel,
   has its flops on ``pclk``, the others on ``clk``.
 * The history banks' clock gates leave the clock net before the tree is built (``flow/scripts/cts_gates_off.tcl``)
-  and are hung on the register tree after it, ahead of the leaf buffers, as in the partition. The tree balances the four
-  partition clock pins against the insertion delay that their views carry.
+  and are hung on the register tree after it, ahead of the leaf buffers, as in the partition. The tree builder
+  balances the four partition clock pins against the latest register of each partition's timing model
+  (``max_clock_tree_path``), which leaves the partitions' registers earlier than the top's, while every port budget
+  and flat timing's reference register count from the mean arrival. ``flow/scripts/cts_repair.tcl`` therefore puts
+  clock buffers ahead of each partition clock pin until the mean arrival of the partition's registers at SS comes
+  nearest that of the top's registers. It takes the partition's mean from a table that ``make views-fdeq_subfilter``
+  writes beside the Liberty views (``fdeq_subfilter_CORNER_arrival.txt``, the mean by the slew at the clock pin), and
+  reports the difference that remains at SS and FF for each pin (FLW-0938).
 * The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.
   Global routing chooses layers and detours without timing, as in the partition, and the top's repairs aim for
   20 ps of setup. With the slack of each net in view it had packed the error bus to both south partitions and

@@ -70,12 +70,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_sti
 
 # clock tree
 # The tree balances the partitions' clock pins against their insertion delay, which their views
-# carry. The history banks leave the clock net before the tree is built and are hung on the register
+# carry, and POST_CTS_TCL then sets each pin so that the mean arrival of the partition's registers at SS
+# meets that of the top's, from the table that the views carry for each corner. The history banks leave the clock net before the tree is built and are hung on the register
 # tree after it, as in the partition. The tree step repairs nothing itself: POST_CTS_TCL reads the
 # constraints again for the port budgets, repairs and legalizes.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_gates_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_ARRIVAL = slow $(PARTITION_VIEWS)/fdeq_subfilter_slow_arrival.txt \
+                           fast $(PARTITION_VIEWS)/fdeq_subfilter_fast_arrival.txt
 
 # hold uncertainty at the history banks' clock pins, in place of the constraints' 8 ps
 export BANK_HOLD_UNCERTAINTY = 20

@@ -89,6 +89,96 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# partition clock pins
+# The tree builder balances a partition's clock pin against the latest register of its timing model
+# (max_clock_tree_path), while the port budgets, and flat timing's reference register with them, count from
+# the mean arrival of the registers. So each partition's clock pin gets clock buffers ahead of it until the
+# mean arrival of its registers at SS, from the table that its views carry, comes nearest the mean arrival of
+# the top's registers.
+if {[info exists ::env(PARTITION_ARRIVAL)]} {
+    set partition_tables {}
+    set partition_pins {}
+    foreach {scene file} $::env(PARTITION_ARRIVAL) {
+        set channel [open $file]
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line master pin_name slew time
+            dict lappend partition_tables "$scene $master" [list $slew $time]
+            dict set partition_pins $master $pin_name
+        }
+        close $channel
+    }
+
+    # mean arrival of a partition's registers: the pin's mid arrival and the table at the pin's slew
+    proc partition_mean {tables scene term} {
+        set pin [sta::db_to_sta_pin $term]
+        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+        with_output_to_variable slews {report_slews -scenes $scene -digits 3 $pin}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]
+            || ![regexp {\^ ([0-9.]+):([0-9.]+)} $slews -> least most]} {
+            utl::error FLW 937 "no clock arrival or slew at [[$term getInst] getName] in $scene"
+        }
+        set slew [expr {($least + $most) / 2}]
+        set points [lsort -real -index 0 [dict get $tables "$scene [[[$term getInst] getMaster] getName]"]]
+        set index 1
+        while {$index < [llength $points] - 1 && [lindex $points $index 0] < $slew} {
+            incr index
+        }
+        lassign [lindex $points [expr {$index - 1}]] slew_0 time_0
+        lassign [lindex $points $index] slew_1 time_1
+        set insertion [expr {$time_0 + ($time_1 - $time_0) * ($slew - $slew_0) / ($slew_1 - $slew_0)}]
+        return [expr {($early + $late) / 2 + $insertion}]
+    }
+
+    estimate_parasitics -placement
+    set top_mean [dict create]
+    foreach {scene file} $::env(PARTITION_ARRIVAL) {
+        dict set top_mean $scene [mean_clock_arrival clk $scene]
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $partition_pins $master]} continue
+        set term [$inst findITerm [dict get $partition_pins $master]]
+        set before [expr {[partition_mean $partition_tables slow $term] - [dict get $top_mean slow]}]
+        set gap $before
+        set added {}
+        while {1} {
+            # best buffer ahead of the pin
+            set driver_location ""
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [[$other getInst] getLocation] x y
+                    set driver_location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+                }
+            }
+            set best ""
+            set best_gap $gap
+            foreach cell $::env(CTS_BUF_LIST) {
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $term] \
+                                -location $driver_location -buffer_name [$inst getName]_clkbuf \
+                                -net_name [$inst getName]_clknet]
+                estimate_parasitics -placement
+                set trial [expr {[partition_mean $partition_tables slow $term] - [dict get $top_mean slow]}]
+                remove_buffers [list $buffer]
+                if {abs($trial) < abs($best_gap)} {
+                    set best $cell
+                    set best_gap $trial
+                }
+            }
+            estimate_parasitics -placement
+            if {$best eq ""} break
+            set buffer [insert_buffer -buffer_cell $best -load_pins [sta::db_to_sta_pin $term] \
+                            -location $driver_location -buffer_name [$inst getName]_clkbuf \
+                            -net_name [$inst getName]_clknet]
+            estimate_parasitics -placement
+            set gap $best_gap
+            lappend added $best
+        }
+        set fast_gap [expr {[partition_mean $partition_tables fast $term] - [dict get $top_mean fast]}]
+        utl::info FLW 938 [format "%s: registers' mean arrival %+.1f ps from the top's at SS, %+.1f ps with %s ahead of the pin; %+.1f ps at FF" \
+                             [$inst getName]/[dict get $partition_pins $master] $before $gap [expr {[llength $added] ? [join $added ", "] : "no buffer"}] $fast_gap]
+    }
+}
+
 # memory hold margin
 # The memories have a typical view only, so hold into them gets more room than the general margin.
 foreach gated $::memory_gates {
