@@ -78,18 +78,18 @@ fdeq_subfilter,bench_power_from_ns,124311
 fdeq_subfilter,bench_power_to_ns,127202
 fdeq_subfilter,bench_stream_end_ns,127447
 fdeq_subfilter,bench_stream_start_ns,123581
-fdeq_subfilter,cell_area_um2,1334.65
+fdeq_subfilter,cell_area_um2,1308.28
 fdeq_subfilter,core_area_um2,4829.48
 fdeq_subfilter,die_area_um2,5152.57
 fdeq_subfilter,excepted_endpoints,0
 fdeq_subfilter,exceptions,2
-fdeq_subfilter,hold_slack_ns,0.009147
+fdeq_subfilter,hold_slack_ns,0.009142
 fdeq_subfilter,period_ns,0.941
-fdeq_subfilter,power_mw,17.1164
-fdeq_subfilter,setup_slack_ns,0.059761
-fdeq_subfilter,synth_cells,7590
-fdeq_subfilter,timed_endpoints,5597
-fdeq_subfilter,wire_length_um,53952.9
+fdeq_subfilter,power_mw,16.9899
+fdeq_subfilter,setup_slack_ns,0.058397
+fdeq_subfilter,synth_cells,7563
+fdeq_subfilter,timed_endpoints,5601
+fdeq_subfilter,wire_length_um,53122.8
 fdeq_subfilter_1125,bench_cycles_per_block,256
 fdeq_subfilter_1125,bench_power_from_ns,124270
 fdeq_subfilter_1125,bench_power_to_ns,126998

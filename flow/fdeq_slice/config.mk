@@ -71,8 +71,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_sti
 # clock tree
 # The tree balances the partitions' clock pins against their insertion delay, which their views
 # carry, and POST_CTS_TCL then sets each pin so that the mean arrival of the partition's registers at SS
-# meets that of the top's, from the table that the views carry for each corner. The history banks leave the clock net before the tree is built and are hung on the register
-# tree after it, as in the partition. The tree step repairs nothing itself: POST_CTS_TCL reads the
+# meets that of the top's, from the table that the views carry for each corner. The history banks' clock
+# gates leave the clock net before the tree is built and are hung on the register tree after it, as in the
+# partition. The tree step repairs nothing itself: POST_CTS_TCL reads the
 # constraints again for the port budgets, repairs and legalizes.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_gates_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl

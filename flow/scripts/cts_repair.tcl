@@ -195,3 +195,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# memory clock arrivals
+source [file dirname [info script]]/memory_clock_report.tcl
