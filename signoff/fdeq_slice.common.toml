@@ -58,3 +58,9 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned and the interface ignores the two low address bits"
 
+
+# every memory clock gate held open, which the bench sees only through the wrapper's assertion
+[[fault]]
+name = "memory_gate_open"
+patch = "tests/faults/memory_gate_open.patch"
+fails = "bench"
