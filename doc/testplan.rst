@@ -147,6 +147,91 @@ power-up, and ``pol_sat`` takes the service edge that ``out_sat``'s sweep found 
 other runs never clear bits 12 and 13 by a write, so there the two bits are only checked against the model and to
 clear with a core reset.
 
+Release 1.6 (memory clock gates)
+--------------------------------
+
+Release 1.6 puts a clock gate in front of the clock pin of each of the 12 memories, inside the memory wrapper
+``fdeq_sram_256x64``. The gate is enabled by the memory's chip enable, and ``scan_en`` is its test enable. The
+testbench and the model are those of release 1.5. A memory that is clocked with its enable low keeps its output,
+so a gate held open changes no output value and no register, only power, and no compare at the ports can see it.
+A gate that drops an access loses a read or a write, which the compares see some cycles later.
+
+The wrapper therefore checks the gate itself with the assertion ``memory_clock_by_access``. In functional mode
+(test enable low) the memory must see a clock edge in exactly the cycles in which its enable is high. The edge
+of each cycle is noted at the memory's clock pin and judged at the falling edge of ``clk``, against the enable that
+the rising edge sampled. A cycle whose enable is unknown is skipped. Every bench run holds the assertion at all 12
+memories, and a failed assertion fails the run. Copies of the RTL with the gate's enable changed were run through
+sign-off's bench check (``signoff run signoff/fdeq_slice.toml --only lock,design,bench``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Gate enable in the copy
+     - Runs failed
+     - First failure
+   * - ``enable | 1'b1`` (held open)
+     - 12 of 12
+     - ``memory_clock_by_access`` at ``u_history.u_hist0``, at 2 ns, in the reset that starts every run
+   * - ``1'b0`` (every access dropped)
+     - 12 of 12
+     - ``memory_clock_by_access`` at the first access, at ``u_sf_xx.u_banks.g_bank[1].u_bank`` in ``workload``
+       (313 ns), before any compare at the ports
+   * - unchanged
+     - 0 of 12
+     - none
+
+The open gate is kept as sign-off's fault ``memory_gate_open`` (``tests/faults/memory_gate_open.patch``), which
+both top configurations plant in a copy of the project, and which must fail the bench check. It fails
+``workload`` at the same assertion. The fault is what holds the assertion in place, because sign-off's mutants
+check runs the design as the flattened netlist that Yosys writes, without assertions. A mutant on a gate's
+enable alone changes only a memory's clock pin, which sign-off's rules replace (as proved to change no output)
+or set aside (a RAM's idle pins), so such a mutant takes no part in the mutant figures.
+
+The check is switched off while the wrapper's own test enable is high, so a gate held open through that input
+is not seen. A copy with ``test_enable`` of ``u_history.u_hist0`` tied high passed all twelve runs. The testbench
+holds ``scan_en`` low throughout.
+
+The four-state reset check (``make check-reset``) switches the design's assertions off until both resets have
+ended. A copy of its testbench with the 12 memory assertions switched on from the start passed in the
+four-state simulator. Some memory enable was unknown in the first 5 core cycles, until the synchronized reset
+took hold, and every enable was known from then on. The same copy with the gate held open failed at all 12
+memories at 2,820 ps, with ``rst_n`` low. The reset check of the RTL (``make check-reset-rtl``) and ``make
+check-latency`` pass, with 5 cycles from the error pins to the tap write. The partition's reset check passes on
+its synthesized netlist, in place of the routed one, which was not built.
+
+Sign-off's coverage and mutants checks on the RTL of release 1.6 gave these figures
+(``signoff run signoff/NAME.toml --only design,bench,coverage,mutants``). No memory is reached by a survivor.
+The mutants drawn in the wrapper and its enables (write enable stuck at 1, a history enable or a tap bank's read
+grant stuck at 0, a wrong tap access bank) were all caught by the compares at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All (bar 85%)
+     - Control (bar 70%)
+   * - ``fdeq_slice``
+     - 544 of 547 (99.45%)
+     - 187 of 188 (99.47%)
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%), one more set aside
+   * - ``fdeq_subfilter``
+     - 156 of 156 (100%)
+     - 38 of 38 (100%)
+     - 27 of 30 (90%), one more set aside
+     - 14 of 20 (70%), one more set aside
+
+Every survivor is of a kind listed under Mutants below, and no run can catch it for the reason given there. At
+the top they are the forced-on reset of ``u_sf_xy.u_update.u_new_tap_gate`` and the reset of
+``u_sf_xx.u_tap_access.capture_q``. In the partition they are the forced-on reset of the new-tap and result gates,
+the new-tap gate (two mutants) and the gradient gate always open, the operand and result gates open outside reset
+and closed in it, and the resets of ``input_valid_q`` and ``gradient_update_q``. The two set aside in
+the partition hold ``scan_en`` at 0 in the force-on of the result and error gates, the survivors of that kind in
+the earlier draw. Sign-off names them after ``u_banks.g_bank[0].u_bank.test_enable``, which is the same net.
+
 Runs
 ----
 
