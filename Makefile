@@ -1,6 +1,7 @@
 include Makefile.flow.mk
 include flow/fdeq_slice.mk
 include checks/checks.mk
+include flow/power.mk
 include flow/handoff.mk
 
 # test command
