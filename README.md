@@ -176,7 +176,7 @@ that names them lives in `tools/`.
 | `release` | `signoff`, then `power-corners`, `handoff`, `check-handoff`, `stage-margins` and `check-rc-top`, for a clean checkout |
 | `handoff`, `check-handoff` | the hand-off views of both levels in `build/handoff`, and their check |
 | `power-corners` | sign-off's power and IR checks again at SS and FF of both grades, and both levels' drops added |
-| `power-breakdown` | a sign-off run's power by class (`POWER_RUN`), with the partition's run counted into the top's |
+| `power-breakdown`, `window-power`, `window-map` | a sign-off run's power by class (`POWER_RUN`); the power of a window of a bench run on the routed netlists (`WINDOW_TEST`, `WINDOW_FROM_NS`, `WINDOW_TO_NS`, `WINDOW_GRADE`); the stream's and the APB's changes of a bench run, to choose windows by |
 | `ci` | the test command |
 | `check-floorplan-*`, `check-setup-*`, `check-clock-cells-*`, `check-slvt-*` | floorplan, constraint, clock-cell and SLVT checks |
 | `check-spares-*`, `check-spares-fault`, `check-spares-mark-fault` | spare groups, their reach, clocks, ties and marks, and the pool of free spares; the same check on a copy of the top without one group, and on one with a free spare's mark cleared |
