@@ -4,37 +4,37 @@ fdeq_slice,bench_power_from_ns,124311
 fdeq_slice,bench_power_to_ns,127202
 fdeq_slice,bench_stream_end_ns,127447
 fdeq_slice,bench_stream_start_ns,123581
-fdeq_slice,cell_area_um2,925.509
+fdeq_slice,cell_area_um2,938.996
 fdeq_slice,core_area_um2,32399.1
 fdeq_slice,die_area_um2,32514
 fdeq_slice,excepted_endpoints,340
 fdeq_slice,exceptions,14
-fdeq_slice,hold_slack_ns,0.008976
+fdeq_slice,hold_slack_ns,0.006793
 fdeq_slice,max_delays_ns,0.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,95.9396
-fdeq_slice,setup_slack_ns,0.072049
-fdeq_slice,synth_cells,3077
-fdeq_slice,timed_endpoints,5749
-fdeq_slice,wire_length_um,117658
+fdeq_slice,power_mw,89.804
+fdeq_slice,setup_slack_ns,0.092201
+fdeq_slice,synth_cells,3103
+fdeq_slice,timed_endpoints,5765
+fdeq_slice,wire_length_um,118090
 fdeq_slice_1125,bench_cycles_per_block,256
 fdeq_slice_1125,bench_power_from_ns,124270
 fdeq_slice_1125,bench_power_to_ns,126998
 fdeq_slice_1125,bench_stream_end_ns,127229
 fdeq_slice_1125,bench_stream_start_ns,123581
-fdeq_slice_1125,cell_area_um2,925.509
+fdeq_slice_1125,cell_area_um2,938.996
 fdeq_slice_1125,core_area_um2,32399.1
 fdeq_slice_1125,die_area_um2,32514
 fdeq_slice_1125,excepted_endpoints,340
 fdeq_slice_1125,exceptions,14
-fdeq_slice_1125,hold_slack_ns,0.008976
+fdeq_slice_1125,hold_slack_ns,0.006793
 fdeq_slice_1125,max_delays_ns,0.888
 fdeq_slice_1125,period_ns,0.888
-fdeq_slice_1125,power_mw,99.8188
-fdeq_slice_1125,setup_slack_ns,0.019049
-fdeq_slice_1125,synth_cells,3077
-fdeq_slice_1125,timed_endpoints,5749
-fdeq_slice_1125,wire_length_um,117658
+fdeq_slice_1125,power_mw,93.3132
+fdeq_slice_1125,setup_slack_ns,0.039202
+fdeq_slice_1125,synth_cells,3103
+fdeq_slice_1125,timed_endpoints,5765
+fdeq_slice_1125,wire_length_um,118090
 fdeq_slice_eco_polsat,bench_cycles_per_block,256
 fdeq_slice_eco_polsat,bench_power_from_ns,124311
 fdeq_slice_eco_polsat,bench_power_to_ns,127202
@@ -95,15 +95,15 @@ fdeq_subfilter_1125,bench_power_from_ns,124270
 fdeq_subfilter_1125,bench_power_to_ns,126998
 fdeq_subfilter_1125,bench_stream_end_ns,127229
 fdeq_subfilter_1125,bench_stream_start_ns,123581
-fdeq_subfilter_1125,cell_area_um2,1334.65
+fdeq_subfilter_1125,cell_area_um2,1308.28
 fdeq_subfilter_1125,core_area_um2,4829.48
 fdeq_subfilter_1125,die_area_um2,5152.57
 fdeq_subfilter_1125,excepted_endpoints,0
 fdeq_subfilter_1125,exceptions,2
-fdeq_subfilter_1125,hold_slack_ns,0.009147
+fdeq_subfilter_1125,hold_slack_ns,0.009142
 fdeq_subfilter_1125,period_ns,0.888
-fdeq_subfilter_1125,power_mw,17.8351
-fdeq_subfilter_1125,setup_slack_ns,0.041211
-fdeq_subfilter_1125,synth_cells,7590
-fdeq_subfilter_1125,timed_endpoints,5597
-fdeq_subfilter_1125,wire_length_um,53952.9
+fdeq_subfilter_1125,power_mw,17.7002
+fdeq_subfilter_1125,setup_slack_ns,0.038838
+fdeq_subfilter_1125,synth_cells,7563
+fdeq_subfilter_1125,timed_endpoints,5601
+fdeq_subfilter_1125,wire_length_um,53122.8
