@@ -5,7 +5,8 @@ Reads the kit's technology LEF (width, pitch, direction of each routing layer) a
 extraction rules (resistance and capacitance tables by context and spacing), and writes
 the set_layer_rc / set_wire_rc lines that the flow sources in place of the kit's setRC.tcl.
 With --routed, the capacitance of each layer listed there is the extracted capacitance of
-the routed partition per micron of its global routes, rounded up to --step. Resistance is the
+the routed partition per micron of its global routes, rounded up to --step. A file that lists a
+layer once for each of several layouts gives the sums over those layouts. Resistance is the
 rules' value as it stands, unrounded.
 
     flow/derive_rc.py TECH.lef RULES [--routed FIGURES] [--occupancy 0.5] [--table] > flow/asap7_rc.tcl
@@ -103,7 +104,7 @@ def context_table(tables, metal):
 
 
 def read_routed(path):
-    """Extracted fF, global-route um and detailed-route um of each layer of the routed partition."""
+    """Extracted fF, global-route um and detailed-route um of each layer, summed over the layouts listed."""
     figures = {}
     with open(path) as routed:
         for line in routed:
@@ -112,9 +113,10 @@ def read_routed(path):
                 continue
             if len(words) != 4 or words[0] not in LAYERS:
                 raise SystemExit(f"derive_rc: {path}: cannot read '{line.strip()}'")
-            figures[words[0]] = {
-                "extracted": float(words[1]), "global_route": float(words[2]), "detailed_route": float(words[3]),
-            }
+            layer = figures.setdefault(words[0], {"extracted": 0.0, "global_route": 0.0, "detailed_route": 0.0})
+            layer["extracted"] += float(words[1])
+            layer["global_route"] += float(words[2])
+            layer["detailed_route"] += float(words[3])
     return figures
 
 
