@@ -11,11 +11,16 @@ set micron [$block getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($micron)}] [expr {[$die yMin] / double($micron)}] \
                [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 
-# the supply mesh would hide the design: its wires leave this session's copy only
+# the supply mesh would hide the design: its wires and pins leave this session's copy only
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
         }
     }
 }
