@@ -25,6 +25,86 @@ with 5% OCV and extracted parasitics. The delay of a path runs from its launchin
 the endpoint. The same pins are then timed with the estimate, and both delays of every path are written to
 ``build/checks/rc/paths_compared.txt``.
 
+Release 1.6
+-----------
+
+Release 1.6's partition was first laid out with the values fitted in release 1.4 to release 1.3's partition. On
+that layout M4 read +5.3% and M5 +6.9%, within the 10% limit and past the 5% that a fit must reach, so the values
+were fitted again, and the partition was laid out with each new set and judged by ``make check-rc``:
+
+.. list-table:: Set values in fF/um and errors against OpenRCX, three layouts of release 1.6's partition
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.4's values
+     - Error on the first layout
+     - Fitted to the first layout
+     - Error on the second layout
+     - Fitted to both layouts
+     - Error on the third layout (run r22)
+   * - M2
+     - 0.180
+     - -2.5%
+     - 0.185
+     - +2.4%
+     - 0.183
+     - +2.0%
+   * - M3
+     - 0.130
+     - -2.4%
+     - 0.134
+     - -0.1%
+     - 0.134
+     - +2.5%
+   * - M4
+     - 0.148
+     - +5.3%
+     - 0.141
+     - -3.5%
+     - 0.144
+     - +1.0%
+   * - M5
+     - 0.147
+     - +6.9%
+     - 0.138
+     - +0.9%
+     - 0.138
+     - -1.3%
+   * - M6
+     - 0.120
+     - -4.4%
+     - 0.126
+     - +3.9%
+     - 0.124
+     - -2.8%
+   * - Total
+     - 
+     - +0.8%
+     - 
+     - +0.4%
+     - 
+     - +0.8%
+   * - Worst of the 100 paths
+     - 
+     - +2.96%
+     - 
+     - -6.08%
+     - 
+     - +3.62%
+
+The fit to the first layout alone (commit ``071094b``) left every layer within 3.9%, but the second layout then had
+one path at -6.08%, past the 5% limit: a 116 ps path from ``u_filter.tap_word[26]`` to ``scan_out[0]``. Its net
+from ``rebuffer639`` to the scan output buffer, 78 um with 15 loads, was estimated at 10.30 fF and extracted at
+12.68 fF. The detailed router moved about 14 um of it from M6 down to M2 to M4, and its capacitance per micron
+lies above its layers' average, which no value per layer can model. With release 1.4's values the same path read
+-6.4%, so the fit did not cause it. The path entered the 100 by 1.2 ps of slack, and the check compares the
+extracted rising path with the estimate's worst path through the same pins, which was the falling one. That fit
+was reverted. Between the two layouts M4 and M6 moved by about 4% per micron of global route, so
+``flow/derive_rc.py`` now sums each layer's figures over every layout that ``flow/asap7_rc_routed.txt`` lists, and
+the values are fitted to both layouts together. The third layout, with those values, is release 1.6's: every layer
+within 2.8% and the 100 worst paths within 3.62% (mean 1.30%), worst ``rst_n`` to the SE pin of a head buffer's
+clock gate, 63.5 ps estimated against 61.3 ps extracted.
+
 Release 1.4
 -----------
 

@@ -18,9 +18,10 @@ below) and by the spacing to the neighbouring wire on the same layer.
   It is not rounded, and the file gives it to six significant figures.
 * Capacitance of M2 to M6, the partition's routing layers, is fitted to the routed partition. The value of a
   layer is the capacitance that OpenRCX extracts on that layer divided by the length of the global routes on it,
-  rounded up to the next 0.001 fF/um. The estimate prices the global routes, so this makes each layer's estimate
-  equal the extraction on the measured layout, and the rounding keeps it on the slow side by less than 1%. A
-  coarser step of 0.005 fF/um put up to 4% of the 10% allowed into the rounding alone.
+  both summed over every layout that ``flow/asap7_rc_routed.txt`` lists (since release 1.6, the first two layouts
+  of release 1.6's partition), rounded up to the next 0.001 fF/um. The estimate prices the global routes, so this
+  makes each layer's estimate equal the extraction on the measured layouts, and the rounding keeps it on the slow
+  side by less than 1%. A coarser step of 0.005 fF/um put up to 4% of the 10% allowed into the rounding alone.
 * Capacitance of M1 and M7 to M9, which the partition does not route, comes from the rules. It is that of a
   minimum-width wire between the layer below and the layer above (context ``OVER n-1 UNDER n+1``), with each
   neighbouring track taken as occupied with a probability of 0.5, and the next one out with the same probability
@@ -67,36 +68,36 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - M2
      - 29.7
      - 0.168
-     - 0.1791
-     - 0.180
+     - 0.1826
+     - 0.183
      - 46.2
      - 0.185
    * - M3
      - 31.3
      - 0.196
-     - 0.1298
-     - 0.130
+     - 0.1337
+     - 0.134
      - 36.3
      - 0.154
    * - M4
      - 18.0
      - 0.215
-     - 0.1476
-     - 0.148
+     - 0.1433
+     - 0.144
      - 20.3
      - 0.189
    * - M5
      - 19.0
      - 0.212
-     - 0.1463
-     - 0.147
+     - 0.1372
+     - 0.138
      - 19.3
      - 0.172
    * - M6
      - 11.9
      - 0.202
-     - 0.1191
-     - 0.120
+     - 0.1234
+     - 0.124
      - 11.9
      - 0.176
    * - M7
@@ -123,7 +124,7 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - Signal
      - 22.0
      - 0.198
-     - 0.1425
+     - 0.1424
      - 0.143
      -
      -
