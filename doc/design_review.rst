@@ -475,3 +475,62 @@ kit's 320 ps slew limit.
 The reading counted 110 gates and 22 ``clk`` flops in 11 whole groups within reach of the hub, with the ``pclk``
 group g25 left out. The spare check finds that those 11 groups include g25, so the ``clk`` pool within reach is 10
 groups, 100 gates and 20 flops, which still holds the change.
+
+Review of the power recovery of release 1.6
+-------------------------------------------
+
+The plan's power recovery, which gates each memory's clock by its access, was read against the requirements, the
+whole plan, release 1.5's RTL, clock tree scripts and power reports, and the kit's clock gate and memory timing
+tables at SS, TT and FF, hunting faults in the gate's edge, in the balance of the gated memories against the
+registers around them, and at reset and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - An ICGx1 in the wrapper driving the memory's 25 fF clock pin gives an edge of about 250 ps (SLVT) to 360 ps
+       (RVT) at SS and 170 to 220 ps at TT, against sign-off's 60 ps clock slew limit at TT and the memory's own
+       227 ps. The tree builder skips a net with one sink, the repair fixes no clock slew and ICG cells are not
+       to be used by the repair, so the weak gate would stay.
+     - serious
+     - The wrapper names ICGx8DC, which drives the pin and its wire with no buffer, and which joins the simulation
+       models, the equivalence checker's black-box list of ECO points and the floorplan's swap of clock gates to
+       SLVT. The gates are moved beside the memory's clock pin after the tree is built.
+     - sign-off's clocks and electrical checks at all four levels in run r22; the memory clock report's gate
+       slew and delay (``make memory-clock-report-fdeq_subfilter``, ``-fdeq_slice``)
+   * - W2
+     - Nothing balances a gated memory clock, because the builder skips the net behind each gate. A gate that
+       lands with the registers leaves the memory inputs 60 to 78 ps short of hold at FF. The partition's step
+       that takes register clock pins of macros off the net would take each tap bank off its gate, and dropping
+       the history's step would lose the banks' 20 ps hold uncertainty.
+     - serious
+     - Both levels' memory clock steps are rewritten as one: each memory stays on its gate, the gate's clock pin
+       leaves the net before the tree is built and is hung on the input net of the nearest leaf buffer after it,
+       the 20 ps hold uncertainty stays on the memory's clock pin, and the memories' clock arrivals against the
+       registers that feed them and take their output are reported at SS and FF. No hold padding saving is
+       claimed beyond the counts of hold buffers that the layouts show.
+     - the tree step's memory clock report; hold at FF in sign-off at all four levels and flat hold in run r22
+   * - W3
+     - A reset force-on at the memory gates would put ``rst_n`` on their SE pins. In the partition ``rst_n``
+       arrives with 577 ps of the 888 ps spent outside, and a gate beside a tap bank's clock pin, 62 to 66 um from
+       the ``rst_n`` pin and clocked about 145 ps early, would land at about 0 to -20 ps on the partition's worst
+       path at 888 ps. The assertion would also fire in every reset.
+     - serious
+     - The memory gates' test enable is ``scan_en`` alone, with no reset force-on. A memory holds nothing that a
+       reset must reach, and a write at the edge where reset takes hold reaches the bank through its own enable.
+     - sign-off timing of ``fdeq_subfilter_1125`` in run r22; the bench's reset runs with the wrapper's assertion
+       ``memory_clock_by_access`` in force
+
+The reading recomputed these figures and found them to hold. The memory's view charges 1.345 pJ on each edge of its
+clock pin with no enable condition, which gives 2.858 mW a memory at 1.0625 GHz and 3.026 mW at 1.125 GHz. The
+stream window reads a history bank in every cycle, so exactly two history banks are idle, worth 5.72 and 6.05 mW
+against the 4.85 and 5.03 mW that the targets need. Every memory enable comes from registers, and the gate enable's
+setup at 888 ps passes by hundreds of ps. A memory that is not clocked keeps its output, and the read paths select
+by registered selects, so no port cycle, register or read value changes through UPDATE, COPY and HOLD blocks, swaps,
+head cycles, tap load and readback, and the first cycle after reset. Scan shift clocks every memory.
