@@ -683,9 +683,10 @@ partition's own run.
 ``clk`` enters at the south channel and rises to the hub. The top's tree serves the four partition clock pins, which
 sit at the partitions' inner corners on the spine's edges, about 26 um from the hub since half of the 50.22 um spine
 is 25.1 um, the four history banks and the top's flip-flops, and is balanced to the partitions' insertion delay as their timing
-views give it. Clock nets carry only the kit's ICG cells and BUF and INV cells of x4 and up. Clock gates sit on the
-update path (closed in HOLD), the tap access datapath, the head buffer, the APB request copy, the core's copies of
-the request and response, and the history write data. RVT gives the flip-flops and clock buffers; LVT and SLVT
+views give it (since release 1.6, to the mean arrival of their registers). Clock nets carry only the kit's ICG cells
+and BUF and INV cells of x4 and up. Clock gates sit on the update path (closed in HOLD), the tap access datapath, the
+head buffer, the APB request copy, the core's copies of the request and response, the history write data and, since
+release 1.6, in front of every memory's clock pin. RVT gives the flip-flops and clock buffers; LVT and SLVT
 serve the paths, with SLVT at most 35% of the cells at each level.
 
 Scan
@@ -1105,3 +1106,149 @@ keeps the base layers, placement, ports, pins, pin order, outline and clock tree
 goals of no cell added, removed, resized or moved. The nets routed again are reported. The mask check compares the
 two GDS files layer by layer, and only metal and via layers may differ. The partition's levels and the base top's
 levels are rebuilt to release 1.4's DEFs and signed off again, so release 1.5 is signed off at six levels.
+
+Power recovery: release 1.6
+---------------------------
+
+The slice is placed 128 times, so its power sets a large share of the DSP's. The memory's view charges 1.345 pJ on
+each edge of its clock pin, 2.69 pJ a cycle, whether or not the memory is enabled: 2.86 mW for each of the 12
+memories at 1.0625 GHz and 3.03 mW at 1.125 GHz, beside the 2.5 mW that the limits add to each memory. Up to
+release 1.5 every memory's clock pin was on the ungated core clock. In the stream each partition reads one tap bank
+and writes the other in every cycle, but the history writes one bank and reads one, so two of its four banks were
+clocked for nothing in every cycle. With the update frozen (HOLD) each partition's idle bank was clocked for nothing
+as well, and with no stream all 12 were.
+
+Breakdown
+~~~~~~~~~
+
+Sign-off's power of the stream window at TT, split by class from its list of instances
+(``make power-breakdown``), on release 1.5's layouts (run r21):
+
+.. list-table:: Power at TT in mW, release 1.5's layouts (run r21)
+   :header-rows: 1
+
+   * - Class
+     - Partition, 941 ps
+     - Partition, 888 ps
+     - Slice, 941 ps
+     - Slice, 888 ps
+   * - Memory clock pins
+     - 5.718
+     - 6.059
+     - 34.307
+     - 36.356
+   * - Memory access and leakage
+     - 0.293
+     - 0.295
+     - 1.722
+     - 1.735
+   * - Allowance of the limits, 2.5 mW a memory
+     - 5.000
+     - 5.000
+     - 30.000
+     - 30.000
+   * - Clock tree (buffers, inverters and clock gates)
+     - 0.684
+     - 0.725
+     - 3.491
+     - 3.699
+   * - Flip-flops
+     - 2.088
+     - 2.217
+     - 9.838
+     - 10.442
+   * - Hold buffers
+     - 0.263
+     - 0.281
+     - 1.448
+     - 1.542
+   * - Other combinational cells
+     - 3.047
+     - 3.234
+     - 15.045
+     - 15.955
+   * - Leakage of the cells
+     - 0.023
+     - 0.023
+     - 0.099
+     - 0.099
+   * - Sign-off's power_mw
+     - 17.116
+     - 17.835
+     - 95.949
+     - 99.829
+
+The slice's columns count its four partitions, each with its own run's classes. The memory's clock power is the
+toggle rate of its clock pin in the window times 1.345 pJ an edge, and the rest of its power is access. The
+history's two idle banks take 5.72 mW of the 11.44 mW that the top's four memory clock pins draw at 941 ps. The
+hold buffers (1,208 in the partition and 823 at the top) and the clock tree are the next classes that gating can
+touch, and the memories' 30 mW allowance is the limits' and does not change.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 gates each memory's clock by its own access. The memory wrapper ``fdeq_sram_256x64`` puts one of the
+kit's clock gates in front of the memory's clock pin, enabled by the memory's chip enable, which comes from
+registers in every case. The gate must drive the memory's 25 fF clock pin and its wire with an edge that
+sign-off's clock and electrical checks accept, which ICGx1 cannot (about 250 to 360 ps at SS into the bare pin).
+The wrapper therefore names ICGx8DC, which gives about 46 ps at SS and 29 ps at TT into 23 fF (RVT) and drives the
+pin with no buffer, and the floorplan swaps it to SLVT with the other clock gates. Its test enable is ``scan_en``
+alone, so scan shift sees a running clock. It takes no reset force-on. A memory holds nothing that a reset must
+reach, a write at the edge where reset takes hold reaches the bank through its own enable, and ``rst_n`` reaches
+the partition with 65% of the period spent outside, so a reset input on gates at the tap banks' far edge would sit
+on the partition's worst path at 888 ps. No cycle at any port, no register and no read value changes, because a
+memory that is not accessed keeps its output and the history's read multiplexer selects by the registered read
+select. No other RTL change is made for power.
+
+A gate held open changes no output value, only power, so the wrapper asserts that the memory sees a clock edge in
+exactly the cycles in which it is accessed, in functional mode (``memory_clock_by_access``), and the bench's runs
+fail on a gate held open through that assertion (see the test plan).
+
+Memory clock step
+~~~~~~~~~~~~~~~~~
+
+The tree builder skips a net with one sink, so nothing balances a gated memory clock by itself, and it would clock
+each gate as one more sink of the register tree, which puts the memory a gate's delay behind the registers around
+it. Both levels' steps are one script. Before the tree is built, each gate's clock pin leaves the clock net. After
+it, the pin goes on the input net of the leaf buffer nearest the memory, and the gate moves beside the memory's
+clock pin, so the memory is clocked a gate's delay (about 30 ps at SS) after the leaf buffers' inputs, as the
+registers are clocked a leaf buffer's delay after them. Each memory keeps the 20 ps hold uncertainty on its clock
+pin in the flow. The step reports each memory's clock arrival at SS and FF against the registers that feed it and
+those that take its output, with the gate's slew and delay (``flow/scripts/memory_clock_report.tcl``).
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The top's tree balanced each partition's clock pin against the latest register of the partition's timing view
+(its ``max_clock_tree_path`` at SS), while the port budgets, and flat timing's reference register with them, count
+from the mean arrival of the registers. On release 1.6's first layout, in flat timing the partitions' 5,124
+registers were clocked 17.7 ps (SS) and 5.0 ps (FF) ahead of the top's 860, so flat timing chose a partition
+register 4.4 ps earlier at FF than the top alone did as its reference, and flat hold at the error input registers
+was +5.4 ps against +10.6 ps in the top alone. The partition's views now carry a table of its registers' mean clock
+arrival by clock pin slew, and the top's tree step puts clock buffers ahead of each partition's clock pin until
+that mean meets the top registers' mean at SS. In run r22 one BUFx16f or BUFx12f a pin brought the gap from -10.8
+to -22.8 ps to -0.6 to +7.6 ps at SS (estimates after the tree), and flat hold at the error input registers is
++14.9 ps at FF.
+
+Targets
+~~~~~~~
+
+Sign-off's power of the stream window at TT must be at most 91.1 mW at 941 ps and 94.8 mW at 888 ps, 5% below
+release 1.5's 95.95 and 99.83 mW, held as goals on ``power_mw`` in the two tops' configurations. The history's two
+idle banks give about 5.72 and 6.05 mW of it, and the gates' own power is a few microwatts. Two further figures
+come from the project's own power script, with the same engine, parasitics and period, on windows of existing bench
+runs: the stream with the update frozen, and the slice clocked with no stream and no error (``make
+window-power``). They have no limit and are reported before and after.
+
+Every other figure of release 1.5 holds: timing at all four levels in both modes, flat timing with at least 5 ps
+of hold at FF at both grades, static drop within each level's 1.0% share at SS, TT and FF, SLVT at most 35% of a
+level, spares within 25 um of every logic cell, scan on every flop but the free spares, and the layer RC and stage
+margins of the new partition. Global-route overflow at the top and M7's correlation stay listed unless the new
+layout changes them.
+
+Estimates
+~~~~~~~~~
+
+A compiled memory draws much less on a clock edge with its enable low than on an access. The savings here rest on
+the memory's typical-only view, which charges every edge alike, so they are estimates. What such a memory still
+saves is the power of its clock pin and of the leaf of the tree that drives it.
