@@ -46,6 +46,33 @@ give ``clk`` and in the bounds of the paths that cross between the clocks or sta
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
 
+Release 1.6
+-----------
+
+Release 1.6 lays both levels out anew from RTL that holds release 1.5's function, with ``OUT_SAT_X`` and
+``OUT_SAT_Y`` now in the RTL and in the base layers, and gates the clock of every memory by its own access (Plan,
+Power recovery: release 1.6). Both grades are signed off under the names ``fdeq_slice`` and ``fdeq_slice_1125``,
+and the ECO levels ``fdeq_slice_eco_polsat`` and ``fdeq_slice_eco_polsat_1125`` are gone. For integration it
+changes the following against release 1.5:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid, and no grade. The abstracts of
+  both levels equal release 1.3's byte for byte, which sign-off checks, so a chip placed and wired for release 1.5
+  takes release 1.6 in the same spot.
+* Each memory's clock pin is driven by a clock gate (ICGx8DC, SLVT) in the memory wrapper, enabled by the memory's
+  chip enable. The gates have no reset force-on. ``scan_en`` forces them on, so scan shift clocks every memory.
+  No cycle at any port and no register changes.
+* The top's tree puts one BUFx16f ahead of each partition's clock pin, so that the partitions' registers are clocked
+  with the top's on average. The slice's insertion delay, the mean clock arrival at its registers, is 300.2,
+  214.2 and 165.5 ps at SS, TT and FF for ``clk`` and 137.3, 96.7 and 73.7 ps for ``pclk`` (sign-off of run
+  r22), against run r18's figures in `Clocks`_.
+* The GDS, netlists, parasitics and timing models of both levels changed, since both were laid out anew. The
+  chains were stitched anew, so a tester's patterns of release 1.5 must be made again for every chain. Chain 8
+  holds 808 flip-flops as in release 1.5.
+* Stream power at TT falls by about 6 mW a slice, because two of the four history banks are idle in every cycle
+  of the stream. The saving rests on the memory's typical-only view, which charges every clock edge alike, so it is
+  an estimate. A compiled memory draws much less on an edge with its enable low, and what it still saves with the
+  gate is the power of its clock pin and of the leaf of the tree that drives it.
+
 Release 1.5
 -----------
 
