@@ -849,7 +849,8 @@ the two levels alone. Release 1.5 again holds the slice after its ECO as a level
 ``fdeq_slice_eco_polsat``, beside release 1.4's slice and partition, with constraints for each grade named after its
 sign-off names (``fdeq_slice_eco_polsat.func.slow.sdc``, ``fdeq_slice_eco_polsat_1125.func.slow.sdc``). The
 abstracts of both levels equal release 1.3's, byte for byte, which sign-off checks against the interface views in
-``views/``, and ``make check-handoff`` holds the ECO'd slice's abstract equal to release 1.4's.
+``views/``, and ``make check-handoff`` holds the ECO'd slice's abstract equal to release 1.4's. Release 1.6 holds
+the two levels alone again, the slice and the partition, with the constraints of both grades.
 
 .. list-table::
    :header-rows: 1
