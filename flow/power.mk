@@ -59,12 +59,13 @@ $(window_macro_libs):
 	grep -q 'timing_type : combinational;' $@
 
 # Every signal of the slice is traced, the cells' pins included, so the names that begin with an underscore too.
-$(window_sim): $(CELL_MODELS) $(window_netlists) $(window_bench) $(sim_models) flow/window_trace.sv
+# flow/window_trace.vlt keeps the bench out of the trace.
+$(window_sim): $(CELL_MODELS) $(window_netlists) $(window_bench) $(sim_models) flow/window_trace.sv flow/window_trace.vlt
 	rm -rf $(WINDOW_DIR)/sim
 	mkdir -p $(WINDOW_DIR)/sim
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
 	    --x-initial unique --x-assign unique --trace --trace-underscore --top-module window_trace \
-	    -Mdir $(WINDOW_DIR)/sim/obj $(CELL_MODELS) $(sim_models) $(window_netlists) $(window_bench) \
+	    -Mdir $(WINDOW_DIR)/sim/obj $(CELL_MODELS) $(sim_models) $(window_netlists) $(window_bench) flow/window_trace.vlt \
 	    flow/window_trace.sv > $(WINDOW_DIR)/sim/build.log 2>&1 || { tail -20 $(WINDOW_DIR)/sim/build.log; exit 1; }
 
 .PHONY: window-map window-power

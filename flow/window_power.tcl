@@ -22,6 +22,32 @@ foreach file [concat $::env(WINDOW_LEFS) $::env(WINDOW_LIBS) $::env(WINDOW_DEF) 
 }
 set blocks [expr {[info exists ::env(WINDOW_BLOCKS)] ? $::env(WINDOW_BLOCKS) : {}}]
 
+# The VCD reader parses bit and vector changes only. A real's change ("r1.5 #U4") leaves its identifier as a
+# token of its own, which stops the reader when it begins with # and otherwise counts as a change of another
+# variable, so a VCD that declares anything but bits and vectors is refused.
+set handle [open $::env(WINDOW_VCD)]
+set keyword ""
+set declared 0
+while {[gets $handle line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    set keyword [lindex $fields 0]
+    if {$keyword eq "\$enddefinitions"} {
+        break
+    }
+    if {$keyword ne "\$var"} continue
+    if {[llength $fields] < 6 || [lindex $fields end] ne "\$end"} {
+        fail "unparsed declaration in $::env(WINDOW_VCD): $line"
+    }
+    if {[lindex $fields 1] ni {wire reg integer parameter}} {
+        fail "$::env(WINDOW_VCD) declares [lindex $fields 4] as [lindex $fields 1], which the VCD reader does not parse"
+    }
+    incr declared
+}
+close $handle
+if {$keyword ne "\$enddefinitions" || $declared == 0} {
+    fail "$::env(WINDOW_VCD) ends before its declarations do, or declares no variable"
+}
+
 # design
 foreach lef $::env(WINDOW_LEFS) {
     read_lef $lef
@@ -56,8 +82,11 @@ foreach inst [get_cells *] {
 set result [open $::env(WINDOW_RESULT) w]
 foreach scope $::env(WINDOW_SCOPES) {
     sta::redirect_string_begin
-    read_vcd -scope $scope $::env(WINDOW_VCD)
+    set failed [catch {read_vcd -scope $scope $::env(WINDOW_VCD)} error]
     set message [sta::redirect_string_end]
+    if {$failed} {
+        fail "$scope: the VCD reader stopped on $::env(WINDOW_VCD) ($error)"
+    }
     if {![regexp {Annotated (\d+) pin activities} $message -> annotated]} {
         fail "$scope: no count of annotated pins from the VCD reader: $message"
     }
