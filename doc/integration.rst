@@ -62,16 +62,17 @@ changes the following against release 1.5:
   chip enable. The gates have no reset force-on. ``scan_en`` forces them on, so scan shift clocks every memory.
   No cycle at any port and no register changes.
 * The top's tree puts one BUFx16f ahead of each partition's clock pin, so that the partitions' registers are clocked
-  with the top's on average. The slice's insertion delay, the mean clock arrival at its registers, is 300.2,
-  214.2 and 165.5 ps at SS, TT and FF for ``clk`` and 137.3, 96.7 and 73.7 ps for ``pclk`` (sign-off of run
+  with the top's on average. The slice's insertion delay, the mean clock arrival at its registers, is 309.8,
+  219.4 and 168.8 ps at SS, TT and FF for ``clk`` and 136.1, 96.2 and 73.6 ps for ``pclk`` (sign-off of run
   r22), against run r18's figures in `Clocks`_.
 * The GDS, netlists, parasitics and timing models of both levels changed, since both were laid out anew. The
   chains were stitched anew, so a tester's patterns of release 1.5 must be made again for every chain. Chain 8
   holds 808 flip-flops as in release 1.5.
-* Stream power at TT falls by about 6 mW a slice, because two of the four history banks are idle in every cycle
-  of the stream. The saving rests on the memory's typical-only view, which charges every clock edge alike, so it is
-  an estimate. A compiled memory draws much less on an edge with its enable low, and what it still saves with the
-  gate is the power of its clock pin and of the leaf of the tree that drives it.
+* Stream power at TT falls from 95.95 to 90.09 mW a slice at 941 ps and from 99.83 to 93.61 mW at 888 ps (runs
+  r21 and r22), because two of the four history banks are idle in every cycle of the stream. The saving rests on
+  the memory's typical-only view, which charges every clock edge alike, so it is an estimate. A compiled memory
+  draws much less on an edge with its enable low, and what it still saves with the gate is the power of its clock
+  pin and of the leaf of the tree that drives it.
 
 Release 1.5
 -----------
