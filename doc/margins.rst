@@ -51,6 +51,56 @@ stage needs is the largest loss among the 100 endpoints, or zero where every end
 with at least this slack leaves every one of these endpoints met after routing. The per-endpoint slacks are written
 to ``build/checks/margins/endpoints.csv``.
 
+Release 1.6
+-----------
+
+Release 1.6 lays the partition out anew with gated tap bank clocks and the layer values fitted to two of its
+layouts (correlation document, Release 1.6), again at 888 ps with every repair aiming for 25 ps of setup. The
+margins were measured on the routed partition of run r22 (``make stage-margins``) in the same way as for release 1.4.
+
+.. list-table:: Slack of the 100 endpoints at 888 ps, in ps (run r22)
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Mean
+     - Mean loss
+     - Margin needed
+   * - Synthesis
+     - 68.3
+     - 119.3
+     - 60.3
+     - 187
+   * - Floorplan
+     - -15.2
+     - 55.9
+     - -3.1
+     - 176
+   * - Placement
+     - 53.3
+     - 89.7
+     - 30.6
+     - 143
+   * - Clock tree
+     - 36.2
+     - 52.0
+     - -7.1
+     - 46
+   * - Global route
+     - 29.8
+     - 51.4
+     - -7.7
+     - 8
+   * - Signed-off routing
+     - 41.6
+     - 59.1
+     - 0
+     - -
+
+The clock tree needs 46 ps and global routing 8 ps, about as in release 1.4 (48 and 6 ps). Synthesis and the
+floorplan need more than before, because their estimates of the new set of endpoints are more optimistic, and the
+repairs after them cover it. The routed partition kept +41.6 ps on these endpoints in the flow's own timing.
+
 Release 1.4
 -----------
 
