@@ -39,8 +39,8 @@ define eco_points
 	    --wall 600 --report report.json --log eqcheck.log > run.log 2>&1 || status=$$?; \
 	echo "eqcheck exit $$status" >> run.log; test $$status -le 2 || { tail -20 run.log; false; }
 	sed -n 's/.*diagnosis[^:]*: \(points that differ\|registers without partner\)[^:]*: \(.*\)/\1: \2/p' $(3)/run.log \
-	    | sed 's/\$$_[A-Z0-9_]*_//g' | tee $(3)/eqcheck_points.txt
-	test -s $(3)/eqcheck_points.txt || { echo "eqcheck named no point" >&2; false; }
+	    | sed 's/\$$_[A-Z0-9_]*_//g' | tee $(3)/checker_points.txt
+	test -s $(3)/checker_points.txt || { echo "eqcheck named no point" >&2; false; }
 	flow/eco/eco_cones.py reach --old . --new $(eco_source) --sources $(fdeq_slice_own_SOURCES) \
 	    --stub rtl/fdeq_subfilter.sv:fdeq_subfilter --blackbox fakeram_256x64 ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_R \
 	    --models model/asap7_icg.v model/fakeram_256x64.v --top fdeq_slice \
