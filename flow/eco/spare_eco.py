@@ -704,7 +704,7 @@ def check_points(change, folder):
     if changed != described_changed or added != described_added:
         fail(f"the change describes changed {sorted(described_changed)} and added {sorted(described_added)}, "
              f"but the RTL versions differ at changed {sorted(changed)} and added {sorted(added)}")
-    with open(os.path.join(folder, "eqcheck_points.txt")) as handle:
+    with open(os.path.join(folder, "checker_points.txt")) as handle:
         for line in handle:
             kind, _, names = line.partition(": ")
             for name in re.split(r",\s*", names.strip()):
