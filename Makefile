@@ -11,14 +11,17 @@ include flow/handoff.mk
 ci: tools-present ci-signoff ci-layout
 
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_CHECKS_1125 = lock,design,bench
+CI_CHECKS_GRADE = lock,design,bench
 
-# The 1.125 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz.
+# The 1.125 and 1.2 GHz levels share the RTL, so coverage and mutants run once, at 1.0625 GHz. Each grade's
+# bench runs at its own period.
 ci-signoff:
 	signoff run signoff/fdeq_subfilter.toml --only $(CI_CHECKS)
 	signoff run signoff/fdeq_slice.toml --only $(CI_CHECKS)
-	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_1125)
-	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_1125)
+	signoff run signoff/fdeq_subfilter_1125.toml --only $(CI_CHECKS_GRADE)
+	signoff run signoff/fdeq_slice_1125.toml --only $(CI_CHECKS_GRADE)
+	signoff run signoff/fdeq_subfilter_1200.toml --only $(CI_CHECKS_GRADE)
+	signoff run signoff/fdeq_slice_1200.toml --only $(CI_CHECKS_GRADE)
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -32,9 +35,9 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) SPARE_STAGE=3_place check-spares
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
 
-# every level from RTL to GDS, its whole sign-off at both grades, and the project's own checks
+# every level from RTL to GDS, its whole sign-off at all three grades, and the project's own checks
 # Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them. Each level is
-# built once and signed off at 1.0625 GHz, then at 1.125 GHz, the partition first, because the top of each grade
+# built once and signed off at 1.0625, 1.125 and 1.2 GHz, the partition first, because the top of each grade
 # takes its power from the partition's run of that grade.
 SIGNOFF_FLAGS ?= --release
 
@@ -56,7 +59,7 @@ signoff-fdeq_slice:
 	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
 	done
 
-# Flat timing and the summed IR drop run at both grades. The rest runs once: floorplan, clock cells, SLVT
+# Flat timing and the summed IR drop run at all three grades. The rest runs once: floorplan, clock cells, SLVT
 # share, spares, scan, reset and layer RC belong to the one layout of each level, and the latency is counted
 # in cycles of the RTL, whatever the period.
 own-checks:
@@ -66,7 +69,7 @@ own-checks:
 	    check-spares-mark-fault check-masks-fault
 
 # release
-# Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at both grades
+# Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at all three grades
 # with the release bars, the own checks, power at every corner, the hand-off with its check, and the stage
 # margins and M7's correlation on the new layouts. M7's estimated capacitance at the top was -1.3% of extraction on
 # release 1.3's top and +17.3% on release 1.4's (runs r19 and r20), because the detailed router moves runs between
@@ -86,7 +89,7 @@ release:
 # Each top counts the partition's run of its own grade and corner, through partition_run. Sign-off takes a
 # hardened block's power only from a run whose inputs hold the block's GDS, so the partition's runs include lvs,
 # which reads it. Without it the top counts no partition power at all. Each level's drop is judged by sign-off
-# against its share, and both levels added against 2% by checks/ir_sum.py, at every corner of both grades.
+# against its share, and both levels added against 2% by checks/ir_sum.py, at every corner of all three grades.
 POWER_CORNERS = SS FF
 power_run = $(BUILD)/power/$(1).$(2)
 

@@ -78,14 +78,14 @@ SCAN_EN_NOTE = \# scan_en is held low here, and the flow leaves it free so that 
 SCAN_EN_CASE = set_case_analysis 0 [get_ports scan_en]
 without_scan_en_case = grep -vxF -e '$(SCAN_EN_NOTE)' -e '$(SCAN_EN_CASE)'
 
-# Each level is laid out once, at the 1.125 GHz grade's period, and signed off at both grades.
-FLOW_GRADE = _1125
+# Each level is laid out once, at the 1.2 GHz grade's period, and signed off at all three grades.
+FLOW_GRADE = _1200
 
-# sign-off names of a level at both grades, and the partition of a top's grade
-grade_names = $(1) $(1)_1125
+# sign-off names of a level at its three grades, and the partition of a top's grade
+grade_names = $(1) $(1)_1125 $(1)_1200
 partition_of = $(patsubst fdeq_slice%,fdeq_subfilter%,$(subst _$(ECO_NAME),,$(1)))
 
-# the sign-off names of a metal-only ECO of the top at both grades, and the release's name that gives each its
+# the sign-off names of a metal-only ECO of the top at every grade, and the release's name that gives each its
 # constraints
 ECO_NAME ?= eco
 eco_names = $(call grade_names,fdeq_slice_$(ECO_NAME))

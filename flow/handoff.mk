@@ -23,9 +23,10 @@ level_results = $(if $(filter $(eco_levels),$(1)),$(eco_results),$(call results_
 level_target = $(if $(filter $(eco_levels),$(1)),eco-$(call release_name,$(1)),final-$(1))
 
 # constraints of one grade's level and mode, as its sign-off configuration reads them
-# The partition's shift constraints serve both grades.
+# The partition's shift constraints serve every grade.
 common_constraints = constraints/fdeq_subfilter.shift.sdc
 grade_constraints_fdeq_subfilter_1125.shift = $(common_constraints)
+grade_constraints_fdeq_subfilter_1200.shift = $(common_constraints)
 grade_constraints = $(or $(grade_constraints_$(call release_name,$(1)).$(2)),constraints/$(call release_name,$(1)).$(2).sdc)
 level_constraints = $(sort $(foreach name,$(call grade_names,$(1)),$(foreach mode,$(handoff_modes),\
                     $(call grade_constraints,$(name),$(mode)))))
@@ -89,8 +90,8 @@ define handoff_constraints
 endef
 
 # timing models and abstract of a top, one corner a session
-# They come from the constraints that the layout was closed with, as the partition's views do, and serve both
-# grades. The ECO'd top was routed again under the release top's constraints.
+# They come from the constraints that the layout was closed with, as the partition's views do, and serve every
+# grade. The ECO'd top was routed again under the release top's constraints.
 view_constraints = $(handoff_logs)/$(call release_name,$(1))$(FLOW_GRADE).func.views.sdc
 
 define handoff_models

@@ -36,10 +36,12 @@ def handoff_files(folder):
                   if path.is_file() and str(path.relative_to(folder)) not in (MANIFEST, CHECKSUM))
 
 
-# Constraints belong to the grade that their name gives, unless both grades read them. Views serve both.
+# Constraints belong to the grade that their name gives, unless every grade reads them. Views serve all.
 def grade_of(name, common):
     if not name.endswith(".sdc") or name in common:
-        return "both"
+        return "all"
+    if re.search(r"_1200\.", name):
+        return "1.2 GHz"
     return "1.125 GHz" if re.search(r"_1125\.", name) else "1.0625 GHz"
 
 
@@ -89,8 +91,8 @@ def write(arguments):
              f"{'mode':<5}  content"]
     for digest, name, level, grade, corner, mode, kind in rows:
         lines.append(f"{digest}  {name:<{width}}  {level:<{level_width}}  {grade:<10}  {corner:<7}  {mode:<5}  {kind}")
-    lines.append(f"{'-':<64}  {MANIFEST:<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  this list")
-    lines.append(f"{'-':<64}  {CHECKSUM:<{width}}  {'all':<{level_width}}  {'both':<10}  {'-':<7}  {'-':<5}  "
+    lines.append(f"{'-':<64}  {MANIFEST:<{width}}  {'all':<{level_width}}  {'all':<10}  {'-':<7}  {'-':<5}  this list")
+    lines.append(f"{'-':<64}  {CHECKSUM:<{width}}  {'all':<{level_width}}  {'all':<10}  {'-':<7}  {'-':<5}  "
                  f"sha256 of this list, for sha256sum -c")
 
     # kit libraries
@@ -233,7 +235,7 @@ def main():
     writer.add_argument("--edited", required=True, type=pathlib.Path,
                         help="folder of the libraries that scripts/clock_gate_libs.py made")
     writer.add_argument("--common", nargs="*", default=[],
-                        help="constraint files that both grades read, as the project names them")
+                        help="constraint files that every grade reads, as the project names them")
     writer.add_argument("--level", required=True, nargs="+", action="append",
                         help="a level's folder, then the constraint files that its sign-off names read")
     writer.add_argument("--kit", required=True, nargs="+", action="append",

@@ -1,6 +1,6 @@
-# generated from fdeq_subfilter_1125.func.sdc by make without its set_driving_cell lines and without holding scan_en low
+# generated from fdeq_subfilter_1200.func.sdc by make without its set_driving_cell lines and without holding scan_en low
 # clk
-set period 888.0
+set period 833.0
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]

@@ -1,0 +1,32 @@
+include = ["signoff/fdeq_slice_1200.limits.toml", "signoff/fdeq_slice.common.toml"]
+design = "designs/fdeq_slice_1200.json"
+
+[vars]
+partition_run = "build/signoff/fdeq_subfilter_1200"
+
+[files]
+synth = "$build/fdeq_slice/synth/fdeq_slice.v"
+def = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.def"
+gds = "$build/fdeq_slice/results/asap7/fdeq_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdeq_slice_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_slice_1200.shift.sdc"]
+
+# The partition's power comes from its sign-off run at this grade. make power-corners points
+# partition_run at the partition's run of the same corner.
+[[macro]]
+name = "fdeq_subfilter"
+lef = "$build/fdeq_subfilter/views/fdeq_subfilter.lef"
+gds = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
+report = "$partition_run/report.json"
+lib = { slow = "$build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "$build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "$build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
+
+# stream power at TT, 5% below release 1.5's 99.83 mW (run r21), from gating each memory's clock by its access
+[[goal]]
+figure = "power_mw"
+max = 94.8
