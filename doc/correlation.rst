@@ -21,9 +21,10 @@ rise of the total. The rise on every layer adds up to the total within 0.1%. The
 its estimated capacitance over its set value, and the detailed-route length is summed from the wires of the DEF.
 
 The paths are the 100 worst setup endpoints over all path groups, one path each, of the ``func`` constraints at SS
-with 5% OCV and extracted parasitics. The delay of a path runs from its launching clock pin, or its input port, to
-the endpoint. The same pins are then timed with the estimate, and both delays of every path are written to
-``build/checks/rc/paths_compared.txt``.
+with 5% OCV and extracted parasitics. The delay of a path runs from the output of its launching register, or its
+input port, to the endpoint. Each path is then timed with the estimate through the same pins with the same rise or
+fall at every pin, and both delays of every path are written to ``build/checks/rc/paths_compared.txt``. A path that
+the estimate cannot give back edge for edge is listed as unpaired, and the check fails on it.
 
 Release 1.6
 -----------

@@ -2,9 +2,9 @@
 # Run three times, by RC_STEP:
 #   extract   extraction of the routed DEF with the kit's rules, once as they are and once for each layer
 #             with that layer's capacitance doubled, and the routed length of each layer
-#   paths     the worst setup paths with the extracted parasitics
-#   estimate  the flow's estimate from the global routes, the same paths timed with it, the per-layer
-#             figures that the layer values are fitted to, and the verdict
+#   paths     the worst setup paths with the extracted parasitics, with the edge at each of their pins
+#   estimate  the flow's estimate from the global routes, the same paths timed with it edge by edge, the
+#             per-layer figures that the layer values are fitted to, and the verdict
 # The capacitance of a layer is the rise of the total when that layer's capacitance alone is doubled, in
 # the extraction and in the estimate alike. RC_JUDGED names the layers, "total" and "paths" that are held
 # to their limits; the rest are printed only.
@@ -131,6 +131,19 @@ foreach lib $::env(RC_LIBS) {
 read_db $::env(RC_ODB)
 set ::clock_tree_built 1
 
+# pins, edges (^ or v) and delay of a timing path
+proc path_points {path} {
+    set points [get_property $path points]
+    set pins {}
+    set edges {}
+    foreach point $points {
+        lappend pins [get_full_name [get_property $point pin]]
+        lappend edges [$point edge]
+    }
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    return [list $pins $edges $delay]
+}
+
 if {$step eq "paths"} {
     read_spef $work/extracted.spef
     read_sdc $::env(RC_SDC)
@@ -140,13 +153,7 @@ if {$step eq "paths"} {
     set worst_paths [find_timing_paths -path_delay max -group_path_count $::env(RC_PATHS) -endpoint_path_count 1 -sort_by_slack]
     set lines {}
     foreach path [lrange $worst_paths 0 [expr {$::env(RC_PATHS) - 1}]] {
-        set points [get_property $path points]
-        set pins {}
-        foreach point $points {
-            lappend pins [get_full_name [get_property $point pin]]
-        }
-        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        lappend lines [list $pins $delay [get_property $path slack]]
+        lappend lines [list {*}[path_points $path] [get_property $path slack]]
     }
     write_lines $work/paths.txt $lines
     puts "[llength $lines] paths written"
@@ -260,30 +267,52 @@ if {[llength $goal_misses]} {
 }
 
 # the same paths with the estimate
+# Each path is asked of the estimate with its own edge at every pin, because the estimate's worst path through
+# the same pins can take the other edge and read several percent off. A path that the estimate does not give
+# back with the same pins and edges is listed as unpaired, and fails the check where the paths are judged.
 set channel [open $work/paths.txt]
 set paths [split [string trim [read $channel]] \n]
 close $channel
+set edge_words {^ rise v fall}
 set worst 0.0
 set worst_path {}
 set sum 0.0
 set slack_shift 0.0
 set beyond 0
-set compared [list "# from to estimated_ps extracted_ps error_pct extracted_slack_ps"]
+set unpaired {}
+set compared [list "# from to from_edge to_edge estimated_ps extracted_ps error_pct extracted_slack_ps"]
 foreach path $paths {
-    lassign $path pins extracted_delay extracted_slack
-    set through {}
-    foreach pin [lrange $pins 1 end-1] {
-        lappend through -through [get_pins $pin]
+    lassign $path pins edges extracted_delay extracted_slack
+    if {[llength $path] != 4 || [llength $pins] < 2 || [llength $edges] != [llength $pins]} {
+        error "paths.txt line not understood: [string range $path 0 120]"
     }
     set from [lindex $pins 0]
     set to [lindex $pins end]
+    set from_edge [dict get $edge_words [lindex $edges 0]]
+    set to_edge [dict get $edge_words [lindex $edges end]]
     set from_object [expr {[llength [get_pins -quiet $from]] ? [get_pins $from] : [get_ports $from]}]
     set to_object [expr {[llength [get_pins -quiet $to]] ? [get_pins $to] : [get_ports $to]}]
-    set estimate_path [lindex [find_timing_paths -path_delay max -from $from_object {*}$through -to $to_object] 0]
-    set points [get_property $estimate_path points]
-    set estimated_delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set through {}
+    foreach pin [lrange $pins 1 end-1] edge [lrange $edges 1 end-1] {
+        lappend through -[dict get $edge_words $edge]_through [get_pins $pin]
+    }
+    set estimate_path [lindex [find_timing_paths -path_delay max -${from_edge}_from $from_object {*}$through \
+                                   -${to_edge}_to $to_object] 0]
+    if {$estimate_path eq {}} {
+        set estimate [list {} {} 0.0]
+    } else {
+        set estimate [path_points $estimate_path]
+    }
+    lassign $estimate estimate_pins estimate_edges estimated_delay
+    if {$estimate_pins ne $pins || $estimate_edges ne $edges} {
+        lappend unpaired "$from ($from_edge) to $to ($to_edge)"
+        lappend compared [format "%s %s %s %s unpaired %.1f none %.1f" $from $to $from_edge $to_edge $extracted_delay \
+                              $extracted_slack]
+        continue
+    }
     set error [expr {100.0 * ($estimated_delay - $extracted_delay) / $extracted_delay}]
-    lappend compared [format "%s %s %.1f %.1f %.2f %.1f" $from $to $estimated_delay $extracted_delay $error $extracted_slack]
+    lappend compared [format "%s %s %s %s %.1f %.1f %.2f %.1f" $from $to $from_edge $to_edge $estimated_delay \
+                          $extracted_delay $error $extracted_slack]
     set sum [expr {$sum + $error}]
     if {abs($error) > $::env(RC_DELAY_LIMIT)} {
         incr beyond
@@ -298,18 +327,31 @@ foreach path $paths {
     }
 }
 write_lines $work/paths_compared.txt $compared
-puts [format "paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
-          [llength $paths] [expr {$sum / [llength $paths]}] $worst {*}$worst_path]
-puts [format "paths beyond %s%%: %d, largest slack change %.1f ps" $::env(RC_DELAY_LIMIT) $beyond $slack_shift]
-puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
+set paired [expr {[llength $paths] - [llength $unpaired]}]
+foreach path $unpaired {
+    puts "unpaired path $path"
+}
+puts "paths paired edge by edge: $paired of [llength $paths]"
+if {$paired} {
+    puts [format "paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
+              $paired [expr {$sum / $paired}] $worst {*}$worst_path]
+    puts [format "paths beyond %s%%: %d, largest slack change %.1f ps" $::env(RC_DELAY_LIMIT) $beyond $slack_shift]
+    puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
+}
 if {"paths" ni $judged} {
     puts "paths not judged"
-} elseif {abs($worst) > $::env(RC_DELAY_LIMIT)} {
-    incr failures
+} else {
+    if {abs($worst) > $::env(RC_DELAY_LIMIT)} {
+        incr failures
+    }
+    if {$paired == 0 || [llength $unpaired]} {
+        incr failures
+    }
 }
 
 if {$failures} {
-    puts "RC CORRELATION FAIL: $failures figures beyond their limits ($limit% capacitance, $::env(RC_DELAY_LIMIT)% delay)"
+    puts "RC CORRELATION FAIL: $failures figures failed ($limit% capacitance, $::env(RC_DELAY_LIMIT)% delay,\
+          [llength $unpaired] paths unpaired)"
     exit 1
 }
 puts "RC CORRELATION PASS"
