@@ -123,6 +123,12 @@ module fdeq_slice (
     .read_data(hist_data)
   );
 
+  // the wrapper's own check is off while its test enable is high, so each bank's test enable must be scan_en
+  history_bank0_test_enable: assert property (@(posedge clk) u_history.u_hist0.test_enable === scan_en);
+  history_bank1_test_enable: assert property (@(posedge clk) u_history.u_hist1.test_enable === scan_en);
+  history_bank2_test_enable: assert property (@(posedge clk) u_history.u_hist2.test_enable === scan_en);
+  history_bank3_test_enable: assert property (@(posedge clk) u_history.u_hist3.test_enable === scan_en);
+
   // error in
   fdeq_err_ingress u_err_ingress (
     .clk(clk),

@@ -116,6 +116,10 @@ module fdeq_subfilter
     .bank_data(bank_data)
   );
 
+  // the wrapper's own check is off while its test enable is high, so each bank's test enable must be scan_en
+  tap_bank0_test_enable: assert property (@(posedge clk) u_banks.g_bank[0].u_bank.test_enable === scan_en);
+  tap_bank1_test_enable: assert property (@(posedge clk) u_banks.g_bank[1].u_bank.test_enable === scan_en);
+
   fdeq_sf_filter #(
     .LANES(LANES)
   ) u_filter (
