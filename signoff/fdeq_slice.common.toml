@@ -64,3 +64,9 @@ reason = "registers are word aligned and the interface ignores the two low addre
 name = "memory_gate_open"
 patch = "tests/faults/memory_gate_open.patch"
 fails = "bench"
+
+# one history bank's test enable tied high, which disables the wrapper's assertion and leaves only the top's
+[[fault]]
+name = "memory_test_enable_high"
+patch = "tests/faults/memory_test_enable_high.patch"
+fails = "bench"
