@@ -84,6 +84,11 @@ export PARTITION_ARRIVAL = slow $(PARTITION_VIEWS)/fdeq_subfilter_slow_arrival.t
 # hold uncertainty at the history banks' clock pins, in place of the constraints' 8 ps
 export BANK_HOLD_UNCERTAINTY = 20
 
+# the error registers' own clock buffers: register pattern, tree levels above the leaf buffer, buffer
+# A buffer takes at most ERROR_CLOCK_FANOUT registers.
+export ERROR_CLOCK_GROUPS = *north_data_q* 2 BUFx16f_ASAP7_75t_R *north_* 1 BUFx2_ASAP7_75t_R
+export ERROR_CLOCK_FANOUT = 28
+
 # routing
 # M7 is the only signal layer over the partitions. M8 and M9 carry power only. PRE_GLOBAL_ROUTE_TCL
 # adds tracks through the mirrored partitions' M3 pins and takes the double spacing off the nets to

@@ -89,6 +89,130 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# error input
+# The error input's hold at FF counts from the mean register arrival with the late derate on the error
+# registers' whole insertion delay, and the path may take no hold buffers. So the error registers get
+# clock buffers of their own, fed from higher up the tree than the registers around them, and each error
+# data pin keeps one BUFx2 ahead of its register. The valid and first registers have a gate ahead of them
+# and take the least setup slack, so they are fed from lower down than the data registers. The nets and cells from the pins to the registers
+# are then left alone by every later repair.
+set error_ports [get_ports -quiet {err_in_valid err_in_first err_in_data*}]
+if {[llength $error_ports]} {
+    set error_registers [get_fanout -from $error_ports -endpoints_only -only_cells]
+    set index 0
+    foreach port [lmap object $error_ports { get_full_name $object }] {
+        set loads {}
+        foreach term [[[$block findBTerm $port] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential]} {
+            set box [[$block findBTerm $port] getBBox]
+            set units [expr {double([$block getDefUnits])}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $load] \
+                -location [list [expr {[$box xCenter] / $units}] [expr {[$box yCenter] / $units}]] \
+                -buffer_name error_in_buf_$index -net_name error_in_net_$index
+            incr index
+        } elseif {[regexp {^BUF} [$master getName]]} {
+            [$load getInst] swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        }
+    }
+
+    # error registers grouped by the tree net that feeds their own buffer
+    # ERROR_CLOCK_GROUPS holds, for each pattern of register names, the tree levels above the leaf buffer
+    # to feed from and the buffer, first match wins.
+    set groups [dict create]
+    foreach register [lmap object $error_registers { get_full_name $object }] {
+        set setting ""
+        foreach {pattern levels cell} $::env(ERROR_CLOCK_GROUPS) {
+            if {[string match $pattern $register]} {
+                set setting [list $levels $cell]
+                break
+            }
+        }
+        if {$setting eq ""} {
+            utl::error FLW 944 "error register $register matches no ERROR_CLOCK_GROUPS pattern"
+        }
+        lassign $setting levels cell
+        set clock_term [[$block findInst $register] findITerm CLK]
+        set source [$clock_term getNet]
+        for {set level 0} {$level <= $levels} {incr level} {
+            set driver ""
+            foreach term [$source getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                utl::error FLW 941 "error register $register is not [expr {$levels + 1}] buffers down the clock tree"
+            }
+            set source [[$driver findITerm A] getNet]
+        }
+        dict lappend groups [list [$source getName] $cell] $clock_term
+    }
+
+    # one buffer for each group, at the group's centre
+    # A group of more than ERROR_CLOCK_FANOUT registers is split from west to east.
+    set chunks {}
+    dict for {group clock_terms} $groups {
+        set count [expr {($clock_terms eq "" ? 0 : [llength $clock_terms] + $::env(ERROR_CLOCK_FANOUT) - 1) / $::env(ERROR_CLOCK_FANOUT)}]
+        set sorted [lsort -integer -index 1 [lmap term $clock_terms { list $term [[$term getBBox] xCenter] }]]
+        set size [expr {([llength $sorted] + $count - 1) / $count}]
+        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+            lappend chunks $group [lmap pair [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $pair 0 }]
+        }
+    }
+    set index 0
+    foreach {group clock_terms} $chunks {
+        lassign $group source_name cell
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] error_clkbuf_$index]
+        set net [odb::dbNet_create $block error_clknet_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $source_name]
+        [$buffer findITerm Y] connect $net
+        set x 0.0
+        set y 0.0
+        foreach term $clock_terms {
+            $term connect $net
+            set box [$term getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+        }
+        $buffer setLocation [expr {int($x / [llength $clock_terms])}] [expr {int($y / [llength $clock_terms])}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 943 [format "%d error registers on error_clkbuf_%d (%s) from %s" [llength $clock_terms] $index \
+                             $cell $source_name]
+        incr index
+    }
+
+    set kept_nets 0
+    set kept_cells 0
+    set pending [lmap object $error_ports { [$block findBTerm [get_full_name $object]] getNet }]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        incr kept_nets
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || [[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue
+            $inst setDoNotTouch 1
+            incr kept_cells
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    utl::info FLW 942 "$kept_nets nets and $kept_cells cells from the error pins kept"
+}
+
 # partition clock pins
 # The tree builder balances a partition's clock pin against the latest register of its timing model
 # (max_clock_tree_path), while the port budgets, and flat timing's reference register with them, count from
