@@ -86,7 +86,7 @@ export BANK_HOLD_UNCERTAINTY = 20
 
 # the error registers' own clock buffers: register pattern, tree levels above the leaf buffer, buffer
 # A buffer takes at most ERROR_CLOCK_FANOUT registers.
-export ERROR_CLOCK_GROUPS = *north_data_q* 2 BUFx16f_ASAP7_75t_R *north_* 1 BUFx2_ASAP7_75t_R
+export ERROR_CLOCK_GROUPS = *north_data_q* 2 BUFx16f_ASAP7_75t_R *north_* 1 BUFx4_ASAP7_75t_R
 export ERROR_CLOCK_FANOUT = 28
 
 # routing
