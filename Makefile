@@ -77,7 +77,7 @@ own-checks:
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory power-corners
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) THREADS=$(POWER_THREADS) power-corners
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-handoff
 	$(MAKE) --no-print-directory stage-margins
@@ -97,20 +97,29 @@ power_run = $(BUILD)/power/$(1).$(2)
 tops_of = $(patsubst fdeq_subfilter%,fdeq_slice%,$(1))
 power_tops = $(foreach partition,$(call grade_names,fdeq_subfilter),$(call tops_of,$(partition)))
 
-# $(1) partition, $(2) corner
-define power_corner
-	signoff run signoff/$(1).toml --only power,ir,lvs -D power_corner=$(2) --out $(call power_run,$(1),$(2)) -j $(THREADS)
-	$(foreach top,$(call tops_of,$(1)),
-	signoff run signoff/$(top).toml --only power,ir -D power_corner=$(2) \
-	    -D partition_run=$(call power_run,$(1),$(2)) --out $(call power_run,$(top),$(2)) -j $(THREADS)
-	checks/ir_sum.py 2.0 $(call power_run,$(1),$(2))/report.json $(call power_run,$(top),$(2))/report.json \
-	    | tee $(call power_run,$(top),$(2))/ir_sum.txt)
+# one partition grade and corner with its top, $(1) partition, $(2) corner
+power_pairs = $(foreach partition,$(call grade_names,fdeq_subfilter),$(addprefix $(partition).,$(POWER_CORNERS)))
+pair_partition = $(firstword $(subst ., ,$(1)))
+pair_corner = $(lastword $(subst ., ,$(1)))
 
-endef
+.PHONY: $(addprefix power-corner-,$(power_pairs))
+$(addprefix power-corner-,$(power_pairs)): power-corner-%:
+	signoff run signoff/$(call pair_partition,$*).toml --only power,ir,lvs -D power_corner=$(call pair_corner,$*) \
+	    --out $(call power_run,$(call pair_partition,$*),$(call pair_corner,$*)) -j $(THREADS)
+	signoff run signoff/$(call tops_of,$(call pair_partition,$*)).toml --only power,ir -D power_corner=$(call pair_corner,$*) \
+	    -D partition_run=$(call power_run,$(call pair_partition,$*),$(call pair_corner,$*)) \
+	    --out $(call power_run,$(call tops_of,$(call pair_partition,$*)),$(call pair_corner,$*)) -j $(THREADS)
+	checks/ir_sum.py 2.0 $(call power_run,$(call pair_partition,$*),$(call pair_corner,$*))/report.json \
+	    $(call power_run,$(call tops_of,$(call pair_partition,$*)),$(call pair_corner,$*))/report.json \
+	    | tee $(call power_run,$(call tops_of,$(call pair_partition,$*)),$(call pair_corner,$*))/ir_sum.txt
+
+# The grades and corners are independent --only runs, each in its own folder, so the release runs
+# POWER_JOBS of them side by side at POWER_THREADS each.
+POWER_JOBS ?= 3
+POWER_THREADS ?= 5
 
 .PHONY: power-corners
-power-corners:
-	$(foreach partition,$(call grade_names,fdeq_subfilter),$(foreach corner,$(POWER_CORNERS),$(call power_corner,$(partition),$(corner))))
+power-corners: $(addprefix power-corner-,$(power_pairs))
 	flow/power_corners.py $(BUILD)/power $(BUILD)/signoff --corners $(POWER_CORNERS) \
 	    $(foreach top,$(power_tops),--grade $(call partition_of,$(top)) $(top)) \
 	    | tee $(BUILD)/power/corners.txt
