@@ -1252,3 +1252,114 @@ Estimates
 A compiled memory draws much less on a clock edge with its enable low than on an access. The savings here rest on
 the memory's typical-only view, which charges every edge alike, so they are estimates. What such a memory still
 saves is the power of its clock pin and of the leaf of the tree that drives it.
+
+Speed grade 1.2 GHz: release 1.7
+--------------------------------
+
+The 1.2 GHz grade serves 76.8 GBd systems, whose converters run at 153.6 GSa/s, so the core clock is held at
+833 ps. It is the same block as the two grades before it, with the same RTL function, cycle timing at every port,
+outlines, pins and macros, so a chip can place any of the three grades in the same spot. Each level is laid out
+once, at 833 ps, and signed off under all three grades' configurations on the same files (``fdeq_subfilter``,
+``fdeq_subfilter_1125`` and ``fdeq_subfilter_1200``, and ``fdeq_slice``, ``fdeq_slice_1125`` and
+``fdeq_slice_1200``), as a speed bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0625 GHz
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``clk`` period in ``func``
+     - 941 ps
+     - 888 ps
+     - 833 ps
+   * - Spectrum in and out, error in, APB and scan budgets
+     - 425, 425, 612 ps, 5 ns
+     - the same
+     - the same
+   * - Left to the error input after the 28 ps uncertainty
+     - 301 ps
+     - 248 ps
+     - 193 ps
+   * - Partition port budget outside (0.65 ``T``)
+     - 612 ps
+     - 577 ps
+     - 541 ps
+   * - Left inside the partition (0.35 ``T`` - ``U``)
+     - 301 ps
+     - 283 ps
+     - 264 ps
+   * - Register to register (``T`` - ``U``)
+     - 913 ps
+     - 860 ps
+     - 805 ps
+   * - Latency from the error pins to the tap written
+     - 5 cycles (4.71 ns)
+     - 5 cycles (4.44 ns)
+     - 5 cycles (4.17 ns)
+
+The neighbours' budgets are their clock-to-output and wire delays, which do not shrink with the period, so every
+fixed budget stays. The partition's own port budgets stay shares of the period. The register classes are held to
+their own share, the whole period less the uncertainty, and the partition's ports to their 35%. ``pclk`` and scan
+shift stay at 100 MHz, and the uncertainties, the SLVT cap, the cell ceilings, the latency bound, the outlines and
+the IR shares do not change. The bench and the model are release 1.6's, and each grade's bench runs at the period
+of its own design file.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.6's layouts (run r22), timed at 833 ps by sign-off's timing check, give -15.2 ps of setup in the
+partition alone, on the filter's tap word into a lane's product register, and -1.1 ps at the top alone, on the
+error input. Hold does not depend on the period (+8.9 and +6.3 ps at FF). The class table below is the baseline,
+from the timing class reports (``make timing-classes-*``) and flat timing on r22's layouts.
+
+Boundary
+~~~~~~~~
+
+A path across the boundary is one register-to-register path split at the partition pin. The partition times its
+side against 0.35 ``T`` less the uncertainty, counted from the mean arrival of its registers, and the top times the
+whole path through the partition's timing views. At 888 ps flat timing (+33.3 ps) was worse than either level alone
+(+36.6 and +53.9 ps), so its worst path crossed the boundary, and at 833 ps the 65% share leaves the top's side
+541 ps. Both levels are laid out at 833 ps: the partition against its 264 ps inside, the top against the whole
+crossing through the partition's 833 ps views, which cuts the top's side to the share. The share stays at 65%,
+because the partition's side of the worst crossings keeps margin inside its 264 ps (see the crossing table of run
+r23), so the partition's constraints and the top's agree as they stand. Every trial of either level was also timed
+flat.
+
+Error input
+~~~~~~~~~~~
+
+The error input leaves 193 ps after the uncertainty. Its port delays count from the mean arrival of the top's
+registers, and sign-off times them with the derates on the whole insertion delay and no common-path credit, since
+the launch is a port: about 10% of the mean arrival, some 17 ps at FF and 35 ps at SS, goes against hold at FF and
+against setup at SS whatever the skew. With the error registers balanced to the others and a port buffer ahead of
+each, hold at FF needs about 37 ps on the path from the pin (17 ps of derate, 8 ps of uncertainty, 7 ps of hold
+time, 5 ps of flat margin). The path may take no hold buffers, because each costs setup out of the 193 ps. Release
+1.6's layout had put two or three hold buffers on each error data bit, and the first layout at 833 ps did the same.
+
+So the error registers are clocked earlier than the registers around them, by the tree's structure. The data
+registers hang on two BUFx16f of their own, fed two tree levels above their leaf buffers and split west and east,
+and the valid and first registers, which have a gate ahead of them and the least setup, on a BUFx4 fed one level
+above. Each error data pin keeps one BUFx2 ahead of its register, and the nets and cells from the error pins to the
+registers are marked do-not-touch, so no later repair adds or removes anything on them. The earlier clock is paid
+by the stage behind the error registers, the hub's edge-3 registers, which gain the time, and by the error port's
+setup, which keeps its margin at SS. The error registers' clock arrival at FF against the top's mean, and flat hold
+at the error registers at every grade, are reported by flat timing (see the test plan).
+
+Closure
+~~~~~~~
+
+Both levels close at 833 ps by the flow as it stands: synthesis and every repair at 833 ps with the 25 ps setup
+margin, with no register stage added and no RTL change for timing. The update class keeps its registers. A copy of
+the update's edge-5 group and a fifth head word would add about 210 flops and 75 um2 a partition against a core
+whose starting utilization is fixed, and about 1.2 mW against the slower grades' power goals.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The two slower grades keep their goals on ``power_mw`` at TT in the tops' own configurations, 91.1 mW at 941 ps
+and 94.8 mW at 888 ps. The 1.2 GHz grade's stream power, about 98 mW at TT, has no goal. Static drop rises with it,
+to about 0.75% in the partition and 0.86% at the top at FF, against 1.0% a level and 2% both levels added, at SS,
+TT and FF of every grade. The layer RC is correlated again on the partition laid out at 833 ps, and the stage
+margins are measured at 833 ps, the grade with the least slack.
