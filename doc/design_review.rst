@@ -534,3 +534,60 @@ against the 4.85 and 5.03 mW that the targets need. Every memory enable comes fr
 setup at 888 ps passes by hundreds of ps. A memory that is not clocked keeps its output, and the read paths select
 by registered selects, so no port cycle, register or read value changes through UPDATE, COPY and HOLD blocks, swaps,
 head cycles, tap load and readback, and the first cycle after reset. Scan shift clocks every memory.
+
+Speed grade 1.2 GHz of release 1.7
+----------------------------------
+
+The plan's 1.2 GHz grade was read against the requirements, the whole plan, the locked limits of the new grade, the
+constraints and runs r16, r18 and r22, hunting faults against the budgets at 833 ps. Each row was checked against
+the plan and the repository's figures, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Flat timing at 888 ps is +33.3 ps against at least +36.6 ps in the partition alone and +53.9 ps at the top
+       alone, so the flat worst path crosses the boundary and its top side takes at least 580 ps. At 833 ps the
+       partition's 65% outside share is 541 ps, so that path reads about -22 ps flat while both levels pass alone.
+     - serious
+     - The boundary is budgeted again in picoseconds at 833 ps from the flat report of r22's layouts. Both levels
+       are laid out at 833 ps, the top against the whole crossing through the partition's 833 ps views, which
+       cuts the top's side to the share, and the share stays at 65%. Every trial of either level is also timed
+       flat.
+     - flat timing at 833 ps in func and shift, SS and FF, with the worst crossings split into their top and
+       partition sides before and after (run r23); sign-off of ``fdeq_subfilter_1200`` and ``fdeq_slice_1200``
+   * - T2
+     - The fallback update stage (a copy of the edge-5 group and a fifth head word, about 210 flops and 75 um2 a
+       partition) lifts a core fixed at 52% starting utilization past the floorplan check's 53.5%, and its clock
+       pins and leaves cost about 1.2 mW against 1.0 and 1.2 mW to spare under the slower grades' power goals.
+     - serious
+     - No register stage is added. The update class closes by moving logic between its existing registers, and
+       at 833 ps it closed with the flow alone, so the RTL is unchanged for timing.
+     - the floorplan check in CI; sign-off's power at TT of ``fdeq_slice`` and ``fdeq_slice_1125`` against the
+       goals 91.1 and 94.8 mW (run r23)
+   * - T3
+     - A later clock at the error registers was said to be paid by a full cycle to the partitions, but the next
+       stage is the hub's edge-3 registers, and the same skew is taken from the error port's hold (+14.9 ps flat
+       at FF, no hold padding allowed there) and from the chip's skew window against the transform block (about
+       16 ps at 833 ps).
+     - minor
+     - The skew at the error registers is held to about 10 ps at FF, and flat hold at the error registers keeps at
+       least 5 ps. The error registers are clocked earlier than the others by their own clock buffers, fed from
+       higher up the tree, and the paths from the error pins are kept free of hold buffers.
+     - flat hold and the error registers' clock arrival at all three grades, from flat timing's report; sign-off's
+       port budget on ``err_in_*`` at ``fdeq_slice_1200`` (run r23)
+   * - T4
+     - The plan took the partition's register paths from the ``rst_n`` input path (+36.6 ps at 888 ps), which
+       keeps +17 ps at 833 ps by its 35% share. Register classes were last reported at +38 to +41 ps at 888 ps
+       (r16), about -14 to -17 ps at 833 ps.
+     - minor
+     - The plan quotes the register classes by their own share, the whole period for register paths and 35% for
+       partition ports.
+     - the partition's worst paths by class at placement and in sign-off at 833 ps (``make timing-classes-*``,
+       run r23)
