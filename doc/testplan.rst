@@ -232,6 +232,66 @@ and closed in it, and the resets of ``input_valid_q`` and ``gradient_update_q``.
 the partition hold ``scan_en`` at 0 in the force-on of the result and error gates, the survivors of that kind in
 the earlier draw. Sign-off names them after ``u_banks.g_bank[0].u_bank.test_enable``, which is the same net.
 
+Release 1.7 (1.2 GHz grade)
+---------------------------
+
+Release 1.7 adds the 1.2 GHz grade. The RTL function, the testbench and the model are those of release 1.6, and
+the bench is not changed for the new grade. Each grade's configuration names its own design file, whose period
+the bench runs at, so the twelve bench runs and the gate-level runs are made at 941, 888 and 833 ps, and each
+grade's power comes from its own workload run. Coverage and mutants depend on the RTL alone and run at every
+grade's whole sign-off, with equal figures. CI runs the lock, design and bench checks of all six configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it shows
+   * - Sign-off of ``fdeq_subfilter``, ``_1125``, ``_1200``
+     - the one partition layout against each grade's limits, with the bench at the grade's period
+   * - Sign-off of ``fdeq_slice``, ``_1125``, ``_1200``
+     - the one top layout against each grade's limits, each counting the partition's run of its own grade
+   * - Flat timing (``make flat-timing``)
+     - both levels together under each grade's constraints, in ``func`` and ``shift`` at SS and FF, with the
+       worst crossings of the partition boundary and the error registers' hold and clock arrival
+   * - Timing classes (``make timing-classes-*``)
+     - the worst setup and hold path of each class at each level alone and flat
+   * - Power at SS and FF (``make power-corners``)
+     - each grade's stream power and static drop at the slow and fast corners, with both levels' drop added
+   * - Hand-off check (``make check-handoff``)
+     - the kit's timing models and constraints of every grade against sign-off's timing of the layouts
+
+The wrapper's assertion ``memory_clock_by_access`` is switched off while the wrapper's test enable is high. Each
+level's top module now asserts that the test enable of each of its own memory wrappers equals the level's
+``scan_en`` in every cycle (``history_bank0_test_enable`` to ``history_bank3_test_enable`` at the top,
+``tap_bank0_test_enable`` and ``tap_bank1_test_enable`` in the partition), so a wrapper whose test enable is tied
+high fails every bench run. Copies of the RTL were run through sign-off's bench check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Copy
+     - Runs failed
+     - First failure
+   * - ``u_hist1`` with ``.test_enable(1'b1)``
+     - 12 of 12
+     - ``history_bank1_test_enable`` at the top
+   * - the same, without the new assertions
+     - 0 of 12
+     - none, which is the gap that release 1.6 listed
+   * - tap bank 1 of every partition with its test enable tied high
+     - 12 of 12
+     - ``tap_bank1_test_enable`` in ``u_sf_xx``
+   * - unchanged
+     - 0 of 12
+     - none
+
+The history bank copy is kept as sign-off's fault ``memory_test_enable_high``
+(``tests/faults/memory_test_enable_high.patch``), planted by all three top configurations, beside
+``memory_gate_open``. Synthesis and the equivalence proof pass over the assertions, and the partition's synthesized
+netlist is the same as before them.
+
 Runs
 ----
 
