@@ -270,12 +270,33 @@ check-floorplan-fdeq_slice:
 	CHECK_ODB=$(top_results)/3_place.odb CONFIG=$(CURDIR)/flow/fdeq_slice/config.mk \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl
 
+# parasitics as sign-off extracts them
+# OpenRCX in OpenROAD on a level's final DEF, with the kit's rules and the via resistances of the layer file, as
+# for the hand-off, because the router's own extraction gives about 9% more wire capacitance than sign-off's. The
+# kit has one set of rules, so one file serves every corner.
+flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+openrcx_spef = $(1)/6_final_openrcx.spef
+
+# $(1) results folder, $(2) LEFs
+define extract_openrcx
+	HANDOFF_LEFS="$(2)" HANDOFF_DEF=$(1)/6_final.def LAYER_PARASITICS_FILE=flow/asap7_rc.tcl \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(call openrcx_spef,$(1)) \
+	openroad -exit -no_init -threads $(THREADS) flow/scripts/handoff_extract.tcl > $(1)/6_final_openrcx.log 2>&1 \
+	    || { tail -5 $(1)/6_final_openrcx.log; exit 1; }
+endef
+
+$(call openrcx_spef,$(partition_results)): $(partition_results)/6_final.def flow/asap7_rc.tcl | $(PLATFORM_STAMP)
+	$(call extract_openrcx,$(partition_results),$(flat_lefs))
+
+$(call openrcx_spef,$(top_results)) $(call openrcx_spef,$(eco_results)): %/6_final_openrcx.spef: %/6_final.def \
+    $(partition_views)/fdeq_subfilter.lef flow/asap7_rc.tcl | $(PLATFORM_STAMP)
+	$(call extract_openrcx,$*,$(flat_lefs) $(partition_views)/fdeq_subfilter.lef)
+
 # flat timing
 # Both levels' final netlists and parasitics, one session for each mode and corner, under the constraints of
 # each grade, with a summary for each grade.
 flat_dir = $(BUILD)/flat
-flat_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FLAT_NAMES = $(call grade_names,fdeq_slice)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
 
@@ -285,13 +306,14 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_NAMES))
 $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	test -f $(call flat_top_results,$*)/6_final.v || { echo "run make final-fdeq_slice first" >&2; exit 1; }
 	test -f $(partition_results)/6_final.v || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
+	$(MAKE) --no-print-directory $(call openrcx_spef,$(partition_results)) $(call openrcx_spef,$(call flat_top_results,$*))
 	rm -rf $(flat_dir)/$*
 	mkdir -p $(flat_dir)/$*
 	for mode in func shift; do for corner in slow fast; do \
 	    FLAT_NAME=$* FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(call constraints_of,$*).$$mode.sdc FLAT_LEFS="$(flat_lefs)" \
 	    FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
 	    FLAT_NETLISTS="$(partition_results)/6_final.v $(call flat_top_results,$*)/6_final.v" \
-	    FLAT_TOP_SPEF=$(call flat_top_results,$*)/6_final_$$corner.spef FLAT_PARTITION_SPEF=$(partition_results)/6_final_$$corner.spef \
+	    FLAT_TOP_SPEF=$(call openrcx_spef,$(call flat_top_results,$*)) FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) \
 	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
 	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done
