@@ -317,16 +317,16 @@ constraints/%.views.sdc: constraints/%.sdc
 views-sdc: $(foreach design,$(DESIGNS),constraints/$(design)$(FLOW_GRADE).func.views.sdc constraints/$(design).shift.views.sdc)
 
 # worst setup paths by class
-# The CLASS_PATHS worst endpoints of a stage (CLASS_STAGE) at the slow corner, each with the class of its
-# start and end point, for reading what limits the clock.
+# The partition at a stage (CLASS_STAGE) under the flow's constraints at the slow corner, as the layout was
+# closed, with the worst path of each class among at most CLASS_PATHS endpoints a query.
 CLASS_STAGE ?= 6_final
 CLASS_PATHS ?= 100
 
 .PHONY: $(addprefix path-classes-,$(DESIGNS))
 $(addprefix path-classes-,$(DESIGNS)): path-classes-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
 	test -f $(call results_dir,$*)/$(CLASS_STAGE).odb || { echo "no $(CLASS_STAGE).odb for $*" >&2; exit 1; }
-	STAGE=$(CLASS_STAGE) CORNER_LIBS="$(call corner_libs,slow)" RESULTS_DIR=$(call results_dir,$*) \
+	STAGE=$(CLASS_STAGE) CORNER_NAME=slow CORNER_LIBS="$(call corner_libs,slow)" RESULTS_DIR=$(call results_dir,$*) \
 	FLOW_SDC_FILE=$(call flow_sdc,$*) LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	CLASS_PATHS=$(CLASS_PATHS) CLASS_REPORT=$(call reports_dir,$*)/$(CLASS_STAGE)_classes.txt \
+	CLASS_LEVEL=partition CLASS_DELAY=max CLASS_PATHS=$(CLASS_PATHS) CLASS_REPORT=$(call reports_dir,$*)/$(CLASS_STAGE)_classes.txt \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/path_classes.tcl \
 	    2>&1 | tee $(call reports_dir,$*)/$(CLASS_STAGE)_classes.log

@@ -382,6 +382,90 @@ passes on the top and fails on the copy. ``make check-masks-fault`` moves one st
 released top's GDS by one site and passes only when the mask check passes on the GDS against itself and fails on
 the copy.
 
+Timing by class and across the boundary
+---------------------------------------
+
+Three scopes are timed in ``func``, setup at SS and hold at FF: each level alone and the slice flat. Every scope
+reads the parasitics that OpenRCX in OpenROAD extracts from the level's final DEF with the kit's rules and the via
+resistances of ``flow/asap7_rc.tcl`` (``6_final_openrcx.spef`` beside the DEF), which are the ones sign-off
+extracts. The router's own extraction gives more wire capacitance, 9.6% more on run r22's partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Reports
+   * - ``make timing-classes-NAME``
+     - one level alone under the ``func`` constraints of the sign-off name ``NAME`` (any grade of either level),
+       in OpenROAD from the DEF as sign-off times it, the top with the partition's timing views:
+       ``build/checks/timing_classes/NAME/setup_slow.txt`` and ``hold_fast.txt``
+   * - ``make flat-timing-NAME``
+     - the summary with the error input registers' line, and in ``build/flat/NAME/``
+       ``classes_func_slow.txt``, ``classes_func_fast.txt`` and ``boundary_func_slow.txt``
+
+A path belongs to the first class that takes it. Classes of startpoints come first and take their startpoints
+away from every later class, then classes of endpoints, so each class is a set of startpoints against a set of
+endpoints and its worst path is exact. The rest runs from register to register and is sorted by the endpoint's
+register group within its own level, or in flat timing into ``partition_in`` (a top register into a partition)
+and ``partition_out`` (a partition register out of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ``rst_n``
+     - from the ``rst_n`` port, and at the top from the core reset synchronizer's registers
+   * - ``scan_en``, ``err_in``, ``spectrum_in``, ``apb``, ``scan_chain``
+     - from those ports (``apb`` includes ``presetn``, ``scan_chain`` is ``scan_in``)
+   * - ``memory_read``
+     - from a memory's clock pin through its read data
+   * - ``partition_out``
+     - in a partition alone into an output port; at the top alone from a partition's clock pin (its timing view)
+   * - ``gate_enable``, ``memory_write``
+     - into a clock gate's enable or test enable, into a memory's input pins
+   * - ``spectrum_out``, ``apb``, ``scan_chain``
+     - into those output ports
+   * - ``partition_in``
+     - in a partition alone from its other input ports; at the top alone into a partition's input pins
+   * - ``filter``, ``update``, ``head_buffer``, ``tap_access``, ``word_tags``
+     - partition registers into ``u_filter``, ``u_update``, ``u_banks``, ``u_tap_access``, and the input and
+       tap-read tag registers
+   * - ``west``, ``north``, ``hub``, ``east``, ``south``
+     - top registers into the spectrum input registers, the error input registers, the hub (every ``hub_``
+       register, ``u_ctrl`` and the core reset synchronizer), the spectrum output registers and the APB side
+   * - ``other``
+     - any register endpoint that no group names
+
+A report is written only when every class was computed, and the target fails on a rule or group that matches
+no pin, a startpoint or endpoint that no class takes, a missing file, or a worst slack of the scope that no class
+reaches. A class reads ``none`` only where the timer finds no path between its pins, as for ``scan_en``, which
+``func`` holds at 0. Each class gives its number of paths (one for each endpoint, at most 1,000 a query, marked
+``+`` where a query reached that) and the start and end of its worst.
+
+The boundary report gives, for the 20 worst partition pins or buses each way, the worst path through them split
+at the pin. The pin's arrival (``pin_at``) counts from the launching clock edge, and ``from_mean`` counts from
+the mean clock arrival of the partition's registers, from which the partition's constraints count its 65%
+outside share. The net that crosses the pin counts to the top's side. For an input the top's side is
+``from_mean`` and the partition's side runs from the pin to the endpoint. For an output the partition's side is
+``from_mean`` and the top's side runs from the pin to the endpoint. The capture part (setup, uncertainty and the
+capture clock's offset from that mean) goes with the endpoint, so the two sides, the capture part and the slack
+add up to the period, and ``top%`` and ``part%`` include it. ``margin`` is the pin's arrival inside the
+partition's budget: before the mean plus 65% of the period for an input, and before the mean plus 35% less the
+setup uncertainty for an output.
+
+The error input registers are those that the ``err_in`` ports feed. Their line in the flat summary gives the worst
+hold and setup of every path into them and their clock arrival, midway between early and late, against the mean
+of the top's registers. It is ``VIOLATED`` when setup is negative or hold is below ``FLAT_ERROR_HOLD`` (5 ps) at
+FF or below 0 at SS, because no hold padding is allowed on that path.
+
+Flat timing runs in the router's timer, because OpenROAD read the hierarchy of run r22's layouts with 553 drivers
+partly unannotated and took two minutes a session. That timer takes the early clock arrival of the register that
+an output delay refers to, where sign-off's takes the late one. On run r22's layouts at 833 ps the top's
+``spectrum_out`` class read +172.0 ps alone in OpenROAD, +148.2 ps alone in the router's timer and +132.0 ps flat,
+where the reference register is chosen among the partitions' registers too. The partition's worst output path
+read 21 ps lower in the router's timer. Flat figures at the top's output ports therefore read low.
+
 Continuous integration
 ----------------------
 

@@ -295,7 +295,10 @@ $(call openrcx_spef,$(top_results)) $(call openrcx_spef,$(eco_results)): %/6_fin
 
 # flat timing
 # Both levels' final netlists and parasitics, one session for each mode and corner, under the constraints of
-# each grade, with a summary for each grade.
+# each grade, with a summary for each grade. In func it also writes the worst paths by class and, at SS, the
+# worst crossings of the partition boundary, and judges hold at the error input registers against
+# FLAT_ERROR_HOLD at FF, because no hold padding is allowed on that path.
+FLAT_ERROR_HOLD ?= 5.0
 flat_dir = $(BUILD)/flat
 FLAT_NAMES = $(call grade_names,fdeq_slice)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
@@ -314,9 +317,47 @@ $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	    FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
 	    FLAT_NETLISTS="$(partition_results)/6_final.v $(call flat_top_results,$*)/6_final.v" \
 	    FLAT_TOP_SPEF=$(call openrcx_spef,$(call flat_top_results,$*)) FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) \
+	    FLAT_PARTITION_SDC=constraints/$(call partition_of,$(call constraints_of,$*)).func.sdc FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) \
 	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
 	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done
 	cat $(flat_dir)/$*/summary_*.txt > $(flat_dir)/$*/summary.txt
 	cat $(flat_dir)/$*/summary.txt
 	! grep -q VIOLATED $(flat_dir)/$*/summary.txt
+
+# worst paths by class, each level alone
+# A level's final layout as sign-off times it, in OpenROAD from the DEF with the same extraction, under the func
+# constraints of one of its sign-off names, setup at SS and hold at FF, the top with the partition's timing views.
+# OpenROAD times them because the router's timer takes the early clock arrival of the register that an output
+# delay refers to, where sign-off's takes the late one. Each class gives its worst path among at most
+# TIMING_CLASS_PATHS endpoints a query.
+TIMING_CLASS_PATHS ?= 1000
+timing_class_dir = $(BUILD)/checks/timing_classes/$(1)
+timing_class_file = $(call timing_class_dir,$(1))/$(if $(filter max,$(2)),setup,hold)_$(3)
+
+# $(1) sign-off name, $(2) level, $(3) results folder, $(4) max or min, $(5) corner, $(6) libraries, $(7) LEFs
+define timing_classes
+	STAGE=6_final CORNER_NAME=$(5) CORNER_LIBS="$(6)" CLASS_LEFS="$(7)" RESULTS_DIR=$(3) \
+	FLOW_SDC_FILE=constraints/$(1).func.sdc CLASS_SPEF=$(call openrcx_spef,$(3)) CLASS_LEVEL=$(2) CLASS_DELAY=$(4) \
+	CLASS_PATHS=$(TIMING_CLASS_PATHS) CLASS_REPORT=$(call timing_class_file,$(1),$(4),$(5)).txt \
+	openroad -exit -no_init -threads $(THREADS) flow/scripts/path_classes.tcl > $(call timing_class_file,$(1),$(4),$(5)).log 2>&1 \
+	    || { tail -5 $(call timing_class_file,$(1),$(4),$(5)).log; exit 1; }
+endef
+
+TIMING_CLASS_PARTITIONS = $(call grade_names,fdeq_subfilter)
+TIMING_CLASS_TOPS = $(call grade_names,fdeq_slice)
+
+.PHONY: $(addprefix timing-classes-,$(TIMING_CLASS_PARTITIONS) $(TIMING_CLASS_TOPS))
+$(addprefix timing-classes-,$(TIMING_CLASS_PARTITIONS)): timing-classes-%: $(call openrcx_spef,$(partition_results))
+	rm -rf $(call timing_class_dir,$*)
+	mkdir -p $(call timing_class_dir,$*)
+	$(call timing_classes,$*,partition,$(partition_results),max,slow,$(call corner_libs,slow),$(flat_lefs))
+	$(call timing_classes,$*,partition,$(partition_results),min,fast,$(call corner_libs,fast),$(flat_lefs))
+	cat $(call timing_class_dir,$*)/setup_slow.txt $(call timing_class_dir,$*)/hold_fast.txt
+
+$(addprefix timing-classes-,$(TIMING_CLASS_TOPS)): timing-classes-%: $(call openrcx_spef,$(top_results)) $(top_views)
+	rm -rf $(call timing_class_dir,$*)
+	mkdir -p $(call timing_class_dir,$*)
+	$(call timing_classes,$*,top,$(top_results),max,slow,$(call top_corner_libs,slow),$(flat_lefs) $(partition_views)/fdeq_subfilter.lef)
+	$(call timing_classes,$*,top,$(top_results),min,fast,$(call top_corner_libs,fast),$(flat_lefs) $(partition_views)/fdeq_subfilter.lef)
+	cat $(call timing_class_dir,$*)/setup_slow.txt $(call timing_class_dir,$*)/hold_fast.txt

@@ -147,8 +147,6 @@ Open, and not sign-off items:
 - The RC check compares each extracted path with the estimate's worst path through the same pins, which can be the
   other edge. On the second layout of release 1.6 this put a path at -6.08% that reads -4.1% edge for edge
   (correlation document, Release 1.6).
-- Flat hold at the error input registers (+14.9 ps) was timed in a session of the flat timing check's own set-up,
-  not by a committed check; the flat timing check judges the worst hold of all endpoints (+6.6 ps).
 - The top has 25 spare groups where the plan first asked for about 20; they take 5.2% of the top's cell area.
 - A functional ECO that removes a register or changes a clock is refused by the scripts, not patched.
 - The placed size is less than half of the 97,000 cells that the requirements estimate (see Size).
@@ -203,7 +201,8 @@ that names them lives in `tools/`.
 | `check-masks`, `check-masks-fault` | the layers that differ between a released and an ECO'd top's GDS, only metal and via allowed; the same check on a copy of the top with one cell moved |
 | `check-rc`, `rc-figures`, `rc`, `stage-margins` | RC correlation, its measured figures, the layer file, stage margins |
 | `check-rc-top` | the estimate of M7 against extraction on the routed top |
-| `flat-timing`, `check-ir-sum` | flat timing of both levels and IR drop of both levels added, at both grades |
+| `flat-timing`, `check-ir-sum` | flat timing of both levels, with its worst paths by class, its worst boundary crossings and hold at the error input registers, and IR drop of both levels added, at all three grades |
+| `timing-classes-NAME` | the worst paths by class of one level alone, under the constraints of sign-off name `NAME`, setup at SS and hold at FF |
 | `path-classes-LEVEL` | the worst setup paths of a stage by class |
 | `pictures` | the layout pictures in `runs/` |
 
