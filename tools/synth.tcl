@@ -25,7 +25,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize -stages $::env(SYNTH_STAGES) {*}$::env(SYNTH_OPTIONS)
 
 write_netlist $::env(SYNTH_NETLIST)
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt

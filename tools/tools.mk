@@ -4,12 +4,17 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE
 
 # synthesis
+# The partition is built at high effort for area. At 833 ps the default build came out 3.4% larger than at
+# 888 ps and took the partition's starting utilization to 53.8%, past the floorplan check, while this one
+# keeps release 1.6's cell area and leaves the last of the period to the layout's repair.
+fdeq_subfilter_SYNTH_OPTIONS = -effort high -goal area
+
 # $(1) design, $(2) sources, $(3) constraints, $(4) netlist, $(5) report folder
 define run_synthesis
 	mkdir -p $(5) $(5)/stages
 	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RC=$(CURDIR)/flow/asap7_rc.tcl \
-	SYNTH_NETLIST=$(4) SYNTH_REPORTS=$(5) SYNTH_STAGES=$(5)/stages TMPDIR=/tmp \
+	SYNTH_NETLIST=$(4) SYNTH_REPORTS=$(5) SYNTH_STAGES=$(5)/stages SYNTH_OPTIONS="$($(1)_SYNTH_OPTIONS)" TMPDIR=/tmp \
 	$(SYNTH_EXE) --run-record $(5)/synth_record.json tools/synth.tcl 2>&1 | tee $(5)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 endef
@@ -25,7 +30,7 @@ tools-present:
 
 # the changed cones of an ECO, mapped at the layout's period
 # $(1) cones, $(2) netlist, $(3) report folder
-ECO_PERIOD_PS ?= 888
+ECO_PERIOD_PS ?= 833
 define run_cone_mapping
 	SYNTH_THREADS=$(THREADS) SYNTH_SOURCES=$(1) SYNTH_PERIOD=$(ECO_PERIOD_PS) SYNTH_LIBS="$(SYNTH_LIB_FILES)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RC=$(CURDIR)/flow/asap7_rc.tcl SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3) \
