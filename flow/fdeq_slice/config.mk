@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export BANK_GAP = 6.0
 export EDGE_REGISTER_DEPTH = 6.0
+export ERROR_REGISTER_OFFSET = 40.0
 export FEED_PITCH = 40.0
 
 # placement
@@ -84,10 +85,12 @@ export PARTITION_ARRIVAL = slow $(PARTITION_VIEWS)/fdeq_subfilter_slow_arrival.t
 # hold uncertainty at the history banks' clock pins, in place of the constraints' 8 ps
 export BANK_HOLD_UNCERTAINTY = 20
 
-# the error registers' own clock buffers: register pattern, tree levels above the leaf buffer, buffer
-# A buffer takes at most ERROR_CLOCK_FANOUT registers.
-export ERROR_CLOCK_GROUPS = *north_data_q* 2 BUFx16f_ASAP7_75t_R *north_* 1 BUFx4_ASAP7_75t_R
-export ERROR_CLOCK_FANOUT = 28
+# the error registers' own clock buffers: register pattern and the most in ps that a register may lead the
+# top's mean register arrival at SS, within sign-off's port skew of 5% of the period (41.6 ps at 833 ps),
+# the buffers to choose from, and at most ERROR_CLOCK_FANOUT registers a buffer
+export ERROR_CLOCK_GROUPS = *north_data_q* 37 *north_* 12
+export ERROR_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export ERROR_CLOCK_FANOUT = 14
 
 # routing
 # M7 is the only signal layer over the partitions. M8 and M9 carry power only. PRE_GLOBAL_ROUTE_TCL

@@ -92,10 +92,11 @@ set_propagated_clock [all_clocks]
 # error input
 # The error input's hold at FF counts from the mean register arrival with the late derate on the error
 # registers' whole insertion delay, and the path may take no hold buffers. So the error registers get
-# clock buffers of their own, fed from higher up the tree than the registers around them, and each error
-# data pin keeps one BUFx2 ahead of its register. The valid and first registers have a gate ahead of them
-# and take the least setup slack, so they are fed from lower down than the data registers. The nets and cells from the pins to the registers
-# are then left alone by every later repair.
+# clock buffers of their own, fed from higher up the tree than the registers around them, so that they are
+# clocked a set lead ahead of the top's mean, and each error data pin keeps one BUFx2 ahead of its
+# register. The valid and first registers have a gate ahead of them and take the least setup slack, so
+# their lead is the smaller. The nets and cells from the pins to the registers are then left alone by every
+# later repair.
 set error_ports [get_ports -quiet {err_in_valid err_in_first err_in_data*}]
 if {[llength $error_ports]} {
     set error_registers [get_fanout -from $error_ports -endpoints_only -only_cells]
@@ -122,57 +123,86 @@ if {[llength $error_ports]} {
         }
     }
 
-    # error registers grouped by the tree net that feeds their own buffer
-    # ERROR_CLOCK_GROUPS holds, for each pattern of register names, the tree levels above the leaf buffer
-    # to feed from and the buffer, first match wins.
+    # error register groups
+    # ERROR_CLOCK_GROUPS holds, for each pattern of register names, first match wins, how far ahead of the
+    # top's mean register arrival at FF the group is clocked. A group of more than ERROR_CLOCK_FANOUT
+    # registers is split from west to east.
     set groups [dict create]
     foreach register [lmap object $error_registers { get_full_name $object }] {
-        set setting ""
-        foreach {pattern levels cell} $::env(ERROR_CLOCK_GROUPS) {
+        set lead ""
+        foreach {pattern group_lead} $::env(ERROR_CLOCK_GROUPS) {
             if {[string match $pattern $register]} {
-                set setting [list $levels $cell]
+                set lead $group_lead
                 break
             }
         }
-        if {$setting eq ""} {
+        if {$lead eq ""} {
             utl::error FLW 944 "error register $register matches no ERROR_CLOCK_GROUPS pattern"
         }
-        lassign $setting levels cell
-        set clock_term [[$block findInst $register] findITerm CLK]
-        set source [$clock_term getNet]
-        for {set level 0} {$level <= $levels} {incr level} {
-            set driver ""
-            foreach term [$source getITerms] {
-                if {[$term isOutputSignal]} {
-                    set driver [$term getInst]
-                }
-            }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-                utl::error FLW 941 "error register $register is not [expr {$levels + 1}] buffers down the clock tree"
-            }
-            set source [[$driver findITerm A] getNet]
-        }
-        dict lappend groups [list [$source getName] $cell] $clock_term
+        dict lappend groups $lead [[$block findInst $register] findITerm CLK]
     }
-
-    # one buffer for each group, at the group's centre
-    # A group of more than ERROR_CLOCK_FANOUT registers is split from west to east.
     set chunks {}
-    dict for {group clock_terms} $groups {
-        set count [expr {($clock_terms eq "" ? 0 : [llength $clock_terms] + $::env(ERROR_CLOCK_FANOUT) - 1) / $::env(ERROR_CLOCK_FANOUT)}]
+    dict for {lead clock_terms} $groups {
+        set count [expr {([llength $clock_terms] + $::env(ERROR_CLOCK_FANOUT) - 1) / $::env(ERROR_CLOCK_FANOUT)}]
         set sorted [lsort -integer -index 1 [lmap term $clock_terms { list $term [[$term getBBox] xCenter] }]]
         set size [expr {([llength $sorted] + $count - 1) / $count}]
         for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-            lappend chunks $group [lmap pair [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $pair 0 }]
+            lappend chunks $lead [lmap pair [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $pair 0 }]
         }
     }
+
+    # earliest clock arrival of a group's registers in one scene
+    proc group_arrival {scene clock_terms} {
+        set first {}
+        foreach term $clock_terms {
+            set pin [sta::db_to_sta_pin $term]
+            with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                utl::error FLW 945 "no clock arrival at [[$term getInst] getName] in $scene"
+            }
+            set arrival [expr {($early + $late) / 2}]
+            if {$first eq {} || $arrival < $first} {
+                set first $arrival
+            }
+        }
+        return $first
+    }
+
+    # one buffer for each group, at the group's centre
+    # The buffer's input goes on a net of the tree above the group's leaf buffers, with or without a second
+    # buffer ahead of it, so that the group's earliest register at FF is the furthest ahead of the top's mean
+    # while no register at SS is more than the group's lead ahead of it. Sign-off holds every port register
+    # within 5% of the period of the mean at SS.
+    estimate_parasitics -placement
+    set top_slow [mean_clock_arrival clk slow]
+    set top_fast [mean_clock_arrival clk fast]
     set index 0
-    foreach {group clock_terms} $chunks {
-        lassign $group source_name cell
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] error_clkbuf_$index]
+    foreach {lead clock_terms} $chunks {
+        set sources {}
+        foreach term $clock_terms {
+            set net [$term getNet]
+            while {1} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+                set net [[$driver findITerm A] getNet]
+                if {[lsearch -exact $sources [$net getName]] < 0} {
+                    lappend sources [$net getName]
+                }
+            }
+        }
+        if {![llength $sources]} {
+            utl::error FLW 941 "error registers on [[[lindex $clock_terms 0] getNet] getName] have no clock buffer above them"
+        }
+
+        set cells $::env(ERROR_CLOCK_BUFFERS)
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] error_clkbuf_$index]
         set net [odb::dbNet_create $block error_clknet_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect [$block findNet $source_name]
         [$buffer findITerm Y] connect $net
         set x 0.0
         set y 0.0
@@ -182,10 +212,70 @@ if {[llength $error_ports]} {
             set x [expr {$x + [$box xCenter]}]
             set y [expr {$y + [$box yCenter]}]
         }
-        $buffer setLocation [expr {int($x / [llength $clock_terms])}] [expr {int($y / [llength $clock_terms])}]
+        set x [expr {int($x / [llength $clock_terms])}]
+        set y [expr {int($y / [llength $clock_terms])}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        utl::info FLW 943 [format "%d error registers on error_clkbuf_%d (%s) from %s" [llength $clock_terms] $index \
-                             $cell $source_name]
+
+        # a second buffer ahead of the first, beside it, for arrivals between two levels of the tree
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] error_clkfeed_$index]
+        set feed_net [odb::dbNet_create $block error_clkfeednet_$index]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+
+        set best ""
+        set best_miss {}
+        foreach source_name $sources {
+            foreach feed_cell [concat none $cells] {
+                if {$feed_cell eq "none"} {
+                    [$feed findITerm A] disconnect
+                    [$buffer findITerm A] connect [$block findNet $source_name]
+                } else {
+                    [$feed findITerm A] connect [$block findNet $source_name]
+                    $feed swapMaster [[ord::get_db] findMaster $feed_cell]
+                    [$buffer findITerm A] connect $feed_net
+                }
+                foreach cell $cells {
+                    $buffer swapMaster [[ord::get_db] findMaster $cell]
+                    estimate_parasitics -placement
+                    set offset [expr {[group_arrival slow $clock_terms] - $top_slow}]
+                    set fast_offset [expr {[group_arrival fast $clock_terms] - $top_fast}]
+                    if {$offset < -$lead} continue
+                    if {$best_miss eq {} || $fast_offset < $best_miss} {
+                        set best [list $source_name $feed_cell $cell $offset $fast_offset]
+                        set best_miss $fast_offset
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 946 "no clock source keeps error_clkbuf_$index within $lead ps of the top's mean at SS"
+        }
+        lassign $best source_name feed_cell cell offset fast_offset
+        if {$feed_cell eq "none"} {
+            [$buffer findITerm A] connect [$block findNet $source_name]
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+            set chain $cell
+        } else {
+            [$feed findITerm A] connect [$block findNet $source_name]
+            $feed swapMaster [[ord::get_db] findMaster $feed_cell]
+            [$buffer findITerm A] connect $feed_net
+            set chain "$feed_cell, $cell"
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        foreach object [list $buffer $net] {
+            $object setDoNotTouch 1
+        }
+        if {$feed_cell ne "none"} {
+            $feed setDoNotTouch 1
+            $feed_net setDoNotTouch 1
+        }
+        estimate_parasitics -placement
+        utl::info FLW 943 [format "%d error registers on error_clkbuf_%d (%s) from %s, the earliest %+.1f ps from the top's mean at SS (at most %s ps ahead), %+.1f ps at FF" \
+                             [llength $clock_terms] $index $chain $source_name $offset $lead $fast_offset]
         incr index
     }
 
@@ -211,6 +301,10 @@ if {[llength $error_ports]} {
         }
     }
     utl::info FLW 942 "$kept_nets nets and $kept_cells cells from the error pins kept"
+
+    # the port budgets' reference register is chosen again on the changed tree
+    read_sdc $::env(FLOW_SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
 # partition clock pins

@@ -148,6 +148,9 @@ set registers [get_fanin -to [get_ports {spec_out_*}] -startpoints_only -only_ce
 fence_registers east_output $registers [expr { $die_width - $depth }] $spine_rows_bottom \
   $die_width $spine_rows_top
 
+# The error registers stand ERROR_REGISTER_OFFSET below the north edge, so that the wire from each pin's
+# buffer gives the error input the hold at FF that it may not get from hold buffers.
+set offset $::env(ERROR_REGISTER_OFFSET)
 set registers [get_fanout -from [get_ports {err_in_*}] -endpoints_only -only_cells]
-fence_registers north_error $registers [expr { $channel_left + $halo_x }] [expr { $die_height - $depth }] \
-  [expr { $channel_right - $halo_x }] $die_height
+fence_registers north_error $registers [expr { $channel_left + $halo_x }] [expr { $die_height - $offset - $depth }] \
+  [expr { $channel_right - $halo_x }] [expr { $die_height - $offset }]
