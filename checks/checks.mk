@@ -240,7 +240,7 @@ stage-margins: $(PLATFORM_STAMP)
 # registers) and from the east end (the combiner's east registers).
 SPARE_STAGE ?= 6_final
 spare_groups_fdeq_subfilter = 12
-spare_groups_fdeq_slice = 25
+spare_groups_fdeq_slice = 26
 spare_clocks_fdeq_subfilter = clk
 spare_clocks_fdeq_slice = clk pclk
 spare_reach_fdeq_slice = hub=u_ctrl* hub=u_combiner.hub_* east=u_combiner.east_*

@@ -49,8 +49,8 @@ set north_fence [dict get $fences north_error]
 # Two groups stand at each end of the spine and two in each bank gap, a quarter of the rows from
 # either end. The hub has four on its centre line and three along each edge of the spine. Three more
 # stand on the control side, where the fixes so far were made: at the middle of the hub and either
-# side of the south channel's mouth, by u_ctrl. The north channel has one under the error fence and
-# one halfway down, and the south channel one near its pins and, on pclk, one by the APB registers
+# side of the south channel's mouth, by u_ctrl. The north channel has one under the error fence, one
+# halfway down and one between the fence and the error pins, and the south channel one near its pins and, on pclk, one by the APB registers
 # two thirds of the way up.
 set targets {}
 set west_end [expr { ([$west_fence xMax] + [$outer_west xMin] - $halo_x) / 2 }]
@@ -83,6 +83,7 @@ foreach x [list $east_gap $east_end] {
 set error_x [expr { ([$north_fence xMin] + [$north_fence xMax]) / 2 }]
 lappend targets $error_x [$north_fence yMin] clk
 lappend targets $channel_middle [expr { ($spine_top + [$north_fence yMin]) / 2 }] clk
+lappend targets $channel_middle [expr { ([$north_fence yMax] + [$die yMax]) / 2 }] clk
 lappend targets $channel_middle [expr { [$die yMin] + $spine_bottom / 6 }] clk
 lappend targets $channel_middle [expr { [$die yMin] + 2 * $spine_bottom / 3 }] pclk
 
