@@ -1312,7 +1312,106 @@ Starting point
 Release 1.6's layouts (run r22), timed at 833 ps by sign-off's timing check, give -15.2 ps of setup in the
 partition alone, on the filter's tap word into a lane's product register, and -1.1 ps at the top alone, on the
 error input. Hold does not depend on the period (+8.9 and +6.3 ps at FF). The class table below is the baseline,
-from the timing class reports (``make timing-classes-*``) and flat timing on r22's layouts.
+from the timing class reports (``make timing-classes-*``) and flat timing on r22's layouts. ``scan_en`` is held
+low in ``func`` and has no timed path there. An empty cell is a class that the scope does not hold.
+
+.. list-table:: Worst slack in ps by class at 833 ps, release 1.6's layouts (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Class
+     - Partition setup
+     - Top setup
+     - Flat setup
+     - Partition hold
+     - Top hold
+     - Flat hold
+   * - Filter registers
+     - -15.2
+     -  
+     - -15.2
+     - +9.1
+     -  
+     - +9.1
+   * - Update registers
+     - -5.2
+     -  
+     - -5.9
+     - +8.9
+     -  
+     - +8.9
+   * - Hub registers
+     -  
+     - +14.5
+     - +14.4
+     -  
+     - +11.1
+     - +11.1
+   * - Partition inputs
+     - +45.2
+     - +225.7
+     - +227.3
+     - +12.7
+     - +60.7
+     - +60.7
+   * - Partition outputs
+     - +65.1
+     - +0.3
+     - +2.2
+     - +48.2
+     - +48.9
+     - +45.2
+   * - Memory read
+     - +322.3
+     - +237.2
+     - +237.2
+     - +200.4
+     - +181.8
+     - +181.8
+   * - Memory write
+     - +97.3
+     - +266.1
+     - +96.9
+     - +34.6
+     - +44.2
+     - +34.4
+   * - Clock gate enables
+     - +206.5
+     - +55.9
+     - +55.3
+     - +90.3
+     - +108.3
+     - +90.3
+   * - ``err_in_*``
+     -  
+     - -1.1
+     - -1.5
+     -  
+     - +12.1
+     - +13.9
+   * - Spectrum in
+     -  
+     - +73.9
+     - +73.5
+     -  
+     - +29.9
+     - +31.7
+   * - Spectrum out
+     -  
+     - +172.0
+     - +132.0
+     -  
+     - +57.8
+     - +34.3
+   * - ``rst_n``
+     - +17.3
+     - +118.1
+     - +117.9
+     - +18.9
+     - +22.9
+     - +22.8
+
+In flat timing the worst crossing of the boundary was the products of ``u_sf_yx`` into the hub sum register,
++2.2 ps, with 590 ps on the top's side and 171 ps on the partition's side, and the error input was -1.5 ps.
 
 Boundary
 ~~~~~~~~
@@ -1338,20 +1437,35 @@ each, hold at FF needs about 37 ps on the path from the pin (17 ps of derate, 8 
 time, 5 ps of flat margin). The path may take no hold buffers, because each costs setup out of the 193 ps. Release
 1.6's layout had put two or three hold buffers on each error data bit, and the first layout at 833 ps did the same.
 
-So the error registers are clocked earlier than the registers around them, by the tree's structure. The data
-registers hang on two BUFx16f of their own, fed two tree levels above their leaf buffers and split west and east,
-and the valid and first registers, which have a gate ahead of them and the least setup, on a BUFx4 fed one level
-above. Each error data pin keeps one BUFx2 ahead of its register, and the nets and cells from the error pins to the
-registers are marked do-not-touch, so no later repair adds or removes anything on them. The earlier clock is paid
-by the stage behind the error registers, the hub's edge-3 registers, which gain the time, and by the error port's
-setup, which keeps its margin at SS. The error registers' clock arrival at FF against the top's mean, and flat hold
-at the error registers at every grade, are reported by flat timing (see the test plan).
+So the error registers are clocked earlier than the registers around them, by the tree's structure, and they
+stand 40 um below the north edge in their fence, so that each pin's BUFx2 drives the wire down the north channel
+and the path from the pin gains about 3 ps at FF. The earlier clock is bounded by sign-off's port skew, which holds
+every port register within 5% of the period of the mean at SS (41.6 ps at 833 ps), and at SS the derates make a
+register's lead about twice what it is at FF. After the tree is built, the data registers are taken in groups of
+14 from west to east and the valid and first registers in a group of their own, and each group gets a clock buffer
+of its own. The tree step tries each net above the group's leaf buffers, with a BUFx16f, BUFx12f or BUFx8 and an
+optional second buffer ahead of it, and keeps the one that clocks the group earliest at FF while no register of it
+leads the top's mean by more than 37 ps (data) or 12 ps (valid and first, which have a gate ahead of them and the
+least setup) at SS. The port budgets' reference register is then chosen again on the changed tree, before the
+repair. The nets and cells from the error pins to the registers and the error clock buffers are marked
+do-not-touch, so no later repair adds or removes anything on them. Fixed tree levels were tried first and put the
+data registers 57 ps ahead of the mean at SS on a rebuilt tree, past the port skew. The fence's move left the
+port buffers at the error pins beyond 25 um of a spare group, so the top has a 26th group between the fence and
+the pins.
+
+The earlier clock is paid by the stage behind the error registers, the hub's edge-3 registers, which gain the
+time, and by the error port's setup at SS. The error registers' clock arrival at FF against the top's mean, and
+flat hold at the error registers at every grade, are reported by flat timing (see the test plan).
 
 Closure
 ~~~~~~~
 
-Both levels close at 833 ps by the flow as it stands: synthesis and every repair at 833 ps with the 25 ps setup
-margin, with no register stage added and no RTL change for timing. The update class keeps its registers. A copy of
+Both levels close at 833 ps by the flow: synthesis and every repair at 833 ps, with the 25 ps setup margin in the
+partition and 20 ps at the top, with no register stage added and no RTL change for timing. The partition is
+synthesized at high effort for area. Its default build at 833 ps came out 3.4% larger than at 888 ps (1,081 against
+1,046 um2 of cells) and took the starting utilization to 53.8%, past the floorplan check's 53.5%, while the high
+effort build keeps 1,047 um2 and 53.1%, and the placement's repair takes the rest of the period with the placed
+wires. The update class keeps its registers. A copy of
 the update's edge-5 group and a fifth head word would add about 210 flops and 75 um2 a partition against a core
 whose starting utilization is fixed, and about 1.2 mW against the slower grades' power goals.
 
