@@ -15,8 +15,8 @@ with sign-off's extraction, libraries and constraints, 5% OCV and the uncertaint
 Speed grades
 ------------
 
-The slice is sold in two speed grades, which are one layout signed off twice. Each grade has its own sign-off
-name and constraints:
+The slice is sold in three speed grades, which are one layout signed off three times. Each grade has its own
+sign-off name and constraints:
 
 .. list-table::
    :header-rows: 1
@@ -39,12 +39,39 @@ name and constraints:
      - ``fdeq_slice_1125.func.sdc``, ``fdeq_slice_1125.shift.sdc``
      - ``fdeq_subfilter_1125``
      - ``fdeq_subfilter_1125.func.sdc``, ``fdeq_subfilter.shift.sdc``
+   * - 1.2 GHz
+     - 833 ps
+     - ``fdeq_slice_1200``
+     - ``fdeq_slice_1200.func.sdc``, ``fdeq_slice_1200.shift.sdc``
+     - ``fdeq_subfilter_1200``
+     - ``fdeq_subfilter_1200.func.sdc``, ``fdeq_subfilter.shift.sdc``
 
-Both grades have the same footprint, outline, pins, pin order, macros, grid and clock tree, so a chip places
+All grades have the same footprint, outline, pins, pin order, macros, grid and clock tree, so a chip places
 either grade in the same spot and with the same wiring. The grades differ only in the period that the constraints
 give ``clk`` and in the bounds of the paths that cross between the clocks or start at the resets. ``pclk``, the port
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
+
+Release 1.7
+-----------
+
+Release 1.7 adds the 1.2 GHz grade (833 ps) and lays both levels out anew at that period, with release 1.6's
+function (Plan, Speed grade 1.2 GHz: release 1.7). One layout per level is signed off under all three grades'
+names. For integration it changes the following against release 1.6:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid. The abstracts of both levels
+  equal release 1.3's byte for byte, which sign-off checks at every grade, so a chip placed and wired for release
+  1.6 takes any grade of release 1.7 in the same spot.
+* The port budgets are those of release 1.6 at every grade (425 ps spectrum in and out, 612 ps error in, 5 ns APB
+  and scan), and the partition's boundary split stays at 65% of the period outside.
+* The error input registers are clocked ahead of the slice's other registers by clock buffers of their own, so
+  that the error input needs no hold buffers. Their clock stays within sign-off's port skew of 5% of the period at
+  SS. The transform block that drives the error pins sees them clocked earlier than the slice's mean arrival,
+  which its own timing of the port must allow, within the 612 ps budget.
+* The GDS, netlists, parasitics and timing models of both levels changed. The chains were stitched anew, so a
+  tester's patterns of release 1.6 must be made again for every chain.
+* The top has 26 spare groups, one more than release 1.6, between the error fence and the error pins.
+* The hand-off set holds the constraints and timing models of all three grades (`Hand-off set`_).
 
 Release 1.6
 -----------
