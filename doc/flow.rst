@@ -102,6 +102,17 @@ and hold at the slow and fast corners and legalizes. Hold is repaired to a margi
 (``HOLD_SLACK_MARGIN``). The banks have a typical view only, so in the flow their clock pins carry a hold
 uncertainty of 20 ps in place of the constraints' 8 ps (``BANK_HOLD_UNCERTAINTY``).
 
+At the top the same hook gives the error input registers clock buffers of their own before the repair, since the
+error input may take no hold buffers (Plan, Speed grade 1.2 GHz: release 1.7). Each error data pin gets or keeps
+one BUFx2 ahead of its register. The registers are taken in groups (``ERROR_CLOCK_GROUPS``, at most
+``ERROR_CLOCK_FANOUT`` a group), and for each group the hook tries every net of the tree above the group's leaf
+buffers, each buffer of ``ERROR_CLOCK_BUFFERS`` and an optional second buffer ahead of it, timed with placement
+parasitics, and keeps the one with the earliest arrival at FF that leaves no register of the group more than the
+group's lead ahead of the top's mean at SS. It reports each choice (FLW-0943). The paths from the error pins and
+the error clock buffers are then marked do-not-touch, and the constraints are read again so that the port budgets'
+reference register is chosen on the changed tree. The error registers' fence stands ``ERROR_REGISTER_OFFSET``
+(40 um) below the north edge, and the top's 26th spare group stands between the fence and the pins.
+
 Routing and views
 -----------------
 
