@@ -51,6 +51,7 @@ fdeq_slice_1200,period_ns,0.833
 fdeq_slice_1200,power_mw,98.1058
 fdeq_slice_1200,setup_slack_ns,0.010852
 fdeq_slice_1200,synth_cells,3116
+fdeq_slice_1200,timed_endpoints,5765
 fdeq_slice_1200,wire_length_um,117219
 fdeq_subfilter,bench_cycles_per_block,256
 fdeq_subfilter,bench_power_from_ns,124311
@@ -101,4 +102,5 @@ fdeq_subfilter_1200,period_ns,0.833
 fdeq_subfilter_1200,power_mw,18.7083
 fdeq_subfilter_1200,setup_slack_ns,0.027875
 fdeq_subfilter_1200,synth_cells,7552
+fdeq_subfilter_1200,timed_endpoints,5601
 fdeq_subfilter_1200,wire_length_um,54506.1
