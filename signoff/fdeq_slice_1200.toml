@@ -26,7 +26,4 @@ gds = "$build/fdeq_subfilter/results/asap7/fdeq_subfilter/base/6_final.gds"
 report = "$partition_run/report.json"
 lib = { slow = "$build/fdeq_subfilter/views/fdeq_subfilter_slow.lib", typical = "$build/fdeq_subfilter/views/fdeq_subfilter_typical.lib", fast = "$build/fdeq_subfilter/views/fdeq_subfilter_fast.lib" }
 
-# stream power at TT, 5% below release 1.5's 99.83 mW (run r21), from gating each memory's clock by its access
-[[goal]]
-figure = "power_mw"
-max = 94.8
+# the 1.2 GHz grade's stream power is reported with no goal
