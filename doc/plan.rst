@@ -1439,7 +1439,7 @@ time, 5 ps of flat margin). The path may take no hold buffers, because each cost
 
 So the error registers are clocked earlier than the registers around them, by the tree's structure, and they
 stand 40 um below the north edge in their fence, so that each pin's BUFx2 drives the wire down the north channel
-and the path from the pin gains about 3 ps at FF. The earlier clock is bounded by sign-off's port skew, which holds
+and the path from the pin gains a few picoseconds at FF. The earlier clock is bounded by sign-off's port skew, which holds
 every port register within 5% of the period of the mean at SS (41.6 ps at 833 ps), and at SS the derates make a
 register's lead about twice what it is at FF. After the tree is built, the data registers are taken in groups of
 14 from west to east and the valid and first registers in a group of their own, and each group gets a clock buffer
