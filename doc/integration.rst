@@ -70,6 +70,10 @@ names. For integration it changes the following against release 1.6:
   which its own timing of the port must allow, within the 612 ps budget.
 * The GDS, netlists, parasitics and timing models of both levels changed. The chains were stitched anew, so a
   tester's patterns of release 1.6 must be made again for every chain.
+* The slice's insertion delay, the mean clock arrival at its registers, is 284.7, 202.7 and 156.7 ps at SS, TT and
+  FF for ``clk`` and 135.4, 95.6 and 73.2 ps for ``pclk`` (sign-off of run r23), against 309.8, 219.4 and 168.8 ps
+  for ``clk`` in run r22. The error registers lead that mean by at most 39.5 ps at SS and 23.6 ps at FF.
+* Stream power at TT is 90.40 mW a slice at 941 ps, 93.95 mW at 888 ps and 98.11 mW at 833 ps (run r23).
 * The top has 26 spare groups, one more than release 1.6, between the error fence and the error pins.
 * The hand-off set holds the constraints and timing models of all three grades (`Hand-off set`_).
 
