@@ -164,7 +164,7 @@ and bench at all three grades, each bench at its grade's period, coverage and mu
 is the same), the partition through placement with its setup, floorplan, clock-cell and SLVT checks, the
 equivalence proof of that netlist, the partition to its views with the scan, reset and latency checks, the top
 through placement with its floorplan check, the spare check of both placed levels, and the early sign-off of both
-levels, all in `build/ci`. It took 20.8 minutes on a clean clone of tree `d711745`, with the release run r23
+levels, all in `build/ci`. It took 18.9 minutes on a clean clone of tree `753b90b`, with the release run r23
 beside it on the same machine.
 
 ## Tools
