@@ -40,7 +40,14 @@ Release 1.7 changes these things against 1.6:
 - Both levels keep release 1.3's pins exactly (`rebuilt`), so a chip takes any grade of 1.7 in 1.6's place. The
   chains were stitched anew, so a tester's patterns of 1.6 must be made again.
 
-In r23 all six levels went through sign-off with the release bars and ended in SIGNOFF PASS with nothing pending. The table gives r23's figures
+Release 1.7 is not complete. The requirements end the job when both levels pass sign-off and both correlation
+figures hold on that run, and r23's routed partition misses the path figure: four of the 100 worst setup paths,
+from `rst_n` to the head buffers' clock gates, read 5.13 to 5.18% over extraction against 5% (`make check-rc`).
+The miss stands in `signoff/pending` under the project's own key `rc_paths`, with its figure, its cause as far as
+it is known and the attempts made. Release 1.8 is corrected at the cause and laid out again (Plan, Layer RC:
+release 1.8).
+
+In r23 all six levels went through sign-off with the release bars and ended in SIGNOFF PASS with nothing of sign-off's pending. The table gives r23's figures
 beside release 1.6's (run r22). `runs/` holds the run table, the records and sign-off's recorded figures in
 `signoff.csv`.
 
@@ -153,7 +160,8 @@ Open, and not sign-off items:
 - Timing and power through `fakeram_256x64` rest on its typical-only view and are estimates, and so is the saving
   of the memory clock gates.
 
-Nothing stands in a pending list.
+`signoff/pending` holds one row of the project's own, `rc_paths`, for the path figure of the layer RC
+correlation that r23 misses (above). Sign-off's own checks have no pending row.
 
 ## Test command
 
