@@ -377,3 +377,27 @@ check-floorplan-fdeq_slice-eco:
 	test -f $(checked_eco_top)/6_final.odb || { echo "no database $(checked_eco_top)/6_final.odb" >&2; exit 1; }
 	CHECK_ODB=$(checked_eco_top)/6_final.odb CONFIG=$(CURDIR)/flow/fdeq_slice/config.mk \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl
+
+# layer rc by stage
+# The paths of the last check-rc run that miss the path bar, and the worst register paths, taken apart stage by
+# stage, estimate against extraction, with each net's global-route and routed length by layer and its vias.
+BREAKDOWN_FOLDER = $(CHECKS_DIR)/rc_breakdown
+BREAKDOWN_BAR ?= 4
+breakdown_environment = BREAKDOWN_LIBS="$(RC_LIBS)" BREAKDOWN_ODB=$(RC_RESULTS)/5_route.odb \
+    BREAKDOWN_SPEF=$(RC_FOLDER)/extracted.spef LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) BREAKDOWN_SDC=$(RC_SDC) \
+    BREAKDOWN_PATHS=$(BREAKDOWN_FOLDER)/chosen.txt BREAKDOWN_DIR=$(BREAKDOWN_FOLDER)
+
+.PHONY: rc-breakdown
+rc-breakdown: $(PLATFORM_STAMP)
+	test -f $(RC_FOLDER)/paths_compared.txt || { echo "no check-rc results in $(RC_FOLDER): run make check-rc first" >&2; exit 1; }
+	rm -rf $(BREAKDOWN_FOLDER)
+	mkdir -p $(BREAKDOWN_FOLDER)
+	checks/rc_breakdown.py select --paths $(RC_FOLDER)/paths.txt --compared $(RC_FOLDER)/paths_compared.txt \
+	    --bar $(BREAKDOWN_BAR) --out $(BREAKDOWN_FOLDER)/chosen.txt
+	$(breakdown_environment) BREAKDOWN_PARASITICS=extracted $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) \
+	    flow/scripts/rc_breakdown.tcl > $(BREAKDOWN_FOLDER)/extracted.log 2>&1 || { tail -20 $(BREAKDOWN_FOLDER)/extracted.log; exit 1; }
+	$(breakdown_environment) BREAKDOWN_PARASITICS=estimate $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) \
+	    flow/scripts/rc_breakdown.tcl > $(BREAKDOWN_FOLDER)/estimate.log 2>&1 || { tail -20 $(BREAKDOWN_FOLDER)/estimate.log; exit 1; }
+	checks/rc_breakdown.py table --extracted $(BREAKDOWN_FOLDER)/paths_extracted.rpt \
+	    --estimated $(BREAKDOWN_FOLDER)/paths_estimate.rpt --nets $(BREAKDOWN_FOLDER)/nets.txt \
+	    --def $(RC_RESULTS)/5_route.def --out $(BREAKDOWN_FOLDER)/table.txt
