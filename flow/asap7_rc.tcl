@@ -2,11 +2,11 @@
 # M2 M3 M4 M5 M6 fitted to the routed partition and rounded up to 0.001 fF/um, the rest at track occupancy 0.5
 # units: kohm/um and fF/um
 set_layer_rc -layer M1 -resistance 3.12870E-02 -capacitance 1.63590E-01
-set_layer_rc -layer M2 -resistance 2.97125E-02 -capacitance 1.83000E-01
-set_layer_rc -layer M3 -resistance 3.12870E-02 -capacitance 1.34000E-01
-set_layer_rc -layer M4 -resistance 1.80365E-02 -capacitance 1.44000E-01
-set_layer_rc -layer M5 -resistance 1.89934E-02 -capacitance 1.38000E-01
-set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.24000E-01
+set_layer_rc -layer M2 -resistance 2.97125E-02 -capacitance 2.03000E-01
+set_layer_rc -layer M3 -resistance 3.12870E-02 -capacitance 1.33000E-01
+set_layer_rc -layer M4 -resistance 1.80365E-02 -capacitance 1.46000E-01
+set_layer_rc -layer M5 -resistance 1.89934E-02 -capacitance 1.42000E-01
+set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 1.13000E-01
 set_layer_rc -layer M7 -resistance 1.25095E-02 -capacitance 2.13169E-01
 set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 2.15852E-01
 set_layer_rc -layer M9 -resistance 8.89465E-03 -capacitance 1.89986E-01

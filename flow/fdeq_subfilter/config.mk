@@ -58,11 +58,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_HOLD_UNCERTAINTY = 20
 
 # routing
-# Global routing chooses layers without timing. With the slack of each net in view it lifts critical
-# nets onto M6, which the detailed router does not keep, so their estimates were the most optimistic.
+# Global routing chooses layers by each net's slack, as the detailed router does. Without timing it left
+# the long net from rst_n to the clock gates' SE pins on M3 and M4, which the detailed router lifted onto M5
+# and M6, so the estimate of those paths read 5.2% long (RC correlation, release 1.8).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 
 # timing repair
 # Each repair aims for 25 ps of setup, about what the worst endpoints lose from the clock tree to routing
