@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Stage-by-stage comparison of the layer RC estimate against extraction on chosen paths.
 
-select: from check-rc's paths.txt and paths_compared.txt, the paths whose delay error exceeds a bar and the
-        worst register-to-register paths, written for flow/scripts/rc_breakdown.tcl.
+select: from check-rc's paths.txt and paths_compared.txt, the paths whose delay error exceeds a bar (or the
+        largest errors where none does) and the worst register-to-register paths, for flow/scripts/rc_breakdown.tcl.
 table:  the two reports of that script side by side, stage by stage, with each net's global-route and routed
         length and vias by layer.
 """
@@ -51,8 +51,8 @@ def select(arguments):
         if fields[4] == "unpaired":
             continue
         errors[(fields[0], fields[1], fields[2], fields[3])] = float(fields[6])
-    chosen, register_paths = [], 0
     edge_words = {"^": "rise", "v": "fall"}
+    paths = []
     for line in open(arguments.paths):
         if not line.strip():
             continue
@@ -61,19 +61,17 @@ def select(arguments):
         key = (pins[0], pins[-1], edge_words[edges[0]], edge_words[edges[-1]])
         if key not in errors:
             sys.exit(f"path {key} has no compared figure")
-        from_port = "/" not in pins[0]
-        to_port = "/" not in pins[-1]
-        if abs(errors[key]) > arguments.bar:
-            chosen.append(line.strip())
-        elif not from_port and not to_port and register_paths < arguments.registers:
-            chosen.append(line.strip())
-            register_paths += 1
-    if not chosen:
+        paths.append((line.strip(), errors[key], "/" in pins[0] and "/" in pins[-1]))
+
+    # beyond the bar, or the largest errors where none is, then the worst register paths by slack
+    largest = sorted(paths, key=lambda path: -abs(path[1]))
+    chosen = [path for path in largest if abs(path[1]) > arguments.bar] or largest[:arguments.largest]
+    register_paths = [path for path in paths if path[2] and path not in chosen][:arguments.registers]
+    if not chosen and not register_paths:
         sys.exit("no path chosen")
     with open(arguments.out, "w") as out:
-        out.write("\n".join(chosen) + "\n")
-    print(f"{len(chosen)} paths chosen: {len(chosen) - register_paths} beyond {arguments.bar}%, "
-          f"{register_paths} register to register")
+        out.write("\n".join(path[0] for path in chosen + register_paths) + "\n")
+    print(f"{len(chosen)} paths by error (bar {arguments.bar}%), {len(register_paths)} register paths by slack")
 
 
 def read_report(file):
@@ -238,6 +236,7 @@ def main():
     chooser.add_argument("--compared", required=True)
     chooser.add_argument("--bar", type=float, default=4.0)
     chooser.add_argument("--registers", type=int, default=10)
+    chooser.add_argument("--largest", type=int, default=5)
     chooser.add_argument("--out", required=True)
     tabler = commands.add_parser("table")
     tabler.add_argument("--extracted", required=True)
