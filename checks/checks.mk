@@ -175,16 +175,32 @@ RC_TOP_RESULTS ?= $(checked_top)
 RC_TOP_VIEWS ?= $(partition_views)
 
 .PHONY: check-rc-top
-check-rc-top: RC_RESULTS = $(RC_TOP_RESULTS)
-check-rc-top: RC_LAYERS = M2 M3 M4 M5 M6 M7
+check-rc-top rc-breakdown-top: RC_RESULTS = $(RC_TOP_RESULTS)
+check-rc-top rc-breakdown-top: RC_LAYERS = M2 M3 M4 M5 M6 M7
 check-rc-top: RC_JUDGED = M7
 check-rc-top: RC_FOLDER = $(CHECKS_DIR)/rc_top
-check-rc-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
-check-rc-top: RC_LIBS = $(call corner_libs,slow) $(RC_TOP_VIEWS)/fdeq_subfilter_slow.lib
-check-rc-top: RC_LEFS += $(RC_TOP_VIEWS)/fdeq_subfilter.lef
+check-rc-top rc-breakdown-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
+check-rc-top rc-breakdown-top: RC_LIBS = $(call corner_libs,slow) $(RC_TOP_VIEWS)/fdeq_subfilter_slow.lib
+check-rc-top rc-breakdown-top: RC_LEFS += $(RC_TOP_VIEWS)/fdeq_subfilter.lef
 check-rc-top: $(PLATFORM_STAMP)
 	test -f $(RC_TOP_VIEWS)/fdeq_subfilter.lef || { echo "no partition views in $(RC_TOP_VIEWS)" >&2; exit 1; }
 	$(call rc_measure,-x 'RC CORRELATION PASS')
+
+# the top's layers taken apart
+# Each layer's error is split into a length part and a part per micron of routed wire, and M7 is also given by net.
+.PHONY: rc-breakdown-top
+rc-breakdown-top: RC_FOLDER = $(CHECKS_DIR)/rc_breakdown_top
+rc-breakdown-top: $(PLATFORM_STAMP)
+	test -f $(RC_TOP_VIEWS)/fdeq_subfilter.lef || { echo "no partition views in $(RC_TOP_VIEWS)" >&2; exit 1; }
+	test -f $(RC_RESULTS)/5_route.odb || { echo "no routed database in $(RC_RESULTS)" >&2; exit 1; }
+	rm -rf $(RC_FOLDER)
+	mkdir -p $(RC_FOLDER)
+	$(rc_environment) RC_STEP=extract openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/rc_layer_breakdown.tcl \
+	    > $(RC_FOLDER)/extract.log 2>&1 || { tail -20 $(RC_FOLDER)/extract.log; exit 1; }
+	$(rc_environment) RC_STEP=estimate $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/rc_layer_breakdown.tcl \
+	    > $(RC_FOLDER)/estimate.log 2>&1 || { tail -20 $(RC_FOLDER)/estimate.log; exit 1; }
+	cat $(RC_FOLDER)/breakdown.txt
+	grep -q -x 'RC BREAKDOWN DONE' $(RC_FOLDER)/estimate.log
 
 # layer rc figures
 # The routed partition's capacitance and lengths by layer, measured as check-rc measures them, which
