@@ -31,7 +31,7 @@ $(PLATFORM_STAMP): flow/setup_platform.sh flow/asap7_rc.tcl
 .PHONY: rc
 rc:
 	flow/derive_rc.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/rcx_patterns.rules \
-	    --routed flow/asap7_rc_routed.txt > flow/asap7_rc.tcl.new
+	    --routed flow/asap7_rc_routed.txt --routed-top flow/asap7_rc_top_routed.txt > flow/asap7_rc.tcl.new
 	mv flow/asap7_rc.tcl.new flow/asap7_rc.tcl
 
 # libraries for synthesis
