@@ -83,10 +83,80 @@ route-fdeq_slice: $(PLATFORM_STAMP) $(top_views)
 	$(call top_stage_def,5_1_grt)
 	$(call top_stage_timing,5_1_grt,slow)
 	$(call top_stage_timing,5_1_grt,fast)
+	$(MAKE) --no-print-directory error-clocks-fdeq_slice
 	$(call top_stage_def,5_route)
 	$(call top_stage_report,5_route)
 	$(call top_stage_timing,5_route,slow)
 	$(call top_stage_timing,5_route,fast)
+
+# error registers' clock buffers
+# The tree step chose the error registers' own clock buffers on placement estimates. The router's layout
+# (5_3_fillcell.odb) is extracted as sign-off extracts it and timed flat at the flow's grade, and
+# flow/scripts/error_clocks.tcl confirms those buffers on it or resizes them and routes their nets again. The
+# result is extracted and timed again in the same way, and only a result that meets the limits becomes
+# 5_route.odb, which the final stage reads. The partition's final layout must exist for the flat timing.
+error_clock_dir = $(top_results)/error_clocks
+error_clock_name = fdeq_slice$(FLOW_GRADE)
+error_clock_flat = $(foreach corner,slow fast,$(error_clock_dir)/flat_$(1)/summary_func_$(corner).txt)
+
+# $(1) database, $(2) name of its DEF, netlist, parasitics and flat timing in error_clock_dir
+define error_clock_views
+	STAGE_ODB=$(1) STAGE_DEF=$(error_clock_dir)/$(2).def $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_def.tcl
+	NETLIST_ODB=$(1) NETLIST_DROP_PORTS= NETLIST_FILE=$(error_clock_dir)/$(2).v \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/scripts/write_netlist.tcl
+	HANDOFF_LEFS="$(flat_lefs) $(partition_views)/fdeq_subfilter.lef" HANDOFF_DEF=$(error_clock_dir)/$(2).def \
+	LAYER_PARASITICS_FILE=flow/asap7_rc.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(error_clock_dir)/$(2).spef \
+	openroad -exit -no_init -threads $(THREADS) flow/scripts/handoff_extract.tcl > $(error_clock_dir)/$(2)_openrcx.log 2>&1 \
+	    || { tail -5 $(error_clock_dir)/$(2)_openrcx.log; exit 1; }
+	mkdir -p $(error_clock_dir)/flat_$(2)
+	for corner in slow fast; do \
+	    FLAT_NAME=$(error_clock_name) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/$(error_clock_name).func.sdc \
+	    FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
+	    FLAT_NETLISTS="$(partition_results)/6_final.v $(error_clock_dir)/$(2).v" FLAT_TOP_SPEF=$(error_clock_dir)/$(2).spef \
+	    FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) FLAT_PARTITION_SDC=constraints/$(call partition_of,$(error_clock_name)).func.sdc \
+	    FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) FLAT_DIR=$(error_clock_dir)/flat_$(2) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl > $(error_clock_dir)/flat_$(2)/func_$$corner.log 2>&1 \
+	        || { tail -5 $(error_clock_dir)/flat_$(2)/func_$$corner.log; exit 1; }; \
+	done
+endef
+
+# $(1) database, $(2) views' name, $(3) 1 to choose and change, 0 to judge, $(4) output database, $(5) report
+define error_clock_step
+	$(ORFS_TOP) ERROR_CLOCK_ODB=$(1) ERROR_CLOCK_SPEF=$(error_clock_dir)/$(2).spef ERROR_CLOCK_FLAT="$(call error_clock_flat,$(2))" \
+	    ERROR_CLOCK_SEARCH=$(3) ERROR_CLOCK_OUTPUT=$(4) ERROR_CLOCK_REPORT=$(5) \
+	    RUN_LOG_NAME_STEM=5_4_error_clocks_$(basename $(notdir $(5))) run RUN_SCRIPT=$(CURDIR)/flow/scripts/error_clocks.tcl
+endef
+
+.PHONY: error-clocks-fdeq_slice
+error-clocks-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
+	test -f $(top_results)/5_3_fillcell.odb || { echo "run make route-fdeq_slice first" >&2; exit 1; }
+	test -f $(partition_results)/6_final.v || { echo "run make final-fdeq_subfilter first" >&2; exit 1; }
+	$(MAKE) --no-print-directory $(call openrcx_spef,$(partition_results))
+	rm -rf $(error_clock_dir) $(top_results)/5_route.odb
+	mkdir -p $(error_clock_dir)
+	$(call error_clock_views,$(top_results)/5_3_fillcell.odb,routed)
+	$(call error_clock_step,$(top_results)/5_3_fillcell.odb,routed,1,$(error_clock_dir)/5_4_error_clocks.odb,$(error_clock_dir)/choice.txt)
+	$(call error_clock_views,$(error_clock_dir)/5_4_error_clocks.odb,result)
+	$(call error_clock_step,$(error_clock_dir)/5_4_error_clocks.odb,result,0,$(top_results)/5_route.odb,$(error_clock_dir)/result.txt)
+	cat $(error_clock_dir)/choice.txt $(error_clock_dir)/result.txt
+
+# The stage on a copy of the router's layout whose error clock buffers lost their names must stop with FLW-0992
+# and write no layout.
+error_clock_fault_dir = $(top_results)/error_clocks_fault
+
+.PHONY: error-clocks-fault-fdeq_slice
+error-clocks-fault-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(top_sdc)
+	test -f $(error_clock_dir)/routed.spef || { echo "run make error-clocks-fdeq_slice first" >&2; exit 1; }
+	rm -rf $(error_clock_fault_dir)
+	mkdir -p $(error_clock_fault_dir)
+	CHECK_ODB=$(top_results)/5_3_fillcell.odb FAULT_ODB=$(error_clock_fault_dir)/5_3_fillcell.odb \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/error_clock_rename.tcl
+	$(call error_clock_step,$(error_clock_fault_dir)/5_3_fillcell.odb,routed,1,$(error_clock_fault_dir)/5_4_error_clocks.odb,$(error_clock_fault_dir)/fault.txt) \
+	    > $(error_clock_fault_dir)/fault.log 2>&1 && status=0 || status=$$?; \
+	grep 'FLW-0992' $(error_clock_fault_dir)/fault.log; \
+	test $$status -ne 0 && grep -q 'FLW-0992' $(error_clock_fault_dir)/fault.log \
+	    && test ! -f $(error_clock_fault_dir)/5_4_error_clocks.odb \
+	    || { echo "the stage did not stop on a layout without error clock buffers" >&2; exit 1; }
 
 final-fdeq_slice: $(PLATFORM_STAMP) $(top_views) $(partition_results)/6_final.gds
 	test -f $(top_results)/5_route.odb || { echo "run make route-fdeq_slice first" >&2; exit 1; }

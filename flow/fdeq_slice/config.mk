@@ -92,6 +92,17 @@ export ERROR_CLOCK_GROUPS = *north_data_q* 37 *north_* 12
 export ERROR_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 export ERROR_CLOCK_FANOUT = 14
 
+# the same buffers confirmed or changed on the routed top (make error-clocks-fdeq_slice)
+# sign-off's port skew on ASAP7, in percent of the period
+export ERROR_CLOCK_PORT_SKEW = 5
+# ps that every error register's lead at SS stays inside that skew, for the routed layout's spread
+export ERROR_CLOCK_SKEW_MARGIN = 5
+# least flat hold at FF into the error registers, in ps, since that path may take no hold buffer
+export ERROR_CLOCK_HOLD = 5.0
+# least hold gain in ps for which a group that meets its limits is changed, since its timing on the old wires is
+# only that close to the rerouted layout
+export ERROR_CLOCK_GAIN = 1.0
+
 # routing
 # M7 is the only signal layer over the partitions. M8 and M9 carry power only. PRE_GLOBAL_ROUTE_TCL
 # adds tracks through the mirrored partitions' M3 pins and takes the double spacing off the nets to
