@@ -122,6 +122,46 @@ nets on the upper layers where it put them (see the layer RC document). The fina
 stage fills the rows, writes the DEF, netlist and SPEF and merges the GDS. The kit has no GDS for
 ``fakeram_256x64``, and the platform's ``GDS_ALLOW_EMPTY`` lets the merge leave it as an empty cell.
 
+At the top the error registers' clock buffers are chosen again on the routed layout, because the tree step chose
+them on placement estimates, which the routed layout follows only loosely. ``make route-fdeq_slice`` ends with
+``make error-clocks-fdeq_slice``, which extracts the router's layout (``5_3_fillcell.odb``) with OpenRCX and times
+it flat at the flow's grade. ``flow/scripts/error_clocks.tcl`` then times each group of error registers against
+the top's mean register arrival at SS and FF, and the paths into them. For each group in turn it tries every cell
+of ``ERROR_CLOCK_BUFFERS`` on the group's buffer and on its feed, on the routed wires, and takes the choice with the
+most hold at FF among those that meet the limits below. A group that meets them keeps its buffers unless another
+choice gains at least ``ERROR_CLOCK_GAIN``, and the stage reports the buffers as confirmed when no group changes.
+Changed buffers are legalized with every other cell locked, and only the nets on their pins lose their wires and
+are routed again. The result is extracted and timed again in the same way, and only a result that meets the
+limits is written as ``5_route.odb``, which the final stage reads. The stage stops, and writes no ``5_route.odb``,
+on a missing input, on a layout without error clock buffers, when no choice meets the limits, and when the
+change leaves routing violations or moves any other cell. ``make error-clocks-fault-fdeq_slice`` shows the stop on
+a layout whose error clock buffers lost their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Timed by
+   * - Lead of every error register over the top's mean at SS
+     - ``ERROR_CLOCK_PORT_SKEW`` (5%) of the period less ``ERROR_CLOCK_SKEW_MARGIN`` (5 ps)
+     - the top alone, as sign-off's port skew
+   * - Hold at FF into the error registers
+     - at least ``ERROR_CLOCK_HOLD`` (5 ps)
+     - flat
+   * - Setup at SS into the error registers
+     - at least 0
+     - flat
+   * - Other paths into and out of the error registers
+     - setup and hold at least 0
+     - the top alone
+
+Flat timing counts the error inputs from a reference register near the mean arrival of both levels' registers,
+and the top alone from one near the top's mean. The two differ by an arrival gap that the error clock buffers
+barely move, so the stage takes the gap once from flat timing's error line and adds it to the slack of each group
+at the top alone. The result is judged with its own gap, since the tree nets that are routed again can move the
+reference registers slightly.
+
 The views are written from ``6_final.odb`` in one session a corner, each with its own extraction, because a
 session with several corners gives every view the slow clock-to-output. The LEF has every layer that the
 partition uses blocked except at its pins.
