@@ -314,10 +314,11 @@ check-spares-mark-fault:
 	$(call spare_check,$(SPARE_FAULT_LEVEL),$(spare_mark_dir)/$(SPARE_STAGE).odb) > $(spare_mark_dir)/check.log \
 	    && status=0 || status=$$?; \
 	grep -E '^(PASS|FAIL|SPARE)' $(spare_mark_dir)/check.log; \
-	test $$status -ne 0 && tail -1 $(spare_mark_dir)/check.log | grep -qx 'SPARE CHECK FAIL'
+	test $$status -ne 0 && tail -1 $(spare_mark_dir)/check.log | grep -qx 'SPARE CHECK FAIL' \
+	    || { echo "SPARE MARK FAULT FAIL: the spare check did not fail without the mark of $(SPARE_MARK_CELL)"; exit 1; }
 	grep -q '^PASS dont_touch:' $(spare_mark_dir)/clean.log && grep -q '^FAIL dont_touch:.*$(SPARE_MARK_CELL)' $(spare_mark_dir)/check.log \
-	    || { echo "the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
-	echo "without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
+	    || { echo "SPARE MARK FAULT FAIL: the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
+	echo "SPARE MARK FAULT PASS: without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
 
 # masks changed by a metal-only ECO
 # Both GDS files are flattened and compared layer by layer, and every layer with a difference is listed. The
@@ -353,11 +354,13 @@ check-masks-fault:
 	    -rd site_width=$(mask_site_width)
 	$(call mask_diff,$(MASK_OLD_GDS),$(MASK_OLD_GDS),$(mask_dir)/fault/same.log) || { cat $(mask_dir)/fault/same.log; exit 1; }
 	tail -1 $(mask_dir)/fault/same.log
-	tail -1 $(mask_dir)/fault/same.log | grep -q '^MASK CHECK PASS'
+	tail -1 $(mask_dir)/fault/same.log | grep -q '^MASK CHECK PASS' \
+	    || { echo "MASK FAULT FAIL: the GDS against itself does not pass"; exit 1; }
 	$(call mask_diff,$(MASK_OLD_GDS),$(mask_dir)/fault/moved.gds,$(mask_dir)/fault/moved.log) && status=0 || status=$$?; \
 	cat $(mask_dir)/fault/moved.log; \
-	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed'
-	echo "one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
+	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed' \
+	    || { echo "MASK FAULT FAIL: one cell moved by $(mask_site_width) um is not found outside metal and via"; exit 1; }
+	echo "MASK FAULT PASS: one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
 
 # the ECO'd top
 # The scan, spare and mask checks above, the reset and latency checks on the patched RTL, and the floorplan

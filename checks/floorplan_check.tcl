@@ -1,6 +1,6 @@
 # Holds a placed partition and its flow settings to the floorplan and scan targets.
 # Environment: CHECK_ODB (placed database), CHECK_FLOORPLAN_ODB (floorplan database), CONFIG (flow config.mk).
-# Exits 1 on any miss, and on anything that keeps a check from running.
+# Exits 1 on any miss, and on anything that keeps a check from running, which leaves no verdict line.
 
 proc cell_areas {block} {
     set units [$block getDefUnits]
@@ -43,13 +43,18 @@ proc verdict {name ok detail} {
 proc finish {} {
     global passed failed
     puts "$passed passed, $failed failed"
-    exit [expr {$failed > 0 ? 1 : 0}]
+    if {$failed} {
+        puts "FLOORPLAN CHECK FAIL: $failed of [expr {$passed + $failed}] items failed"
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASS: $passed items"
+    exit 0
 }
 
 foreach name {CHECK_ODB CHECK_FLOORPLAN_ODB CONFIG} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         verdict setup 0 "$name is not set or names no file"
-        finish
+        exit 1
     }
 }
 
@@ -65,7 +70,7 @@ close $config
 foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PIN_EDGE PIN_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS} {
     if {![dict exists $settings $key]} {
         verdict setup 0 "$key missing from $::env(CONFIG)"
-        finish
+        exit 1
     }
 }
 set pin_edge [dict get $settings PIN_EDGE]
@@ -80,7 +85,7 @@ catch {
 }
 if {![regexp {AREAS (\S+) (\S+) (\S+)} $areas -> cells macros core_area]} {
     verdict starting_utilization 0 "could not read $::env(CHECK_FLOORPLAN_ODB)"
-    finish
+    exit 1
 }
 set start [expr {($cells + $macros) / $core_area}]
 verdict starting_utilization [expr {abs($start - 0.52) <= 0.015}] [format "%.3f of the core at the floorplan, target 0.52" $start]

@@ -1,6 +1,6 @@
 # Holds the placed top and its flow settings to the floorplan of the plan.
 # Environment: CHECK_ODB (placed database), CONFIG (flow config.mk).
-# Exits 1 on any miss, and on anything that keeps a check from running.
+# Exits 1 on any miss, and on anything that keeps a check from running, which leaves no verdict line.
 
 set passed 0
 set failed 0
@@ -19,13 +19,18 @@ proc verdict { name ok detail } {
 proc finish {} {
   global passed failed
   puts "$passed passed, $failed failed"
-  exit [expr { $failed > 0 ? 1 : 0 }]
+  if { $failed } {
+    puts "FLOORPLAN CHECK FAIL: $failed of [expr { $passed + $failed }] items failed"
+    exit 1
+  }
+  puts "FLOORPLAN CHECK PASS: $passed items"
+  exit 0
 }
 
 foreach name {CHECK_ODB CONFIG} {
   if { ![info exists ::env($name)] || ![file exists $::env($name)] } {
     verdict setup 0 "$name is not set or names no file"
-    finish
+    exit 1
   }
 }
 
@@ -41,7 +46,7 @@ close $config
 foreach key {TOP_CHANNEL_LIMIT TOP_SPINE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
   if { ![dict exists $settings $key] } {
     verdict setup 0 "$key missing from $::env(CONFIG)"
-    finish
+    exit 1
   }
 }
 set channel_limit [dict get $settings TOP_CHANNEL_LIMIT]

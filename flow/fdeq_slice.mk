@@ -321,9 +321,14 @@ $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
 	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done
-	cat $(flat_dir)/$*/summary_*.txt > $(flat_dir)/$*/summary.txt
+	cat $(flat_dir)/$*/summary_{func,shift}_{fast,slow}.txt > $(flat_dir)/$*/summary.txt
 	cat $(flat_dir)/$*/summary.txt
-	! grep -q VIOLATED $(flat_dir)/$*/summary.txt
+	met=$$(grep -c ' MET$$' $(flat_dir)/$*/summary.txt || true); \
+	violated=$$(grep -c ' VIOLATED$$' $(flat_dir)/$*/summary.txt || true); \
+	if [ "$$violated" -gt 0 ] || [ "$$met" -eq 0 ]; then \
+	    echo "FLAT TIMING FAIL: $*, $$violated of $$((met + violated)) figures violated"; exit 1; \
+	fi; \
+	echo "FLAT TIMING PASS: $*, $$met figures met in func and shift at SS and FF"
 
 # worst paths by class, each level alone
 # A level's final layout as sign-off times it, in OpenROAD from the DEF with the same extraction, under the func

@@ -48,6 +48,7 @@ if {$stage eq "summary"} {
     close $channel
 
     # per stage: worst slack of the set, and the slack lost from the stage to routing
+    set short {}
     puts [format "%-13s %10s %10s %10s %10s %10s" stage worst_ps mean_ps lost_mean lost_max unmatched]
     foreach name $order {
         set worst {}
@@ -74,7 +75,18 @@ if {$stage eq "summary"} {
         if {$name ne "routed"} {
             puts [format "FIGURE margin_%s_ps %.1f" $name [expr {max(0.0, $lost_max)}]]
         }
+        if {$unmatched} {
+            lappend short "$name $unmatched"
+        }
     }
+
+    # A margin covers the paths only where every endpoint was timed at its stage.
+    if {[llength $endpoints] < $::env(MARGIN_PATHS) || [llength $short]} {
+        puts "STAGE MARGINS FAIL: [llength $endpoints] of $::env(MARGIN_PATHS) endpoints at routing,\
+              unmatched by stage: [expr {[llength $short] ? [join $short {, }] : {none}}]"
+        exit 1
+    }
+    puts "STAGE MARGINS PASS: $::env(MARGIN_PATHS) endpoints timed at every stage"
     exit 0
 }
 
