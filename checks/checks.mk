@@ -128,45 +128,61 @@ check-latency:
 	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
 
 # layer rc against extraction
-# The routed partition, extracted with the kit's rules against the flow's estimate from its global routes,
-# timed at the period that the layout was closed at. Every routed layer and the total must lie within the
-# limit, and the goal of 5% is what a fit must reach: a miss of it is printed and calls for a new fit and
-# layout, but the check fails only beyond the limit.
+# The routed partition, extracted once with the kit's rules, against the flow's estimate from its global routes.
+# Every routed layer and the total must lie within the limit, and the goal of 5% is what a fit must reach: a miss
+# of it is printed and calls for a new fit and layout, but fails only beyond the limit. The layers do not depend
+# on the period and are measured under the constraints that the layout was closed with. The 100 worst paths are
+# chosen under each grade's constraints, since the period changes which paths are worst, and the worst figure of
+# the grades is held. The layers and the paths each end with a verdict line of their own (RC LAYERS, RC PATHS).
 RC_RESULTS ?= $(checked_partition)
+RC_LEVEL = fdeq_subfilter
+RC_GRADES = $(call grade_names,$(RC_LEVEL))
 RC_LAYERS = M1 M2 M3 M4 M5 M6
 RC_JUDGED = M2 M3 M4 M5 M6 total paths
 RC_LAYER_FILE ?= flow/asap7_rc.tcl
 RC_CAPACITANCE_LIMIT ?= 10
 RC_CAPACITANCE_GOAL ?= 5
 RC_FOLDER = $(CHECKS_DIR)/rc
-RC_SDC = constraints/fdeq_subfilter$(FLOW_GRADE).func.sdc
+RC_SDC = constraints/$(RC_LEVEL)$(FLOW_GRADE).func.sdc
 RC_LIBS = $(call corner_libs,slow)
 RC_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 rc_environment = RC_DIR=$(CURDIR)/$(RC_FOLDER) RC_LAYERS="$(RC_LAYERS)" RC_JUDGED="$(RC_JUDGED)" RC_PATHS=100 \
     RC_CAPACITANCE_LIMIT=$(RC_CAPACITANCE_LIMIT) RC_CAPACITANCE_GOAL=$(RC_CAPACITANCE_GOAL) RC_DELAY_LIMIT=5 \
     LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) RC_ODB=$(RC_RESULTS)/5_route.odb RC_DEF=$(RC_RESULTS)/5_route.def \
-    RC_SDC=$(RC_SDC) RC_LIBS="$(RC_LIBS)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    RC_SDC=$(RC_SDC) RC_GRADES="$(RC_GRADES)" RC_LIBS="$(RC_LIBS)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     RC_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef RC_LEFS="$(RC_LEFS)"
 
-# $(1) the verdicts that pass, as grep options
-# The estimate step ends with its verdict line, so a run that stops early has none and fails.
+# $(1) step, $(2) program, $(3) log, $(4) more settings
+rc_step = $(rc_environment) RC_STEP=$(1) $(4) $(2) flow/scripts/correlate_rc.tcl > $(RC_FOLDER)/$(3) 2>&1
+rc_timer = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
+
+# $(1) the verdicts that must pass (LAYERS, PATHS)
+# The layers' step goes on to the paths whatever its verdict. A step that stops early leaves no verdict line, and
+# its verdict fails.
 define rc_measure
 	test -f $(RC_RESULTS)/5_route.odb || { echo "no routed database in $(RC_RESULTS)" >&2; exit 1; }
 	rm -rf $(RC_FOLDER)
 	mkdir -p $(RC_FOLDER)
-	$(rc_environment) RC_STEP=extract openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/extract.log 2>&1 || { tail -20 $(RC_FOLDER)/extract.log; exit 1; }
-	$(rc_environment) RC_STEP=paths $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/paths.log 2>&1 || { tail -20 $(RC_FOLDER)/paths.log; exit 1; }
-	$(rc_environment) RC_STEP=estimate $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/estimate.log 2>&1 || true
-	cat $(RC_FOLDER)/estimate.log
-	grep -q $(1) $(RC_FOLDER)/estimate.log
+	$(call rc_step,extract,openroad -exit -no_init -threads $(CHECK_THREADS),extract.log) \
+	    || { tail -20 $(RC_FOLDER)/extract.log; exit 1; }
+	$(call rc_step,layers,$(rc_timer),layers.log) || true
+	cat $(RC_FOLDER)/layers.log
+	for grade in $(RC_GRADES); do \
+	    $(call rc_step,paths,$(rc_timer),paths_$$grade.log,RC_GRADE=$$grade RC_SDC=constraints/$$grade.func.sdc) \
+	        || { tail -20 $(RC_FOLDER)/paths_$$grade.log; exit 1; }; \
+	    $(call rc_step,estimate,$(rc_timer),estimate_$$grade.log,RC_GRADE=$$grade RC_SDC=constraints/$$grade.func.sdc) \
+	        || { tail -20 $(RC_FOLDER)/estimate_$$grade.log; exit 1; }; \
+	    grep "^$$grade: " $(RC_FOLDER)/estimate_$$grade.log; \
+	done
+	$(call rc_step,verdict,tclsh,verdict.log) || true
+	cat $(RC_FOLDER)/verdict.log
+	for verdict in $(1); do grep -q "^RC $$verdict PASS" $(RC_FOLDER)/layers.log $(RC_FOLDER)/verdict.log || status=1; done; \
+	exit $${status:-0}
 endef
 
 .PHONY: check-rc
 check-rc: $(PLATFORM_STAMP)
-	$(call rc_measure,-x 'RC CORRELATION PASS')
+	$(call rc_measure,LAYERS PATHS)
 
 # M7 on the routed top
 # Only the top routes M7, so its value is judged there, with the partitions as their abstracts. The other
@@ -176,15 +192,16 @@ RC_TOP_VIEWS ?= $(partition_views)
 
 .PHONY: check-rc-top
 check-rc-top: RC_RESULTS = $(RC_TOP_RESULTS)
+check-rc-top: RC_LEVEL = fdeq_slice
+check-rc-top: RC_GRADES = fdeq_slice$(FLOW_GRADE)
 check-rc-top: RC_LAYERS = M2 M3 M4 M5 M6 M7
 check-rc-top: RC_JUDGED = M7
 check-rc-top: RC_FOLDER = $(CHECKS_DIR)/rc_top
-check-rc-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
 check-rc-top: RC_LIBS = $(call corner_libs,slow) $(RC_TOP_VIEWS)/fdeq_subfilter_slow.lib
 check-rc-top: RC_LEFS += $(RC_TOP_VIEWS)/fdeq_subfilter.lef
 check-rc-top: $(PLATFORM_STAMP)
 	test -f $(RC_TOP_VIEWS)/fdeq_subfilter.lef || { echo "no partition views in $(RC_TOP_VIEWS)" >&2; exit 1; }
-	$(call rc_measure,-x 'RC CORRELATION PASS')
+	$(call rc_measure,LAYERS)
 
 # layer rc figures
 # The routed partition's capacitance and lengths by layer, measured as check-rc measures them, which
@@ -193,7 +210,7 @@ RC_FIGURES = flow/asap7_rc_routed.txt
 
 .PHONY: rc-figures
 rc-figures: $(PLATFORM_STAMP)
-	$(call rc_measure,-x -e 'RC CORRELATION PASS' -e 'RC CORRELATION FAIL.*')
+	$(call rc_measure,)
 	{ echo "# generated by make rc-figures (flow/scripts/correlate_rc.tcl) from $(patsubst $(CURDIR)/%,%,$(RC_RESULTS))/5_route"; \
 	  echo "# tree $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!$(RC_FIGURES)' || echo ' with uncommitted changes'), $$(date -u +%F)"; \
 	  cat $(RC_FOLDER)/routed_figures.txt; } > $(RC_FIGURES)

@@ -21,10 +21,19 @@ rise of the total. The rise on every layer adds up to the total within 0.1%. The
 its estimated capacitance over its set value, and the detailed-route length is summed from the wires of the DEF.
 
 The paths are the 100 worst setup endpoints over all path groups, one path each, of the ``func`` constraints at SS
-with 5% OCV and extracted parasitics. The delay of a path runs from the output of its launching register, or its
-input port, to the endpoint. Each path is then timed with the estimate through the same pins with the same rise or
-fall at every pin, and both delays of every path are written to ``build/checks/rc/paths_compared.txt``. A path that
-the estimate cannot give back edge for edge is listed as unpaired, and the check fails on it.
+with 5% OCV and extracted parasitics. They are chosen under the constraints of each grade in turn
+(``fdeq_subfilter``, ``fdeq_subfilter_1125`` and ``fdeq_subfilter_1200``), because the period changes which paths
+are worst: at 941 ps the partition's input paths gain only their 35% share of the longer period, and the register
+paths all of it. The delay of a path runs from the output of its launching register, or its input port, to the
+endpoint. Each path is then timed with the estimate through the same pins with the same rise or fall at every pin,
+under the same grade's constraints, and both delays of every path are written to
+``build/checks/rc/paths_compared_NAME.txt``. A path that the estimate cannot give back edge for edge is listed as
+unpaired, and the check fails on it. The extraction and the layer figures, which do not depend on the period, are
+made once.
+
+The check ends with two verdict lines. ``RC LAYERS`` holds every layer and the total to 10%, and ``RC PATHS`` holds
+the worst path figure of the three grades to 5%, printed in percent and in ps beside each grade's figure. The
+release judges them apart, so that a pending row names exactly one of them (``rc_paths`` for the paths).
 
 Release 1.6
 -----------
@@ -178,10 +187,10 @@ M7 on the routed top
 --------------------
 
 M7 is routed only at the top, so the partition cannot judge its value. ``make check-rc-top`` measures the routed
-top in the same way as the partition, with the partitions as their abstract and slow timing view and the top's
-1.125 GHz ``func`` constraints, and judges M7 alone against the same limit of 10% and goal of 5%. The other layers
-and the 100 worst paths of the top are printed beside it but not judged, since their values are fitted to the
-partition.
+top in the same way as the partition, with the partitions as their abstract and slow timing view and the ``func``
+constraints that the top was laid out with (``fdeq_slice_1200``), and judges M7 alone against the same limit of 10%
+and goal of 5%. Its ``RC LAYERS`` verdict covers M7 alone, the pending key ``rc_m7``. The other layers and the 100
+worst paths of the top are printed beside it but not judged, since their values are fitted to the partition.
 
 .. list-table:: The top's estimate against extraction
    :header-rows: 1

@@ -1,10 +1,13 @@
 # layer rc against extraction on a routed level
-# Run three times, by RC_STEP:
+# Run by RC_STEP:
 #   extract   extraction of the routed DEF with the kit's rules, once as they are and once for each layer
 #             with that layer's capacitance doubled, and the routed length of each layer
-#   paths     the worst setup paths with the extracted parasitics, with the edge at each of their pins
-#   estimate  the flow's estimate from the global routes, the same paths timed with it edge by edge, the
-#             per-layer figures that the layer values are fitted to, and the verdict
+#   layers    the flow's estimate from the global routes by layer, the per-layer figures that the layer values
+#             are fitted to, and the layers' verdict
+#   paths     the worst setup paths under one grade's constraints (RC_GRADE) with the extracted parasitics,
+#             with the edge at each of their pins
+#   estimate  the same paths of one grade timed with the estimate edge by edge
+#   verdict   each grade's path figure, and the paths' verdict on the worst of them
 # The capacitance of a layer is the rise of the total when that layer's capacitance alone is doubled, in
 # the extraction and in the estimate alike. RC_JUDGED names the layers, "total" and "paths" that are held
 # to their limits; the rest are printed only.
@@ -124,7 +127,51 @@ if {$step eq "extract"} {
     exit 0
 }
 
-# timing set-up for the two timing steps, as at signed-off routing
+# paths of every grade
+# The held figure is the worst of the grades, since the period changes which paths are worst. A grade whose
+# estimate step left no figures stops the step without a verdict.
+if {$step eq "verdict"} {
+    set limit $::env(RC_DELAY_LIMIT)
+    set held {}
+    set unpaired 0
+    set paired_all 1
+    puts [format "%-22s %6s %7s %9s %9s %9s %13s %13s %7s  %s" grade paths paired mean_pct worst_pct worst_ps \
+              estimated_ps extracted_ps beyond "worst path"]
+    foreach grade $::env(RC_GRADES) {
+        set channel [open $work/paths_figure_$grade.txt]
+        set figure [string trim [read $channel]]
+        close $channel
+        dict with figure {
+            puts [format "%-22s %6d %7d %9.2f %9.2f %+9.1f %13.1f %13.1f %7d  %s to %s" $grade $paths $paired $mean \
+                      $worst [expr {$estimated - $extracted}] $estimated $extracted $beyond $from $to]
+            set unpaired [expr {$unpaired + $paths - $paired}]
+            if {$paired == 0} {
+                set paired_all 0
+            }
+            if {$held eq {} || abs($worst) > abs([dict get $held worst])} {
+                set held [dict replace $figure grade $grade]
+            } elseif {[format %.2f $worst] eq [format %.2f [dict get $held worst]]} {
+                dict lappend held grade $grade
+            }
+        }
+    }
+    dict with held {
+        puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
+        set detail [format "worst %.2f%% at %s (%s to %s, %.1f ps estimated, %.1f ps extracted, %+.1f ps), limit %s%%" \
+                        $worst [join $grade {, }] $from $to $estimated $extracted [expr {$estimated - $extracted}] $limit]
+    }
+    if {"paths" ni $::env(RC_JUDGED)} {
+        puts "paths not judged"
+    } elseif {abs([dict get $held worst]) > $limit || $unpaired || !$paired_all} {
+        puts "RC PATHS FAIL: $detail, $unpaired paths unpaired"
+        exit 1
+    } else {
+        puts "RC PATHS PASS: $detail"
+    }
+    exit 0
+}
+
+# timing set-up for the timing steps, as at signed-off routing
 foreach lib $::env(RC_LIBS) {
     read_liberty $lib
 }
@@ -155,127 +202,145 @@ if {$step eq "paths"} {
     foreach path [lrange $worst_paths 0 [expr {$::env(RC_PATHS) - 1}]] {
         lappend lines [list {*}[path_points $path] [get_property $path slack]]
     }
-    write_lines $work/paths.txt $lines
-    puts "[llength $lines] paths written"
+    write_lines $work/paths_$::env(RC_GRADE).txt $lines
+    puts "[llength $lines] paths of $::env(RC_GRADE) written"
     exit 0
 }
 
-# estimate: total and per layer, with the project's layer values
+# the estimate, with the project's layer values
 source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(RC_SDC)
 set_propagated_clock [all_clocks]
 
-proc estimated_total {} {
-    estimate_parasitics -global_routing
-    set corner [sta::cmd_corner]
-    set total 0.0
-    foreach net [get_nets *] {
-        set total [expr {$total + [$net wire_capacitance $corner max]}]
+if {$step eq "layers"} {
+    proc estimated_total {} {
+        estimate_parasitics -global_routing
+        set corner [sta::cmd_corner]
+        set total 0.0
+        foreach net [get_nets *] {
+            set total [expr {$total + [$net wire_capacitance $corner max]}]
+        }
+        return [expr {$total * 1e15}]
     }
-    return [expr {$total * 1e15}]
-}
 
-set layer_capacitance [dict create]
-set channel [open $::env(LAYER_PARASITICS_FILE)]
-set layer_lines [split [read $channel] \n]
-close $channel
-foreach line $layer_lines {
-    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-        dict set layer_capacitance $layer [list $resistance $capacitance]
+    set layer_capacitance [dict create]
+    set channel [open $::env(LAYER_PARASITICS_FILE)]
+    set layer_lines [split [read $channel] \n]
+    close $channel
+    foreach line $layer_lines {
+        if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            dict set layer_capacitance $layer [list $resistance $capacitance]
+        }
     }
-}
 
-set base [estimated_total]
-set estimated [dict create total $base]
-foreach layer $layers {
-    lassign [dict get $layer_capacitance $layer] resistance capacitance
-    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {2 * $capacitance}]
-    dict set estimated $layer [expr {[estimated_total] - $base}]
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-estimate_parasitics -global_routing
+    set base [estimated_total]
+    set estimated [dict create total $base]
+    foreach layer $layers {
+        lassign [dict get $layer_capacitance $layer] resistance capacitance
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {2 * $capacitance}]
+        dict set estimated $layer [expr {[estimated_total] - $base}]
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
 
-# capacitance table
-# The global-route length of a layer is its estimated capacitance over its set value. The figures file
-# holds, for each layer with routed wire, what flow/derive_rc.py fits the layer values to. A judged layer
-# fails beyond the limit, and one without extracted wire fails too, since there is nothing to judge. The
-# goal is the closer bar that a fit aims for: a layer beyond it is reported but does not fail the check.
-set extracted [read_pairs $work/extracted.txt]
-set limit $::env(RC_CAPACITANCE_LIMIT)
-set goal $::env(RC_CAPACITANCE_GOAL)
-set judged $::env(RC_JUDGED)
-set failures 0
-set goal_misses {}
-set worst_layer {}
-set figures [list "# layer extracted_fF global_route_um detailed_route_um"]
-puts [format "%-6s %12s %12s %9s %-12s %12s %12s %14s %14s" layer estimated_fF extracted_fF error_pct \
-          "bar $goal/$limit%" global_um detailed_um set_fF_per_um fitted_fF_per_um]
-foreach layer [concat $layers total] {
-    set estimate [dict get $estimated $layer]
-    set extraction [dict get $extracted $layer]
-    if {$extraction <= 0.0} {
-        if {$layer in $judged} {
+    # capacitance table
+    # The global-route length of a layer is its estimated capacitance over its set value. The figures file
+    # holds, for each layer with routed wire, what flow/derive_rc.py fits the layer values to. A judged layer
+    # fails beyond the limit, and one without extracted wire fails too, since there is nothing to judge. The
+    # goal is the closer bar that a fit aims for: a layer beyond it is reported but does not fail the check.
+    set extracted [read_pairs $work/extracted.txt]
+    set limit $::env(RC_CAPACITANCE_LIMIT)
+    set goal $::env(RC_CAPACITANCE_GOAL)
+    set judged $::env(RC_JUDGED)
+    set failures 0
+    set goal_misses {}
+    set worst_layer {}
+    set figures [list "# layer extracted_fF global_route_um detailed_route_um"]
+    puts [format "%-6s %12s %12s %9s %-12s %12s %12s %14s %14s" layer estimated_fF extracted_fF error_pct \
+              "bar $goal/$limit%" global_um detailed_um set_fF_per_um fitted_fF_per_um]
+    foreach layer [concat $layers total] {
+        set estimate [dict get $estimated $layer]
+        set extraction [dict get $extracted $layer]
+        if {$extraction <= 0.0} {
+            if {$layer in $judged} {
+                incr failures
+                puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "no wire"]
+            } else {
+                puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "not judged"]
+            }
+            continue
+        }
+        set error [expr {100.0 * ($estimate - $extraction) / $extraction}]
+        if {$layer ni $judged} {
+            set verdict "not judged"
+        } elseif {abs($error) > $limit} {
+            set verdict "limit FAIL"
             incr failures
-            puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "no wire"]
+        } elseif {abs($error) > $goal} {
+            set verdict "goal missed"
         } else {
-            puts [format "%-6s %12.1f %12.1f %9s %-12s" $layer $estimate $extraction none "not judged"]
+            set verdict "met"
         }
-        continue
+        if {$layer in $judged && $layer ne "total"} {
+            if {abs($error) > $goal} {
+                lappend goal_misses [format "%s %+.1f%%" $layer $error]
+            }
+            if {$worst_layer eq {} || abs($error) > abs([lindex $worst_layer 1])} {
+                set worst_layer [list $layer $error]
+            }
+        }
+        if {$layer eq "total"} {
+            puts [format "%-6s %12.1f %12.1f %9.1f %-12s" $layer $estimate $extraction $error $verdict]
+        } else {
+            set length [dict get $extracted length_$layer]
+            set value [lindex [dict get $layer_capacitance $layer] 1]
+            set global_length [expr {$estimate / $value}]
+            set fitted [expr {$global_length > 0 ? $extraction / $global_length : 0.0}]
+            puts [format "%-6s %12.1f %12.1f %9.1f %-12s %12.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error \
+                      $verdict $global_length $length $value $fitted]
+            lappend figures [format "%s %.1f %.1f %.1f" $layer $extraction $global_length $length]
+        }
     }
-    set error [expr {100.0 * ($estimate - $extraction) / $extraction}]
-    if {$layer ni $judged} {
-        set verdict "not judged"
-    } elseif {abs($error) > $limit} {
-        set verdict "limit FAIL"
-        incr failures
-    } elseif {abs($error) > $goal} {
-        set verdict "goal missed"
+    write_lines $work/routed_figures.txt $figures
+    set total_error [expr {100.0 * ([dict get $estimated total] - [dict get $extracted total]) / [dict get $extracted total]}]
+    puts [format "FIGURE rc_total_capacitance_error_pct %.1f" $total_error]
+    if {$worst_layer ne {}} {
+        puts [format "worst judged layer %s, %+.1f%%" {*}$worst_layer]
+        puts [format "FIGURE rc_worst_layer_error_pct %.1f" [lindex $worst_layer 1]]
+    }
+    if {[llength $goal_misses]} {
+        puts "RC LAYER GOAL MISSED: [join $goal_misses {, }], goal $goal%"
     } else {
-        set verdict "met"
+        puts "RC LAYER GOAL MET: every judged layer within $goal%"
     }
-    if {$layer in $judged && $layer ne "total"} {
-        if {abs($error) > $goal} {
-            lappend goal_misses [format "%s %+.1f%%" $layer $error]
-        }
-        if {$worst_layer eq {} || abs($error) > abs([lindex $worst_layer 1])} {
-            set worst_layer [list $layer $error]
-        }
+
+    # layers' verdict
+    set detail {}
+    if {$worst_layer ne {}} {
+        lappend detail [format "worst %s %+.1f%%" {*}$worst_layer]
     }
-    if {$layer eq "total"} {
-        puts [format "%-6s %12.1f %12.1f %9.1f %-12s" $layer $estimate $extraction $error $verdict]
-    } else {
-        set length [dict get $extracted length_$layer]
-        set value [lindex [dict get $layer_capacitance $layer] 1]
-        set global_length [expr {$estimate / $value}]
-        set fitted [expr {$global_length > 0 ? $extraction / $global_length : 0.0}]
-        puts [format "%-6s %12.1f %12.1f %9.1f %-12s %12.1f %12.1f %14.4f %14.4f" $layer $estimate $extraction $error \
-                  $verdict $global_length $length $value $fitted]
-        lappend figures [format "%s %.1f %.1f %.1f" $layer $extraction $global_length $length]
+    if {"total" in $judged} {
+        lappend detail [format "total %+.1f%%" $total_error]
     }
-}
-write_lines $work/routed_figures.txt $figures
-set total_error [expr {100.0 * ([dict get $estimated total] - [dict get $extracted total]) / [dict get $extracted total]}]
-puts [format "FIGURE rc_total_capacitance_error_pct %.1f" $total_error]
-if {$worst_layer ne {}} {
-    puts [format "worst judged layer %s, %+.1f%%" {*}$worst_layer]
-    puts [format "FIGURE rc_worst_layer_error_pct %.1f" [lindex $worst_layer 1]]
-}
-if {[llength $goal_misses]} {
-    puts "RC LAYER GOAL MISSED: [join $goal_misses {, }], goal $goal%"
-} else {
-    puts "RC LAYER GOAL MET: every judged layer within $goal%"
+    if {$failures} {
+        puts "RC LAYERS FAIL: [join $detail {, }], limit $limit%, $failures figures failed"
+        exit 1
+    }
+    puts "RC LAYERS PASS: [join $detail {, }], limit $limit%"
+    exit 0
 }
 
-# the same paths with the estimate
+# the paths of one grade with the estimate
 # Each path is asked of the estimate with its own edge at every pin, because the estimate's worst path through
 # the same pins can take the other edge and read several percent off. A path that the estimate does not give
 # back with the same pins and edges is listed as unpaired, and fails the check where the paths are judged.
-set channel [open $work/paths.txt]
+estimate_parasitics -global_routing
+set grade $::env(RC_GRADE)
+set channel [open $work/paths_$grade.txt]
 set paths [split [string trim [read $channel]] \n]
 close $channel
 set edge_words {^ rise v fall}
 set worst 0.0
-set worst_path {}
+set worst_path {{} {} 0.0 0.0}
 set sum 0.0
 set slack_shift 0.0
 set beyond 0
@@ -284,7 +349,7 @@ set compared [list "# from to from_edge to_edge estimated_ps extracted_ps error_
 foreach path $paths {
     lassign $path pins edges extracted_delay extracted_slack
     if {[llength $path] != 4 || [llength $pins] < 2 || [llength $edges] != [llength $pins]} {
-        error "paths.txt line not understood: [string range $path 0 120]"
+        error "paths_$grade.txt line not understood: [string range $path 0 120]"
     }
     set from [lindex $pins 0]
     set to [lindex $pins end]
@@ -326,32 +391,19 @@ foreach path $paths {
         set worst_path [list $from $to $estimated_delay $extracted_delay]
     }
 }
-write_lines $work/paths_compared.txt $compared
+write_lines $work/paths_compared_$grade.txt $compared
 set paired [expr {[llength $paths] - [llength $unpaired]}]
 foreach path $unpaired {
     puts "unpaired path $path"
 }
-puts "paths paired edge by edge: $paired of [llength $paths]"
+puts "$grade: paths paired edge by edge: $paired of [llength $paths]"
+set mean [expr {$paired ? $sum / $paired : 0.0}]
 if {$paired} {
-    puts [format "paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
-              $paired [expr {$sum / $paired}] $worst {*}$worst_path]
-    puts [format "paths beyond %s%%: %d, largest slack change %.1f ps" $::env(RC_DELAY_LIMIT) $beyond $slack_shift]
-    puts [format "FIGURE rc_path_delay_error_pct %.2f" $worst]
+    puts [format "%s: paths %d, mean delay error %.2f%%, worst %.2f%% (%s to %s, %.1f ps estimated, %.1f ps extracted)" \
+              $grade $paired $mean $worst {*}$worst_path]
+    puts [format "%s: paths beyond %s%%: %d, largest slack change %.1f ps" $grade $::env(RC_DELAY_LIMIT) $beyond \
+              $slack_shift]
 }
-if {"paths" ni $judged} {
-    puts "paths not judged"
-} else {
-    if {abs($worst) > $::env(RC_DELAY_LIMIT)} {
-        incr failures
-    }
-    if {$paired == 0 || [llength $unpaired]} {
-        incr failures
-    }
-}
-
-if {$failures} {
-    puts "RC CORRELATION FAIL: $failures figures failed ($limit% capacitance, $::env(RC_DELAY_LIMIT)% delay,\
-          [llength $unpaired] paths unpaired)"
-    exit 1
-}
-puts "RC CORRELATION PASS"
+lassign $worst_path from to estimated extracted
+write_lines $work/paths_figure_$grade.txt [list [dict create paths [llength $paths] paired $paired mean $mean \
+    worst $worst estimated $estimated extracted $extracted beyond $beyond from $from to $to]]
