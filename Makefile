@@ -38,7 +38,7 @@ ci-layout:
 # every level from RTL to GDS, its whole sign-off at all three grades, and the project's own checks
 # Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them. Each level is
 # built once and signed off at 1.0625, 1.125 and 1.2 GHz, the partition first, because the top of each grade
-# takes its power from the partition's run of that grade.
+# takes its power from the partition's run of that grade. A grade that fails does not keep the others from running.
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff signoff-fdeq_subfilter signoff-fdeq_slice own-checks
@@ -48,43 +48,72 @@ signoff-fdeq_subfilter:
 	$(MAKE) --no-print-directory synth-fdeq_subfilter floorplan-fdeq_subfilter place-fdeq_subfilter \
 	    cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter views-fdeq_subfilter \
 	    interface-view-fdeq_subfilter
-	for name in $(call grade_names,fdeq_subfilter); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
-	done
+	status=0; for name in $(call grade_names,fdeq_subfilter); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	done; exit $$status
 
 signoff-fdeq_slice:
 	$(MAKE) --no-print-directory synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice cts-fdeq_slice \
 	    route-fdeq_slice final-fdeq_slice views-fdeq_slice interface-view-fdeq_slice
-	for name in $(call grade_names,fdeq_slice); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS); \
-	done
+	status=0; for name in $(call grade_names,fdeq_slice); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	done; exit $$status
 
+# own checks
 # Flat timing and the summed IR drop run at all three grades. The rest runs once: floorplan, clock cells, SLVT
 # share, spares, scan and reset belong to the one layout of each level, and the latency is counted
-# in cycles of the RTL, whatever the period.
+# in cycles of the RTL, whatever the period. Each check runs through verdict-NAME, which keeps its output and
+# exit status in the verdict folder for the release's verdict (checks/release_verdict.py knows its verdict line).
+OWN_CHECKS = check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice check-clock-cells-fdeq_subfilter \
+    check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter check-slvt-fdeq_slice check-spares-fdeq_subfilter \
+    check-spares-fdeq_slice check-scan-fdeq_subfilter check-scan-fdeq_slice check-reset-rtl check-reset-fdeq_subfilter \
+    check-latency $(addprefix flat-timing-,$(FLAT_NAMES)) $(addprefix check-ir-sum-,$(IR_SUM_NAMES)) \
+    check-spares-mark-fault check-masks-fault
+VERDICT_DIR = $(CHECKS_DIR)/verdicts
+
 own-checks:
-	$(MAKE) --no-print-directory -k check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice \
-	    check-clock-cells-fdeq_subfilter check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter \
-	    check-slvt-fdeq_slice check-spares check-scan check-reset check-latency flat-timing check-ir-sum \
-	    check-spares-mark-fault check-masks-fault
+	$(MAKE) --no-print-directory -k $(addprefix verdict-,$(OWN_CHECKS))
+
+# $(1) record name, $(2) make goals and settings
+define record_run
+	mkdir -p $(VERDICT_DIR)
+	rm -f $(VERDICT_DIR)/$(1).log $(VERDICT_DIR)/$(1).status
+	$(MAKE) --no-print-directory $(2) 2>&1 | tee $(VERDICT_DIR)/$(1).log && status=0 || status=$$?; \
+	echo $$status > $(VERDICT_DIR)/$(1).status
+endef
+
+verdict-%:
+	$(call record_run,$*,$*)
+	exit $$(cat $(VERDICT_DIR)/$*.status)
 
 # release
 # Run from a clean checkout with an empty build folder: both levels to GDS and through sign-off at all three grades
 # with the release bars, the own checks, power at every corner, the hand-off with its check, and the stage
-# margins and M7's correlation on the new layouts. M7's estimated capacitance at the top was -1.3% of extraction on
-# release 1.3's top and +17.3% on release 1.4's (runs r19 and r20), because the detailed router moves runs between
-# M3, M5 and M7 that global routing gave other layers. The partition's layer RC check runs on its own for the same
-# reason: on the partition laid out at 833 ps four of the 100 paths read 5.13 to 5.18% over extraction, all from
-# rst_n to the head buffer's clock gates, about 3 ps each. A miss is reported, and the release goes on.
-.PHONY: release
+# margins and the layer RC of both levels on the new layouts. Every step runs whatever the steps before it gave.
+# The verdict then fails the release on a step that failed (sign-off, power, hand-off), on an own check that failed
+# and is not in signoff/pending, on an own check without a verdict line, listed or not, and on a listed figure
+# that is worse than the figure in its row. It reports a listed check that passes, so that its row is removed.
+# RELEASE_PENDING names another pending list, such as a changed copy.
+RELEASE_STEPS = signoff power-corners handoff
+RELEASE_CHECKS = $(OWN_CHECKS) check-rc check-handoff stage-margins check-rc-top
+RELEASE_PENDING ?= signoff/pending
+
+.PHONY: release release-verdict
 release:
-	$(MAKE) --no-print-directory signoff
-	-$(MAKE) --no-print-directory check-rc
-	$(MAKE) --no-print-directory -j $(POWER_JOBS) THREADS=$(POWER_THREADS) power-corners
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-handoff
-	$(MAKE) --no-print-directory stage-margins
-	-$(MAKE) --no-print-directory check-rc-top
+	rm -rf $(VERDICT_DIR)
+	$(call record_run,signoff,-k signoff-fdeq_subfilter signoff-fdeq_slice)
+	$(MAKE) --no-print-directory own-checks || true
+	$(MAKE) --no-print-directory verdict-check-rc || true
+	$(call record_run,power-corners,-j $(POWER_JOBS) THREADS=$(POWER_THREADS) power-corners)
+	$(call record_run,handoff,handoff)
+	$(MAKE) --no-print-directory verdict-check-handoff || true
+	$(MAKE) --no-print-directory verdict-stage-margins || true
+	$(MAKE) --no-print-directory verdict-check-rc-top || true
+	$(MAKE) --no-print-directory release-verdict
+
+release-verdict:
+	checks/release_verdict.py $(VERDICT_DIR) $(RELEASE_PENDING) --steps $(RELEASE_STEPS) --checks $(RELEASE_CHECKS) \
+	    | tee $(VERDICT_DIR)/release.txt
 
 # workload power and static IR drop at the slow and fast corners
 # Sign-off gives power and IR drop at TT. Its power and IR checks run again here at SS and FF on the same layouts,

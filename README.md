@@ -137,11 +137,11 @@ buffer at the spine's west end, fell to 0.55% at SS at 941 ps.
 Open, and not sign-off items:
 
 - The partition's layer RC check misses one figure: four of the 100 worst paths read 5.13 to 5.18% over
-  extraction (`check-rc`, which the release reports and passes over), all from `rst_n` to the head buffer's clock
+  extraction (`check-rc`, listed in `signoff/pending` as `rc_paths`), all from `rst_n` to the head buffer's clock
   gates, about 3 ps each. Every layer is within 3.4%. A new layer fit would change both layouts, and it was not
   made in this release.
 - M7's estimated capacitance at the top is above extraction by more than 10% (+35.7% in r23, +40.8% in r22;
-  `check-rc-top`, which the release reports and passes over).
+  `check-rc-top`, listed as `rc_m7`).
 - The top's global routing ends with two gcell edges one track over their adjusted capacity (two in r22); the
   detailed router ends clean.
 - The error registers' clock buffers are chosen on placement estimates, which the routed layout follows only
@@ -160,8 +160,11 @@ Open, and not sign-off items:
 - Timing and power through `fakeram_256x64` rest on its typical-only view and are estimates, and so is the saving
   of the memory clock gates.
 
-`signoff/pending` holds one row of the project's own, `rc_paths`, for the path figure of the layer RC
-correlation that r23 misses (above). Sign-off's own checks have no pending row.
+`signoff/pending` holds two rows of the project's own: `rc_paths`, for the path figure of the layer RC
+correlation that r23 misses (above), and `rc_m7`, for M7 at the top. Sign-off's own checks have no pending row.
+`make release` runs every step whatever the steps before it gave, and then ends with a verdict (`make
+release-verdict`) that fails on a failed step, on an own check that failed and is not listed, on an own check
+that gave no verdict, and on a listed figure worse than its row (Test plan, Release 1.8).
 
 ## Test command
 
