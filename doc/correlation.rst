@@ -35,6 +35,46 @@ The check ends with two verdict lines. ``RC LAYERS`` holds every layer and the t
 the worst path figure of the three grades to 5%, printed in percent and in ps beside each grade's figure. The
 release judges them apart, so that a pending row names exactly one of them (``rc_paths`` for the paths).
 
+Paths by grade
+--------------
+
+Release 1.7's routed partition (run r23, laid out at 833 ps) was measured again by ``make check-rc`` with the paths
+chosen under each grade. The layers are as r23 gave them (worst M5 at -3.4%, total -0.1%). The three sets of paths
+differ, mostly by the partition's input paths, which make 67 of the 100 at 941 ps and 14 at 833 ps, and only 14
+endpoints are among the worst 100 at both periods. The same four ``rst_n`` paths into the head buffers' clock gates
+are the worst at every grade, so the held figure stays at r23's 5.18%.
+
+.. list-table:: The 100 worst paths of each grade on r23's partition, estimate against OpenRCX
+   :header-rows: 1
+
+   * - Constraints
+     - Paired
+     - Mean error
+     - Worst error
+     - Worst path, estimated and extracted
+     - Paths beyond 5%
+   * - ``fdeq_subfilter`` (941 ps)
+     - 100
+     - 0.72%
+     - +5.18%
+     - 63.1 and 59.9 ps, +3.1 ps
+     - 4
+   * - ``fdeq_subfilter_1125`` (888 ps)
+     - 100
+     - 1.09%
+     - +5.18%
+     - 63.1 and 59.9 ps, +3.1 ps
+     - 4
+   * - ``fdeq_subfilter_1200`` (833 ps)
+     - 100
+     - 1.44%
+     - +5.18%
+     - 63.1 and 59.9 ps, +3.1 ps
+     - 4
+
+The worst path runs from ``rst_n`` to ``u_banks.g_head[1].u_head_gate.u_icg/SE``. Its 3.1 ps is the difference of
+the unrounded delays.
+
 Release 1.6
 -----------
 

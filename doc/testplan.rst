@@ -292,6 +292,96 @@ The history bank copy is kept as sign-off's fault ``memory_test_enable_high``
 ``memory_gate_open``. Synthesis and the equivalence proof pass over the assertions, and the partition's synthesized
 netlist is the same as before them.
 
+Release 1.8 (release verdict)
+------------------------------
+
+``make release`` runs every step in turn, and a step that fails no longer keeps the later ones from running. Sign-off
+at all three grades, power at SS and FF and the hand-off keep their output and exit status in
+``build/checks/verdicts``, and so does each own check, which runs through ``make verdict-NAME``. The own checks are
+those of ``make own-checks``, ``check-rc``, ``check-rc-top``, ``check-handoff`` and ``stage-margins``. The release
+ends with ``make release-verdict`` (``checks/release_verdict.py``), which finds each check's verdict line in its
+output and reads the project's own rows of ``signoff/pending`` (keys without a colon). It fails the release when:
+
+- sign-off, power or the hand-off ended with a nonzero status, which keeps sign-off's SIGNOFF PASS as the rule,
+- an own check failed and the pending list has no row for it,
+- an own check gave no verdict, listed or not,
+- a listed check's figure on the run is worse than the figure in its row, or
+- a row names no own check of the run.
+
+The key of a check is its target's name without ``check-``, with underscores for dashes (``flat_timing_fdeq_slice``,
+``stage_margins``). The layer RC check has two keys, ``rc_layers`` for every layer and the total and ``rc_paths``
+for the worst path figure of the three grades, so that a row covers exactly one of them. ``check-rc-top`` judges
+M7 alone under ``rc_m7``. A figure is an error in percent, and the larger magnitude is the worse. The last lines
+name every check with one of these verdicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Verdict
+     - Condition
+     - Release
+   * - PASS
+     - the verdict line passes and the exit status is 0
+     - goes on. A listed check that passes is reported as ``listed but passing: remove row KEY``.
+   * - FAIL
+     - the verdict line fails and the exit status is not 0
+     - fails
+   * - LISTED
+     - as FAIL, with a row in the pending list. The run's figure is printed beside the row.
+     - goes on, unless the figure is worse than the row's
+   * - NO VERDICT
+     - no record, no verdict line (a crash, a missing database, an unparsed log), or a line that the exit status
+       contradicts
+     - fails
+
+The verdict stage was run on the routed layouts, sign-off reports and hand-off of release 1.7's release run (r23),
+copied into a build of this tree. Those steps were taken from that build and not rerun, so the verdict was made
+with ``RELEASE_STEPS=`` empty and judges the own checks alone. Every own check was run on them in that build, and
+each case below changes one input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Input
+     - Status
+     - Last line
+   * - r23 as built, ``signoff/pending`` as committed
+     - 0
+     - ``RELEASE VERDICT PASS: 26 own check verdicts, 2 listed within their rows, 0 listed but passing``
+   * - a copy of the pending list without the ``rc_paths`` row
+     - 2
+     - ``RELEASE VERDICT FAIL: rc_paths failed and is not listed``
+   * - ``check-rc`` with ``RC_RESULTS`` at an empty folder
+     - 2
+     - ``RELEASE VERDICT FAIL: rc_layers gave no verdict; rc_paths gave no verdict``
+   * - a copy of the pending list with a row ``rc_layers -3.4%``
+     - 0
+     - ``listed but passing: remove row rc_layers`` before the PASS line
+   * - ``check-rc`` with ``RC_LAYER_FILE`` at a copy of the layer values whose resistance of M1 to M6 is raised
+       by 25%
+     - 2
+     - ``RELEASE VERDICT FAIL: rc_paths 7.26% is worse than its row's 5.18%``
+
+On r23 as built the two listed checks read their rows' figures exactly:
+
+.. code-block:: text
+
+   check rc_paths                     check-rc                           LISTED 5.18% on this run beside row 'rc_paths 5.18% against 5%'
+         RC PATHS FAIL: worst 5.18% at fdeq_subfilter, fdeq_subfilter_1125, fdeq_subfilter_1200 (rst_n to u_banks.g_head[1].u_head_gate.u_icg/SE, 63.1 ps estimated, 59.9 ps extracted, +3.1 ps), limit 5%, 0 paths unpaired
+   check rc_m7                        check-rc-top                       LISTED +35.7% on this run beside row 'rc_m7 +35.7% against 10%'
+         RC LAYERS FAIL: worst M7 +35.7%, limit 10%, 1 figures failed
+
+Two of the verdict lines that this release adds were seen to fail on r23's build as well. Flat timing of
+``fdeq_slice`` with ``FLAT_ERROR_HOLD=50`` ends with ``FLAT TIMING FAIL: fdeq_slice, 1 of 10 figures violated``
+(the error registers keep 12.8 ps of hold at FF), and the stage margins' summary of r23's tables with one endpoint's
+placement slack removed ends with ``STAGE MARGINS FAIL: 100 of 100 endpoints at routing, unmatched by stage:
+placement 1``. The floorplan checks and the two fault checks were seen to pass only.
+
+The ``make release`` recipe itself was not run, because it starts whole sign-off runs and the layout flow. Its
+order of steps was read from ``make -n release``.
+
 Runs
 ----
 
