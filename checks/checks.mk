@@ -128,45 +128,61 @@ check-latency:
 	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
 
 # layer rc against extraction
-# The routed partition, extracted with the kit's rules against the flow's estimate from its global routes,
-# timed at the period that the layout was closed at. Every routed layer and the total must lie within the
-# limit, and the goal of 5% is what a fit must reach: a miss of it is printed and calls for a new fit and
-# layout, but the check fails only beyond the limit.
+# The routed partition, extracted once with the kit's rules, against the flow's estimate from its global routes.
+# Every routed layer and the total must lie within the limit, and the goal of 5% is what a fit must reach: a miss
+# of it is printed and calls for a new fit and layout, but fails only beyond the limit. The layers do not depend
+# on the period and are measured under the constraints that the layout was closed with. The 100 worst paths are
+# chosen under each grade's constraints, since the period changes which paths are worst, and the worst figure of
+# the grades is held. The layers and the paths each end with a verdict line of their own (RC LAYERS, RC PATHS).
 RC_RESULTS ?= $(checked_partition)
+RC_LEVEL = fdeq_subfilter
+RC_GRADES = $(call grade_names,$(RC_LEVEL))
 RC_LAYERS = M1 M2 M3 M4 M5 M6
 RC_JUDGED = M2 M3 M4 M5 M6 total paths
 RC_LAYER_FILE ?= flow/asap7_rc.tcl
 RC_CAPACITANCE_LIMIT ?= 10
 RC_CAPACITANCE_GOAL ?= 5
 RC_FOLDER = $(CHECKS_DIR)/rc
-RC_SDC = constraints/fdeq_subfilter$(FLOW_GRADE).func.sdc
+RC_SDC = constraints/$(RC_LEVEL)$(FLOW_GRADE).func.sdc
 RC_LIBS = $(call corner_libs,slow)
 RC_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 rc_environment = RC_DIR=$(CURDIR)/$(RC_FOLDER) RC_LAYERS="$(RC_LAYERS)" RC_JUDGED="$(RC_JUDGED)" RC_PATHS=100 \
     RC_CAPACITANCE_LIMIT=$(RC_CAPACITANCE_LIMIT) RC_CAPACITANCE_GOAL=$(RC_CAPACITANCE_GOAL) RC_DELAY_LIMIT=5 \
     LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) RC_ODB=$(RC_RESULTS)/5_route.odb RC_DEF=$(RC_RESULTS)/5_route.def \
-    RC_SDC=$(RC_SDC) RC_LIBS="$(RC_LIBS)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    RC_SDC=$(RC_SDC) RC_GRADES="$(RC_GRADES)" RC_LIBS="$(RC_LIBS)" RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     RC_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef RC_LEFS="$(RC_LEFS)"
 
-# $(1) the verdicts that pass, as grep options
-# The estimate step ends with its verdict line, so a run that stops early has none and fails.
+# $(1) step, $(2) program, $(3) log, $(4) more settings
+rc_step = $(rc_environment) RC_STEP=$(1) $(4) $(2) flow/scripts/correlate_rc.tcl > $(RC_FOLDER)/$(3) 2>&1
+rc_timer = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
+
+# $(1) the verdicts that must pass (LAYERS, PATHS)
+# The layers' step goes on to the paths whatever its verdict. A step that stops early leaves no verdict line, and
+# its verdict fails.
 define rc_measure
 	test -f $(RC_RESULTS)/5_route.odb || { echo "no routed database in $(RC_RESULTS)" >&2; exit 1; }
 	rm -rf $(RC_FOLDER)
 	mkdir -p $(RC_FOLDER)
-	$(rc_environment) RC_STEP=extract openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/extract.log 2>&1 || { tail -20 $(RC_FOLDER)/extract.log; exit 1; }
-	$(rc_environment) RC_STEP=paths $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/paths.log 2>&1 || { tail -20 $(RC_FOLDER)/paths.log; exit 1; }
-	$(rc_environment) RC_STEP=estimate $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/correlate_rc.tcl \
-	    > $(RC_FOLDER)/estimate.log 2>&1 || true
-	cat $(RC_FOLDER)/estimate.log
-	grep -q $(1) $(RC_FOLDER)/estimate.log
+	$(call rc_step,extract,openroad -exit -no_init -threads $(CHECK_THREADS),extract.log) \
+	    || { tail -20 $(RC_FOLDER)/extract.log; exit 1; }
+	$(call rc_step,layers,$(rc_timer),layers.log) || true
+	cat $(RC_FOLDER)/layers.log
+	for grade in $(RC_GRADES); do \
+	    $(call rc_step,paths,$(rc_timer),paths_$$grade.log,RC_GRADE=$$grade RC_SDC=constraints/$$grade.func.sdc) \
+	        || { tail -20 $(RC_FOLDER)/paths_$$grade.log; exit 1; }; \
+	    $(call rc_step,estimate,$(rc_timer),estimate_$$grade.log,RC_GRADE=$$grade RC_SDC=constraints/$$grade.func.sdc) \
+	        || { tail -20 $(RC_FOLDER)/estimate_$$grade.log; exit 1; }; \
+	    grep "^$$grade: " $(RC_FOLDER)/estimate_$$grade.log; \
+	done
+	$(call rc_step,verdict,tclsh,verdict.log) || true
+	cat $(RC_FOLDER)/verdict.log
+	for verdict in $(1); do grep -q "^RC $$verdict PASS" $(RC_FOLDER)/layers.log $(RC_FOLDER)/verdict.log || status=1; done; \
+	exit $${status:-0}
 endef
 
 .PHONY: check-rc
 check-rc: $(PLATFORM_STAMP)
-	$(call rc_measure,-x 'RC CORRELATION PASS')
+	$(call rc_measure,LAYERS PATHS)
 
 # M7 on the routed top
 # Only the top routes M7, so its value is judged there, with the partitions as their abstracts. The other
@@ -176,15 +192,17 @@ RC_TOP_VIEWS ?= $(partition_views)
 
 .PHONY: check-rc-top
 check-rc-top rc-breakdown-top: RC_RESULTS = $(RC_TOP_RESULTS)
+check-rc-top: RC_LEVEL = fdeq_slice
+check-rc-top: RC_GRADES = fdeq_slice$(FLOW_GRADE)
 check-rc-top rc-breakdown-top: RC_LAYERS = M2 M3 M4 M5 M6 M7
 check-rc-top: RC_JUDGED = M7
 check-rc-top: RC_FOLDER = $(CHECKS_DIR)/rc_top
-check-rc-top rc-breakdown-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
+rc-breakdown-top: RC_SDC = constraints/fdeq_slice$(FLOW_GRADE).func.sdc
 check-rc-top rc-breakdown-top: RC_LIBS = $(call corner_libs,slow) $(RC_TOP_VIEWS)/fdeq_subfilter_slow.lib
 check-rc-top rc-breakdown-top: RC_LEFS += $(RC_TOP_VIEWS)/fdeq_subfilter.lef
 check-rc-top: $(PLATFORM_STAMP)
 	test -f $(RC_TOP_VIEWS)/fdeq_subfilter.lef || { echo "no partition views in $(RC_TOP_VIEWS)" >&2; exit 1; }
-	$(call rc_measure,-x 'RC CORRELATION PASS')
+	$(call rc_measure,LAYERS)
 
 # the top's layers taken apart
 # Each layer's error is split into a length part and a part per micron of routed wire, and M7 is also given by net.
@@ -209,7 +227,7 @@ RC_FIGURES = flow/asap7_rc_routed.txt
 
 .PHONY: rc-figures
 rc-figures: $(PLATFORM_STAMP)
-	$(call rc_measure,-x -e 'RC CORRELATION PASS' -e 'RC CORRELATION FAIL.*')
+	$(call rc_measure,)
 	{ echo "# generated by make rc-figures (flow/scripts/correlate_rc.tcl) from $(patsubst $(CURDIR)/%,%,$(RC_RESULTS))/5_route"; \
 	  echo "# tree $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!$(RC_FIGURES)' || echo ' with uncommitted changes'), $$(date -u +%F)"; \
 	  cat $(RC_FOLDER)/routed_figures.txt; } > $(RC_FIGURES)
@@ -330,10 +348,11 @@ check-spares-mark-fault:
 	$(call spare_check,$(SPARE_FAULT_LEVEL),$(spare_mark_dir)/$(SPARE_STAGE).odb) > $(spare_mark_dir)/check.log \
 	    && status=0 || status=$$?; \
 	grep -E '^(PASS|FAIL|SPARE)' $(spare_mark_dir)/check.log; \
-	test $$status -ne 0 && tail -1 $(spare_mark_dir)/check.log | grep -qx 'SPARE CHECK FAIL'
+	test $$status -ne 0 && tail -1 $(spare_mark_dir)/check.log | grep -qx 'SPARE CHECK FAIL' \
+	    || { echo "SPARE MARK FAULT FAIL: the spare check did not fail without the mark of $(SPARE_MARK_CELL)"; exit 1; }
 	grep -q '^PASS dont_touch:' $(spare_mark_dir)/clean.log && grep -q '^FAIL dont_touch:.*$(SPARE_MARK_CELL)' $(spare_mark_dir)/check.log \
-	    || { echo "the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
-	echo "without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
+	    || { echo "SPARE MARK FAULT FAIL: the dont_touch item did not pass on the level's database and fail on $(SPARE_MARK_CELL) without its mark"; exit 1; }
+	echo "SPARE MARK FAULT PASS: without the mark of $(SPARE_MARK_CELL) the check fails on: dont_touch"
 
 # masks changed by a metal-only ECO
 # Both GDS files are flattened and compared layer by layer, and every layer with a difference is listed. The
@@ -369,11 +388,13 @@ check-masks-fault:
 	    -rd site_width=$(mask_site_width)
 	$(call mask_diff,$(MASK_OLD_GDS),$(MASK_OLD_GDS),$(mask_dir)/fault/same.log) || { cat $(mask_dir)/fault/same.log; exit 1; }
 	tail -1 $(mask_dir)/fault/same.log
-	tail -1 $(mask_dir)/fault/same.log | grep -q '^MASK CHECK PASS'
+	tail -1 $(mask_dir)/fault/same.log | grep -q '^MASK CHECK PASS' \
+	    || { echo "MASK FAULT FAIL: the GDS against itself does not pass"; exit 1; }
 	$(call mask_diff,$(MASK_OLD_GDS),$(mask_dir)/fault/moved.gds,$(mask_dir)/fault/moved.log) && status=0 || status=$$?; \
 	cat $(mask_dir)/fault/moved.log; \
-	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed'
-	echo "one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
+	test $$status -ne 0 && tail -1 $(mask_dir)/fault/moved.log | grep -q '^MASK CHECK FAIL: .* layers outside metal and via changed' \
+	    || { echo "MASK FAULT FAIL: one cell moved by $(mask_site_width) um is not found outside metal and via"; exit 1; }
+	echo "MASK FAULT PASS: one cell moved by $(mask_site_width) um: the check fails, and passes on the GDS against itself"
 
 # the ECO'd top
 # The scan, spare and mask checks above, the reset and latency checks on the patched RTL, and the floorplan
@@ -395,20 +416,24 @@ check-floorplan-fdeq_slice-eco:
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/top_floorplan_check.tcl
 
 # layer rc by stage
-# The paths of the last check-rc run that miss the path bar, and the worst register paths, taken apart stage by
-# stage, estimate against extraction, with each net's global-route and routed length by layer and its vias.
+# The paths of the last check-rc run under one grade's constraints that miss the path bar, and the worst register
+# paths, taken apart stage by stage, estimate against extraction, with each net's global-route and routed length by layer and its vias.
 BREAKDOWN_FOLDER = $(CHECKS_DIR)/rc_breakdown
 BREAKDOWN_BAR ?= 4
+BREAKDOWN_GRADE ?= fdeq_subfilter$(FLOW_GRADE)
 breakdown_environment = BREAKDOWN_LIBS="$(RC_LIBS)" BREAKDOWN_ODB=$(RC_RESULTS)/5_route.odb \
-    BREAKDOWN_SPEF=$(RC_FOLDER)/extracted.spef LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) BREAKDOWN_SDC=$(RC_SDC) \
+    BREAKDOWN_SPEF=$(RC_FOLDER)/extracted.spef LAYER_PARASITICS_FILE=$(RC_LAYER_FILE) \
+    BREAKDOWN_SDC=constraints/$(BREAKDOWN_GRADE).func.sdc \
     BREAKDOWN_PATHS=$(BREAKDOWN_FOLDER)/chosen.txt BREAKDOWN_DIR=$(BREAKDOWN_FOLDER)
 
 .PHONY: rc-breakdown
 rc-breakdown: $(PLATFORM_STAMP)
-	test -f $(RC_FOLDER)/paths_compared.txt || { echo "no check-rc results in $(RC_FOLDER): run make check-rc first" >&2; exit 1; }
+	test -f $(RC_FOLDER)/paths_compared_$(BREAKDOWN_GRADE).txt || \
+	    { echo "no check-rc results for $(BREAKDOWN_GRADE) in $(RC_FOLDER): run make check-rc first" >&2; exit 1; }
 	rm -rf $(BREAKDOWN_FOLDER)
 	mkdir -p $(BREAKDOWN_FOLDER)
-	checks/rc_breakdown.py select --paths $(RC_FOLDER)/paths.txt --compared $(RC_FOLDER)/paths_compared.txt \
+	checks/rc_breakdown.py select --paths $(RC_FOLDER)/paths_$(BREAKDOWN_GRADE).txt \
+	    --compared $(RC_FOLDER)/paths_compared_$(BREAKDOWN_GRADE).txt \
 	    --bar $(BREAKDOWN_BAR) --out $(BREAKDOWN_FOLDER)/chosen.txt
 	$(breakdown_environment) BREAKDOWN_PARASITICS=extracted $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) \
 	    flow/scripts/rc_breakdown.tcl > $(BREAKDOWN_FOLDER)/extracted.log 2>&1 || { tail -20 $(BREAKDOWN_FOLDER)/extracted.log; exit 1; }
