@@ -86,10 +86,14 @@ export PARTITION_ARRIVAL = slow $(PARTITION_VIEWS)/fdeq_subfilter_slow_arrival.t
 export BANK_HOLD_UNCERTAINTY = 20
 
 # the error registers' own clock buffers: register pattern and the most in ps that a register may lead the
-# top's mean register arrival at SS, within sign-off's port skew of 5% of the period (41.6 ps at 833 ps),
-# the buffers to choose from, and at most ERROR_CLOCK_FANOUT registers a buffer
-export ERROR_CLOCK_GROUPS = *north_data_q* 37 *north_* 12
+# top's mean register arrival at SS, within sign-off's port skew of 5% of the period (41.6 ps at 833 ps) less the
+# routed stage's 5 ps and about 2.5 ps by which routed leads came out above the placement estimate, the buffers
+# to choose from, and at most ERROR_CLOCK_FANOUT registers a buffer
+export ERROR_CLOCK_GROUPS = *north_data_q* 34 *north_* 12
 export ERROR_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+# the feed ahead of a group's buffer, down to small cells, since the next source up the tree can lead by twice
+# the bound and a feed of the group's buffer sizes left the choice between 17 ps and past 37 ps at 833 ps
+export ERROR_CLOCK_FEEDS = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export ERROR_CLOCK_FANOUT = 14
 
 # the same buffers confirmed or changed on the routed top (make error-clocks-fdeq_slice)

@@ -172,10 +172,13 @@ if {[llength $error_ports]} {
     # The buffer's input goes on a net of the tree above the group's leaf buffers, with or without a second
     # buffer ahead of it, so that the group's earliest register at FF is the furthest ahead of the top's mean
     # while no register at SS is more than the group's lead ahead of it. Sign-off holds every port register
-    # within 5% of the period of the mean at SS.
+    # within 5% of the period of the mean at SS. Groups that share a source net load it for each other, so
+    # the choice is made again for every group with all the others in place, until no choice changes.
     estimate_parasitics -placement
     set top_slow [mean_clock_arrival clk slow]
     set top_fast [mean_clock_arrival clk fast]
+    set cells $::env(ERROR_CLOCK_BUFFERS)
+    set groups_chosen {}
     set index 0
     foreach {lead clock_terms} $chunks {
         set sources {}
@@ -199,7 +202,6 @@ if {[llength $error_ports]} {
             utl::error FLW 941 "error registers on [[[lindex $clock_terms 0] getNet] getName] have no clock buffer above them"
         }
 
-        set cells $::env(ERROR_CLOCK_BUFFERS)
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] error_clkbuf_$index]
         set net [odb::dbNet_create $block error_clknet_$index]
         $net setSigType CLOCK
@@ -217,66 +219,111 @@ if {[llength $error_ports]} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
 
-        # a second buffer ahead of the first, beside it, for arrivals between two levels of the tree
-        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] error_clkfeed_$index]
+        # a second buffer ahead of the first, for arrivals between two levels of the tree, beside the first or
+        # beside the source's driver, where a small one drives the wire to the group and adds the delay that a
+        # source one level higher needs to stay within the bound
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(ERROR_CLOCK_FEEDS) 0]] error_clkfeed_$index]
         set feed_net [odb::dbNet_create $block error_clkfeednet_$index]
         $feed_net setSigType CLOCK
         [$feed findITerm Y] connect $feed_net
         $feed setLocation $x $y
         $feed setPlacementStatus PLACED
+        lappend groups_chosen [dict create index $index lead $lead clock_terms $clock_terms sources $sources \
+                                   buffer $buffer feed $feed feed_net $feed_net choice {}]
+        incr index
+    }
 
-        set best ""
-        set best_miss {}
-        foreach source_name $sources {
-            foreach feed_cell [concat none $cells] {
-                if {$feed_cell eq "none"} {
-                    [$feed findITerm A] disconnect
-                    [$buffer findITerm A] connect [$block findNet $source_name]
-                } else {
-                    [$feed findITerm A] connect [$block findNet $source_name]
-                    $feed swapMaster [[ord::get_db] findMaster $feed_cell]
-                    [$buffer findITerm A] connect $feed_net
-                }
-                foreach cell $cells {
-                    $buffer swapMaster [[ord::get_db] findMaster $cell]
-                    estimate_parasitics -placement
-                    set offset [expr {[group_arrival slow $clock_terms] - $top_slow}]
-                    set fast_offset [expr {[group_arrival fast $clock_terms] - $top_fast}]
-                    if {$offset < -$lead} continue
-                    if {$best_miss eq {} || $fast_offset < $best_miss} {
-                        set best [list $source_name $feed_cell $cell $offset $fast_offset]
-                        set best_miss $fast_offset
+    # $choice: source net, feed cell or none, feed site (the group's centre or the source's driver), buffer cell
+    proc connect_group {block group choice} {
+        lassign $choice source_name feed_cell site cell
+        set buffer [dict get $group buffer]
+        set feed [dict get $group feed]
+        if {$feed_cell eq "none"} {
+            [$feed findITerm A] disconnect
+            [$buffer findITerm A] connect [$block findNet $source_name]
+        } else {
+            set location [$buffer getLocation]
+            if {$site eq "source"} {
+                foreach term [[$block findNet $source_name] getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set location [[$term getInst] getLocation]
                     }
                 }
             }
-        }
-        if {$best eq ""} {
-            utl::error FLW 946 "no clock source keeps error_clkbuf_$index within $lead ps of the top's mean at SS"
-        }
-        lassign $best source_name feed_cell cell offset fast_offset
-        if {$feed_cell eq "none"} {
-            [$buffer findITerm A] connect [$block findNet $source_name]
-            odb::dbInst_destroy $feed
-            odb::dbNet_destroy $feed_net
-            set chain $cell
-        } else {
+            $feed setLocation {*}$location
             [$feed findITerm A] connect [$block findNet $source_name]
             $feed swapMaster [[ord::get_db] findMaster $feed_cell]
-            [$buffer findITerm A] connect $feed_net
-            set chain "$feed_cell, $cell"
+            [$buffer findITerm A] connect [dict get $group feed_net]
         }
         $buffer swapMaster [[ord::get_db] findMaster $cell]
-        foreach object [list $buffer $net] {
-            $object setDoNotTouch 1
+    }
+
+    set round 0
+    set changed 1
+    while {$changed && $round < 4} {
+        incr round
+        set changed 0
+        set updated {}
+        foreach group $groups_chosen {
+            set lead [dict get $group lead]
+            set clock_terms [dict get $group clock_terms]
+            set best ""
+            set best_miss {}
+            foreach source_name [lrange [dict get $group sources] 0 2] {
+                foreach {feed_cell site} [concat none centre [concat {*}[lmap feed_cell $::env(ERROR_CLOCK_FEEDS) {
+                            list $feed_cell centre $feed_cell source }]]] {
+                    foreach cell $cells {
+                        connect_group $block $group [list $source_name $feed_cell $site $cell]
+                        estimate_parasitics -placement
+                        set offset [expr {[group_arrival slow $clock_terms] - $top_slow}]
+                        set fast_offset [expr {[group_arrival fast $clock_terms] - $top_fast}]
+                        if {$offset < -$lead} continue
+                        if {$best_miss eq {} || $fast_offset < $best_miss} {
+                            set best [list $source_name $feed_cell $site $cell]
+                            set best_miss $fast_offset
+                        }
+                    }
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 946 "no clock source keeps error_clkbuf_[dict get $group index] within $lead ps of the top's mean at SS"
+            }
+            connect_group $block $group $best
+            if {$best ne [dict get $group choice]} {
+                set changed 1
+            }
+            dict set group choice $best
+            lappend updated $group
         }
-        if {$feed_cell ne "none"} {
+        set groups_chosen $updated
+    }
+    estimate_parasitics -placement
+    utl::info FLW 947 "error clock buffers chosen in $round rounds"
+
+    foreach group $groups_chosen {
+        lassign [dict get $group choice] source_name feed_cell site cell
+        set buffer [dict get $group buffer]
+        set feed [dict get $group feed]
+        set feed_net [dict get $group feed_net]
+        if {$feed_cell eq "none"} {
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+        } else {
             $feed setDoNotTouch 1
             $feed_net setDoNotTouch 1
         }
-        estimate_parasitics -placement
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    foreach group $groups_chosen {
+        lassign [dict get $group choice] source_name feed_cell site cell
+        set clock_terms [dict get $group clock_terms]
+        set chain [expr {$feed_cell eq "none" ? $cell : "$feed_cell at the $site, $cell"}]
+        set offset [expr {[group_arrival slow $clock_terms] - $top_slow}]
+        set fast_offset [expr {[group_arrival fast $clock_terms] - $top_fast}]
         utl::info FLW 943 [format "%d error registers on error_clkbuf_%d (%s) from %s, the earliest %+.1f ps from the top's mean at SS (at most %s ps ahead), %+.1f ps at FF" \
-                             [llength $clock_terms] $index $chain $source_name $offset $lead $fast_offset]
-        incr index
+                             [llength $clock_terms] [dict get $group index] $chain $source_name $offset [dict get $group lead] $fast_offset]
     }
 
     set kept_nets 0

@@ -1,6 +1,6 @@
 # inputs
 foreach name {ERROR_CLOCK_ODB ERROR_CLOCK_SPEF ERROR_CLOCK_FLAT ERROR_CLOCK_REPORT ERROR_CLOCK_OUTPUT ERROR_CLOCK_SEARCH
-              ERROR_CLOCK_BUFFERS ERROR_CLOCK_PORT_SKEW ERROR_CLOCK_SKEW_MARGIN ERROR_CLOCK_HOLD ERROR_CLOCK_GAIN
+              ERROR_CLOCK_BUFFERS ERROR_CLOCK_FEEDS ERROR_CLOCK_PORT_SKEW ERROR_CLOCK_SKEW_MARGIN ERROR_CLOCK_HOLD ERROR_CLOCK_GAIN
               FLOW_SDC_FILE CORNERS} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         utl::error FLW 990 "$name is not set"
@@ -207,8 +207,8 @@ dict for {name figures} $start {
 }
 
 # choice
-# Each group tries every buffer of ERROR_CLOCK_BUFFERS on its buffer and on its feed, with the other groups as they
-# stand, on the routed wires. A choice meets the limits and holds every group that met them, and the one with the
+# Each group tries every buffer of ERROR_CLOCK_BUFFERS on its buffer and of ERROR_CLOCK_FEEDS on its feed, with
+# the other groups as they stand, on the routed wires. A choice meets the limits and holds every group that met them, and the one with the
 # most hold at FF is taken. A group that meets its limits keeps its buffers unless another choice gains at least
 # ERROR_CLOCK_GAIN ps of hold, the accuracy of a choice timed on the old wires. Two rounds settle the groups that
 # share a clock net.
@@ -241,7 +241,7 @@ if {$::env(ERROR_CLOCK_SEARCH)} {
         dict for {name group} $groups {
             set feed [dict get $group feed]
             set candidates {}
-            foreach feed_cell [expr {$feed eq "" ? "none" : $::env(ERROR_CLOCK_BUFFERS)}] {
+            foreach feed_cell [expr {$feed eq "" ? "none" : $::env(ERROR_CLOCK_FEEDS)}] {
                 foreach cell $::env(ERROR_CLOCK_BUFFERS) {
                     lappend candidates [expr {$feed eq "" ? [list $name $cell] : [list $feed $feed_cell $name $cell]}]
                 }
