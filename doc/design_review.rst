@@ -591,3 +591,72 @@ the plan and the repository's figures, and the plan carries each fix.
        partition ports.
      - the partition's worst paths by class at placement and in sign-off at 833 ps (``make timing-classes-*``,
        run r23)
+
+Layer RC of release 1.8
+-----------------------
+
+The plan's section on the layer RC was read against the requirements and the whole plan, hunting faults against
+the limits of the correlation, the new layout at 833 ps and the release rule. Each row was checked against the plan
+and the repository's figures, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - L1
+     - On the 60 ps reset paths 5% is 3.0 ps and a 4% fit bar 2.4 ps, 0.6 ps apart, while the same paths moved
+       from 3.62% (r22) to 5.18% (r23), 1.56 points, between layouts. A fit that meets 4% and then moves as r23
+       did reads about 5.6% on the release run.
+     - serious
+     - The 4% bar is judged on the new layout that the values give, never on the layouts fitted, and each path is
+       also given in ps.
+     - ``make check-rc`` on the release run's routed partition, paths in % and ps (run r24)
+   * - L2
+     - The estimate already uses the rules' sheet value of a minimum-width wire, which OpenRCX uses too, so a
+       resistance fitted per layer over global-route length rises wherever routed wire is longer than its global
+       routes and lengthens an estimate that already reads about 3 ps long.
+     - serious
+     - Resistance is fitted per layer only where the breakdown shows a whole layer's resistance term off. Any new
+       set of values is first applied to r23's routed database, and the paths shown with it, before a layout is
+       made.
+     - ``make rc-breakdown`` on r23's partition; ``make check-rc`` on r23's database with the new values (run r24)
+   * - L3
+     - A fit of total extracted capacitance over total global-route length reproduces the fitted layouts exactly,
+       so a 5% layer bar on those layouts cannot fail and predicts nothing about the new one.
+     - serious
+     - A fit's figures are judged only on the layout that it gives, which was not in the fit.
+     - ``make check-rc`` on the new partition (run r24)
+   * - L4
+     - M7 read -1.3%, +17.3%, +40.8% and +35.7% with the same value, a spread of 1.43 against the 1.22 of a 10%
+       window, so no single value holds it on every layout, and the best one leaves about 17.6%.
+     - serious
+     - M7 is taken apart by length against global route and by capacitance per micron, fixed at its cause where
+       the breakdown gives one, and judged on the new top. A miss stays listed with its cause.
+     - ``make rc-breakdown-top`` on the tops of r20, r22 and r23; ``make check-rc-top`` on the release run's top
+       (run r24)
+   * - L5
+     - With the path figure listed, a release run that reads 5.6%, or whose correlation gives no verdict, would end
+       with status 0 and hand off the new database, although r23 is better and only one attempt was made.
+     - serious
+     - The release fails on any own check without a verdict, listed or not, prints a listed figure beside its row
+       and reports a listed check that passes. A row carries its figure, cause and attempts, and no release is
+       made from a layout whose listed figure is worse than release 1.7's.
+     - ``make release-verdict`` on a copy whose pending list lacks the row and on a correlation run with no routed
+       database, both seen to fail (test plan, release 1.8)
+   * - L6
+     - The path figure names no grade. At 941 ps the register paths gain 108 ps of slack and the partition's
+       input paths only their 35% share, 37.8 ps, so the 100 worst paths at the requirements' own clock hold more
+       short boundary paths, where 5% is about 3 ps.
+     - minor
+     - The 100 worst paths are chosen under each grade's constraints, and the worst figure of the three is held.
+     - ``make check-rc`` under the constraints of all three partition levels (run r24)
+
+The figures that the reading recomputed and found to hold: the four reset paths' 3 ps on 60 ps is 5.3% by the
+rounded delays and 5.18% by the report, the move between r22 and r23 is about 0.9 ps on such a path, and the fitted
+capacitance is extracted capacitance over global-route length, so it folds length differences between the two
+routers into the value.

@@ -1477,3 +1477,77 @@ and 94.8 mW at 888 ps. The 1.2 GHz grade's stream power, about 98 mW at TT, has 
 to about 0.75% in the partition and 0.86% at the top at FF, against 1.0% a level and 2% both levels added, at SS,
 TT and FF of every grade. The layer RC is correlated again on the partition laid out at 833 ps, and the stage
 margins are measured at 833 ps, the grade with the least slack.
+
+Layer RC: release 1.8
+---------------------
+
+Release 1.7 passed sign-off at all six levels, but its routed partition missed one of the two correlation figures
+that complete the block: four of the 100 worst setup paths, from ``rst_n`` to the SE pins of the head buffers'
+clock gates, read 5.13 to 5.18% over extraction against 5%, the estimate about 3 ps long on paths of about 60 ps.
+Release 1.8 corrects the estimate at its cause and lays both levels out again at 833 ps, with release 1.7's
+function, grades, levels, clocks, modes, pins, outlines, macros and grid. The bench and the model stay as they
+stand, and the RTL is unchanged.
+
+Cause
+~~~~~
+
+The error was taken apart on r23's partition before any value changed, stage by stage, estimate against extraction,
+with each net's global-route and routed length by layer and its vias (``make rc-breakdown``, run r24). On all four
+reset paths the driver delays agree within 0.4 ps, and the whole difference lies in the wire delay of one net, from
+the OR gate that joins the reset to nine SE pins across the partition: 8.9 ps estimated against 6.4 ps extracted at
+a head gate. Its capacitance agrees within 2.5% (14.5 against 14.1 fF) and its length within 4% (74 against 77 um),
+but global routing laid 45 um of it on M3 and M4 (31 and 18 ohm/um), where the detailed router laid 67 um on M5
+and M6 (19 and 12 ohm/um). The router chooses layers by slack, while global routing chose them without timing, so
+the estimate of this net's resistance was about 30% high. The register paths read 0.8 to 1.4% long, spread over
+every stage, with no net standing out.
+
+Fix
+~~~
+
+Global routing chooses layers by slack, as the detailed router does (``-critical_nets_percentage 10``). Routed
+again from r23's clock tree with that setting, the partition's 100 worst paths read -0.01 to +2.54% at 833 ps with
+the old values, and setup and hold at routing were kept (+25.4 and +8.0 ps against +26.0 and +6.5). Global routing
+then lays more of the critical nets on M6 than the detailed router keeps, so the layer values were fitted again to
+that routing, as extracted capacitance per micron of global route. Resistance stays the rules' value: the
+breakdown showed no layer's resistance off, only one net's layers. Applied to r23's own routed database, whose
+global routes were made without timing, the new values read 5.35% on the same reset paths, so the values alone are
+no fix and are judged only on the layout that they give.
+
+A fit reproduces the layout that it was fitted to, so it is judged on the new layout alone: every layer within 5%,
+and the 100 worst paths within 4%, each path also in ps. The paths are chosen under the constraints of each grade,
+since at 941 ps the partition's port paths keep only their 35% share of the longer period and fill the 100, and the
+worst of the three figures is held.
+
+M7
+~~
+
+M7 is routed only at the top, and its estimate read -1.3%, +17.3%, +40.8% and +35.7% of extraction on four layouts
+with the same value. ``make rc-breakdown-top`` splits each layer's error into its length part (global route against
+routed wire) and its part per micron (the value against the extracted capacitance per micron of routed wire). On
+the tops of r20, r22 and r23 the part per micron was +51%, +58% and +44%: the value, the rules' 0.213 fF/um at half
+track occupancy, is far above the 0.135 to 0.149 fF/um that the top's nearly empty M7 extracts. The length part
+moved from -23% to -6%, because the two routers lay M7 on mostly different nets, and choosing the global routes'
+layers by timing at the top moved it to -50%. No capacity or adjustment on M7 can steer that, since M7 is far from
+full everywhere. So M7's value is its extracted capacitance per micron of routed wire on those three tops, 0.142
+fF/um, which removes the part that every top shares, and the length part stays. It is judged on the new top within
+10%, and a miss stays listed with its cause, since M7 is no figure of the specification.
+
+Error registers
+~~~~~~~~~~~~~~~
+
+The error registers' clock buffers were chosen on placement estimates, which the routed layout followed only
+loosely. A stage at the end of the top's routing extracts the routed top as sign-off does, times it flat, and
+confirms those buffers or resizes them alone, with their nets routed again. It keeps every error register's lead
+over the top's mean at SS at least 5 ps inside sign-off's port skew at every grade, flat hold at the error
+registers at least 5 ps at FF with no hold buffer on the error data path, and flat setup into them at least 0 at
+SS. Only a layout that meets those limits goes on to the final stage.
+
+Open items and the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A figure of the specification that is missed stands in ``signoff/pending`` under a key of the project's own, with
+its figure, its cause and the number of attempts, and the README says that the release is not complete on it.
+``make release`` runs every step and then fails when an own check failed that the list does not hold, when any own
+check gave no verdict, or when a listed figure is worse than its row's. A listed check that passes is reported, so
+that its row is removed. A figure is left listed only after three different, well-founded attempts, and no release
+is made from a layout whose listed figure is worse than release 1.7's.
