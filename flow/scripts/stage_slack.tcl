@@ -57,8 +57,14 @@ if {$stage eq "summary"} {
         set lost_max {}
         set count 0
         set unmatched 0
+        set unstitched 0
         foreach endpoint $endpoints {
             set slack [dict get $slacks $endpoint $name]
+            # the chains are stitched after the first placement, so a scan output has no path before it
+            if {$slack eq "none" && $name in {synthesis floorplan} && [string match scan_out* $endpoint]} {
+                incr unstitched
+                continue
+            }
             if {$slack eq "none"} {
                 incr unmatched
                 continue
@@ -77,6 +83,9 @@ if {$stage eq "summary"} {
         }
         if {$unmatched} {
             lappend short "$name $unmatched"
+        }
+        if {$unstitched} {
+            puts "$name: $unstitched scan outputs not yet stitched, left out"
         }
     }
 
