@@ -4,103 +4,103 @@ fdeq_slice,bench_power_from_ns,124311
 fdeq_slice,bench_power_to_ns,127202
 fdeq_slice,bench_stream_end_ns,127447
 fdeq_slice,bench_stream_start_ns,123581
-fdeq_slice,cell_area_um2,921.456
+fdeq_slice,cell_area_um2,918.73
 fdeq_slice,core_area_um2,32399.1
 fdeq_slice,die_area_um2,32514
 fdeq_slice,excepted_endpoints,340
 fdeq_slice,exceptions,14
-fdeq_slice,hold_slack_ns,0.006316
+fdeq_slice,hold_slack_ns,0.006445
 fdeq_slice,max_delays_ns,0.941
 fdeq_slice,period_ns,0.941
-fdeq_slice,power_mw,90.3993
-fdeq_slice,setup_slack_ns,0.118852
-fdeq_slice,synth_cells,3116
+fdeq_slice,power_mw,90.1629
+fdeq_slice,setup_slack_ns,0.115818
+fdeq_slice,synth_cells,3113
 fdeq_slice,timed_endpoints,5765
-fdeq_slice,wire_length_um,117219
+fdeq_slice,wire_length_um,117093
 fdeq_slice_1125,bench_cycles_per_block,256
 fdeq_slice_1125,bench_power_from_ns,124270
 fdeq_slice_1125,bench_power_to_ns,126998
 fdeq_slice_1125,bench_stream_end_ns,127229
 fdeq_slice_1125,bench_stream_start_ns,123581
-fdeq_slice_1125,cell_area_um2,921.456
+fdeq_slice_1125,cell_area_um2,918.73
 fdeq_slice_1125,core_area_um2,32399.1
 fdeq_slice_1125,die_area_um2,32514
 fdeq_slice_1125,excepted_endpoints,340
 fdeq_slice_1125,exceptions,14
-fdeq_slice_1125,hold_slack_ns,0.006316
+fdeq_slice_1125,hold_slack_ns,0.006445
 fdeq_slice_1125,max_delays_ns,0.888
 fdeq_slice_1125,period_ns,0.888
-fdeq_slice_1125,power_mw,93.9476
-fdeq_slice_1125,setup_slack_ns,0.065852
-fdeq_slice_1125,synth_cells,3116
+fdeq_slice_1125,power_mw,93.6951
+fdeq_slice_1125,setup_slack_ns,0.062818
+fdeq_slice_1125,synth_cells,3113
 fdeq_slice_1125,timed_endpoints,5765
-fdeq_slice_1125,wire_length_um,117219
+fdeq_slice_1125,wire_length_um,117093
 fdeq_slice_1200,bench_cycles_per_block,256
 fdeq_slice_1200,bench_power_from_ns,124227
 fdeq_slice_1200,bench_power_to_ns,126786
 fdeq_slice_1200,bench_stream_end_ns,127004
 fdeq_slice_1200,bench_stream_start_ns,123581
-fdeq_slice_1200,cell_area_um2,921.456
+fdeq_slice_1200,cell_area_um2,918.73
 fdeq_slice_1200,core_area_um2,32399.1
 fdeq_slice_1200,die_area_um2,32514
 fdeq_slice_1200,excepted_endpoints,340
 fdeq_slice_1200,exceptions,14
-fdeq_slice_1200,hold_slack_ns,0.006316
+fdeq_slice_1200,hold_slack_ns,0.006445
 fdeq_slice_1200,max_delays_ns,0.833
 fdeq_slice_1200,period_ns,0.833
-fdeq_slice_1200,power_mw,98.1058
-fdeq_slice_1200,setup_slack_ns,0.010852
-fdeq_slice_1200,synth_cells,3116
+fdeq_slice_1200,power_mw,97.8383
+fdeq_slice_1200,setup_slack_ns,0.007818
+fdeq_slice_1200,synth_cells,3113
 fdeq_slice_1200,timed_endpoints,5765
-fdeq_slice_1200,wire_length_um,117219
+fdeq_slice_1200,wire_length_um,117093
 fdeq_subfilter,bench_cycles_per_block,256
 fdeq_subfilter,bench_power_from_ns,124311
 fdeq_subfilter,bench_power_to_ns,127202
 fdeq_subfilter,bench_stream_end_ns,127447
 fdeq_subfilter,bench_stream_start_ns,123581
-fdeq_subfilter,cell_area_um2,1324.64
+fdeq_subfilter,cell_area_um2,1316.65
 fdeq_subfilter,core_area_um2,4829.48
 fdeq_subfilter,die_area_um2,5152.57
 fdeq_subfilter,excepted_endpoints,0
 fdeq_subfilter,exceptions,2
-fdeq_subfilter,hold_slack_ns,0.009543
+fdeq_subfilter,hold_slack_ns,0.009976
 fdeq_subfilter,period_ns,0.941
-fdeq_subfilter,power_mw,17.1451
-fdeq_subfilter,setup_slack_ns,0.065675
+fdeq_subfilter,power_mw,17.1108
+fdeq_subfilter,setup_slack_ns,0.063649
 fdeq_subfilter,synth_cells,7552
 fdeq_subfilter,timed_endpoints,5601
-fdeq_subfilter,wire_length_um,54506.1
+fdeq_subfilter,wire_length_um,53765.5
 fdeq_subfilter_1125,bench_cycles_per_block,256
 fdeq_subfilter_1125,bench_power_from_ns,124270
 fdeq_subfilter_1125,bench_power_to_ns,126998
 fdeq_subfilter_1125,bench_stream_end_ns,127229
 fdeq_subfilter_1125,bench_stream_start_ns,123581
-fdeq_subfilter_1125,cell_area_um2,1324.64
+fdeq_subfilter_1125,cell_area_um2,1316.65
 fdeq_subfilter_1125,core_area_um2,4829.48
 fdeq_subfilter_1125,die_area_um2,5152.57
 fdeq_subfilter_1125,excepted_endpoints,0
 fdeq_subfilter_1125,exceptions,2
-fdeq_subfilter_1125,hold_slack_ns,0.009543
+fdeq_subfilter_1125,hold_slack_ns,0.009976
 fdeq_subfilter_1125,period_ns,0.888
-fdeq_subfilter_1125,power_mw,17.865
-fdeq_subfilter_1125,setup_slack_ns,0.047125
+fdeq_subfilter_1125,power_mw,17.8285
+fdeq_subfilter_1125,setup_slack_ns,0.045099
 fdeq_subfilter_1125,synth_cells,7552
 fdeq_subfilter_1125,timed_endpoints,5601
-fdeq_subfilter_1125,wire_length_um,54506.1
+fdeq_subfilter_1125,wire_length_um,53765.5
 fdeq_subfilter_1200,bench_cycles_per_block,256
 fdeq_subfilter_1200,bench_power_from_ns,124227
 fdeq_subfilter_1200,bench_power_to_ns,126786
 fdeq_subfilter_1200,bench_stream_end_ns,127004
 fdeq_subfilter_1200,bench_stream_start_ns,123581
-fdeq_subfilter_1200,cell_area_um2,1324.64
+fdeq_subfilter_1200,cell_area_um2,1316.65
 fdeq_subfilter_1200,core_area_um2,4829.48
 fdeq_subfilter_1200,die_area_um2,5152.57
 fdeq_subfilter_1200,excepted_endpoints,0
 fdeq_subfilter_1200,exceptions,2
-fdeq_subfilter_1200,hold_slack_ns,0.009543
+fdeq_subfilter_1200,hold_slack_ns,0.009976
 fdeq_subfilter_1200,period_ns,0.833
-fdeq_subfilter_1200,power_mw,18.7083
-fdeq_subfilter_1200,setup_slack_ns,0.027875
+fdeq_subfilter_1200,power_mw,18.6692
+fdeq_subfilter_1200,setup_slack_ns,0.025849
 fdeq_subfilter_1200,synth_cells,7552
 fdeq_subfilter_1200,timed_endpoints,5601
-fdeq_subfilter_1200,wire_length_um,54506.1
+fdeq_subfilter_1200,wire_length_um,53765.5
