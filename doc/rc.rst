@@ -4,8 +4,8 @@ Layer RC for estimation
 Placement, timing repair and global routing estimate each wire from a resistance and a capacitance per micron of
 its layer. The flow takes these values from ``flow/asap7_rc.tcl`` in place of the kit's ``setRC.tcl``, which holds
 values fitted to other designs. Synthesis reads the same file. ``flow/derive_rc.py`` computes the values from two
-of the kit's files and from the routed partition's own figures in ``flow/asap7_rc_routed.txt``, and ``make rc``
-writes the file again.
+of the kit's files, from the routed partition's own figures in ``flow/asap7_rc_routed.txt`` and from the routed
+top's M7 in ``flow/asap7_rc_top_routed.txt``, and ``make rc`` writes the file again.
 
 Derivation
 ----------
@@ -18,16 +18,19 @@ below) and by the spacing to the neighbouring wire on the same layer.
   It is not rounded, and the file gives it to six significant figures.
 * Capacitance of M2 to M6, the partition's routing layers, is fitted to the routed partition. The value of a
   layer is the capacitance that OpenRCX extracts on that layer divided by the length of the global routes on it,
-  both summed over every layout that ``flow/asap7_rc_routed.txt`` lists (since release 1.6, the first two layouts
-  of release 1.6's partition), rounded up to the next 0.001 fF/um. The estimate prices the global routes, so this
+  both summed over every layout that ``flow/asap7_rc_routed.txt`` lists (since release 1.8, release 1.7's
+  partition routed again from its clock tree with global routing by slack), rounded up to the next 0.001 fF/um. The estimate prices the global routes, so this
   makes each layer's estimate equal the extraction on the measured layouts, and the rounding keeps it on the slow
   side by less than 1%. A coarser step of 0.005 fF/um put up to 4% of the 10% allowed into the rounding alone.
-* Capacitance of M1 and M7 to M9, which the partition does not route, comes from the rules. It is that of a
-  minimum-width wire between the layer below and the layer above (context ``OVER n-1 UNDER n+1``), with each
-  neighbouring track taken as occupied with a probability of 0.5, and the next one out with the same probability
-  if the first is free. On M7 this is about 50% above what the routed top extracts per micron of wire, but the
-  global routes of the top are only 50 to 64% as long on M7 as its routed wire, so the estimate of M7 as a whole
-  can fall on either side of the extraction (see the RC correlation document, M7 on the routed top).
+* Capacitance of M7, which only the top routes, is the capacitance that OpenRCX extracts on the top's M7 divided
+  by the length of its routed M7 wire, summed over the routed tops of runs r20, r22 and r23, rounded up in the same
+  way. The top's M7 is nearly empty (about 1% of its tracks), and it extracts 0.135 to 0.149 fF/um of routed wire,
+  where the rules' value at half track occupancy was 0.213. The two routers lay M7 on mostly different nets, so the
+  ratio of routed to global-route length moved between 1.06 and 1.31 on the tops measured, and a value per micron
+  of global route would fold that spread into the value (see the RC correlation document, M7 on the routed top).
+* Capacitance of M1, M8 and M9 comes from the rules. It is that of a minimum-width wire between the layer below
+  and the layer above (context ``OVER n-1 UNDER n+1``), with each neighbouring track taken as occupied with a
+  probability of 0.5, and the next one out with the same probability if the first is free.
 * The signal wire value (``set_wire_rc -signal``), which placement uses, has the capacitance of all the
   partition's routed layers over their total global-route length, rounded up in the same way, and the mean
   resistance of M2 to M6.
@@ -35,18 +38,21 @@ below) and by the spacing to the neighbouring wire on the same layer.
   own clock value, 51 ohm/um, is that of the lowest layers and makes long clock wires look slow.
 * Neither file gives via resistances, so the kit's values for V1 to V8 stand.
 
-The fitted values are not the extracted capacitance per micron of routed wire, which is 0.174, 0.137, 0.149, 0.134
-and 0.136 fF/um on M2 to M6 and varies by less than 6% between layouts. On the layouts routed with the setting
-below, the global router laid 3 to 9% less wire than the detailed router on M2 and 12 to 18% more on M6. The fit folds
-this into the values, so M2 is priced above its extraction per micron and M6 below it, and the estimate of each
-layer as a whole matches.
+The fitted values are not the extracted capacitance per micron of routed wire, which is 0.174, 0.140, 0.152, 0.141
+and 0.141 fF/um on M2 to M6 of the fitted layout. There the global router laid 14% less wire than the detailed
+router on M2 and 25% more on M6. The fit folds this into the values, so M2 is priced above its extraction per
+micron and M6 below it, and the estimate of each layer as a whole matches.
 
-The partition's global routing chooses layers without timing (``-critical_nets_percentage 0``). With the slack of
-each net in view, it lifted critical nets onto M6 whenever M6 was priced lower, which the detailed router did not
-follow, so the fit chased its own effect: a first fit left M2 16% under and M6 16% over the extraction on the next
-layout, and a second fit made the gap on M6 wider. Without timing, the global routes do not depend on the layer
-values, and one fit holds on the layout that it gives. The critical nets are the ones whose estimate this
-promotion made the most optimistic, since they were priced on M6 and routed lower.
+The partition's global routing chooses layers by each net's slack (``-critical_nets_percentage 10``), as the
+detailed router does. Without timing, as up to release 1.7, the global routes left the critical nets on the layers
+that congestion gave them while the detailed router lifted them by slack: on release 1.7's partition the net from
+``rst_n`` to the clock gates' SE pins was globally routed 45 um on M3 and M4 and laid 67 um on M5 and M6, and its
+estimated wire delay was 40% long. With both routers choosing by slack, what is left between them is length by
+layer, which the fit takes, and the fit held on the layout that it gave (every layer within 4.2%, the paths within
+3.80%, run r24). In
+an earlier release a trial of global routing by slack had lifted critical nets onto M6 whenever M6 was priced lower, which
+the detailed router did not follow then, and a first fit left M2 16% under and M6 16% over the extraction on the
+next layout. The fit of release 1.8 was judged in the same way, on the layout that it gave.
 
 .. list-table:: Values in ``flow/asap7_rc.tcl``
    :header-rows: 1
@@ -68,43 +74,43 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - M2
      - 29.7
      - 0.168
-     - 0.1826
-     - 0.183
+     - 0.2028
+     - 0.203
      - 46.2
      - 0.185
    * - M3
      - 31.3
      - 0.196
-     - 0.1337
-     - 0.134
+     - 0.1326
+     - 0.133
      - 36.3
      - 0.154
    * - M4
      - 18.0
      - 0.215
-     - 0.1433
-     - 0.144
+     - 0.1457
+     - 0.146
      - 20.3
      - 0.189
    * - M5
      - 19.0
      - 0.212
-     - 0.1372
-     - 0.138
+     - 0.1413
+     - 0.142
      - 19.3
      - 0.172
    * - M6
      - 11.9
      - 0.202
-     - 0.1234
-     - 0.124
+     - 0.1127
+     - 0.113
      - 11.9
      - 0.176
    * - M7
      - 12.5
      - 0.213
-     - none
-     - 0.213
+     - 0.1410
+     - 0.142
      - 12.5
      - 0.147
    * - M8
@@ -124,7 +130,7 @@ promotion made the most optimistic, since they were priced on M6 and routed lowe
    * - Signal
      - 22.0
      - 0.198
-     - 0.1424
+     - 0.1429
      - 0.143
      -
      -
@@ -150,5 +156,6 @@ A change to the floorplan, the router's settings or the layer use of the partiti
    every layer within 5%. On a miss of 5%, the values are fitted to that layout and the partition is laid out once
    more.
 
-The committed figures were measured on the partition of release 1.3, which was laid out with the earlier values
-in steps of 0.005 fF/um, and the current values are fitted to them.
+The committed figures were measured on release 1.7's partition (run r23) routed again from its clock tree
+database with global routing by slack, and the current values are fitted to them. ``flow/asap7_rc_top_routed.txt``
+holds M7 of the routed tops of runs r20, r22 and r23 as ``make rc-breakdown-top`` measures them.
