@@ -75,6 +75,146 @@ are the worst at every grade, so the held figure stays at r23's 5.18%.
 The worst path runs from ``rst_n`` to ``u_banks.g_head[1].u_head_gate.u_icg/SE``. Its 3.1 ps is the difference of
 the unrounded delays.
 
+Release 1.8
+-----------
+
+Release 1.7's partition (run r23) missed the path figure: four paths from ``rst_n`` to the SE pins of the head
+buffers' clock gates read 5.13 to 5.18%, 63.1 ps estimated against 59.9 ps extracted. ``make rc-breakdown`` takes
+the paths beyond 4% and the ten worst register paths apart stage by stage, estimate against extraction, with each
+net's global-route and routed length by layer and its vias, from ``build/checks/rc_breakdown/table.txt``. On r23's
+partition, with release 1.7's values (commit ``753b90b``):
+
+.. list-table:: ``rst_n`` to ``u_banks.g_head[0].u_head_gate.u_icg/SE`` on r23's partition
+   :header-rows: 1
+
+   * - Stage
+     - Estimate ps
+     - Extracted ps
+     - Load fF, est / ext
+     - Net: global route / routed um by layer
+   * - ``input71`` (BUFx6f)
+     - 19.15
+     - 19.06
+     - 3.93 / 3.93
+     - 
+   * - wire ``net71``
+     - 1.11
+     - 0.74
+     - 
+     - M2 1.1, M4 2.9, M5 6.8 / M2 0.3, M3 0.1, M4 4.1, M5 6.6
+   * - ``_08692_`` (INVx3)
+     - 6.74
+     - 6.49
+     - 1.27 / 1.15
+     - 
+   * - ``_08693_`` (OR2x6)
+     - 26.72
+     - 27.14
+     - 14.48 / 14.13
+     - 
+   * - wire ``_01719_`` to the SE pin
+     - 8.92
+     - 6.37
+     - 
+     - M2 4.0, M3 25.1, M4 19.9, M5 6.8, M6 18.2 / M2 0.4, M3 2.7, M4 6.7, M5 30.2, M6 36.5
+   * - Path (from the port's arrival)
+     - 63.03
+     - 59.95
+     -
+     - +3.08 ps, +5.14%
+
+The drivers agree within 0.4 ps, and the whole difference lies in the wire delay of one net, ``_01719_``, from the
+OR gate that joins the reset to nine SE pins spread over the partition. Its capacitance agrees within 2.5% and its
+length within 4% (74 against 77 um), but global routing, which chose layers without timing, laid 45 um of it on M3
+and M4 (31 and 18 ohm/um), and the detailed router, which chooses layers by slack, laid 67 um on M5 and M6 (19 and
+12 ohm/um). Priced at the layers' sheet values, the
+global routes' layers give the net 1.61 kohm of wire and the routed layers 1.23 kohm, a ratio of 1.31, against
+1.40 between the two wire delays. The routed net has 55 vias, which the breakdown does not price apart from the
+wire. No layer's resistance term is off as a whole, so no resistance was fitted. The ten worst register paths read +0.8 to +1.4%, half in the drivers and half in the wires,
+spread over every stage with no net standing out.
+
+The fix is global routing by slack (``-critical_nets_percentage 10``), so that both routers choose a critical net's
+layers in the same way. Routed again from r23's clock tree with that setting and the old values, the 100 worst paths
+read -0.01 to +2.54% at 833 ps, and M2 and M6 moved to -9.8% and +10.1%, because global routing then lays more of
+the critical nets on M6 than the detailed router keeps. The values were fitted to that layout (the layer RC document lists them). Applied to r23's own database, whose global routes were made without timing, the new values give
+5.35% on the same reset paths, which shows that the values alone are no fix. The layout that the fitted values and
+the new setting give, laid out from synthesis at 833 ps, was not in the fit:
+
+.. list-table:: Capacitance by layer on the partition of release 1.8 (run r24)
+   :header-rows: 1
+
+   * - Layer
+     - Estimate fF
+     - OpenRCX fF
+     - Error
+     - Global route um
+     - Detailed route um
+   * - M2
+     - 1464.2
+     - 1485.7
+     - -1.4%
+     - 7,213
+     - 8,611
+   * - M3
+     - 2181.1
+     - 2181.5
+     - -0.0%
+     - 16,399
+     - 15,709
+   * - M4
+     - 1692.9
+     - 1713.9
+     - -1.2%
+     - 11,595
+     - 11,354
+   * - M5
+     - 1512.0
+     - 1459.2
+     - +3.6%
+     - 10,648
+     - 10,654
+   * - M6
+     - 1076.9
+     - 1033.8
+     - +4.2%
+     - 9,530
+     - 7,437
+   * - Total
+     - 7927.9
+     - 7869.0
+     - +0.7%
+     -
+     -
+
+.. list-table:: The 100 worst paths of each grade on the partition of release 1.8 (run r24)
+   :header-rows: 1
+
+   * - Grade
+     - Paired
+     - Mean
+     - Worst
+     - Worst path, estimated / extracted
+   * - ``fdeq_subfilter`` (941 ps)
+     - 100
+     - 0.71%
+     - +3.80%
+     - ``scan_in[0]`` to ``u_filter.g_lane[0].out_im_q[10]/SI``, 127.2 / 122.5 ps, +4.7 ps
+   * - ``fdeq_subfilter_1125`` (888 ps)
+     - 100
+     - 0.76%
+     - +3.80%
+     - the same
+   * - ``fdeq_subfilter_1200`` (833 ps)
+     - 100
+     - 1.12%
+     - +2.90%
+     - ``rst_n`` to ``u_update.error_update_q/D``, 161.5 / 156.9 ps, +4.6 ps
+
+Every layer is within 4.2% and every path within 3.80%, inside the 5% and 4% that a fit must reach on a layout
+that it was not fitted to, so one attempt closed the figure. The reset paths to the clock gates left the 100 worst
+at 833 ps. The worst path at 941 ps is taken apart by ``make rc-breakdown BREAKDOWN_GRADE=fdeq_subfilter``: its
+4.7 ps lie 2.7 ps in the drivers and 2.0 ps in the wires, with no net above 1 ps.
+
 Release 1.6
 -----------
 
