@@ -51,6 +51,61 @@ stage needs is the largest loss among the 100 endpoints, or zero where every end
 with at least this slack leaves every one of these endpoints met after routing. The per-endpoint slacks are written
 to ``build/checks/margins/endpoints.csv``.
 
+Release 1.8
+-----------
+
+Release 1.8 lays the partition out anew at 833 ps with global routing by slack and the layer values fitted to
+release 1.7's partition routed that way (correlation document, Release 1.8). The margins were measured on the
+routed partition of run r24 by ``make stage-margins``, under the constraints of ``fdeq_subfilter_1200``, beside
+release 1.7's (run r23) at the same period.
+
+.. list-table:: Slack in ps of the 100 worst routed endpoints at 833 ps (run r24, r23 in brackets)
+   :header-rows: 1
+
+   * - Stage
+     - Worst
+     - Mean
+     - Mean lost
+     - Margin (most lost)
+   * - Synthesis
+     - +58.7 (+54.3)
+     - +114.8 (+97.3)
+     - 72.9 (52.8)
+     - 198.3 (182.1)
+   * - Floorplan
+     - -3.6 (-3.6)
+     - +69.8 (+45.4)
+     - 27.8 (0.9)
+     - 186.4 (170.2)
+   * - Placement
+     - +10.2 (+23.9)
+     - +69.5 (+63.6)
+     - 27.6 (19.0)
+     - 156.2 (140.1)
+   * - Clock tree
+     - +27.7 (+29.9)
+     - +47.1 (+45.1)
+     - 5.2 (0.5)
+     - 29.7 (40.1)
+   * - Global route
+     - +25.7 (+22.6)
+     - +35.0 (+36.9)
+     - -6.9 (-7.7)
+     - 3.1 (3.3)
+   * - Signed-off routing
+     - +29.9 (+31.2)
+     - +41.9 (+44.5)
+     - 
+     - 
+
+The clock tree needs 30 ps where it needed 40, within the 25 ps that every repair aims for and the slack that the
+stage keeps, and global routing still needs 3 ps, so the estimate that global routing by slack gives loses no more
+to routing than before. The earlier stages need 16 ps more, all on
+``u_tap_access.wdata_q[17]``, a tap write register fed from the partition's pins, which loses 198 ps from
+synthesis, where no wire is counted. ``scan_out[1]`` is now among the 100 endpoints. A scan output has no path
+before the chains are stitched after the first placement, so it is left out at synthesis and the floorplan and
+counted in the report (``make stage-margins`` failed on it until then).
+
 Release 1.6
 -----------
 
