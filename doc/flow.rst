@@ -104,11 +104,15 @@ uncertainty of 20 ps in place of the constraints' 8 ps (``BANK_HOLD_UNCERTAINTY`
 
 At the top the same hook gives the error input registers clock buffers of their own before the repair, since the
 error input may take no hold buffers (Plan, Speed grade 1.2 GHz: release 1.7). Each error data pin gets or keeps
-one BUFx2 ahead of its register. The registers are taken in groups (``ERROR_CLOCK_GROUPS``, at most
-``ERROR_CLOCK_FANOUT`` a group), and for each group the hook tries every net of the tree above the group's leaf
-buffers, each buffer of ``ERROR_CLOCK_BUFFERS`` and an optional second buffer ahead of it, timed with placement
-parasitics, and keeps the one with the earliest arrival at FF that leaves no register of the group more than the
-group's lead ahead of the top's mean at SS. It reports each choice (FLW-0943). The paths from the error pins and
+one BUFx2 ahead of its register. The registers are taken in groups (``ERROR_CLOCK_GROUPS``, at most ``ERROR_CLOCK_FANOUT`` a group), and for each group the
+hook tries the three nets of the tree above the group's leaf buffers, each buffer of ``ERROR_CLOCK_BUFFERS`` and an
+optional feed ahead of it from ``ERROR_CLOCK_FEEDS`` (down to BUFx2), beside the group's buffer or beside the
+source net's driver, timed with placement parasitics. It keeps the one with the earliest arrival at FF that leaves
+no register of the group more than the group's lead ahead of the top's mean at SS. Groups that take the same source
+net load it for each other, so the choice is made again for every group with all the others in place, until no
+choice changes (at most four rounds, FLW-0947), and each final choice is reported with its lead (FLW-0943). The data
+groups' lead is 34 ps, which leaves the routed stage below 2.5 ps for the routed leads, which came out that much
+above the placement estimate. The paths from the error pins and
 the error clock buffers are then marked do-not-touch, and the constraints are read again so that the port budgets'
 reference register is chosen on the changed tree. The error registers' fence stands ``ERROR_REGISTER_OFFSET``
 (40 um) below the north edge, and the top's 26th spare group stands between the fence and the pins.
@@ -117,8 +121,9 @@ Routing and views
 -----------------
 
 Global routing repairs once more with its own estimates, and the detailed router then runs on M2 to M6. The
-partition's global routing chooses layers without timing, because the detailed router did not keep the critical
-nets on the upper layers where it put them (see the layer RC document). The final
+partition's global routing chooses layers by each net's slack (``-critical_nets_percentage 10``), as the detailed
+router does, so that the estimate prices a critical net on the layers on which it is routed (see the layer RC
+document). The final
 stage fills the rows, writes the DEF, netlist and SPEF and merges the GDS. The kit has no GDS for
 ``fakeram_256x64``, and the platform's ``GDS_ALLOW_EMPTY`` lets the merge leave it as an empty cell.
 
@@ -126,8 +131,8 @@ At the top the error registers' clock buffers are chosen again on the routed lay
 them on placement estimates, which the routed layout follows only loosely. ``make route-fdeq_slice`` ends with
 ``make error-clocks-fdeq_slice``, which extracts the router's layout (``5_3_fillcell.odb``) with OpenRCX and times
 it flat at the flow's grade. ``flow/scripts/error_clocks.tcl`` then times each group of error registers against
-the top's mean register arrival at SS and FF, and the paths into them. For each group in turn it tries every cell
-of ``ERROR_CLOCK_BUFFERS`` on the group's buffer and on its feed, on the routed wires, and takes the choice with the
+the top's mean register arrival at SS and FF, and the paths into them. For each group in turn it tries every cell of
+``ERROR_CLOCK_BUFFERS`` on the group's buffer and of ``ERROR_CLOCK_FEEDS`` on its feed, on the routed wires, and takes the choice with the
 most hold at FF among those that meet the limits below. A group that meets them keeps its buffers unless another
 choice gains at least ``ERROR_CLOCK_GAIN``, and the stage reports the buffers as confirmed when no group changes.
 Changed buffers are legalized with every other cell locked, and only the nets on their pins lose their wires and
@@ -653,8 +658,9 @@ leave their results under ``build/fdeq_slice``.
   writes beside the Liberty views (``fdeq_subfilter_CORNER_arrival.txt``, the mean by the slew at the clock pin), and
   reports the difference that remains at SS and FF for each pin (FLW-0938).
 * The top routes M2 to M7. M7 is its only signal layer over the partitions, and M8 and M9 carry power only.
-  Global routing chooses layers and detours without timing, as in the partition, and the top's repairs aim for
-  20 ps of setup. With the slack of each net in view it had packed the error bus to both south partitions and
+  Global routing chooses layers and detours without timing, unlike the partition's, and the top's repairs aim for
+  20 ps of setup. Chosen by timing at the top, M7's global routes lost half their length against the routed wire
+  (layer RC document). With the slack of each net in view it had packed the error bus to both south partitions and
   ``u_sf_yx``'s outputs into the spine's lowest rows at the corners of the south channel's mouth, three gcell edges
   past the adjusted capacity. The nets to the partitions' clock pins lose the tree's double spacing before global
   routing (``flow/scripts/top_route_tracks.tcl``): a clock pin's gcell lies inside its partition, where only M7
