@@ -111,8 +111,8 @@ source net's driver, timed with placement parasitics. It keeps the one with the 
 no register of the group more than the group's lead ahead of the top's mean at SS. Groups that take the same source
 net load it for each other, so the choice is made again for every group with all the others in place, until no
 choice changes (at most four rounds, FLW-0947), and each final choice is reported with its lead (FLW-0943). The data
-groups' lead is 34 ps, which leaves the routed stage below 2.5 ps for the routed leads, which came out that much
-above the placement estimate. The paths from the error pins and
+groups' lead is held to 34 ps, 2.65 ps inside the routed stage's limit at 833 ps, since routed leads came out up to
+2.5 ps above the placement estimate. The paths from the error pins and
 the error clock buffers are then marked do-not-touch, and the constraints are read again so that the port budgets'
 reference register is chosen on the changed tree. The error registers' fence stands ``ERROR_REGISTER_OFFSET``
 (40 um) below the north edge, and the top's 26th spare group stands between the fence and the pins.
