@@ -136,8 +136,9 @@ spread over every stage with no net standing out.
 The fix is global routing by slack (``-critical_nets_percentage 10``), so that both routers choose a critical net's
 layers in the same way. Routed again from r23's clock tree with that setting and the old values, the 100 worst paths
 read -0.01 to +2.54% at 833 ps, and M2 and M6 moved to -9.8% and +10.1%, because global routing then lays more of
-the critical nets on M6 than the detailed router keeps. The values were fitted to that layout (the layer RC document lists them). Applied to r23's own database, whose global routes were made without timing, the new values give
-5.35% on the same reset paths, which shows that the values alone are no fix. The layout that the fitted values and
+the critical nets on M6 than the detailed router keeps. The values were fitted to that layout (the layer RC document lists them). Applied to r23's own database, whose global routes were made without timing, the new values give 5.35% on the same reset paths under the 888
+and 833 ps constraints and 5.47% at 941 ps (``make check-rc`` with ``RC_RESULTS`` on r23's database), which shows
+that the values alone are no fix. The layout that the fitted values and
 the new setting give, laid out from synthesis at 833 ps, was not in the fit:
 
 .. list-table:: Capacitance by layer on the partition of release 1.8 (run r24)

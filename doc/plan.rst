@@ -1510,8 +1510,7 @@ the old values, and setup and hold at routing were kept (+25.4 and +8.0 ps again
 then lays more of the critical nets on M6 than the detailed router keeps, so the layer values were fitted again to
 that routing, as extracted capacitance per micron of global route. Resistance stays the rules' value: the
 breakdown showed no layer's resistance off, only one net's layers. Applied to r23's own routed database, whose
-global routes were made without timing, the new values read 5.35% on the same reset paths, so the values alone are
-no fix and are judged only on the layout that they give.
+global routes were made without timing, the new values read 5.35% on the same reset paths (5.47% on a port path at 941 ps), so the values alone are no fix and are judged only on the layout that they give.
 
 A fit reproduces the layout that it was fitted to, so it is judged on the new layout alone: every layer within 5%,
 and the 100 worst paths within 4%, each path also in ps. The paths are chosen under the constraints of each grade,
