@@ -382,6 +382,41 @@ placement 1``. The floorplan checks and the two fault checks were seen to pass o
 The ``make release`` recipe itself was not run, because it starts whole sign-off runs and the layout flow. Its
 order of steps was read from ``make -n release``.
 
+Release 1.8 (layer RC and error clocks)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - What it holds
+     - Seen to fail
+   * - ``make check-rc``
+     - every routed layer of the partition within 10% of extraction, and the 100 worst setup paths of each
+       grade's constraints within 5%, paired edge by edge, the worst of the three grades held
+     - on r23's partition, ``RC PATHS FAIL`` at 5.18% under all three grades; on r23's database with release 1.8's
+       values, 5.47% (941 ps) and 5.35% (888 and 833 ps)
+   * - ``make rc-breakdown``
+     - no verdict: the paths of one grade beyond 4% (or the five largest errors) and the ten worst register paths,
+       stage by stage, estimate against extraction, with each net's lengths by layer and vias
+     - stops when no check-rc results of the grade exist (``RC_FOLDER`` naming an empty folder)
+   * - ``make rc-breakdown-top``
+     - no verdict: each of the top's layers split into its length part and its part per micron, and M7 by net
+     - stops on a DEF whose nets were all renamed and on a results folder with no routed database
+   * - ``make error-clocks-fdeq_slice``, in ``make route-fdeq_slice``
+     - on the routed top, every error register's lead at SS at least 5 ps inside sign-off's port skew at 833 ps,
+       flat hold at FF into the error registers at least 5 ps, flat setup at SS at least 0, and the other paths
+       of those registers met; only then is ``5_route.odb`` written
+     - ``make error-clocks-fault-fdeq_slice`` (the buffers renamed) stops with FLW-0992 and writes no layout; a
+       missing SPEF stops it with FLW-0990; on the first layout at 833 ps, whose tree step had left the data groups
+       17 ps ahead, it found no choice within the limits and stopped the route stage
+   * - ``make stage-margins``
+     - every one of the 100 worst routed endpoints timed at every stage; a scan output is left out, and counted,
+       before the chains are stitched (synthesis and floorplan)
+     - with one endpoint's slack removed from r23's tables, and on release 1.8's partition before scan outputs
+       were counted apart (``scan_out[1]`` unmatched at synthesis and floorplan)
+
 Runs
 ----
 
