@@ -52,6 +52,25 @@ give ``clk`` and in the bounds of the paths that cross between the clocks or sta
 budgets, the uncertainties and the shift period are the same. Where a figure below depends on the period, it is
 given for each grade.
 
+Release 1.8
+-----------
+
+Release 1.8 lays both levels out anew at 833 ps with a corrected estimate of the partition's wires and of the top's
+M7, with release 1.7's function, grades and constraints (Plan, Layer RC: release 1.8). For integration it changes
+the following against release 1.7:
+
+* Nothing at the pins, the outline, the footprint, the macros or the supply grid, and no grade. The abstracts of
+  both levels equal release 1.3's byte for byte, which sign-off checks at every grade, so a chip placed and wired
+  for release 1.7 takes release 1.8 in the same spot.
+* The GDS, netlists, parasitics and timing models of both levels changed. The chains were stitched anew, so a
+  tester's patterns of release 1.7 must be made again for every chain.
+* The slice's insertion delay, the mean clock arrival at its registers, is 293.2, 209.5 and 162.4 ps at SS, TT and
+  FF for ``clk`` and 125.2, 86.0 and 64.3 ps for ``pclk`` (sign-off of run r24), against 284.7, 202.7 and 156.7 ps
+  for ``clk`` in run r23. The error registers lead that mean by at most 33.8 ps at SS, 7.9 ps inside sign-off's
+  port skew at 833 ps, and 21.7 ps at FF (23.6 ps in r23), which the transform block's timing of the error port
+  must allow within the 612 ps budget.
+* Stream power at TT is 90.16 mW a slice at 941 ps, 93.70 mW at 888 ps and 97.84 mW at 833 ps (run r24).
+
 Release 1.7
 -----------
 
