@@ -81,6 +81,33 @@ foreach detached $::detached_clock_pins gated $::memory_gates {
     $gate setPlacementStatus PLACED
     utl::info FLW 932 "$memory_name/$memory_pin on $gate_name, beside leaf buffer [$best getName], [expr {$best_distance / double([$block getDefUnits])}] um away"
 }
+
+# clock gates on a clock port's net
+# The tree builder can leave a clock gate on the port's own net, ahead of the root buffer, with a long wire that
+# the top's timing model then prices at the port's slew (3 ps off sign-off on the APB ports). Such a gate goes on
+# the input net of the leaf buffer nearest it, as the memory gates do.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm CLK]
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set best ""
+    set best_distance {}
+    foreach leaf [leaf_buffers $net] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 948 "no register tree under [$net getName] for [$inst getName]"
+    }
+    $term connect [[$best findITerm A] getNet]
+    utl::info FLW 949 "[$inst getName] moved from the port net [$net getName] to the input of leaf buffer [$best getName], [expr {$best_distance / double([$block getDefUnits])}] um away"
+}
 global_connect
 
 # constraints again
