@@ -117,6 +117,11 @@ the error clock buffers are then marked do-not-touch, and the constraints are re
 reference register is chosen on the changed tree. The error registers' fence stands ``ERROR_REGISTER_OFFSET``
 (40 um) below the north edge, and the top's 26th spare group stands between the fence and the pins.
 
+A clock gate that the tree builder leaves on a clock port's own net, ahead of the root buffer, goes on the input
+net of the leaf buffer nearest it, as the memory gates do (FLW-0949). Run r24's top had the APB request gate there,
+about 50 um of wire from the ``pclk`` pin, and the top's timing model, which prices that wire at the port's slew,
+read the APB ports 2.3 to 4.8 ps off the layout.
+
 Routing and views
 -----------------
 

@@ -379,8 +379,10 @@ Two of the verdict lines that this release adds were seen to fail on r23's build
 placement slack removed ends with ``STAGE MARGINS FAIL: 100 of 100 endpoints at routing, unmatched by stage:
 placement 1``. The floorplan checks and the two fault checks were seen to pass only.
 
-The ``make release`` recipe itself was not run, because it starts whole sign-off runs and the layout flow. Its
-order of steps was read from ``make -n release``.
+The ``make release`` recipe itself was not run then, because it starts whole sign-off runs and the layout flow.
+Its order of steps was read from ``make -n release``. Release run r24 then ran it whole: every step ran, and the
+verdict failed on ``check-handoff`` alone (18 of 161 items, the top's timing model on the APB ports), with
+``rc_m7`` listed at -18.9% beside its row, and ended with status 2.
 
 Release 1.8 (layer RC and error clocks)
 ---------------------------------------
