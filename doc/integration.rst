@@ -70,6 +70,9 @@ the following against release 1.7:
   port skew at 833 ps, and 21.7 ps at FF (23.6 ps in r23), which the transform block's timing of the error port
   must allow within the 612 ps budget.
 * Stream power at TT is 90.16 mW a slice at 941 ps, 93.70 mW at 888 ps and 97.84 mW at 833 ps (run r24).
+* Run r24 failed its hand-off check on the top's timing model at the APB ports, so its hand-off set is not
+  released. The top laid out again after it, with the APB request gate on a leaf of the ``pclk`` tree, has not been
+  through a release run, and the figures above are r24's.
 
 Release 1.7
 -----------
