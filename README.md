@@ -12,112 +12,131 @@ and the history (four).
 
 ## Status
 
-Release 1.7 is tree `753b90b`, and run r23 rebuilt it from a clean checkout with an empty build folder and an empty
-home by `make release`. It adds a 1.2 GHz speed grade (833 ps) for 76.8 GBd systems and lays both levels out at
-that period, with release 1.6's function, pins and outlines, so one layout per level is signed off at 941, 888 and
-833 ps as a speed bin (Plan, Speed grade 1.2 GHz: release 1.7). The levels are `fdeq_subfilter`,
-`fdeq_subfilter_1125`, `fdeq_subfilter_1200`, `fdeq_slice`, `fdeq_slice_1125` and `fdeq_slice_1200`. Release 1.6
-is tree `99f94ee` (run r22), 1.5 tree `57db211` (run r21), 1.4 tree `0cdef4c` (run r20), 1.3 tree `e02ca91` (run
-r19), 1.2 tree `e417116` (run r18), 1.1 tree `29f935e` (run r15) and 1.0 tree `f83d0cb` (run r11). Releases are
-named by their trees; the repository holds no tags.
+Release 1.8 is not yet released. It corrects the estimate of the partition's wires at the cause of release 1.7's miss of the
+path correlation and lays both levels out again at 833 ps, with release 1.7's function, grades, levels, clocks,
+modes, pins, outlines, macros and grid (Plan, Layer RC: release 1.8). One layout per level is signed off at 941, 888
+and 833 ps as a speed bin, under the names `fdeq_subfilter`, `fdeq_subfilter_1125`, `fdeq_subfilter_1200`,
+`fdeq_slice`, `fdeq_slice_1125` and `fdeq_slice_1200`. Release 1.7 is tree `753b90b` (run r23), 1.6 tree `99f94ee`
+(run r22), 1.5 tree `57db211` (run r21), 1.4 tree `0cdef4c` (run r20), 1.3 tree `e02ca91` (run r19), 1.2 tree
+`e417116` (run r18), 1.1 tree `29f935e` (run r15) and 1.0 tree `f83d0cb` (run r11). Releases are named by their
+trees; the repository holds no tags.
 
-Release 1.7 changes these things against 1.6:
+Run r24 built tree `7f2fb47` from a clean checkout with an empty build folder and an empty home by `make release`.
+All six levels passed sign-off with the release bars and both correlation figures held, but the release's verdict
+failed on the hand-off check: the top's timing model read the APB ports 2.3 to 4.8 ps off its layout against the
+2 ps allowed, because the tree builder had left the APB request gate on the `pclk` port's own net. The tree step now
+moves such a gate onto the input of the nearest leaf buffer (`7d1b510`). The top laid out again with it in
+the working build meets the error clock stage's limits and flat timing at all three grades, but its hand-off check
+still fails 3 of 161 items, the model's APB outputs at SS 2.01 ps off the layout against 2 ps, so the model's
+`pclk` clock is still 1 to 2 ps off for a cause not yet found. It has not been through a release run.
 
-- The third grade's levels, constraints and configurations, with the locked limits at 833 ps. The port budgets,
-  the partition's 65% outside share, the uncertainties, `pclk` and scan shift are those of release 1.6. Each
-  grade's bench runs at its own period.
-- Both levels are laid out at 833 ps. No register stage is added and the RTL's function is unchanged; the
-  partition is synthesized at high effort for area, which keeps its starting utilization at 53.1% (53.8% with the
-  default build, past the floorplan check).
-- The error input takes no hold buffers (release 1.6 had 136 on its data bits). The error registers stand 40 um
-  below the pins and are clocked ahead of the top's other registers by clock buffers of their own, chosen by
-  arrival within sign-off's port skew; the top has a 26th spare group between them and the pins.
-- Each level's top module asserts that every memory wrapper's test enable is the level's `scan_en`, and sign-off's
-  fault `memory_test_enable_high` holds that in place. The layer RC check pairs paths edge by edge. Flat timing
-  reports the worst paths by class, the boundary's crossings split at the pin and the error registers' hold and
-  clock arrival, judged, and reads sign-off's extraction; `make timing-classes-NAME` gives the classes of a level
-  alone.
-- Both levels keep release 1.3's pins exactly (`rebuilt`), so a chip takes any grade of 1.7 in 1.6's place. The
-  chains were stitched anew, so a tester's patterns of 1.6 must be made again.
+Release 1.7 was not complete: its routed partition missed the path figure of the layer RC correlation, four of the
+100 worst setup paths at 5.13 to 5.18% over extraction against 5%. Release 1.8 holds both correlation figures on its
+release run: every layer of the routed partition within 4.2% and the 100 worst setup paths of each grade within
+3.80%.
 
-Release 1.7 is not complete. The requirements end the job when both levels pass sign-off and both correlation
-figures hold on that run, and r23's routed partition misses the path figure: four of the 100 worst setup paths,
-from `rst_n` to the head buffers' clock gates, read 5.13 to 5.18% over extraction against 5% (`make check-rc`).
-The miss stands in `signoff/pending` under the project's own key `rc_paths`, with its figure, its cause as far as
-it is known and the attempts made. Release 1.8 is corrected at the cause and laid out again (Plan, Layer RC:
-release 1.8).
+Release 1.8 changes these things against 1.7:
 
-In r23 all six levels went through sign-off with the release bars and ended in SIGNOFF PASS with nothing of sign-off's pending. The table gives r23's figures
-beside release 1.6's (run r22). `runs/` holds the run table, the records and sign-off's recorded figures in
-`signoff.csv`.
+- The partition's global routing chooses layers by each net's slack, as the detailed router does. Stage by stage,
+  release 1.7's miss lay in one net's wire delay, from the reset's OR gate to nine clock gates' SE pins, which global
+  routing had laid on M3 and M4 and the detailed router on M5 and M6 (RC correlation, Release 1.8). The layer values
+  of M2 to M6 are fitted again to that routing, and M7's value is its extracted capacitance per micron of routed wire
+  on the tops of r20, r22 and r23.
+- The layer RC check chooses the 100 worst paths under each grade's constraints and holds the worst of the three,
+  and gives the layers and the paths verdicts of their own. `make rc-breakdown` and `make rc-breakdown-top` take the
+  estimate apart by stage and by layer.
+- The error registers' clock buffers are chosen in rounds with every group in place, from feeds down to BUFx2
+  beside the group or the source's driver, and a stage at the end of the top's routing confirms or resizes them on
+  the extracted layout, timed flat, before the final stage (Flow, Routing and views).
+- `make release` runs every step and ends with a verdict that fails on an own check that failed and is not in
+  `signoff/pending`, on any own check without a verdict, and on a listed figure worse than its row.
+- The tree step moves a clock gate that the tree builder leaves on a clock port's own net onto a leaf of the tree.
+- Both levels keep release 1.3's pins exactly (`rebuilt`), so a chip takes release 1.8 in 1.7's place. The chains
+  were stitched anew, so a tester's patterns of 1.7 must be made again.
 
-| Target | Limit | 941 ps, r23 (r22) | 888 ps, r23 (r22) | 833 ps, r23 |
+In r24 all six levels went through sign-off with the release bars and ended in SIGNOFF PASS with nothing of
+sign-off's pending. Its verdict failed on the hand-off check alone, with one listed check, M7 at the top (`rc_m7`).
+The table gives r24's figures beside release 1.7's (run r23); the partition of the working build equals r24's,
+and its top after the change differs as given below the table. `runs/` holds the run table, the records and sign-off's recorded
+figures in `signoff.csv`, which were recorded on the working build whose final DEFs equal r24's.
+
+| Target | Limit | 941 ps, r24 (r23) | 888 ps, r24 (r23) | 833 ps, r24 (r23) |
 |---|---|---|---|---|
-| Stream power at TT (goal) | 91.1 mW at 941 ps, 94.8 mW at 888 ps, none at 833 ps | 90.40 mW (90.09) | 93.95 mW (93.61) | 98.11 mW |
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | partition +65.7 (+55.1) ps, top +118.9 (+99.1) ps | partition +47.1 (+36.6) ps, top +65.9 (+53.9) ps | partition +27.9 ps, top +10.9 ps |
-| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | partition +9.5 (+8.9) ps, top +6.3 (+6.3) ps | the same | the same |
-| Flat timing across both levels, func and shift, SS and FF | setup >= 0, hold at least 5 ps | setup +112.2 (+86.3) ps, hold +6.3 (+6.6) ps | setup +60.4 (+33.3) ps, hold +6.3 (+6.6) ps | setup +5.4 ps, hold +6.3 ps |
-| Flat hold at the error input registers, FF, with no hold buffer on the path | at least 5 ps | +12.8 ps (+14.9 with 136 hold buffers) | +12.8 ps | +12.8 ps |
-| Worst crossing of the partition boundary, flat, setup at SS | | | | +49.2 ps (r22's layouts at 833 ps: +2.2) |
+| Stream power at TT (goal) | 91.1 mW at 941 ps, 94.8 mW at 888 ps, none at 833 ps | 90.16 mW (90.40) | 93.70 mW (93.95) | 97.84 mW (98.11) |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | partition +63.6 (+65.7) ps, top +115.8 (+118.9) ps | partition +45.1 (+47.1) ps, top +62.8 (+65.9) ps | partition +25.8 (+27.9) ps, top +7.8 (+10.9) ps |
+| Hold at FF (and SS), 8 ps uncertainty | slack >= 0 | partition +10.0 (+9.5) ps, top +6.4 (+6.3) ps | the same | the same |
+| Flat timing across both levels, func and shift, SS and FF | setup >= 0, hold at least 5 ps | setup +94.0 (+112.2) ps, hold +6.4 (+6.3) ps | setup +67.5 (+60.4) ps, hold +6.4 (+6.3) ps | setup +13.1 (+5.4) ps, hold +6.4 (+6.3) ps |
+| Flat hold at the error input registers, FF, with no hold buffer on the path | at least 5 ps | +8.0 ps (+12.8) | +8.0 ps (+12.8) | +8.0 ps (+12.8) |
+| Error registers' lead over the top's mean at SS, sign-off's port skew | at least 5 ps inside 5% of the period | 33.8 ps of 47.1 | 33.8 ps of 44.4 | 33.8 ps of 41.6 (39.5) |
+| Worst crossing of the partition boundary, flat, setup at SS | | | | +36.9 ps, top's side 582.6 ps (+49.2, 533.7 ps) |
 | Throughput | 256 cycles a block | 256 | 256 | 256 |
 | Error pins to tap written | at most 8 cycles | 5 cycles (`make check-latency`) | 5 cycles | 5 cycles (4.17 ns) |
-| SLVT share | at most 35% a level | partition 22.6% (20.7%), top 13.3% (7.5%) | the same layout | the same layout |
-| Static IR drop, each level's share, at SS / TT / FF | 1.0% a level | top 0.55 / 0.54 / 0.57%, partition 0.58 / 0.58 / 0.63% (r22: top 0.77 / 0.75 / 0.77%, partition 0.62 / 0.62 / 0.67%) | top 0.58 / 0.57 / 0.60%, partition 0.61 / 0.62 / 0.66% (r22: top 0.81 / 0.79 / 0.81%) | top 0.61 / 0.61 / 0.64%, partition 0.65 / 0.66 / 0.71% |
-| Static IR drop, both levels added, worst corner | 2% per rail | VSS 1.20% at FF (1.44%) | VSS 1.27% at FF (1.52%) | VSS 1.35% at FF |
-| Workload power of the stream, SS / TT / FF | | 85.87 / 90.40 / 99.48 mW a slice (85.47 / 90.09 / 99.10) | 89.10 / 93.95 / 103.58 mW (88.68 / 93.61 / 103.17) | 92.89 / 98.11 / 108.39 mW |
+| SLVT share | at most 35% a level | partition 20.8% (22.6%), top 7.6% (13.3%) | the same layout | the same layout |
+| Static IR drop, each level's share, at SS / TT / FF | 1.0% a level | top 0.58 / 0.55 / 0.55%, partition 0.67 / 0.66 / 0.72% (r23: top 0.55 / 0.54 / 0.57%, partition 0.58 / 0.58 / 0.63%) | top 0.60 / 0.58 / 0.58%, partition 0.71 / 0.71 / 0.76% (top 0.58 / 0.57 / 0.60%, partition 0.61 / 0.62 / 0.66%) | top 0.64 / 0.61 / 0.62%, partition 0.76 / 0.75 / 0.81% (top 0.61 / 0.61 / 0.64%, partition 0.65 / 0.66 / 0.71%) |
+| Static IR drop, both levels added, worst corner | 2% per rail | VSS 1.27% at FF (1.20%) | VSS 1.35% at FF (1.27%) | VSS 1.43% at FF (1.35%) |
+| Workload power of the stream, SS / TT / FF | | 85.54 / 90.16 / 99.17 mW a slice (85.87 / 90.40 / 99.48) | 88.76 / 93.70 / 103.26 mW (89.10 / 93.95 / 103.58) | 92.54 / 97.84 / 108.05 mW (92.89 / 98.11 / 108.39) |
 | Partition outline (locked goal) | at most 5,153 um2 | 100.44 x 51.30 um = 5,152.6 um2 | the same | the same |
 | Top outline (locked goal) | at most 32,515 um2 | 212.76 x 152.82 um = 32,514.0 um2 | the same | the same |
 | Pins and abstracts against release 1.3 | equal | both levels' abstracts byte for byte (`rebuilt`) | the same | the same |
-| Global-route overflow | none | partition 0, top 2 gcell edges of 1 track each (r22: 2) | the same layout | the same layout |
-| Spare groups, logic within 25 um of a whole group | every cell | 12 and 26 groups, worst cell 22.4 um and 23.4 um (`make check-spares`) | the same layout | the same layout |
-| Layer RC against OpenRCX, routed partition | 10% per layer | worst -3.4% (M5), total -0.1%, with release 1.6's layer fit (r22: -2.8%) | | measured at 833 ps |
-| 100 worst setup paths, estimate against OpenRCX, edge by edge | 5% | worst +5.18%, four paths beyond 5%, missed (`check-rc`; r22: +3.62% by the old pairing) | | measured at 833 ps |
-| M7 against OpenRCX, routed top | 10% | +35.7% (r22: +40.8%), missed | | measured at 833 ps |
-| Stage margins, 100 worst endpoints | cover the loss to routing | 182 / 170 / 140 / 40 / 3 ps from synthesis to global route (r22 at 888 ps: 187 / 176 / 143 / 46 / 8 ps) (`make stage-margins`) | | measured at 833 ps |
-| Mutants caught, all and control (bars 85% and 70%) | | partition 90.0% and 70.0%, top 96.7% and 95.0% | the same RTL | the same RTL |
-| Hand-off timing against sign-off (`make check-handoff`) | 1 ps; model 2 ps | 161 items pass, three grades, two levels (r22: 110 items, two grades) | | |
-| Hold buffers, partition / top | | 1,046 / 522 (1,111 / 822) | the same layout | the same layout |
-| Cells | about 97,000 placed | 45,405 placed, 962 of them spares, none used; see Size | | |
+| Global-route overflow | none | partition 0, top 1 gcell edge one track over its adjusted capacity (r23: 1 at the end, 2 on the way) | the same layout | the same layout |
+| Spare groups, logic within 25 um of a whole group | every cell | 12 and 26 groups, worst cell 22.2 um and 23.1 um (22.4 and 23.4) (`make check-spares`) | the same layout | the same layout |
+| Layer RC against OpenRCX, routed partition | 10% per layer | worst +4.2% (M6), total +0.7% (r23: -3.4%, M5) | | the layout closed at 833 ps |
+| 100 worst setup paths of each grade, estimate against OpenRCX, edge by edge | 5% | +3.80% (r23: +5.18%, missed) | +3.80% (+5.18%) | +2.90% (+5.18%) |
+| M7 against OpenRCX, routed top | 10% | | | -18.9%, missed and listed (r23: +35.7%) |
+| Stage margins, 100 worst endpoints | cover the loss to routing | | | 198 / 186 / 156 / 30 / 3 ps from synthesis to global route (182 / 170 / 140 / 40 / 3) (`make stage-margins`) |
+| Mutants caught, all and control (bars 85% and 70%) | | partition 90.0% and 70.0%, top 96.7% and 95.0% (the same) | the same RTL | the same RTL |
+| Hand-off timing against sign-off (`make check-handoff`) | 1 ps; model 2 ps | 143 of 161 items pass in r24; 18 fail, the top's model on the APB ports 2.3 to 4.8 ps off its layout (r23: 161 pass) | | |
+| Hold buffers, partition / top | | 1,012 / 724 (1,046 / 522) | the same layout | the same layout |
+| Cells | about 97,000 placed | 44,840 placed, 962 of them spares, none used; see Size | | |
 
-The static drop of each level is the worse of its two rails. The worst nodes at FF are a clock leaf buffer in the partition's south-west corner, (16.9, 9.7) um, and at the top one of the error registers' clock buffers below their fence, `error_clkbuf_1` at (105.9, 113.1) um, where r22's top had its worst node at a clock leaf buffer at the spine's west end. At 833 ps the drop at FF is 0.71% and 0.64% against the plan's 0.75% and 0.86%. The top's worst hold at FF, +6.3 ps, is an
-APB input (`apb_paddr[3]` into `u_apb_regs.south_bin_q[1]` on `pclk`); flat timing's worst hold, +6.3 ps, is at
-the same register.
+The top laid out again after r24 with the APB request gate on a leaf, in the working build and not in a release
+run, reads setup at SS +118.2, +65.2 and +10.2 ps at the three grades and hold at FF +6.8 ps in sign-off's timing
+check, flat setup +100.7, +69.4 and +14.4 ps with +7.0 ps of hold at FF, flat hold at the error registers +7.0 ps
+with their lead at most 32.6 ps at SS, stream power at TT 90.15, 93.68 and 97.82 mW, SLVT 8.0% and M7 -19.5%. Its
+power at SS and FF and its static drop were not measured again.
+
+The static drop of each level is the worse of its two rails. The worst nodes at FF are a clock leaf buffer in the
+partition's south-west corner, `clkbuf_leaf_0__01389_` at (16.9, 14.6) um, as in r23, and at the top a clock leaf
+buffer at the spine's west end, `clkbuf_leaf_8_clk` at (7.3, 96.4) um, where r22's top had its worst node too. At
+833 ps the drop at FF is 0.81% in the partition and 0.62% at the top, against the plan's 0.75% and 0.86%. The top's
+worst hold at FF, +6.4 ps, is an APB input (`apb_pwdata[6]` into `u_apb_regs.south_wdata_q[6]` on `pclk`); its worst
+setup at 833 ps, +7.8 ps, is the error input's valid bit, whose clock buffers the routed stage resized for hold.
 
 ### Power
 
 Sign-off's power of the stream window at TT by class (`make power-breakdown`), for the whole slice with its four
 partitions, and the project's own figures on windows of other bench runs (`make window-power`), in mW:
 
-| Class | 941 ps, r22 | 941 ps, r23 | 888 ps, r22 | 888 ps, r23 | 833 ps, r23 |
-|---|---|---|---|---|---|
-| Memory clock pins | 28.41 | 28.41 | 30.11 | 30.11 | 32.09 |
-| Memory access and leakage | 1.72 | 1.74 | 1.73 | 1.75 | 1.77 |
-| Allowance of the limits, 2.5 mW a memory | 30.00 | 30.00 | 30.00 | 30.00 | 30.00 |
-| Clock tree | 3.61 | 3.69 | 3.83 | 3.91 | 4.17 |
-| Flip-flops | 9.86 | 9.78 | 10.47 | 10.38 | 11.08 |
-| Hold buffers | 1.39 | 1.13 | 1.48 | 1.20 | 1.28 |
-| Other combinational cells | 15.01 | 15.55 | 15.91 | 16.49 | 17.61 |
-| Leakage of the cells | 0.10 | 0.11 | 0.10 | 0.11 | 0.11 |
-| Stream, sign-off's power_mw | 90.09 | 90.40 | 93.61 | 93.95 | 98.11 |
-| Stream with the update frozen (HOLD), own script | 69.52 | 69.71 | 71.80 | 72.00 | 74.65 |
-| Clocked with no stream and no error, own script | 48.40 | 48.54 | 49.55 | 49.70 | 50.71 |
+| Class | 941 ps, r23 | 941 ps, r24 | 888 ps, r23 | 888 ps, r24 | 833 ps, r23 | 833 ps, r24 |
+|---|---|---|---|---|---|---|
+| Memory clock pins | 28.41 | 28.41 | 30.11 | 30.11 | 32.09 | 32.09 |
+| Memory access and leakage | 1.74 | 1.73 | 1.75 | 1.75 | 1.77 | 1.76 |
+| Allowance of the limits, 2.5 mW a memory | 30.00 | 30.00 | 30.00 | 30.00 | 30.00 | 30.00 |
+| Clock tree | 3.69 | 3.57 | 3.91 | 3.78 | 4.17 | 4.03 |
+| Flip-flops | 9.78 | 9.77 | 10.38 | 10.37 | 11.08 | 11.06 |
+| Hold buffers | 1.13 | 1.24 | 1.20 | 1.31 | 1.28 | 1.40 |
+| Other combinational cells | 15.55 | 15.36 | 16.49 | 16.29 | 17.61 | 17.40 |
+| Leakage of the cells | 0.11 | 0.09 | 0.11 | 0.09 | 0.11 | 0.09 |
+| Stream, sign-off's power_mw | 90.40 | 90.16 | 93.95 | 93.70 | 98.11 | 97.84 |
+| Stream with the update frozen (HOLD), own script | 69.71 | 69.52 | 72.00 | 71.81 | 74.65 | 74.44 |
+| Clocked with no stream and no error, own script | 48.54 | 48.29 | 49.70 | 49.44 | 50.71 | 50.43 |
 
-The slower grades keep their goals by 0.70 and 0.85 mW. Against r22 the hold buffers give 0.26 mW back at 941 ps
-and the other combinational cells, sized for 833 ps, take 0.54 mW more. The frozen window is two HOLD blocks of the
-bench run `modes` (512 cycles), the idle window 300 cycles of the bench run `review` with no stream, no error and no
-APB transfer, the same blocks and cycles at every grade. The memory's view charges every clock edge alike, enabled
-or not, so the gating's savings rest on the memory's typical-only view and are estimates.
+The slower grades keep their goals by 0.94 and 1.10 mW. Against r23 the clock tree and the other combinational
+cells give 0.3 mW back at 941 ps, and the hold buffers take 0.11 mW more. The frozen window is two HOLD blocks of
+the bench run `modes` (512 cycles), the idle window 300 cycles of the bench run `review` with no stream, no error
+and no APB transfer, the same blocks and cycles at every grade as in r23. The memory's view charges every clock
+edge alike, enabled or not, so the gating's savings rest on the memory's typical-only view and are estimates.
 
 ### Size
 
-The figures of r23 count different things:
+The figures of r24 count different things:
 
 | Figure | Count | What it holds |
 |---|---|---|
-| Sign-off's cells of all levels | 33,324 | the logic cells of synthesis, buffers and ties aside: 3,116 at the top and 7,552 in each of the four partitions |
-| Placed cells | 45,405 | every standard cell of the final layouts, clock-tree, repair and hold buffers and spares included: 7,293 at the top and 9,528 in each partition |
+| Sign-off's cells of all levels | 33,321 | the logic cells of synthesis, buffers and ties aside: 3,113 at the top and 7,552 in each of the four partitions |
+| Placed cells | 44,840 | every standard cell of the final layouts, clock-tree, repair and hold buffers and spares included: 7,324 at the top and 9,379 in each partition |
 | Spare cells | 962 | 26 groups of 13 at the top (338) and 12 in each partition (156), counted in the placed cells above |
-| Standard-cell area | 6,220.0 um2 | 921.46 um2 at the top and 1,324.64 um2 in each partition, taps and fill aside |
+| Standard-cell area | 6,185.3 um2 | 918.73 um2 at the top and 1,316.65 um2 in each partition, taps and fill aside |
 
 The twelve SRAMs are counted in none of these. The slice holds no logic beyond its function, and synthesis gives
 about 7,600 cells a partition and 3,100 at the top, against the 22,000 and 9,000 of the estimate. `LANES` is already
@@ -125,34 +144,43 @@ about 7,600 cells a partition and 3,100 at the top, against the 22,000 and 9,000
 
 ### Closed and open
 
-Closed: the third grade's levels and their sign-off, both levels laid out at 833 ps with no register stage and no
-RTL change for timing, the boundary kept at its 65% split with flat timing at all three grades (setup >= 0 and at
-least 5 ps of hold at FF, in `func` and `shift`), the error input with no hold buffers and at least 5 ps of flat
-hold, the slower grades' power goals, the wrapper test enable check with its fault, the RC check's pairing edge by
-edge, flat hold at the error registers from a committed check, static drop and power at SS, TT and FF of all three
-grades, spares at both levels, scan on every flop but the free spares, the hand-off of all three grades with its
-check, and the integration notes. The top's static drop, which rose in r22 with its worst node at a clock leaf
-buffer at the spine's west end, fell to 0.55% at SS at 941 ps.
+Closed: both correlation figures on the release run, with the cause of release 1.7's path miss taken apart and
+fixed in the global router's settings, the new fit judged on a layout that it was not fitted to (layers within
+4.2%, paths within 3.80% under all three grades' constraints), both levels laid out again at 833 ps and signed off
+at all three grades, flat timing at all three grades (setup >= 0 and at least 5 ps of hold at FF, in `func` and
+`shift`), the error registers' clock buffers confirmed or resized on the extracted routed layout by a scripted
+stage, with their lead 7.9 ps inside sign-off's port skew at 833 ps and 8.0 ps of flat hold with no hold buffer on
+the error path, the slower grades' power goals, static drop and power at SS, TT and FF of all three grades, spares
+at both levels, scan on every flop but the free spares, the stage margins at 833 ps, the release's verdict over every own check, and the integration notes. The hand-off
+views of all three grades are written, but their check fails on the top's model at the APB ports (below).
 
 Open, and not sign-off items:
 
-- The partition's layer RC check misses one figure: four of the 100 worst paths read 5.13 to 5.18% over
-  extraction (`check-rc`, listed in `signoff/pending` as `rc_paths`), all from `rst_n` to the head buffer's clock
-  gates, about 3 ps each. Every layer is within 3.4%. A new layer fit would change both layouts, and it was not
-  made in this release.
-- M7's estimated capacitance at the top is above extraction by more than 10% (+35.7% in r23, +40.8% in r22;
-  `check-rc-top`, listed as `rc_m7`).
-- The top's global routing ends with two gcell edges one track over their adjusted capacity (two in r22); the
-  detailed router ends clean.
-- The error registers' clock buffers are chosen on placement estimates, which the routed layout follows only
-  loosely: on the trial layouts, choices of the same kind gave flat error hold from -13.0 to +15.4 ps. Flat timing
-  judges the result at every grade, and any new layout must be read there. At 833 ps flat setup into the error
-  registers keeps +5.4 ps and flat hold +12.8 ps.
-- The error registers are clocked up to 23.6 ps ahead of the top's mean at FF (39.6 ps at SS), which the transform
+- Release 1.8 has no release run that passed its verdict. r24 failed the hand-off check on the top's timing model
+  at the APB ports (2.3 to 4.8 ps against 2 ps). The top laid out again with the request gate on a leaf still
+  fails 3 items by 0.01 ps in the working build (APB outputs at SS), and the rest of the model's `pclk` error is not
+  yet explained (run r24's record).
+
+- M7's estimate at the top reads -18.9% of extraction in r24 and -19.5% on the top laid out again (`check-rc-top`,
+  listed in `signoff/pending` as `rc_m7`, +35.7% in r23). Its value now matches the extraction per micron of routed M7 within 6.5%, and the rest is length:
+  the two routers lay M7 on mostly different nets, and this top's routed M7 is 1.31 times its global routes. M7 is
+  no figure of the specification, which correlates the routed partition. Two attempts were made (RC correlation, M7
+  on the routed top).
+- The top's global routing ends with one gcell edge one track over its adjusted capacity, in the spine below
+  `u_sf_xy` at (124.3, 96.9) um, where r23 ended with the same edge; the raw tracks there are free and the detailed
+  router ends clean. A lower adjustment there would change the top's layout after its error clock closure, and it
+  was not made.
+- The top takes 724 hold buffers (522 in r23), 155 of them ahead of the history banks, whose clock pins carry 20 ps
+  of hold uncertainty; the slice's hold buffers draw 1.24 mW at
+  941 ps against 1.13 mW in r23.
+- The worst crossing of the partition boundary keeps +36.9 ps at 833 ps, with 582.6 ps on the top's side, past the
+  65% share of 541 ps (533.7 ps in r23); the partition's side is 99.6 ps inside its budget, and flat timing holds
+  the crossing.
+- The error registers are clocked up to 21.7 ps ahead of the top's mean at FF (33.8 ps at SS), which the transform
   block's timing of the error port must allow within the 612 ps budget (integration notes).
 - Sign-off's mutants check runs without assertions, so a mutant on a memory gate's enable or a wrapper's test
   enable takes no part in its figures; the faults `memory_gate_open` and `memory_test_enable_high` stand for them.
-- The chains were stitched anew, so a tester's patterns of release 1.6 must be made again.
+- The chains were stitched anew, so a tester's patterns of release 1.7 must be made again.
 - The top has 26 spare groups where the plan first asked for about 20.
 - A functional ECO that removes a register or changes a clock is refused by the scripts, not patched.
 - The placed size is less than half of the 97,000 cells that the requirements estimate (see Size).
@@ -160,8 +188,8 @@ Open, and not sign-off items:
 - Timing and power through `fakeram_256x64` rest on its typical-only view and are estimates, and so is the saving
   of the memory clock gates.
 
-`signoff/pending` holds two rows of the project's own: `rc_paths`, for the path figure of the layer RC
-correlation that r23 misses (above), and `rc_m7`, for M7 at the top. Sign-off's own checks have no pending row.
+`signoff/pending` holds one row of the project's own, `rc_m7`, for M7 at the top. The row `rc_paths` for the
+partition's path figure was removed when release 1.8's layout met it. Sign-off's own checks have no pending row.
 `make release` runs every step whatever the steps before it gave, and then ends with a verdict (`make
 release-verdict`) that fails on a failed step, on an own check that failed and is not listed, on an own check
 that gave no verdict, and on a listed figure worse than its row (Test plan, Release 1.8).
