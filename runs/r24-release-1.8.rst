@@ -5,10 +5,10 @@ Tree ``7f2fb47`` was cloned into an empty folder with an empty build folder, and
 an empty home and a bare environment. It laid both levels out at 833 ps, signed all six levels off with
 ``--release``, ran the own checks, the partition's layer RC check under all three grades, power and static drop at
 SS and FF of all three grades (three pairs of runs side by side), the hand-off and its check, the stage margins and
-M7's correlation at the top, and ended after 160 minutes with the release's verdict failing, on the hand-off check alone (below), so
-r24 made no release. The final DEFs equal those of
-the working build on which ``runs/signoff.csv`` was recorded and the pictures, the power by class and the window
-figures below were made::
+M7's correlation at the top, and ended after 160 minutes with the release's verdict failing, on the hand-off
+check alone (below), so r24 made no release. The final DEFs equal those of the working build before the change
+below, on which the pictures, the power by class and the window figures were made and on which the tree's
+``runs/signoff.csv`` was recorded (the top's rows were recorded again after that change)::
 
     8d09e594e16973605856...  fdeq_subfilter/base/6_final.def
     db8ad388e714ab911f22...  fdeq_slice/base/6_final.def
