@@ -203,8 +203,8 @@ and bench at all three grades, each bench at its grade's period, coverage and mu
 is the same), the partition through placement with its setup, floorplan, clock-cell and SLVT checks, the
 equivalence proof of that netlist, the partition to its views with the scan, reset and latency checks, the top
 through placement with its floorplan check, the spare check of both placed levels, and the early sign-off of both
-levels, all in `build/ci`. It took 18.9 minutes on a clean clone of tree `753b90b`, with the release run r23
-beside it on the same machine.
+levels, all in `build/ci`. It took 24.4 minutes on a clean clone of tree `7f2fb47`, beside
+the release run r24 and other runs on the same machine, and 18.1 minutes on a clean clone of tree `be9df3c`.
 
 ## Tools
 
