@@ -69,8 +69,8 @@ First reading
      - ``FREEZE`` set with the stream idle never reached ``FROZEN``, so every tap access failed until traffic
        resumed.
      - minor
-     - ``FROZEN`` is set at any edge where ``FREEZE`` is 1 and no block is in progress; the interface document
-       states what the idle banks then hold.
+     - ``FROZEN`` is set at any edge where ``FREEZE`` is 1, no block is in progress and none starts; the
+       interface document states what the idle banks then hold.
      - bench run ``modes``: freeze and readback with the stream idle
    * - R8
      - Qualifying the history by three complete blocks since reset paired an interrupted block's error with older
@@ -132,9 +132,10 @@ Second reading
      - ``FROZEN`` was never set when the stream stopped after a freeze, or after an interrupted COPY block, and a
        COMMIT waited for a block start that might never come.
      - serious
-     - ``FROZEN`` whenever ``FREEZE`` is 1 and no block is in progress; every block, HOLD and interrupted ones
-       included, ends 7 edges after its last word; COMMIT swaps at the next block start or when no block is in
-       progress; an interrupted COPY block is followed by COPY again.
+     - ``FROZEN`` whenever ``FREEZE`` is 1, no block is in progress and none starts; every block, HOLD and
+       interrupted ones included, is in progress until 8 edges after the edge that samples its last word;
+       COMMIT swaps at the next block start or when no block is in progress; an interrupted COPY block is
+       followed by COPY again.
      - bench run ``modes``: freeze during an UPDATE block with the stream stopping after it; COMMIT with the stream
        stopped; interrupted COPY
    * - S3

@@ -608,8 +608,13 @@ datapath registers have no reset. The interface document (Clocks and resets) giv
      - 4 rising edges of ``pclk``
      - Returns the APB register file to reset, so ``FREEZE`` becomes 1 and the core freezes at its next block
        start. The core, ``STEP``, ``STATUS`` and the banks are unchanged.
-     - ``apb_pready`` is low from the second rising edge after ``presetn`` falls to the second rising edge after
-       it rises, and no transfer is accepted.
+     - The APB side takes the reset at the third rising edge of ``pclk`` after ``presetn`` falls and leaves it
+       at the third after ``presetn`` rises. ``apb_pready`` is low at every rising edge of ``pclk`` from the fourth
+       after the fall to the third after the rise, and no transfer is accepted there. Up to the third edge after
+       the fall the slave has not yet seen the reset, and a transfer that the master drops can still be answered
+       there. No setup phase may be sampled before the third rising edge of ``pclk`` after ``presetn`` rises, and a
+       transfer set up earlier is never answered. The first cycle after the APB reset ends is the one whose setup
+       phase is sampled at that third edge.
 
 The resets are independent and may be asserted and released in any order. No timing relation to either clock is
 needed at the pins, since the constraints bound only the wire to the synchronizer to one core period (941 ps and

@@ -17,8 +17,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0625 GHz (941 ps), or 1.125 GHz (888 ps) in the faster grade. Every port except the APB is
-       sampled and driven on its rising edge.
+     - Core clock, 1.0625 GHz (941 ps), or 1.125 GHz (888 ps) or 1.2 GHz (833 ps) in the faster grades. Every port
+       except the APB is sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the pin.
@@ -49,17 +49,18 @@ spectrum and error words are ignored. A block may start on the fourth rising edg
 ``spec_out_valid`` is low while the core is in reset and until the first word accepted after it reaches the output.
 
 A core reset returns every pipeline, counter, bank state and the history ring to their reset state. Afterwards the
-core is frozen (``FROZEN`` = 1) with ``LOADED`` = 0, so every block is a HOLD block whatever ``FREEZE`` holds,
-and the sticky bit ``CORE_RESET`` is set. In the reset bank state bank 0 of every sub-filter is active and bank 1
-is idle. The tap banks keep their contents, which are undefined to software:
-software loads the idle bank, writes ``COMMIT`` and then clears ``FREEZE``. ``STEP`` returns to its reset value.
+core is frozen (``FROZEN`` = 1) with ``LOADED`` = 0, so every block is a HOLD block whatever ``FREEZE`` holds, and
+the sticky bit ``CORE_RESET`` is set. In the reset bank state bank 0 of every sub-filter is active and bank 1 is
+idle. The tap banks keep their contents, except the words that an UPDATE or COPY block in progress had not yet
+written, which are undefined. Software loads the idle bank, writes ``COMMIT`` and then clears ``FREEZE``. ``STEP``
+returns to its reset value.
 
 Core register accesses (a write of 1 to ``COMMIT``, ``STATUS``, ``STEP`` and the taps) end with ``apb_pslverr``
 exactly when they were not carried out. One that ends with ``apb_pslverr`` changed no register, flag or tap and
 returned no data. One that ends without it was carried out once. The core answers every access that reaches it,
 also while it is in reset, and the APB side waits for that answer. While the APB domain sees the core reset, from
-up to 2 cycles of ``pclk`` after ``rst_n`` falls until up to 4 cycles after it rises, the APB side refuses a new
-core register access at once, with ``apb_pslverr``, and does not pass it to the core.
+up to 2 cycles of ``pclk`` and 2 of ``clk`` after ``rst_n`` falls until up to 4 cycles after it rises, the APB side
+refuses a new core register access at once, with ``apb_pslverr``, and does not pass it to the core.
 
 While the core is in reset it refuses every access that reaches it, and an access that it had taken but not yet
 answered, with ``apb_pslverr``. The one exception is a tap access whose bank access was already made: a tap write
@@ -71,23 +72,30 @@ bank state to their reset values and sets ``CORE_RESET``, so the effect of an ac
 is lost there. A tap write carried out before the reset stays in its bank. Software that gets ``apb_pslverr``
 while ``CORE_RESET`` is set repeats the access after the reset.
 
+In edges that the ports show: a tap access served 5 or more edges before the edge at which the reset takes hold,
+the third rising edge of ``clk`` after ``rst_n`` falls, and any other access served before that edge, is carried
+out. One served from that edge to the second rising edge of ``clk`` after ``rst_n`` rises ends with
+``apb_pslverr``, and one served from the third to the seventh edge after the rise may.
+
 A read of ``COMMIT`` or a write of 0 to it is answered at once, with ``apb_pslverr`` while the core is seen in
 reset. ``CTRL`` is served normally throughout.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-An APB reset returns the APB register file to its reset values, so ``FREEZE`` becomes 1 and the core freezes at
-its next block start (a COPY block if it is adapting, see `Bank protocol`_). The core itself, its ``STEP``,
-``STATUS`` and banks are unchanged. From the second rising edge of ``pclk`` after ``presetn`` falls until the
-second rising edge after it rises, which the synchronizer takes, ``apb_pready`` is low and no transfer is accepted.
-Before that second edge the slave has not yet seen the reset, and a transfer that the master drops when it is reset
-can still be answered there with ``apb_pready`` high, ``apb_pslverr`` and the read data; the master ignores that
-answer.
-A core access that had already reached the core when ``presetn`` was asserted is completed in the core, without an
-answer to the APB side; one that had not is dropped.
-An access started in the first cycle after the APB reset ends is held with ``apb_pready`` low until the core has
-finished any access from before the reset, and is then served normally.
+An APB reset returns the APB register file to its reset values, so ``FREEZE`` becomes 1 and the core freezes at its
+next block start (a COPY block if it is adapting, see `Bank protocol`_). The core itself, its ``STEP``, ``STATUS``
+and banks are unchanged. The APB side takes the reset at the third rising edge of ``pclk`` after ``presetn`` falls
+and leaves it at the third after ``presetn`` rises. ``apb_pready`` is low at every rising edge of ``pclk`` from the
+fourth after the fall to the third after the rise, and no transfer is accepted there. Up to the third edge after
+the fall the slave has not yet seen the reset, and a transfer that the master drops when it is reset can still be
+answered there with ``apb_pready`` high, ``apb_pslverr`` and the read data; the master ignores that answer. A core
+access whose request was raised before the third rising edge of ``pclk`` after ``presetn`` falls is completed in
+the core, without an answer. One whose request was not yet raised is dropped. No setup phase may be sampled before
+the third rising edge of ``pclk`` after ``presetn`` rises, and a transfer set up earlier is never answered. The
+first cycle after the APB reset ends is the one whose setup phase is sampled at that third edge. An access started
+in the first cycle after the APB reset ends is held with ``apb_pready`` low until the core has finished any access
+from before the reset, and is then served normally.
 
 Spectrum ports
 --------------
@@ -214,7 +222,7 @@ that spectrum word is sampled at edge n. This edge is the word's error slot.
   high with ``err_in_first`` low there is a misaligned word: it sets ``ERR_FRAME`` and leaves the block unaligned.
   ``err_in_valid`` low leaves the block unaligned and sets nothing.
 * ``err_in_first`` high with ``err_in_valid`` at any other edge sets ``ERR_FRAME``, and that word and the rest of
-  the current block, if any, are unaligned.
+  the block whose error slots have begun, if any, are unaligned.
 * Error words in cycles that are not a slot are otherwise ignored.
 
 Error word k is qualified when ``err_in_valid`` is high at its slot, its block is aligned, and the history bank
@@ -243,7 +251,8 @@ including interrupted blocks, is written to bank j mod 4, and during block j ban
 j-3, is read for the error. Each bank has a valid flag:
 
 * cleared by a core reset, by every COMMIT swap, and when a block starts writing the bank,
-* set when that block completes (its word 255 is accepted), so an interrupted block leaves it clear.
+* set when that block completes (at the edge after the one that samples its word 255), so an interrupted block
+  leaves it clear.
 
 A COMMIT swap clears all four flags after any flag that a completing block sets in the same or an earlier cycle,
 so the three blocks that start with or after the swap see no qualified error. The flag that qualifies block j's
@@ -284,8 +293,10 @@ The core keeps these flags, readable in ``STATUS``:
      - 0
      - Sticky: out_y has been clamped since software last cleared the bit (from release 1.5, see `Filter`_).
 
-A block is in progress from the edge that samples its word 0 until the edge that writes its last word into the
-banks, 7 edges after the edge that samples its last word. This holds for every mode and for interrupted blocks.
+The bank protocol acts at the edge after the one that samples a word. A block starts at the edge after the one
+that samples its word 0 and completes at the edge after the one that samples its word 255. It is in progress from
+its start until 8 edges after the edge that samples its last word, one edge after that word's update write. This
+holds for every mode and for interrupted blocks.
 
 Block modes
 ~~~~~~~~~~~
@@ -317,18 +328,19 @@ edge) and its flags. The first row that applies is taken.
      - none
      - nothing
 
-A block completes at the edge that accepts its word 255, and the swap and the setting of ``FROZEN`` in the last
-column take effect at that edge for the choices that follow; the words already in flight keep their own bank
-choice. A COMMIT that is applied at a block start (see `COMMIT`_) is applied first, so that block's mode is chosen
-with ``LOADED`` = 1. An UPDATE block clears ``FROZEN`` when it starts, and a COMMIT or tap access that reaches the
-core at that edge is refused. ``FROZEN`` is also set at any edge where ``FREEZE`` is 1 and no
-block is in progress, so a freeze with the stream idle, or after the stream stops, takes effect at once. In that
-case, when the last block was an UPDATE block, the idle banks hold the taps from one update earlier than the
+A block completes at the edge after the one that samples its word 255, and the swap and the setting of ``FROZEN``
+in the last column take effect at that edge for the choices that follow; the words already in flight keep their own
+bank choice. A COMMIT that is applied at a block start (see `COMMIT`_) is applied first, so that block's mode is
+chosen with ``LOADED`` = 1. An UPDATE block clears ``FROZEN`` when it starts, and a COMMIT or tap access that
+reaches the core at that edge is refused. ``FROZEN`` is also set at any edge where ``FREEZE`` is 1, no block is in
+progress and none starts, so a freeze with the stream idle, or after the stream stops, takes effect at once. In
+that case, when the last block was an UPDATE block, the idle banks hold the taps from one update earlier than the
 active ones. After a COPY block both banks hold the same taps. A COPY block that is interrupted makes no swap and
-leaves ``FROZEN`` clear. If the next block starts while the interrupted one is still in progress, it is a COPY
-block again. Otherwise ``FROZEN`` is set when the interrupted block ends, and the idle banks hold the active taps in
-the words that the interrupted block wrote and the taps from one update earlier in the others. With ``FROZEN`` already set, a block is never a
-COPY block, so taps that software has loaded into the idle banks are never overwritten before COMMIT.
+leaves ``FROZEN`` clear. If the next block starts while the interrupted one is still in progress, or at the first
+edge after it, it is a COPY block again. Otherwise ``FROZEN`` is set when the interrupted block ends, and the idle
+banks hold the active taps in the words that the interrupted block wrote and the taps from one update earlier in
+the others. With ``FROZEN`` already set, a block is never a COPY block, so taps that software has loaded into the
+idle banks are never overwritten before COMMIT.
 
 The mode, bank choice, step and qualification travel with each word through the pipeline, so the last words of a
 block and the first words of the next one may be in flight together and each uses its own block's values.
@@ -340,8 +352,10 @@ Writing 1 to ``COMMIT`` is accepted only while ``FROZEN`` is 1; otherwise the wr
 ``apb_pslverr`` and has no effect. An accepted COMMIT is pending until the next block start, or until an edge at
 which no block is in progress, whichever comes first. At that edge the banks of all four sub-filters swap,
 ``LOADED`` is set, and the four history valid flags are cleared. A block that starts at that edge already uses the
-new active banks. The APB write completes only after the swap, so it can last up to a block and 8 cycles. A
-COMMIT that has reached the core is applied even if an APB reset ends the transfer; a core reset drops it.
+new active banks. A COMMIT served at the edge where a block starts is applied at the next block start or at the
+first edge with no block in progress. The APB write completes only after the swap, so it can last up to a block and
+8 cycles. A COMMIT that has reached the core is applied even if an APB reset ends the transfer; a core reset drops
+it.
 
 Tap access
 ~~~~~~~~~~
@@ -354,8 +368,8 @@ replaces one tap and leaves the other tap of the same bank word unchanged.
 
 HOLD blocks may run during an access, since they read only the active banks. If ``FREEZE`` has been cleared while
 ``FROZEN`` is still 1 (after COMMIT, with the stream idle), an access is still accepted, and the first UPDATE block
-then overwrites the idle banks, the accessed tap included. An access accepted at the edge before that block's
-first word completes before the block's first write.
+then overwrites the idle banks, the accessed tap included. An access accepted at the edge before that block starts
+completes before the block's first write.
 
 Resources where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +386,13 @@ Resources where requests meet
    * - COMMIT swap and a history flag set by a completing block
      - The clear wins.
    * - ``FREEZE`` changing near a block start
-     - The block takes the value that the synchronizer gives at its start edge; either value is a valid outcome.
+     - The block takes the value that the synchronizer gives at its start edge; either value is a valid outcome. A
+       ``CTRL`` write sets ``FREEZE`` at the ``pclk`` edge that samples its setup phase, and a block that starts at
+       the third ``clk`` edge after that edge, or later, takes the new value. In the layout that edge can be the
+       fourth.
    * - ``STEP`` written during a block
-     - The block keeps the steps taken at its start; the new value applies from the next block start.
+     - The block keeps the steps taken at its start; the new value applies from the next block start. A write
+       served at the edge where a block starts applies from the next block start.
    * - Write-one-to-clear of a sticky bit and a new event at the same edge
      - The bit stays set.
    * - Tap access and the filter
@@ -392,8 +410,8 @@ APB3, 32-bit data, byte addresses on ``apb_paddr[15:0]``; ``apb_paddr[1:0]`` are
 reads of ``COMMIT`` are served in the APB clock domain without wait states. All other registers are in the core
 clock domain, reached through a request and acknowledge handshake, and the access holds ``apb_pready`` low until
 the core answers (a few cycles of ``pclk``; COMMIT can take longer). ``apb_pslverr`` is valid with ``apb_pready``.
-``apb_prdata`` is 0 except in the cycle that completes a read. An address not listed ends with ``apb_pslverr``,
-reads 0 and has no effect.
+``apb_prdata`` is 0 except in the cycle that completes a read. An address not listed ends without wait states, with
+``apb_pslverr``, reads 0 and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +446,8 @@ reads 0 and has no effect.
      - R, W1C
      - 1, 0, 0
      - Sticky: a core reset; an interrupted spectrum block or a stray word; a misaligned error word.
+       ``SPEC_FRAME`` and ``ERR_FRAME`` are set at the edge after the one that samples the word that causes it;
+       for an interruption by ``spec_in_valid`` low, after the first edge with it low.
    * -
      -
      - 11 ``OUT_SAT``
@@ -460,14 +480,16 @@ Register access
 
 A core access is passed to the core by a four-phase handshake: the APB side raises a request with the address and
 data held stable, the core acts and raises an acknowledge with the read data and error, and both return low before
-the next access. The core answers a request at once while it is in reset (see `Core reset alone`_). After its reset it acts
-on a request only after it has seen the request low once, so a request that was high when the reset ended is
-answered with an error and not carried out. The APB side waits for the
-acknowledge to return low before it raises a new request, also after an APB reset.
+the next access. The core answers a request at once while it is in reset (see `Core reset alone`_). After its reset
+it acts on a request only after it has seen the request low once, so a request that was high when the reset ended
+is answered with an error and not carried out. The APB side waits for the acknowledge to return low before it
+raises a new request, also after an APB reset.
 
 A core access is served at one rising edge of ``clk``. The APB side raises the request at the ``pclk`` edge that
 samples the setup phase (``apb_psel`` high, ``apb_penable`` low), or, when it still sees the acknowledge of the
-previous core access there, at the first later ``pclk`` edge that sees it low. The synchronizer takes the request
+previous core access there, at the first later ``pclk`` edge that sees it low. After an APB reset the APB side
+sees the acknowledge high until the fifth rising edge of ``pclk`` after ``presetn`` rises, and raises no request
+before that edge. The synchronizer takes the request
 at the first ``clk`` edge after it arrives, the core copies it at the second edge after that and serves it at the
 third. In the RTL the access is therefore served at the fourth ``clk`` edge after the ``pclk`` edge that raised the
 request. A ``STATUS`` read returns the flags as they stood before the edge that serves it, and a ``STATUS`` write

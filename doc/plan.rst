@@ -117,7 +117,7 @@ Clocks, modes and resets
      - Logic
    * - ``clk``
      - ``clk``
-     - 941 ps (888 ps in the 1.125 GHz grade)
+     - 941 ps (888 ps in the 1.125 GHz grade, 833 ps in the 1.2 GHz grade)
      - 10 ns
      - everything except the APB slave and register file
    * - ``pclk``

@@ -57,7 +57,7 @@ module fdeq_ctrl
   input  logic [3:0][31:0] tap_rdata
 );
 
-  // a block is in progress until 7 edges after its last word reaches the pins
+  // a block is in progress until 7 edges after its last word leaves the west register, 8 after the pins sample it
   localparam logic [2:0] DRAIN_COMPLETE = 3'd7;
   localparam logic [2:0] DRAIN_INTERRUPT = 3'd6;
 
