@@ -6,7 +6,8 @@ include flow/handoff.mk
 
 # test command
 # Sign-off of the sources at both levels, then the partition through placement with its checks and the
-# equivalence proof, the early sign-off of both levels and the top's floorplan check, all in build/ci.
+# equivalence proof, the early sign-off of both levels on their placed layouts, the top's with the partition's
+# views, and the top's floorplan check, all in build/ci.
 .PHONY: ci ci-signoff ci-layout
 ci: tools-present ci-signoff ci-layout
 
@@ -33,7 +34,7 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice \
 	    check-floorplan-fdeq_slice
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) SPARE_STAGE=3_place check-spares
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_slice early-fault-fdeq_slice
 
 # every level from RTL to GDS, its whole sign-off at all three grades, and the project's own checks
 # Sign-off runs with the release bars, under which an open item fails. SIGNOFF_FLAGS= drops them. Each level is
@@ -60,13 +61,15 @@ signoff-fdeq_slice:
 	done; exit $$status
 
 # own checks
-# Flat timing and the summed IR drop run at all three grades. The rest runs once: floorplan, clock cells, SLVT
-# share, spares, scan and reset belong to the one layout of each level, and the latency is counted
-# in cycles of the RTL, whatever the period. Each check runs through verdict-NAME, which keeps its output and
-# exit status in the verdict folder for the release's verdict (checks/release_verdict.py knows its verdict line).
+# Flat timing and the summed IR drop run at all three grades. The rest runs once: floorplan, clock cells (on the
+# clock-tree step's database and on the final one), SLVT share, spares, scan and reset belong to the one layout
+# of each level, and the latency is counted in cycles of the RTL, whatever the period. Each check runs through
+# verdict-NAME, which keeps its output and exit status in the verdict folder for the release's verdict
+# (checks/release_verdict.py knows its verdict line).
 OWN_CHECKS = check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice check-clock-cells-fdeq_subfilter \
-    check-clock-cells-fdeq_slice check-slvt-fdeq_subfilter check-slvt-fdeq_slice check-spares-fdeq_subfilter \
-    check-spares-fdeq_slice check-scan-fdeq_subfilter check-scan-fdeq_slice check-reset-rtl check-reset-fdeq_subfilter \
+    check-clock-cells-fdeq_slice check-clock-cells-cts-fdeq_subfilter check-clock-cells-cts-fdeq_slice \
+    check-slvt-fdeq_subfilter check-slvt-fdeq_slice check-spares-fdeq_subfilter check-spares-fdeq_slice \
+    check-scan-fdeq_subfilter check-scan-fdeq_slice check-reset-rtl check-reset-fdeq_subfilter \
     check-latency $(addprefix flat-timing-,$(FLAT_NAMES)) $(addprefix check-ir-sum-,$(IR_SUM_NAMES)) \
     check-spares-mark-fault check-masks-fault
 VERDICT_DIR = $(CHECKS_DIR)/verdicts
@@ -172,6 +175,13 @@ pictures:
 check-clock-cells-fdeq_slice: $(PLATFORM_STAMP) $(BUILD)/fdeq_slice/flow.sdc
 	test -n "$(call latest_odb,fdeq_slice)" || { echo "fdeq_slice has no placed database" >&2; exit 1; }
 	CHECK_ODB=$(call latest_odb,fdeq_slice) CHECK_LIBS="$(call top_corner_libs,slow)" CHECK_SDC=$(call flow_sdc,fdeq_slice) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
+
+# the same on the database that the top's clock-tree step left
+.PHONY: check-clock-cells-cts-fdeq_slice
+check-clock-cells-cts-fdeq_slice: $(PLATFORM_STAMP) $(BUILD)/fdeq_slice/flow.sdc
+	test -f $(call cts_odb,fdeq_slice) || { echo "fdeq_slice has no database from the clock-tree step: run make cts-fdeq_slice first" >&2; exit 1; }
+	CHECK_ODB=$(call cts_odb,fdeq_slice) CHECK_LIBS="$(call top_corner_libs,slow)" CHECK_SDC=$(call flow_sdc,fdeq_slice) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
 
 check-slvt-fdeq_slice:

@@ -281,22 +281,61 @@ $(addprefix check-clock-cells-,$(DESIGNS)): check-clock-cells-%: $(PLATFORM_STAM
 	CHECK_ODB=$(call latest_odb,$*) CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(call flow_sdc,$*) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
 
+# The same check on the database that the clock-tree step left, where a clock cell is first placed, so that a
+# forbidden cell fails there even where a later stage replaces it. CLOCK_CELLS_CTS_ODB names another database.
+cts_odb = $(or $(CLOCK_CELLS_CTS_ODB),$(call results_dir,$(1))/4_cts.odb)
+
+.PHONY: $(addprefix check-clock-cells-cts-,$(DESIGNS))
+$(addprefix check-clock-cells-cts-,$(DESIGNS)): check-clock-cells-cts-%: $(PLATFORM_STAMP) $(BUILD)/%/flow.sdc
+	test -f $(call cts_odb,$*) || { echo "$* has no database from the clock-tree step: run make cts-$* first" >&2; exit 1; }
+	CHECK_ODB=$(call cts_odb,$*) CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(call flow_sdc,$*) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/clock_cells.tcl
+
 $(addprefix check-slvt-,$(DESIGNS)): check-slvt-%:
 	test -n "$(call latest_odb,$*)" || { echo "$* has no placed database" >&2; exit 1; }
 	CHECK_ODB=$(call latest_odb,$*) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/slvt_share.tcl
 
 # early sign-off
-# Constraints and taps before routing: the partition on its placed DEF, the top on its netlist.
+# Constraints and taps before routing, each level on its placed DEF. Sign-off reads every view under the build
+# folder that the DEF lies in, so that the top sees the partition's LEF and Liberty of the same build and judges
+# the paths into and out of it. EARLY_SDC_FUNC names another func constraints file for the top, such as a
+# damaged copy, in a copy of its sign-off configuration.
 .PHONY: early-fdeq_subfilter early-fdeq_slice
 early-fdeq_subfilter:
 	test -f $(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/3_place.def || \
 	    { echo "run make place-fdeq_subfilter first" >&2; exit 1; }
-	signoff run signoff/fdeq_subfilter.toml --early $(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/3_place.def
+	signoff run signoff/fdeq_subfilter.toml -D build=$(BUILD) \
+	    --early $(BUILD)/fdeq_subfilter/results/asap7/fdeq_subfilter/$(FLOW_VARIANT)/3_place.def
+
+early_top_toml = $(if $(EARLY_SDC_FUNC),$(BUILD)/early/fdeq_slice.toml,signoff/fdeq_slice.toml)
 
 early-fdeq_slice:
-	test -f signoff/fdeq_slice.toml || { echo "signoff/fdeq_slice.toml does not exist yet" >&2; exit 1; }
-	test -f $(BUILD)/fdeq_slice/synth/fdeq_slice.v || { echo "run make synth-fdeq_slice first" >&2; exit 1; }
-	signoff run signoff/fdeq_slice.toml --early $(BUILD)/fdeq_slice/synth/fdeq_slice.v
+	test -f $(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(FLOW_VARIANT)/3_place.def || \
+	    { echo "run make place-fdeq_slice first" >&2; exit 1; }
+	for file in $(addprefix $(BUILD)/fdeq_subfilter/views/fdeq_subfilter,.lef _slow.lib _typical.lib _fast.lib); do \
+	    test -f $$file || { echo "$$file is missing: run make views-fdeq_subfilter first" >&2; exit 1; }; \
+	done
+	$(if $(EARLY_SDC_FUNC),mkdir -p $(BUILD)/early && \
+	    sed 's|"constraints/fdeq_slice.func.sdc"|"$(abspath $(EARLY_SDC_FUNC))"|' signoff/fdeq_slice.toml > $(early_top_toml) && \
+	    ! cmp -s signoff/fdeq_slice.toml $(early_top_toml))
+	signoff run $(early_top_toml) -D build=$(BUILD) \
+	    --early $(BUILD)/fdeq_slice/results/asap7/fdeq_slice/$(FLOW_VARIANT)/3_place.def
+
+# The top's early run on a copy of its func constraints without the output delays of the scan outputs that the
+# partitions drive, a boundary path that the run judges only with the partition's views, must fail there.
+.PHONY: early-fault-fdeq_slice
+early-fault-fdeq_slice:
+	mkdir -p $(BUILD)/early
+	grep -v '^set_output_delay .*$$scan_out_core' constraints/fdeq_slice.func.sdc > $(BUILD)/early/no_scan_out_delay.sdc
+	! cmp -s constraints/fdeq_slice.func.sdc $(BUILD)/early/no_scan_out_delay.sdc
+	$(MAKE) --no-print-directory early-fdeq_slice EARLY_SDC_FUNC=$(BUILD)/early/no_scan_out_delay.sdc \
+	    > $(BUILD)/early/fault.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(PASS|FAIL) |fail ' $(BUILD)/early/fault.log; \
+	if [ $$status -ne 0 ] && grep -q 'fail output_delay/func: .*scan_out' $(BUILD)/early/fault.log; then \
+	    echo "EARLY FAULT PASS: the early run failed the scan outputs without an output delay"; \
+	else \
+	    echo "EARLY FAULT FAIL: the early run did not fail the scan outputs without an output delay (status $$status)"; exit 1; \
+	fi
 
 # ci
 # The partition through placement in its own build folder, held to its constraints, macros, supplies,

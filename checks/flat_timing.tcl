@@ -3,7 +3,8 @@
 # Environment: FLAT_NAME (the grade's sign-off name), FLAT_MODE, FLAT_CORNER, FLAT_SDC, FLAT_LEFS, FLAT_LIBS,
 # FLAT_NETLISTS (partition first), FLAT_TOP_SPEF, FLAT_PARTITION_SPEF, FLAT_DIR, and for func FLAT_PARTITION_SDC
 # (the partition's constraints of the grade) and FLAT_ERROR_HOLD (the least hold at the error input registers at
-# the fast corner).
+# the fast corner). FLAT_HOLD is the least hold of every hold line, in both modes and at both corners.
+# FLAT_FAULT_HOLD_UNCERTAINTY, when set, replaces every clock's hold uncertainty (ps), to see the hold bar fail.
 # Writes FLAT_DIR/summary_MODE_CORNER.txt, whose lines end in MET or VIOLATED, and in func the worst paths by
 # class (classes_func_CORNER.txt) and at the slow corner the boundary crossings (boundary_func_slow.txt). It
 # exits 1 on anything that keeps the timing or a report from being made.
@@ -19,6 +20,11 @@ proc stop { message } {
   puts "FAIL flat timing $::mode $::corner: $message"
   exit 1
 }
+
+if { ![info exists ::env(FLAT_HOLD)] || ![string is double -strict $::env(FLAT_HOLD)] } {
+  stop "FLAT_HOLD is not set to a number"
+}
+set hold_bar $::env(FLAT_HOLD)
 
 set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) \
               $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF)]
@@ -53,6 +59,10 @@ foreach partition $partitions {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if { [info exists ::env(FLAT_FAULT_HOLD_UNCERTAINTY)] } {
+  puts "fault: hold uncertainty of every clock set to $::env(FLAT_FAULT_HOLD_UNCERTAINTY) ps"
+  set_clock_uncertainty -hold $::env(FLAT_FAULT_HOLD_UNCERTAINTY) [all_clocks]
+}
 report_parasitic_annotation -report_unannotated
 
 # figures
@@ -74,9 +84,11 @@ foreach kind {max min} check {setup hold} {
   set across [worst_of [find_timing_paths -path_delay $kind -through $boundary -group_path_count 1000 -endpoint_path_count 1]]
   set failing [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
   set total [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
-  set status [expr { $worst >= 0 ? "MET" : "VIOLATED" }]
-  lappend lines [format "%-15s %-5s %-4s %-5s worst %8.1f ps, across the partition pins %8.1f ps, tns %9.1f ps, %d failing endpoints  %s" \
-                   $name $mode $corner $check $worst $across $total [llength $failing] $status]
+  # setup at 0 or more, hold at FLAT_HOLD or more
+  set least [expr { $check eq "hold" ? $hold_bar : 0.0 }]
+  set status [expr { $worst >= $least ? "MET" : "VIOLATED" }]
+  lappend lines [format "%-15s %-5s %-4s %-5s worst %8.1f ps (at least %.1f), across the partition pins %8.1f ps, tns %9.1f ps, %d failing endpoints  %s" \
+                   $name $mode $corner $check $worst $least $across $total [llength $failing] $status]
 }
 
 # clock arrival at a register, midway between early and late, as the port budgets count it

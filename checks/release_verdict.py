@@ -21,6 +21,8 @@ VERDICT_LINES = {
     "check-floorplan-fdeq_slice": [("floorplan_fdeq_slice", r"^FLOORPLAN CHECK (?P<verdict>PASS|FAIL)")],
     "check-clock-cells-fdeq_subfilter": [("clock_cells_fdeq_subfilter", r"^(?P<verdict>PASS|FAIL) clock_cells:")],
     "check-clock-cells-fdeq_slice": [("clock_cells_fdeq_slice", r"^(?P<verdict>PASS|FAIL) clock_cells:")],
+    "check-clock-cells-cts-fdeq_subfilter": [("clock_cells_cts_fdeq_subfilter", r"^(?P<verdict>PASS|FAIL) clock_cells:")],
+    "check-clock-cells-cts-fdeq_slice": [("clock_cells_cts_fdeq_slice", r"^(?P<verdict>PASS|FAIL) clock_cells:")],
     "check-slvt-fdeq_subfilter": [("slvt_fdeq_subfilter", r"^(?P<verdict>PASS|FAIL) slvt_share:")],
     "check-slvt-fdeq_slice": [("slvt_fdeq_slice", r"^(?P<verdict>PASS|FAIL) slvt_share:")],
     "check-spares-fdeq_subfilter": [("spares_fdeq_subfilter", r"^SPARE CHECK (?P<verdict>PASS|FAIL)$")],

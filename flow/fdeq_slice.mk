@@ -114,7 +114,7 @@ define error_clock_views
 	    FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$(case $$corner in slow) echo '$(call corner_libs,slow)';; fast) echo '$(call corner_libs,fast)';; esac)" \
 	    FLAT_NETLISTS="$(partition_results)/6_final.v $(error_clock_dir)/$(2).v" FLAT_TOP_SPEF=$(error_clock_dir)/$(2).spef \
 	    FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) FLAT_PARTITION_SDC=constraints/$(call partition_of,$(error_clock_name)).func.sdc \
-	    FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) FLAT_DIR=$(error_clock_dir)/flat_$(2) \
+	    FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) FLAT_HOLD=$(FLAT_HOLD) FLAT_DIR=$(error_clock_dir)/flat_$(2) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl > $(error_clock_dir)/flat_$(2)/func_$$corner.log 2>&1 \
 	        || { tail -5 $(error_clock_dir)/flat_$(2)/func_$$corner.log; exit 1; }; \
 	done
@@ -367,8 +367,10 @@ $(call openrcx_spef,$(top_results)) $(call openrcx_spef,$(eco_results)): %/6_fin
 # Both levels' final netlists and parasitics, one session for each mode and corner, under the constraints of
 # each grade, with a summary for each grade. In func it also writes the worst paths by class and, at SS, the
 # worst crossings of the partition boundary, and judges hold at the error input registers against
-# FLAT_ERROR_HOLD at FF, because no hold padding is allowed on that path.
+# FLAT_ERROR_HOLD at FF, because no hold padding is allowed on that path. Setup is held at 0 or more and every
+# hold line, in both modes and at both corners, at FLAT_HOLD or more.
 FLAT_ERROR_HOLD ?= 5.0
+FLAT_HOLD ?= 5.0
 flat_dir = $(BUILD)/flat
 FLAT_NAMES = $(call grade_names,fdeq_slice)
 flat_top_results = $(if $(findstring _$(ECO_NAME),$(1)),$(eco_results),$(top_results))
@@ -388,7 +390,7 @@ $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	    FLAT_NETLISTS="$(partition_results)/6_final.v $(call flat_top_results,$*)/6_final.v" \
 	    FLAT_TOP_SPEF=$(call openrcx_spef,$(call flat_top_results,$*)) FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) \
 	    FLAT_PARTITION_SDC=constraints/$(call partition_of,$(call constraints_of,$*)).func.sdc FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) \
-	    FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
+	    FLAT_HOLD=$(FLAT_HOLD) FLAT_DIR=$(flat_dir)/$* $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl \
 	        2>&1 | tee $(flat_dir)/$*/$${mode}_$$corner.log; \
 	done; done
 	cat $(flat_dir)/$*/summary_{func,shift}_{fast,slow}.txt > $(flat_dir)/$*/summary.txt
@@ -399,6 +401,42 @@ $(addprefix flat-timing-,$(FLAT_NAMES)): flat-timing-%: $(PLATFORM_STAMP)
 	    echo "FLAT TIMING FAIL: $*, $$violated of $$((met + violated)) figures violated"; exit 1; \
 	fi; \
 	echo "FLAT TIMING PASS: $*, $$met figures met in func and shift at SS and FF"
+
+# The hold bar seen to fail: func at FF of one grade with every clock's hold uncertainty raised by the worst hold
+# of that grade's flat timing less FLAT_FAULT_HOLD, so that the worst hold lands between 0 and FLAT_HOLD. The
+# check must then mark the hold line VIOLATED. Run make flat-timing-NAME first.
+FLAT_FAULT_NAME ?= fdeq_slice
+FLAT_FAULT_HOLD ?= 2.5
+flat_fault_dir = $(flat_dir)/fault_$(FLAT_FAULT_NAME)
+
+.PHONY: flat-timing-fault
+flat-timing-fault: $(PLATFORM_STAMP)
+	test -f $(flat_dir)/$(FLAT_FAULT_NAME)/summary_func_fast.txt || { echo "run make flat-timing-$(FLAT_FAULT_NAME) first" >&2; exit 1; }
+	rm -rf $(flat_fault_dir)
+	mkdir -p $(flat_fault_dir)
+	worst=$$(sed -n 's/^.* func  *fast hold  *worst  *\([-0-9.]*\) ps.*$$/\1/p' $(flat_dir)/$(FLAT_FAULT_NAME)/summary_func_fast.txt); \
+	uncertainty=$$(sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[get_clocks clk\]$$/\1/p' \
+	               constraints/$(call constraints_of,$(FLAT_FAULT_NAME)).func.sdc); \
+	test -n "$$worst" && test -n "$$uncertainty" || { echo "FLAT HOLD FAULT FAIL: no hold figure or clock uncertainty to start from"; exit 1; }; \
+	raised=$$(python3 -c "print(round($$uncertainty + $$worst - $(FLAT_FAULT_HOLD), 3))"); \
+	echo "worst hold $$worst ps at FF, hold uncertainty $$uncertainty ps raised to $$raised ps"; \
+	FLAT_NAME=$(FLAT_FAULT_NAME) FLAT_MODE=func FLAT_CORNER=fast FLAT_SDC=constraints/$(call constraints_of,$(FLAT_FAULT_NAME)).func.sdc \
+	FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$(call corner_libs,fast)" \
+	FLAT_NETLISTS="$(partition_results)/6_final.v $(call flat_top_results,$(FLAT_FAULT_NAME))/6_final.v" \
+	FLAT_TOP_SPEF=$(call openrcx_spef,$(call flat_top_results,$(FLAT_FAULT_NAME))) FLAT_PARTITION_SPEF=$(call openrcx_spef,$(partition_results)) \
+	FLAT_PARTITION_SDC=constraints/$(call partition_of,$(call constraints_of,$(FLAT_FAULT_NAME))).func.sdc \
+	FLAT_ERROR_HOLD=$(FLAT_ERROR_HOLD) FLAT_HOLD=$(FLAT_HOLD) FLAT_FAULT_HOLD_UNCERTAINTY=$$raised FLAT_DIR=$(flat_fault_dir) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) checks/flat_timing.tcl > $(flat_fault_dir)/func_fast.log 2>&1 \
+	    || { tail -5 $(flat_fault_dir)/func_fast.log; echo "FLAT HOLD FAULT FAIL: the check did not run"; exit 1; }
+	grep ' hold ' $(flat_fault_dir)/summary_func_fast.txt | head -1
+	line=$$(grep ' func  *fast hold  *worst' $(flat_fault_dir)/summary_func_fast.txt); \
+	worst=$$(echo "$$line" | sed -n 's/^.* worst  *\([-0-9.]*\) ps.*$$/\1/p'); \
+	if [ -n "$$worst" ] && python3 -c "import sys; sys.exit(not (0 <= $$worst < $(FLAT_HOLD)))" && \
+	   echo "$$line" | grep -q ' VIOLATED$$'; then \
+	    echo "FLAT HOLD FAULT PASS: a worst hold of $$worst ps at FF is marked VIOLATED against $(FLAT_HOLD) ps"; \
+	else \
+	    echo "FLAT HOLD FAULT FAIL: the hold line reads '$$line'"; exit 1; \
+	fi
 
 # worst paths by class, each level alone
 # A level's final layout as sign-off times it, in OpenROAD from the DEF with the same extraction, under the func

@@ -91,9 +91,10 @@ export BANK_HOLD_UNCERTAINTY = 20
 # to choose from, and at most ERROR_CLOCK_FANOUT registers a buffer
 export ERROR_CLOCK_GROUPS = *north_data_q* 34 *north_* 12
 export ERROR_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-# the feed ahead of a group's buffer, down to small cells, since the next source up the tree can lead by twice
-# the bound and a feed of the group's buffer sizes left the choice between 17 ps and past 37 ps at 833 ps
-export ERROR_CLOCK_FEEDS = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# the feed ahead of a group's buffer, down to the smallest clock buffer, since the next source up the tree can lead
+# by twice the bound. Every cell of both lists must be one of the platform's CLOCK_BUF_CELLS (x4 and up), which
+# the tree step and the routed stage check before they place one.
+export ERROR_CLOCK_FEEDS = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export ERROR_CLOCK_FANOUT = 14
 
 # the same buffers confirmed or changed on the routed top (make error-clocks-fdeq_slice)

@@ -126,6 +126,14 @@ set_propagated_clock [all_clocks]
 # later repair.
 set error_ports [get_ports -quiet {err_in_valid err_in_first err_in_data*}]
 if {[llength $error_ports]} {
+    # Both lists put cells on a clock net, so each must be one of the platform's clock buffers.
+    foreach list_name {ERROR_CLOCK_BUFFERS ERROR_CLOCK_FEEDS} {
+        foreach cell $::env($list_name) {
+            if {[lsearch -exact $::env(CLOCK_BUF_CELLS) $cell] < 0} {
+                utl::error FLW 954 "$list_name holds $cell, which is not one of the platform's CLOCK_BUF_CELLS"
+            }
+        }
+    }
     set error_registers [get_fanout -from $error_ports -endpoints_only -only_cells]
     set index 0
     foreach port [lmap object $error_ports { get_full_name $object }] {

@@ -6,6 +6,14 @@ foreach name {ERROR_CLOCK_ODB ERROR_CLOCK_SPEF ERROR_CLOCK_FLAT ERROR_CLOCK_REPO
         utl::error FLW 990 "$name is not set"
     }
 }
+# Both lists put cells on a clock net, so each must be one of the platform's clock buffers.
+foreach list_name {ERROR_CLOCK_BUFFERS ERROR_CLOCK_FEEDS} {
+    foreach cell $::env($list_name) {
+        if {![info exists ::env(CLOCK_BUF_CELLS)] || [lsearch -exact $::env(CLOCK_BUF_CELLS) $cell] < 0} {
+            utl::error FLW 957 "$list_name holds $cell, which is not one of the platform's CLOCK_BUF_CELLS"
+        }
+    }
+}
 file delete -force $::env(ERROR_CLOCK_OUTPUT)
 set files [concat $::env(ERROR_CLOCK_ODB) $::env(ERROR_CLOCK_SPEF) $::env(ERROR_CLOCK_FLAT) $::env(FLOW_SDC_FILE)]
 foreach corner $::env(CORNERS) {
