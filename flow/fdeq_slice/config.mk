@@ -78,6 +78,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_sti
 # constraints again for the port budgets, repairs and legalizes.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_gates_off.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+# The first cell on each APB port's net, pclk's root buffer included, is moved beside its pin after the
+# repair, so that the timing model's lumped pin capacitance stands for the port net (flow/scripts/port_cells.tcl).
+export PORT_CELL_PORTS = pclk presetn apb_*
+export PORT_CELL_REACH = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_ARRIVAL = slow $(PARTITION_VIEWS)/fdeq_subfilter_slow_arrival.txt \
                            fast $(PARTITION_VIEWS)/fdeq_subfilter_fast_arrival.txt

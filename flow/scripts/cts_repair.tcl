@@ -490,6 +490,10 @@ foreach gated $::memory_gates {
 # repair
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+if {[info exists ::env(PORT_CELL_PORTS)]} {
+    source [file dirname [info script]]/port_cells.tcl
+    move_port_cells $block
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
