@@ -330,7 +330,7 @@ early-fault-fdeq_slice:
 	! cmp -s constraints/fdeq_slice.func.sdc $(BUILD)/early/no_scan_out_delay.sdc
 	$(MAKE) --no-print-directory early-fdeq_slice EARLY_SDC_FUNC=$(BUILD)/early/no_scan_out_delay.sdc \
 	    > $(BUILD)/early/fault.log 2>&1 && status=0 || status=$$?; \
-	grep -E '^(PASS|FAIL) |fail ' $(BUILD)/early/fault.log; \
+	grep -E '^(PASS|FAIL) |fail ' $(BUILD)/early/fault.log || true; \
 	if [ $$status -ne 0 ] && grep -q 'fail output_delay/func: .*scan_out' $(BUILD)/early/fault.log; then \
 	    echo "EARLY FAULT PASS: the early run failed the scan outputs without an output delay"; \
 	else \
