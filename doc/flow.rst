@@ -106,13 +106,15 @@ At the top the same hook gives the error input registers clock buffers of their 
 error input may take no hold buffers (Plan, Speed grade 1.2 GHz: release 1.7). Each error data pin gets or keeps
 one BUFx2 ahead of its register. The registers are taken in groups (``ERROR_CLOCK_GROUPS``, at most ``ERROR_CLOCK_FANOUT`` a group), and for each group the
 hook tries the three nets of the tree above the group's leaf buffers, each buffer of ``ERROR_CLOCK_BUFFERS`` and an
-optional feed ahead of it from ``ERROR_CLOCK_FEEDS`` (down to BUFx2), beside the group's buffer or beside the
-source net's driver, timed with placement parasitics. It keeps the one with the earliest arrival at FF that leaves
+optional feed ahead of it from ``ERROR_CLOCK_FEEDS`` (BUFx12f down to BUFx4), beside the group's buffer or beside
+the source net's driver, timed with placement parasitics. It keeps the one with the earliest arrival at FF that leaves
 no register of the group more than the group's lead ahead of the top's mean at SS. Groups that take the same source
 net load it for each other, so the choice is made again for every group with all the others in place, until no
 choice changes (at most four rounds, FLW-0947), and each final choice is reported with its lead (FLW-0943). The data
 groups' lead is held to 34 ps, 2.65 ps inside the routed stage's limit at 833 ps, since routed leads came out up to
-2.5 ps above the placement estimate. The paths from the error pins and
+2.5 ps above the placement estimate. Both lists put cells on clock nets, so the hook
+and the routed stage below stop on a cell that is not one of the platform's ``CLOCK_BUF_CELLS`` (x4 and up,
+FLW-0954 and FLW-0957). The paths from the error pins and
 the error clock buffers are then marked do-not-touch, and the constraints are read again so that the port budgets'
 reference register is chosen on the changed tree. The error registers' fence stands ``ERROR_REGISTER_OFFSET``
 (40 um) below the north edge, and the top's 26th spare group stands between the fence and the pins.
@@ -121,6 +123,15 @@ A clock gate that the tree builder leaves on a clock port's own net, ahead of th
 net of the leaf buffer nearest it, as the memory gates do (FLW-0949). Run r24's top had the APB request gate there,
 about 50 um of wire from the ``pclk`` pin, and the top's timing model, which prices that wire at the port's slew,
 read the APB ports 2.3 to 4.8 ps off the layout.
+
+After its repair the hook moves the first cell on the net of each port that ``PORT_CELL_PORTS`` names (``pclk``,
+``presetn`` and the APB inputs) beside its pin, when it lies more than ``PORT_CELL_REACH`` (5 um) away, and the
+legalizer then places it (``flow/scripts/port_cells.tcl``, FLW-0959). A timing model gives each port one lumped
+capacitance, where the layout's driver sees the port net's wire. With 21 to 48 um of wire from the south edge to
+the first cell, an input buffer, a hold buffer ahead of it, or ``pclk``'s root buffer, the driving cell of the
+constraints read about 2 ps more delay and 3 to 5 ps more slew into the layout's port net than into the model's
+pin of the same capacitance, and the model read the APB ports up to 2.01 ps off the layout. With the cell beside
+the pin the wire lies on its output, inside the model's arcs.
 
 Routing and views
 -----------------
@@ -418,6 +429,9 @@ Checks
    * - ``make check-clock-cells-fdeq_subfilter``
      - every cell on a clock net, from the clock port to the register and macro clock pins, is an ICG or a BUF,
        INV or CKINVDC cell of x4 and up
+   * - ``make check-clock-cells-cts-fdeq_subfilter``, ``-fdeq_slice``
+     - the same on the database that the clock-tree step left, where a clock cell is first placed
+       (``CLOCK_CELLS_CTS_ODB`` names another database)
    * - ``make check-slvt-fdeq_subfilter``
      - at most 35% of the placed cells are SLVT, without macros, taps and fill
 
@@ -518,7 +532,10 @@ setup uncertainty for an output.
 The error input registers are those that the ``err_in`` ports feed. Their line in the flat summary gives the worst
 hold and setup of every path into them and their clock arrival, midway between early and late, against the mean
 of the top's registers. It is ``VIOLATED`` when setup is negative or hold is below ``FLAT_ERROR_HOLD`` (5 ps) at
-FF or below 0 at SS, because no hold padding is allowed on that path.
+FF or below 0 at SS, because no hold padding is allowed on that path. Every other line holds setup at 0 or more and
+hold, in both modes and at both corners, at ``FLAT_HOLD`` (5 ps) or more. ``make flat-timing-fault`` times func at
+FF with every clock's hold uncertainty raised so that the worst hold of ``fdeq_slice``'s flat timing lands at
+2.5 ps, and fails unless the check marks that line ``VIOLATED``.
 
 Flat timing runs in the router's timer, because OpenROAD read the hierarchy of run r22's layouts with 553 drivers
 partly unannotated and took two minutes a session. That timer takes the early clock arrival of the register that
@@ -534,9 +551,12 @@ Continuous integration
 and SLVT checks. It took
 35 s. ``make ci-equiv`` then proves the placed netlist, with the scan flops swapped in and stitched, equal to the
 RTL, with ``scan_en`` held at 0 and the scan outputs taken off both designs. It took 4 s, and only a status of 0
-passes. ``make early-fdeq_subfilter`` runs the early sign-off on the placed DEF of ``build/fdeq_subfilter``
-(``BUILD=build/ci`` for the CI copy), and ``make early-fdeq_slice`` on the top's netlist. Once the top is placed,
-the test command runs the spare check of both levels on their placed layouts.
+passes. ``make early-fdeq_subfilter`` and ``make early-fdeq_slice`` run the early sign-off on each level's placed DEF
+(``BUILD=build/ci`` for the CI copy), with ``-D build`` set to that build, so that the top's run reads the
+partition's LEF and Liberty of the same build and judges the paths into and out of the partitions. ``make
+early-fault-fdeq_slice`` then runs the top's early sign-off on a copy of its func constraints without the output
+delays of the scan outputs that the partitions drive, and fails unless that run fails on them. Once the top is
+placed, the test command runs the spare check of both levels on their placed layouts.
 
 Results by stage
 ----------------

@@ -418,6 +418,26 @@ Release 1.8 (layer RC and error clocks)
        before the chains are stitched (synthesis and floorplan)
      - with one endpoint's slack removed from r23's tables, and on release 1.8's partition before scan outputs
        were counted apart (``scan_out[1]`` unmatched at synthesis and floorplan)
+   * - ``make check-clock-cells-cts-fdeq_subfilter``, ``-fdeq_slice``
+     - every cell on a clock net of the clock-tree step's database is a clock gate or a BUF, INV or CKINVDC cell of
+       x4 and up, so that a forbidden cell fails where it is placed even if a later stage replaces it
+     - on the top's tree-step database made with the error-clock feeds that still held BUFx2: ``FAIL clock_cells: 1
+       cells on clock nets are neither clock gates nor x4 repeaters: error_clkfeed_4 (BUFx2_ASAP7_75t_R)``
+   * - the error-clock cell lists, in the tree step and in ``make error-clocks-fdeq_slice``
+     - every cell of ``ERROR_CLOCK_BUFFERS`` and ``ERROR_CLOCK_FEEDS`` is one of the platform's ``CLOCK_BUF_CELLS``
+     - the routed stage's script with a feed list holding BUFx2 stops with ``FLW-0957 ERROR_CLOCK_FEEDS holds
+       BUFx2_ASAP7_75t_R, which is not one of the platform's CLOCK_BUF_CELLS``; the tree step's copy of the same
+       test (FLW-0954) was not run on a bad list
+   * - ``make early-fault-fdeq_slice``, in CI after ``make early-fdeq_slice``
+     - the top's early sign-off on its placed DEF, with the partition's views of the same build, fails a copy of the
+       func constraints without the output delays of the scan outputs that the partitions drive
+     - ``EARLY FAULT FAIL`` in a build folder that holds the top's placed DEF but no partition views; the same
+       damaged copy passed sign-off's early run on the top's synthesized netlist without views, which CI ran before
+   * - ``make flat-timing-fault``
+     - flat timing marks a hold line ``VIOLATED`` when its worst hold lies between 0 and ``FLAT_HOLD`` (5 ps):
+       func at FF of ``fdeq_slice`` with the hold uncertainty raised until the worst hold reads 2.5 ps
+     - with ``FLAT_FAULT_HOLD=6`` the hold reads 6.0 ps, the line is ``MET``, and the target ends with ``FLAT HOLD
+       FAULT FAIL``
 
 Runs
 ----
