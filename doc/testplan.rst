@@ -426,8 +426,8 @@ Release 1.8 (layer RC and error clocks)
    * - the error-clock cell lists, in the tree step and in ``make error-clocks-fdeq_slice``
      - every cell of ``ERROR_CLOCK_BUFFERS`` and ``ERROR_CLOCK_FEEDS`` is one of the platform's ``CLOCK_BUF_CELLS``
      - the routed stage's script with a feed list holding BUFx2 stops with ``FLW-0957 ERROR_CLOCK_FEEDS holds
-       BUFx2_ASAP7_75t_R, which is not one of the platform's CLOCK_BUF_CELLS``; the tree step's copy of the same
-       test (FLW-0954) was not run on a bad list
+       BUFx2_ASAP7_75t_R, which is not one of the platform's CLOCK_BUF_CELLS``, and ``make cts-fdeq_slice`` with
+       that list stops with FLW-0954, the same message
    * - ``make early-fault-fdeq_slice``, in CI after ``make early-fdeq_slice``
      - the top's early sign-off on its placed DEF, with the partition's views of the same build, fails a copy of the
        func constraints without the output delays of the scan outputs that the partitions drive
