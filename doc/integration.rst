@@ -64,15 +64,15 @@ the following against release 1.7:
   for release 1.7 takes release 1.8 in the same spot.
 * The GDS, netlists, parasitics and timing models of both levels changed. The chains were stitched anew, so a
   tester's patterns of release 1.7 must be made again for every chain.
-* The slice's insertion delay, the mean clock arrival at its registers, is 293.2, 209.5 and 162.4 ps at SS, TT and
-  FF for ``clk`` and 125.2, 86.0 and 64.3 ps for ``pclk`` (sign-off of run r24), against 284.7, 202.7 and 156.7 ps
-  for ``clk`` in run r23. The error registers lead that mean by at most 33.8 ps at SS, 7.9 ps inside sign-off's
-  port skew at 833 ps, and 21.7 ps at FF (23.6 ps in r23), which the transform block's timing of the error port
+* The slice's insertion delay, the mean clock arrival at its registers, is 293.1, 209.3 and 162.3 ps at SS, TT and
+  FF for ``clk`` and 132.1, 91.6 and 68.7 ps for ``pclk`` (sign-off of run r25), against 284.7, 202.7 and 156.7 ps
+  for ``clk`` in run r23. The error registers lead that mean by at most 34.0 ps at SS, 7.6 ps inside sign-off's
+  port skew at 833 ps, and 21.8 ps at FF (23.6 ps in r23), which the transform block's timing of the error port
   must allow within the 612 ps budget.
-* Stream power at TT is 90.16 mW a slice at 941 ps, 93.70 mW at 888 ps and 97.84 mW at 833 ps (run r24).
-* Run r24 failed its hand-off check on the top's timing model at the APB ports, so its hand-off set is not
-  released. The top laid out again after it, with the APB request gate on a leaf of the ``pclk`` tree, has not been
-  through a release run, and the figures above are r24's.
+* The first cell on the nets of ``presetn`` and the APB inputs, and ``pclk``'s root buffer, stands beside its pin on
+  the south edge, so that each of these ports carries little wire and the top's timing model agrees with its layout within 0.4 ps on
+  the APB ports (0.61 ps at any port, run r25's hand-off check).
+* Stream power at TT is 90.18 mW a slice at 941 ps, 93.72 mW at 888 ps and 97.86 mW at 833 ps (run r25).
 
 Release 1.7
 -----------
@@ -370,7 +370,9 @@ input and its wire at SS.
      - x 101.48 to 111.28
      - up to 4.49 (inputs)
 
-``apb_paddr[1:0]`` are not read and have no load. The 110 south pins lie in the span of the south channel and the 58
+``apb_paddr[1:0]`` are not read and have no load. From run r25 the first cell of ``pclk``, ``presetn`` and every APB
+input stands beside its pin, and the top's typical timing model gives those pins 0.65 fF (``pclk``), 0.84 fF
+(``presetn``) and at most 0.83 fF (APB inputs) in place of the table's figures. The 110 south pins lie in the span of the south channel and the 58
 north pins in that of the north channel, so the chip's wires to them pass between the partitions.
 
 Budgets
