@@ -207,7 +207,8 @@ equivalence proof of that netlist, the partition to its views with the scan, res
 through placement with its floorplan check, the spare check of both placed levels, and the early sign-off of both
 levels on their placed DEFs, the top's with the partition's views of the same build, followed by the early fault
 check (`make early-fault-fdeq_slice`), all in `build/ci`. It took 11.8 minutes with an empty home on a clean clone
-of tree `b8f4252`, beside the release run r25 on the same machine.
+of tree `b8f4252`, beside the release run r25 on the same machine, and 11.7 minutes on a clean clone of tree
+`2904356`, whose commits after `b8f4252` change only documents and run records.
 
 ## Tools
 
