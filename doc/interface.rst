@@ -73,9 +73,10 @@ is lost there. A tap write carried out before the reset stays in its bank. Softw
 while ``CORE_RESET`` is set repeats the access after the reset.
 
 In edges that the ports show: a tap access served 5 or more edges before the edge at which the reset takes hold,
-the third rising edge of ``clk`` after ``rst_n`` falls, and any other access served before that edge, is carried
-out. One served from that edge to the second rising edge of ``clk`` after ``rst_n`` rises ends with
-``apb_pslverr``, and one served from the third to the seventh edge after the rise may.
+the third rising edge of ``clk`` after ``rst_n`` falls, and any other access served before that edge, except a
+COMMIT that is still pending there, is carried out. A tap access served 1 to 4 edges before that edge ends with
+``apb_pslverr``. An access served from that edge to the second rising edge of ``clk`` after ``rst_n`` rises ends
+with ``apb_pslverr``, and one served from the third to the seventh edge after the rise may.
 
 A read of ``COMMIT`` or a write of 0 to it is answered at once, with ``apb_pslverr`` while the core is seen in
 reset. ``CTRL`` is served normally throughout.
