@@ -70,3 +70,16 @@ fails = "bench"
 name = "memory_test_enable_high"
 patch = "tests/faults/memory_test_enable_high.patch"
 fails = "bench"
+
+# an interrupted block in progress for 4 edges after its last word instead of 8, which the drain trials of the
+# run modes+drain see in FROZEN and a tap access after an interrupted COPY block
+[[fault]]
+name = "drain_interrupt_narrow"
+patch = "tests/faults/drain_interrupt_narrow.patch"
+fails = "bench:run/test=modes+drain"
+
+# tap accesses not refused while a COPY block is still in progress after setting FROZEN, which the drain trials see
+[[fault]]
+name = "write_busy_and"
+patch = "tests/faults/write_busy_and.patch"
+fails = "bench:run/test=modes+drain"

@@ -2708,6 +2708,145 @@ module fdeq_slice_tb;
     same_edge_clears(32'h800, 11, sweep_part, "OUT_SAT");
   endtask
 
+  // The end of a COPY block against the edge that serves a tap access (Bank protocol: a block is in progress until
+  // 8 edges after the edge that samples its last word, and FROZEN is set when an interrupted COPY block ends;
+  // Register access: in the RTL an access is served at the fourth clk edge after the pclk edge that raises its
+  // request). Each access is set up at a pclk edge away from the clk edges, and the stream is placed so that the
+  // COPY block's last word is sampled a chosen number of edges before the edge that serves it. The scoreboard
+  // takes any outcome of the edges that the transfer spans; these trials hold the outcome of the one edge.
+
+  localparam int DRAIN_SERVED_AFTER = 3;
+  localparam int DRAIN_CUT_WORDS = 100;
+
+  int drain_trials;
+
+  // the first pclk edge at or after the given time that, with the five after it, is at least 50 ps from every
+  // clk edge
+  task automatic drain_setup_edge(realtime after, output realtime anchor);
+    int period;
+    longint clk_edge;
+    longint setup;
+    longint phase;
+    bit good;
+    period = period_ps();
+    @(posedge clk);
+    #0.05;
+    clk_edge = time_ps(edge_time);
+    @(posedge pclk);
+    setup = time_ps($realtime);
+    while (setup < time_ps(after))
+      setup += 10000;
+    for (int n = 0; n < 200; n++) begin
+      good = 1;
+      for (int j = 0; j < 6; j++) begin
+        phase = (setup + 10000 * (n + j) - clk_edge) % period;
+        if (phase < 50 || phase > period - 50)
+          good = 0;
+      end
+      if (good) begin
+        anchor = real'(setup + 10000 * n) / 1000.0;
+        return;
+      end
+    end
+    stimulus_fault("no pclk edge away from the clk edges");
+    anchor = real'(setup) / 1000.0;
+  endtask
+
+  function automatic string drain_kind(bit interrupted);
+    if (interrupted)
+      return "interrupted";
+    return "complete";
+  endfunction
+
+  function automatic string drain_access(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // an UPDATE block, then a COPY block of 256 words, or one interrupted after DRAIN_CUT_WORDS, whose last word is
+  // sampled gap edges before the edge that serves a tap access or STATUS read; FREEZE is set during the first block
+  task automatic drain_trial(bit interrupted, int gap, bit write, logic [15:0] address, logic [31:0] wdata,
+                             output bit error, output logic [31:0] rdata);
+    realtime anchor;
+    int served;
+    int idle;
+    int words;
+    int base;
+    int updates;
+    int copies;
+    bit aborted;
+    wait_stream_done();
+    if (freeze_apb) begin
+      set_freeze(0);
+      wait_pclk(2);
+    end
+    words = interrupted ? DRAIN_CUT_WORDS : 256;
+    drain_setup_edge($realtime + 900.0, anchor);
+    @(posedge clk);
+    #0.05;
+    served = edge_count + int'((time_ps(anchor) - time_ps(edge_time)) / period_ps()) + 1 + DRAIN_SERVED_AFTER;
+    idle = served - gap - 256 - words - edge_count;
+    if (idle < 1)
+      stimulus_fault($sformatf("drain trial at gap %0d scheduled too late", gap));
+    base = pushed_blocks;
+    updates = update_blocks;
+    copies = copy_blocks;
+    push_idle(idle);
+    push_block();
+    push_block(words);
+    wait_word(base + 1, 60);
+    set_freeze(1);
+    #(anchor - 12.0 - $realtime);
+    apb_transfer(write, address, wdata, error, rdata, aborted);
+    wait_stream_done();
+    drain_trials++;
+    if (aborted)
+      fail($sformatf("drain trial at gap %0d: transfer aborted", gap));
+    if (update_blocks != updates + 1 || copy_blocks != copies + 1)
+      stimulus_fault($sformatf("drain trial at gap %0d: %0d UPDATE and %0d COPY blocks, expected 1 and 1", gap,
+                               update_blocks - updates, copy_blocks - copies));
+    if (verbose)
+      $display("TRACE drain trial: %s COPY block, last word %0d edges before the edge that serves the %s %h: err %b",
+               drain_kind(interrupted), gap, drain_access(write), address, error);
+  endtask
+
+  task automatic drain_expect(bit interrupted, int gap, bit write, int subfilter, int bin, bit refused);
+    bit error;
+    logic [31:0] rdata;
+    drain_trial(interrupted, gap, write, tap_address(subfilter, bin), random_tap(subfilter), error, rdata);
+    if (error !== refused)
+      fail($sformatf("tap %s served %0d edges after the last word of the %s COPY block: pslverr %b, expected %b",
+                     drain_access(write), gap, drain_kind(interrupted), error, refused));
+  endtask
+
+  task automatic run_drain();
+    bit error;
+    logic [31:0] data;
+    power_up();
+    start_adapting(16'h3456, 63);
+
+    // a complete COPY block: FROZEN is set at the edge after its last word, but the block is in progress for
+    // 8 edges after that word, so taps stay refused until then
+    drain_expect(0, 2, 1, 0, 5, 1);
+    drain_expect(0, 5, 0, 1, 6, 1);
+    drain_expect(0, 8, 1, 2, 7, 1);
+    drain_expect(0, 9, 0, 3, 8, 0);
+    drain_expect(0, 9, 1, 1, 9, 0);
+
+    // an interrupted COPY block: FROZEN is set at the first edge after it ends, 9 edges after its last word
+    drain_expect(1, 6, 0, 0, 10, 1);
+    drain_trial(1, 7, 0, ADDR_STATUS, 0, error, data);
+    if (error || data[1:0] !== 2'b10)
+      fail($sformatf("STATUS served 7 edges after the last word of an interrupted COPY block: %h (err %b), %s",
+                     data, error, "expected LOADED 1 and FROZEN 0"));
+    drain_expect(1, 9, 1, 2, 11, 1);
+    drain_expect(1, 10, 0, 3, 12, 0);
+    drain_expect(1, 10, 1, 0, 13, 0);
+    read_taps(5, 13);
+    $display("INFO drain: %0d trials", drain_trials);
+  endtask
+
   // diagonal filter taps of 1023 on even words and 1025 on odd ones, cross taps of 1, into the idle banks where
   // the model does not know them there already
   task automatic load_clamp_taps();
@@ -3093,6 +3232,7 @@ module fdeq_slice_tb;
         "core_reset_access": run_core_reset_access();
         "out_sat": run_out_sat();
         "pol_sat": run_pol_sat();
+        "drain": run_drain();
         default: fail($sformatf("unknown test %s", test_list[t]));
       endcase
     end
