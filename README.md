@@ -21,6 +21,16 @@ r23), 1.6 tree `99f94ee` (run r22), 1.5 tree `57db211` (run r21), 1.4 tree `0cde
 (run r19), 1.2 tree `e417116` (run r18), 1.1 tree `29f935e` (run r15) and 1.0 tree `f83d0cb` (run r11). Releases are
 named by their trees; the repository holds no tags.
 
+After release 1.8 the bench gained the drain trials (Test plan, Drain trials; run r26, tree `4bd8f79`). Each
+trial places a tap access or a `STATUS` read on the edge that serves it, a chosen number of edges after the last
+word of a COPY block, complete or interrupted, and holds the outcome of that one edge, where the bench's scoreboard
+allows the outcome of any edge that a transfer spans. Two one-line faults in the core control that passed every
+earlier run, the interrupt drain constant declared two bits wide and the write-busy term with AND for OR, now fail
+the run `modes+drain`, and both stand as sign-off faults (`drain_interrupt_narrow`, `write_busy_and`). The RTL,
+constraints and layout scripts did not change, so release 1.8's layouts and figures stand. Release run r25 ran the
+bench without these trials; r26 ran them in sign-off's bench check and, on release 1.8's netlists rebuilt to the
+same final DEFs, in its gate-level runs of all six levels.
+
 Run r25 built tree `b8f4252` from a clean checkout with an empty build folder and an empty home by `make release`,
 in 79 minutes. All six levels passed sign-off with the release bars, and the release's verdict passed
 with one listed check, M7 at the top (`rc_m7`). Run r24 (tree `7f2fb47`) had failed that verdict on the hand-off
