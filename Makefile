@@ -30,7 +30,7 @@ ci-layout:
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) early-fdeq_subfilter
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) cts-fdeq_subfilter route-fdeq_subfilter final-fdeq_subfilter \
 	    views-fdeq_subfilter
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-scan-fdeq_subfilter check-reset check-latency
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) check-scan-fdeq_subfilter check-reset check-latency check-drain
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) synth-fdeq_slice floorplan-fdeq_slice place-fdeq_slice \
 	    check-floorplan-fdeq_slice
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) SPARE_STAGE=3_place check-spares
@@ -63,14 +63,15 @@ signoff-fdeq_slice:
 # own checks
 # Flat timing and the summed IR drop run at all three grades. The rest runs once: floorplan, clock cells (on the
 # clock-tree step's database and on the final one), SLVT share, spares, scan and reset belong to the one layout
-# of each level, and the latency is counted in cycles of the RTL, whatever the period. Each check runs through
+# of each level, the latency is counted in cycles of the RTL, whatever the period, and the drain trials run at
+# the three grades' periods in one check. Each check runs through
 # verdict-NAME, which keeps its output and exit status in the verdict folder for the release's verdict
 # (checks/release_verdict.py knows its verdict line).
 OWN_CHECKS = check-floorplan-fdeq_subfilter check-floorplan-fdeq_slice check-clock-cells-fdeq_subfilter \
     check-clock-cells-fdeq_slice check-clock-cells-cts-fdeq_subfilter check-clock-cells-cts-fdeq_slice \
     check-slvt-fdeq_subfilter check-slvt-fdeq_slice check-spares-fdeq_subfilter check-spares-fdeq_slice \
     check-scan-fdeq_subfilter check-scan-fdeq_slice check-reset-rtl check-reset-fdeq_subfilter \
-    check-latency $(addprefix flat-timing-,$(FLAT_NAMES)) $(addprefix check-ir-sum-,$(IR_SUM_NAMES)) \
+    check-latency check-drain $(addprefix flat-timing-,$(FLAT_NAMES)) $(addprefix check-ir-sum-,$(IR_SUM_NAMES)) \
     check-spares-mark-fault check-masks-fault
 VERDICT_DIR = $(CHECKS_DIR)/verdicts
 

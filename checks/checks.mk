@@ -127,6 +127,36 @@ check-latency:
 	$(call run_simulation,$(CHECKS_DIR)/latency/files.f,latency_tb,$(CHECKS_DIR)/latency/run.log,+limit=$(LATENCY_LIMIT))
 	grep -q 'LATENCY PASS' $(CHECKS_DIR)/latency/run.log
 
+# drain trials
+# tests/fdeq_drain_tb.sv on the RTL of the top at each grade's period: tap accesses and a STATUS read on the one edge
+# that serves them after a COPY block ends, complete or interrupted. A period passes when its log ends the bench
+# with BENCH PASS after its ten trials and holds no BENCH FAIL; a log that the simulator did not write fails.
+# DRAIN_RTL names another folder for a changed copy of the RTL.
+DRAIN_RTL ?= rtl
+DRAIN_PERIODS = 0.941 0.888 0.833
+
+.PHONY: check-drain
+check-drain:
+	rm -rf $(CHECKS_DIR)/drain
+	mkdir -p $(CHECKS_DIR)/drain
+	printf '%s\n' $(patsubst rtl/%,$(DRAIN_RTL)/%,$(slice_rtl)) $(sim_models) tests/fdeq_drain_tb.sv \
+	    > $(CHECKS_DIR)/drain/files.f
+	-$(call run_simulation,$(CHECKS_DIR)/drain/files.f,fdeq_drain_tb,$(CHECKS_DIR)/drain/run_0.941.log,+period_ns=0.941)
+	-$(call run_simulation,$(CHECKS_DIR)/drain/files.f,fdeq_drain_tb,$(CHECKS_DIR)/drain/run_0.888.log,+period_ns=0.888)
+	-$(call run_simulation,$(CHECKS_DIR)/drain/files.f,fdeq_drain_tb,$(CHECKS_DIR)/drain/run_0.833.log,+period_ns=0.833)
+	@status=0; failed=""; for period in $(DRAIN_PERIODS); do \
+	    log=$(CHECKS_DIR)/drain/run_$$period.log; \
+	    if [ -f $$log ] && grep -qx 'BENCH PASS' $$log && grep -qx 'INFO 10 trials' $$log && \
+	        ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "drain trials at $$period ns: pass"; \
+	    else \
+	        echo "drain trials at $$period ns: fail ($$log)"; status=1; failed="$$failed $$period"; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "DRAIN PASS: 10 trials at each of $(DRAIN_PERIODS) ns"; \
+	else echo "DRAIN FAIL: trials failed at$$failed ns"; fi; \
+	exit $$status
+
 # layer rc against extraction
 # The routed partition, extracted once with the kit's rules, against the flow's estimate from its global routes.
 # Every routed layer and the total must lie within the limit, and the goal of 5% is what a fit must reach: a miss

@@ -32,6 +32,7 @@ VERDICT_LINES = {
     "check-reset-rtl": [("reset_rtl", r"^(.*: )?RESET (?P<verdict>PASS|FAIL)")],
     "check-reset-fdeq_subfilter": [("reset_fdeq_subfilter", r"^(.*: )?RESET (?P<verdict>PASS|FAIL)")],
     "check-latency": [("latency", r"^(.*: )?LATENCY (?P<verdict>PASS|FAIL)")],
+    "check-drain": [("drain", r"^DRAIN (?P<verdict>PASS|FAIL)")],
     "flat-timing-fdeq_slice": [("flat_timing_fdeq_slice", r"^FLAT TIMING (?P<verdict>PASS|FAIL)")],
     "flat-timing-fdeq_slice_1125": [("flat_timing_fdeq_slice_1125", r"^FLAT TIMING (?P<verdict>PASS|FAIL)")],
     "flat-timing-fdeq_slice_1200": [("flat_timing_fdeq_slice_1200", r"^FLAT TIMING (?P<verdict>PASS|FAIL)")],

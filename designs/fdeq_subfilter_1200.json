@@ -48,7 +48,7 @@
       "+test=taps",
       "+test=frames",
       "+test=review",
-      "+test=modes+drain",
+      "+test=modes",
       "+test=resets",
       "+test=apb_reset",
       "+test=dual_reset +seed=1",

@@ -71,15 +71,23 @@ name = "memory_test_enable_high"
 patch = "tests/faults/memory_test_enable_high.patch"
 fails = "bench"
 
-# an interrupted block in progress for 4 edges after its last word instead of 8, which the drain trials of the
-# run modes+drain see in FROZEN and a tap access after an interrupted COPY block
+# the drain trials: tap accesses and a STATUS read on the one edge that serves them after a COPY block ends
+[[extra_bench]]
+top = "fdeq_drain_tb"
+files = ["tests/fdeq_drain_tb.sv"]
+plusargs = ["+block=complete", "+block=interrupted"]
+
+# an interrupted block in progress for 4 edges after its last word instead of 8, which the drain trials see in
+# FROZEN and in tap accesses after an interrupted COPY block
 [[fault]]
 name = "drain_interrupt_narrow"
 patch = "tests/faults/drain_interrupt_narrow.patch"
-fails = "bench:run/test=modes+drain"
+command = "make check-drain"
+says = "tap read served 6 edges after the last word of the interrupted COPY block: pslverr 0, expected 1"
 
-# tap accesses not refused while a COPY block is still in progress after setting FROZEN, which the drain trials see
+# tap accesses not refused while a COPY block that has set FROZEN is still in progress
 [[fault]]
 name = "write_busy_and"
 patch = "tests/faults/write_busy_and.patch"
-fails = "bench:run/test=modes+drain"
+command = "make check-drain"
+says = "tap write served 2 edges after the last word of the complete COPY block: pslverr 0, expected 1"
