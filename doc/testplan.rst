@@ -58,8 +58,7 @@ Every APB transfer is checked when it completes. ``apb_pready`` timing is free w
 of ``pclk``. ``CTRL``, COMMIT reads and unlisted addresses are checked exactly. For a core register access the
 testbench collects the results that the model allows at each core edge between the start of the transfer and its
 completion, since the handshake can reach the core at any of them, and the observed ``apb_pslverr`` and
-``apb_prdata`` must be one of them. The drain trials (below) hold their accesses to the one edge that serves them.
-A monitor checks that ``apb_prdata`` is 0 outside a completing read and that
+``apb_prdata`` must be one of them. A monitor checks that ``apb_prdata`` is 0 outside a completing read and that
 ``apb_pready`` stays low from the third ``pclk`` edge of an APB reset until two edges after it ends. A COMMIT write
 must complete after its bank swap.
 
@@ -451,18 +450,22 @@ which it is still in progress. Each changes an outcome at the ports only within 
 The scoreboard allows the outcome of every core edge that a transfer spans (Checking), tens of edges from the
 setup phase to completion, so it allowed both outcomes, and no run placed an access in those windows on purpose.
 
-The test ``drain`` places each access on one edge. The access is set up at a ``pclk`` edge that lies, with the
-five after it, at least 50 ps from every ``clk`` edge, so that in the RTL and in a netlist without delays it is
-served at the fourth ``clk`` edge after that edge (Interface, Register access). An UPDATE block and then a COPY
-block are placed on the stream so that the COPY block's last word is sampled a chosen number of edges before the
-edge that serves the access; ``FREEZE`` is set during the UPDATE block, and the trial fails as a stimulus fault
-unless the blocks came out as one UPDATE and one COPY block. The core adapts from taps loaded into bins 0 to 63,
-as in ``dual_reset``. The expected outcomes come from the interface specification: a block is in progress until
-8 edges after the edge that samples its last word, a tap access is refused while an UPDATE or COPY block is in
-progress and while ``FROZEN`` is 0, an interrupted COPY block leaves ``FROZEN`` clear until it ends, and an access
-sees the flags as they stood before the edge that serves it (Bank protocol, Block modes, Tap access, Register
-access). The lines of the two faults in the RTL were read to choose where the trials stand; the outcomes were not
-taken from the RTL.
+The slice's bench is fixed by the specification, so the trials stand in a bench of their own,
+``tests/fdeq_drain_tb.sv`` (``fdeq_drain_tb``), with the slice as ``dut`` and its own APB master and stream. It
+has no reference model and compares no output word: it checks the ``apb_pslverr`` of each trial's access, a
+refused read's data of 0, and ``STATUS``. The lines of the two faults in the RTL were read to choose where the
+trials stand; the expected outcomes come from the interface specification and not from the RTL.
+
+Each trial runs an UPDATE block and then a COPY block on the stream. ``FREEZE`` is cleared before the first
+block and set during it, and a ``STATUS`` read during the first block must show ``LOADED`` 1 and ``FROZEN`` 0, so
+that the second block starts as a COPY block. The access is set up at a ``pclk`` edge that lies, with the five
+after it, at least 50 ps from every ``clk`` edge, so that in the RTL it is served at the fourth ``clk`` edge after
+that edge (Interface, Register access), and the COPY block is placed so that its last word is sampled a chosen
+number of edges before the edge that serves the access. After each trial ``STATUS`` must show ``LOADED`` 1 and
+``FROZEN`` 1. The expected outcomes follow from four statements of the interface: a block is in progress until 8
+edges after the edge that samples its last word (Bank protocol), a tap access is refused while an UPDATE or COPY
+block is in progress or ``FROZEN`` is 0 (Tap access), an interrupted COPY block leaves ``FROZEN`` clear until it
+ends (Block modes), and an access sees the flags as they stood before the edge that serves it (Register access).
 
 .. list-table::
    :header-rows: 1
@@ -498,31 +501,40 @@ taken from the RTL.
      - carried out
 
 The trials at 8 and 9 edges after a complete block and at 9 and 10 after an interrupted one stand on the
-boundaries, so a served edge one off from the one that the interface states fails them. A read of bins 5 to 13
-in all four sub-filters ends the test. The test runs after ``modes`` in one run, ``+test=modes+drain``, at all six
-levels, because the design description already holds twelve runs.
+boundaries, so a served edge one off from the one that the interface states fails them. ``+block=complete`` or
+``+block=interrupted`` runs one kind of trial; the default runs both.
 
-Results on tree ``4bd8f79``, which adds the test (run r26):
+The bench runs in three places:
 
-- Sign-off's bench check at ``fdeq_slice`` (1.0625 GHz) passed all twelve runs. The run ``modes+drain`` took 0.81 s
-  of Verilator's wall time and the twelve runs 13.41 s, while a layout run used eight cores beside it. On tree
-  ``ee973f8``, without the trials and with the machine otherwise idle, the twelve runs took 15.32 s, so the wall
-  times follow the machine's load more than the trials.
-- The run ``modes+drain`` passed in Verilator at 0.941, 0.888 and 0.833 ns, from its reset start and from random
-  start states (``+verilator+rand+reset+1`` and ``+2``), and in the four-state simulator at the three periods.
-- With each fault applied to a copy of the RTL, ``drain`` failed and ``modes`` before it did not. In the
-  four-state simulator, which goes on after a failure, the narrow drain constant failed the tap read at 6 edges,
-  the ``STATUS`` read at 7 (``0x3a03``, ``FROZEN`` 1) and the tap write at 9, after an interrupted COPY block, and
-  the write-busy fault failed the three refused accesses at 2, 5 and 8 edges after a complete one. Verilator stops
-  at the first failure, at the same trial.
-- Both faults are kept as sign-off faults of the three top configurations, ``drain_interrupt_narrow``
-  (``tests/faults/drain_interrupt_narrow.patch``) and ``write_busy_and`` (``tests/faults/write_busy_and.patch``),
-  each expected to fail the run ``modes+drain``. Sign-off's faults check (``signoff run signoff/fdeq_slice.toml
-  --only faults``) caught both there. In that run the fault ``spare_group_removed`` ended in an error, because the
-  build held no routed top for it to damage; the release run makes one.
-- Sign-off's gate-level runs (``--only gatesim``) passed ``modes+drain`` and the eleven other runs at all six
-  levels, on the synthesized and final netlists of release 1.8 rebuilt from this tree to run r25's final DEFs, from
-  three random starts and from all ones (run r26).
+- ``make check-drain`` runs it in the four-state simulator on the RTL at 0.941, 0.888 and 0.833 ns and ends with
+  ``DRAIN PASS`` or ``DRAIN FAIL``. A period passes when its log holds ``BENCH PASS`` and ``INFO 10 trials`` and no
+  ``BENCH FAIL``, so a missing simulator or a run cut short fails. CI runs it with the partition's checks, and it
+  is an own check of the release (``make own-checks``, key ``drain``). ``DRAIN_RTL`` names a changed copy of the
+  RTL.
+- The three top configurations name it as an extra bench (``+block=complete`` and ``+block=interrupted``), so
+  sign-off's coverage and mutants checks run it beside the slice's bench outside a release. Sign-off's bench check
+  does not run an extra bench, and at a release coverage and mutants count the slice's bench alone.
+- The two faults are sign-off faults of the three top configurations, ``drain_interrupt_narrow``
+  (``tests/faults/drain_interrupt_narrow.patch``) and ``write_busy_and`` (``tests/faults/write_busy_and.patch``).
+  Each runs ``make check-drain`` on a copy of the project with the patch applied and expects the line of its first
+  refused trial.
+
+The bench has not been run on the synthesized or routed netlists. The trials were first written into the slice's
+bench as a test of their own (tree ``4bd8f79``). That tree failed sign-off's lock check in CI, because that bench
+is fixed by the specification, and it was undone; run r26 records both trees.
+
+Results on tree ``c7c0f1d`` (run r26):
+
+- ``make check-drain`` passed at the three periods, and failed at all three with either fault applied to a copy of
+  the RTL: the narrow drain constant at the tap read 6 edges after an interrupted COPY block, the ``STATUS`` read
+  at 7 (``0x0303``, ``FROZEN`` 1) and the tap write at 9, and the write-busy fault at the three refused accesses
+  2, 5 and 8 edges after a complete one. With ``SIM_EXE`` naming a missing program it failed at every period.
+- Verilator, with sign-off's build options, gave the same outcomes at the three periods, with and without the
+  faults.
+- Sign-off's faults check (``signoff run signoff/fdeq_slice.toml --only faults``) passed all five faults, the two
+  new ones on the lines named above.
+- Sign-off's coverage and mutants checks with the extra bench gave what the slice's bench gives alone: lines
+  99.45% and branches 99.47%, mutants 29 of 30 and control 19 of 20 with one set aside.
 
 Runs
 ----
@@ -577,11 +589,6 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns=X`
        gap (FROZEN at once, then HOLD). COMMIT pending when the stream stops. Unfreeze at three offsets within a
        block. ``FREEZE`` cleared while ``FROZEN`` is still set, with accesses still served.
      - R5, R6, R7, S1, S2, S5, Bank protocol
-   * - ``drain``
-     - Run after ``modes`` in the run ``modes+drain``. Ten trials, each an UPDATE block and a COPY block with one
-       tap access or ``STATUS`` read served a chosen number of edges after the COPY block's last word: 2, 5, 8 and
-       9 after a complete block, 6, 7, 9 and 10 after one interrupted after 100 words (Drain trials).
-     - Bank protocol, Block modes, Tap access, Register access
    * - ``resets``
      - Core reset of 4 edges at every ``clk`` edge of a STATUS read, a tap write and a ``STEP`` write, each
        followed by an access in the first ``pclk`` cycle after ``rst_n`` rises and a check of the reset values.
@@ -646,11 +653,9 @@ Runs in the design description
 The bench is run with these argument sets, twelve runs at every level since release 1.4. The first eleven take
 about 7.7 s together in Verilator. Sign-off's bench check takes about 30 s with its build.
 
-``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes+drain``, ``+test=resets``,
+``+test=workload``, ``+test=taps``, ``+test=frames``, ``+test=review``, ``+test=modes``, ``+test=resets``,
 ``+test=apb_reset``, ``+test=dual_reset +seed=1``, ``+test=dual_reset +seed=2``, ``+test=dual_reset +seed=3``,
 ``+test=core_reset_access``, ``+test=out_sat``.
-
-The fifth was ``+test=modes`` until the drain trials were added to it (Drain trials).
 
 The ECO levels of release 1.5 run the same list with ``+test=out_sat+pol_sat`` in place of ``+test=out_sat``, on
 the patched copy of the RTL, bench and model. Sign-off's gate-level runs at those levels take the patched RTL's

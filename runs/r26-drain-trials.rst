@@ -1,81 +1,77 @@
 r26: drain trials at the end of a COPY block
 ============================================
 
-Tree ``4bd8f79`` adds the bench's drain trials to the run ``modes`` (``+test=modes+drain`` at all six levels) and
-two sign-off faults of the three top configurations (Test plan, Drain trials). Its RTL, constraints and flow are
-release 1.8's (tree ``b8f4252``). No release run was made. The runs below were made on one machine on the day of
-the change.
+The drain trials (Test plan, Drain trials) place a tap access or a ``STATUS`` read on the one edge that serves it,
+a chosen number of edges after the last word of a COPY block. They were made on two trees on one machine on the
+same day. No release run was made, and the RTL, constraints and flow are release 1.8's (tree ``b8f4252``).
 
-Sign-off's bench check on a clean clone of ``4bd8f79`` (``signoff run signoff/fdeq_slice.toml --only bench``)
-passed all twelve runs. Its summary line, the run's item in ``report.json`` and the end of the run's log::
+Tree ``4bd8f79``: the trials in the slice's bench
+-------------------------------------------------
 
-    PASS  bench        16 of 16 items passed, 51 s
-    run/test=modes+drain  pass  BENCH PASS
-    INFO drain: 10 trials
-    - Verilator: $finish at 191us; walltime 0.811 s; speed 235.530 us/s
+The trials were first written into ``tb/fdeq_slice_tb.sv`` as its test ``drain``, run after ``modes`` as
+``+test=modes+drain``. Sign-off's bench check passed its twelve runs, its gate-level check passed
+``modes+drain`` on release 1.8's synthesized and final netlists at all six levels, rebuilt from the tree to run
+r25's final DEFs, and its faults check caught both new faults on ``modes+drain`` (the fault
+``spare_group_removed`` ended in an error there, in a clone without a routed top). CI on a clean clone of the next tree, ``6800cc9``, failed
+at its first step, sign-off's lock check of the partition, because the slice's bench is fixed by the
+specification::
 
-Sign-off's faults check on the same clone (``signoff run signoff/fdeq_slice.toml --only faults``) caught both new
-faults on ``modes+drain``, and both older ones. The fault ``spare_group_removed`` ended in an error, because the
-clone's build held no routed top for it to damage. The summary line and the items of ``report.json``, with the
-log paths left out::
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 1 of 8 locked files are missing or changed: tb/fdeq_slice_tb.sv
 
-    ERROR faults       4 of 5 items passed, 158 s
-    drain_interrupt_narrow pass caught by bench:run/test=modes+drain: BENCH FAIL t=184651.689 ns tap read served 6 edges after the last word of the interrupted COPY block: pslverr 0, expected 1
-    write_busy_and pass caught by bench:run/test=modes+drain: BENCH FAIL t=179451.723 ns tap write served 2 edges after the last word of the complete COPY block: pslverr 0, expected 1
-    error spare_group_removed: the command fails without the fault: make: *** [checks/checks.mk:292: check-spares-fdeq_slice] Error 1
+Tree ``c7c0f1d`` restores the locked bench and moves the trials into ``tests/fdeq_drain_tb.sv``.
 
-The four-state simulator ran ``+test=modes+drain`` on the same tree at 0.941, 0.888 and 0.833 ns and passed, and
-on a copy of the RTL with each fault's patch applied it failed, on the drain trials alone::
+Tree ``c7c0f1d``: the trials in a bench of their own
+----------------------------------------------------
 
-    drain_interrupt_narrow
-    BENCH FAIL t=184651.689 ns tap read served 6 edges after the last word of the interrupted COPY block: pslverr 0, expected 1
-    BENCH FAIL t=185671.733 ns STATUS served 7 edges after the last word of an interrupted COPY block: 00003a03 (err 0), expected LOADED 1 and FROZEN 0
-    BENCH FAIL t=186691.777 ns tap write served 9 edges after the last word of the interrupted COPY block: pslverr 0, expected 1
-    BENCH FAIL 3 mismatches in test modes+drain
-    write_busy_and
-    BENCH FAIL t=179451.723 ns tap write served 2 edges after the last word of the complete COPY block: pslverr 0, expected 1
-    BENCH FAIL t=180471.767 ns tap read served 5 edges after the last word of the complete COPY block: pslverr 0, expected 1
-    BENCH FAIL t=181541.684 ns tap write served 8 edges after the last word of the complete COPY block: pslverr 0, expected 1
-    BENCH FAIL 3 mismatches in test modes+drain
+``make check-drain`` (the four-state simulator, on the RTL) on the working copy of ``c7c0f1d``::
 
-Both levels were then built again from the tree by their make stages at 8 threads, the partition to its views and
-the top to its final stage. The final DEFs equal run r25's (sha256 ``8d09e594e16973605856...`` for the partition,
-``f17dfede3af5cb243ca4...`` for the top). Sign-off's gate-level check (``signoff run signoff/NAME.toml --only
-gatesim``) ran every bench run on the synthesized and final netlists of each level, from three random starts and
-from all ones, and passed at all six levels:
+    drain trials at 0.941 ns: pass
+    drain trials at 0.888 ns: pass
+    drain trials at 0.833 ns: pass
+    DRAIN PASS: 10 trials at each of 0.941 0.888 0.833 ns
 
-.. list-table::
-   :header-rows: 1
+With ``DRAIN_RTL`` naming a copy of the RTL with ``tests/faults/write_busy_and.patch`` applied (the lines at
+0.888 and 0.833 ns are the same but for their times)::
 
-   * - Level
-     - Items
-     - ``synth/test=modes+drain`` and ``final/test=modes+drain``
-     - Check time
-   * - ``fdeq_slice``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 105 s
-   * - ``fdeq_slice_1125``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 98 s
-   * - ``fdeq_slice_1200``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 103 s
-   * - ``fdeq_subfilter``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 193 s
-   * - ``fdeq_subfilter_1125``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 197 s
-   * - ``fdeq_subfilter_1200``
-     - 24 of 24
-     - passes from seed1, seed2, seed3, ones
-     - 210 s
+    BENCH FAIL t=1391.300 ns tap write served 2 edges after the last word of the complete COPY block: pslverr 0, expected 1
+    BENCH FAIL t=2491.300 ns tap read served 5 edges after the last word of the complete COPY block: pslverr 0, expected 1
+    BENCH FAIL t=3561.300 ns tap write served 8 edges after the last word of the complete COPY block: pslverr 0, expected 1
+    BENCH FAIL 3 mismatches in the drain trials
+    DRAIN FAIL: trials failed at 0.941 0.888 0.833 ns
 
-The gate-level runs were made from the working copy at ``4bd8f79`` with the test plan's edits for this record not
-yet committed; the bench, model, RTL and configurations were those of ``4bd8f79``. No other check of sign-off was
-run, and no layout figure changed.
+With ``tests/faults/drain_interrupt_narrow.patch`` applied, in Verilator at 0.941 ns with sign-off's build
+options::
+
+    BENCH FAIL t=6861.300 ns tap read served 6 edges after the last word of the interrupted COPY block: pslverr 0, expected 1
+    BENCH FAIL t=7931.300 ns STATUS read served 7 edges after the last word of the interrupted COPY block: 00000303 (err 0), expected LOADED 1 and FROZEN 0
+    BENCH FAIL t=9031.300 ns tap write served 9 edges after the last word of the interrupted COPY block: pslverr 0, expected 1
+    BENCH FAIL 3 mismatches in the drain trials
+
+The same check with the simulator's path naming a missing program ended with ``DRAIN FAIL: trials failed at 0.941
+0.888 0.833 ns``. The release verdict, run on a verdict folder that held only ``check-drain``, read ``check drain
+... PASS`` on the RTL and ``drain failed and is not listed`` on the write-busy fault.
+
+Sign-off's faults check (``signoff run signoff/fdeq_slice.toml --only faults``), in the working build that holds
+release 1.8's layouts, rebuilt from the tree to run r25's final DEFs (sha256 ``8d09e594e16973605856...`` for the
+partition, ``f17dfede3af5cb243ca4...`` for the top). Its summary line and the items of ``report.json``, cut short::
+
+    PASS  faults       5 of 5 items passed, 173 s
+    write_busy_and pass the command exited with 2 and printed 'tap write served 2 edges after the last word of the complete COPY block: pslverr 0, expected 1'
+    drain_interrupt_narrow pass the command exited with 2 and printed 'tap read served 6 edges after the last word of the interrupted COPY block: pslverr 0, expected 1'
+    spare_group_removed pass the command exited with 2 and printed 'FAIL group_count'
+    memory_gate_open pass caught by bench:run/test=workload: %Error: fdeq_sram_256x64.sv:60: Assertion failed in ...
+    memory_test_enable_high pass caught by bench:run/test=workload: %Error: fdeq_slice.sv:128: Assertion failed in ...
+
+Sign-off's checks of the sources with the extra bench (``--only lock,design,bench,coverage,mutants``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  coverage     3 of 3 items passed, 77 s
+            note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  mutants      2 of 2 items passed, 189 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The drain bench was not run on the synthesized or routed netlists.

@@ -21,15 +21,15 @@ r23), 1.6 tree `99f94ee` (run r22), 1.5 tree `57db211` (run r21), 1.4 tree `0cde
 (run r19), 1.2 tree `e417116` (run r18), 1.1 tree `29f935e` (run r15) and 1.0 tree `f83d0cb` (run r11). Releases are
 named by their trees; the repository holds no tags.
 
-After release 1.8 the bench gained the drain trials (Test plan, Drain trials; run r26, tree `4bd8f79`). Each
-trial places a tap access or a `STATUS` read on the edge that serves it, a chosen number of edges after the last
-word of a COPY block, complete or interrupted, and holds the outcome of that one edge, where the bench's scoreboard
-allows the outcome of any edge that a transfer spans. Two one-line faults in the core control that passed every
-earlier run, the interrupt drain constant declared two bits wide and the write-busy term with AND for OR, now fail
-the run `modes+drain`, and both stand as sign-off faults (`drain_interrupt_narrow`, `write_busy_and`). The RTL,
-constraints and layout scripts did not change, so release 1.8's layouts and figures stand. Release run r25 ran the
-bench without these trials; r26 ran them in sign-off's bench check and, on release 1.8's netlists rebuilt to the
-same final DEFs, in its gate-level runs of all six levels.
+After release 1.8 the drain trials were added (Test plan, Drain trials; run r26, tree `c7c0f1d`), in a bench of
+their own, `tests/fdeq_drain_tb.sv`, since the slice's bench is fixed by the specification. Each trial places a tap
+access or a `STATUS` read on the edge that serves it, a chosen number of edges after the last word of a COPY block,
+complete or interrupted, and checks the outcome of that one edge, where the slice's bench allows the outcome of any
+edge that a transfer spans. Two one-line faults in the core control that passed every earlier test, the interrupt
+drain constant declared two bits wide and the write-busy term with AND for OR, now fail `make check-drain`, which
+CI runs and the release verdict reads (key `drain`), and both stand as sign-off faults (`drain_interrupt_narrow`,
+`write_busy_and`). The RTL, constraints and layout scripts did not change, so release 1.8's layouts and figures
+stand. Release run r25 had no drain trials, and the trials have not been run on the netlists.
 
 Run r25 built tree `b8f4252` from a clean checkout with an empty build folder and an empty home by `make release`,
 in 79 minutes. All six levels passed sign-off with the release bars, and the release's verdict passed
@@ -213,7 +213,8 @@ that gave no verdict, and on a listed figure worse than its row (Test plan, Rele
 `.ci/run` installs what is missing and calls it. It runs sign-off of the sources at all six levels (lock, design
 and bench at all three grades, each bench at its grade's period, coverage and mutants at 1.0625 GHz, since the RTL
 is the same), the partition through placement with its setup, floorplan, clock-cell and SLVT checks, the
-equivalence proof of that netlist, the partition to its views with the scan, reset and latency checks, the top
+equivalence proof of that netlist, the partition to its views with the scan, reset and latency checks and the
+drain trials (`make check-drain`), the top
 through placement with its floorplan check, the spare check of both placed levels, and the early sign-off of both
 levels on their placed DEFs, the top's with the partition's views of the same build, followed by the early fault
 check (`make early-fault-fdeq_slice`), all in `build/ci`. It took 11.8 minutes with an empty home on a clean clone
