@@ -219,7 +219,8 @@ through placement with its floorplan check, the spare check of both placed level
 levels on their placed DEFs, the top's with the partition's views of the same build, followed by the early fault
 check (`make early-fault-fdeq_slice`), all in `build/ci`. It took 11.8 minutes with an empty home on a clean clone
 of tree `b8f4252`, beside the release run r25 on the same machine, and 11.7 minutes on a clean clone of tree
-`2904356`, whose commits after `b8f4252` change only documents and run records.
+`2904356`, whose commits after `b8f4252` change only documents and run records. With the drain trials it took
+12.2 minutes on a clean clone of tree `763da15`, with an empty home.
 
 ## Tools
 
